@@ -1,0 +1,422 @@
+module lane_reorder #(
+  parameter logic CLIENT_SLOT = 1'b0
+) (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          slot,
+  input  logic          cfg_otn,
+  input  logic [19:0]   head_valid,
+  input  logic [1319:0] head_data,
+  input  logic [19:0]   head_marker,
+  input  logic [359:0]  head_stamp,
+  input  logic [219:0]  head_position,
+  input  logic [19:0]   lane_locked,
+  input  logic [99:0]   lane_id,
+  output logic [19:0]   pop,
+  output logic          group_valid,
+  output logic [263:0]  group_data,
+  output logic          group_frame,
+  output logic [71:0]   group_stamp,
+  input  logic          group_take,
+  output logic          aligned,
+  output logic          align_lost
+);
+
+  localparam logic [1:0] STATE_WAIT = 2'd0;
+  localparam logic [1:0] STATE_ALIGN = 2'd1;
+  localparam logic [1:0] STATE_LOCATE = 2'd2;
+  localparam logic [1:0] STATE_RUN = 2'd3;
+
+  localparam logic [10:0] LANE_CYCLE_LAST = 11'd2039;
+  localparam logic [10:0] FRAME_WORDS = 11'd102;
+
+  // A lane waits at its marker for at most the lane skew (180 ns) plus refill time. Past that,
+  // some lanes had already passed this marker row when alignment began, so the row is dropped.
+  localparam logic [7:0] MARKER_WAIT = 8'd240;
+
+  // a is ahead of b on the 2,040-word lane cycle by less than half a cycle
+  function automatic logic circular_ahead(input logic [10:0] a, input logic [10:0] b);
+    logic [11:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    if (difference[11]) begin
+      difference = difference + 12'd2040;
+    end
+    return (difference != 12'd0) && (difference < 12'd1020);
+  endfunction
+
+  logic [1:0]  state;
+  logic        own_slot;
+  logic        all_locked;
+  logic        lost;
+  logic        run_entry;
+
+  assign own_slot = (slot == CLIENT_SLOT);
+  assign all_locked = &lane_locked;
+  assign aligned = (state == STATE_RUN);
+
+  // alignment: pops are registered and skip a cycle after each pop, so the head that was judged is the one popped
+
+  logic [19:0] pop_held;
+  logic [19:0] ready_held;
+  logic [19:0] pop_following;
+  logic [19:0] ready_following;
+  logic [19:0] behind;
+  logic [19:0] level;
+  logic [10:0] target;
+  logic        target_valid;
+  logic        target_moved;
+  logic [4:0]  scan_index;
+  logic [10:0] scan_position;
+  logic        scan_valid;
+  logic        all_ready;
+  logic [7:0]  marker_wait;
+  logic        marker_timeout;
+  logic        release_even;
+  logic        release_odd;
+
+  for (genvar p = 0; p < 20; p++) begin : g_lane
+    assign behind[p] = target_valid & circular_ahead(target, head_position[11*p +: 11]);
+    assign level[p] = target_valid & (head_position[11*p +: 11] == target);
+  end
+
+  always_comb begin
+    case (state)
+      STATE_WAIT: pop_following = head_valid & ~pop_held;
+      STATE_ALIGN: pop_following = head_valid & ~pop_held & (cfg_otn ? behind : (~head_marker | {20{marker_timeout}}));
+      default: pop_following = '0;
+    endcase
+    ready_following = head_valid & ~pop_held & (cfg_otn ? level : head_marker);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | (state == STATE_RUN)) begin
+      pop_held <= '0;
+      ready_held <= '0;
+    end else begin
+      pop_held <= pop_following;
+      ready_held <= ready_following;
+    end
+  end
+
+  assign all_ready = (state == STATE_ALIGN) & all_locked & (&ready_held);
+  assign marker_timeout = (marker_wait == MARKER_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (reset | (state != STATE_ALIGN) | cfg_otn | ~(|ready_held) | marker_timeout) begin
+      marker_wait <= '0;
+    end else begin
+      marker_wait <= marker_wait + 8'd1;
+    end
+  end
+  assign release_even = all_ready & (~cfg_otn | (target_valid & ~target_moved & ~target[0]));
+  assign release_odd = all_ready & cfg_otn & target_valid & ~target_moved & target[0];
+
+  // the target is the most advanced head position; lanes behind it are popped forward
+  always_ff @(posedge clk) begin
+    if (reset | (state != STATE_ALIGN)) begin
+      scan_index <= '0;
+      scan_valid <= 1'b0;
+      target_valid <= 1'b0;
+      target_moved <= 1'b0;
+    end else begin
+      scan_index <= (scan_index == 5'd19) ? 5'd0 : scan_index + 5'd1;
+      scan_valid <= cfg_otn & head_valid[scan_index];
+      if (scan_valid & (~target_valid | circular_ahead(scan_position, target))) begin
+        target_valid <= 1'b1;
+        target_moved <= 1'b1;
+      end else if (release_odd) begin
+        target_moved <= 1'b1;
+      end else begin
+        target_moved <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_position <= head_position[11*scan_index +: 11];
+    if (scan_valid & (~target_valid | circular_ahead(scan_position, target))) begin
+      target <= scan_position;
+    end else if (release_odd) begin
+      target <= (target == LANE_CYCLE_LAST) ? 11'd0 : target + 11'd1;
+    end
+  end
+
+  // locate: frame of the lane cycle and chunk row within the frame of the common position
+
+  logic [10:0] remainder;
+  logic [4:0]  frame_count;
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_ALIGN) begin
+      remainder <= target;
+      frame_count <= '0;
+    end else if ((state == STATE_LOCATE) & (remainder >= FRAME_WORDS)) begin
+      remainder <= remainder - FRAME_WORDS;
+      frame_count <= frame_count + 5'd1;
+    end
+  end
+
+  assign run_entry = ((state == STATE_ALIGN) & release_even & ~cfg_otn) | ((state == STATE_LOCATE) & (remainder < FRAME_WORDS));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_WAIT;
+    end else begin
+      case (state)
+        STATE_WAIT: begin
+          if (all_locked) begin
+            state <= STATE_ALIGN;
+          end
+        end
+        STATE_ALIGN: begin
+          if (~all_locked) begin
+            state <= STATE_WAIT;
+          end else if (release_even) begin
+            state <= cfg_otn ? STATE_LOCATE : STATE_RUN;
+          end
+        end
+        STATE_LOCATE: begin
+          if (~all_locked) begin
+            state <= STATE_WAIT;
+          end else if (run_entry) begin
+            state <= STATE_RUN;
+          end
+        end
+        default: begin
+          if (lost) begin
+            state <= STATE_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // read plan: two lanes per pop, the first pair of a group in own slots and the second in the other slots
+
+  logic [4:0]  lane_first;
+  logic        kind;
+  logic        tag;
+  logic [3:0]  pair;
+  logic [3:0]  group_in_row;
+  logic [5:0]  row;
+  logic [4:0]  rotation;
+  logic        primed;
+  logic [19:0] select_first;
+  logic [19:0] select_second;
+
+  logic [4:0]  following_first;
+  logic [4:0]  following_second;
+  logic        following_kind;
+  logic        following_tag;
+  logic [3:0]  following_pair;
+  logic [3:0]  following_group;
+  logic [5:0]  following_row;
+  logic [4:0]  following_rotation;
+  logic [4:0]  plan_first;
+  logic [4:0]  plan_second;
+  logic [19:0] match_first;
+  logic [19:0] match_second;
+  logic        phase_ok;
+  logic        go;
+
+  function automatic logic [4:0] lane_add(input logic [4:0] lane, input logic [4:0] step);
+    logic [5:0] sum;
+    sum = {1'b0, lane} + {1'b0, step};
+    return (sum >= 6'd20) ? 5'(sum - 6'd20) : sum[4:0];
+  endfunction
+
+  always_comb begin
+    following_pair = pair;
+    following_group = group_in_row;
+    following_row = row;
+    following_rotation = rotation;
+    following_first = lane_first;
+    following_kind = ~kind;
+    if (~cfg_otn) begin
+      following_pair = (pair == 4'd9) ? 4'd0 : pair + 4'd1;
+      following_first = {following_pair, 1'b0};
+      following_tag = (following_pair == 4'd0);
+    end else begin
+      // chunk c of a frame is on logical lane (r + c) mod 20, and r advances by one each frame
+      if (kind) begin
+        if (group_in_row != 4'd9) begin
+          following_group = group_in_row + 4'd1;
+          following_first = lane_add(lane_first, 5'd2);
+        end else if (row != 6'd50) begin
+          following_group = 4'd0;
+          following_row = row + 6'd1;
+          following_first = lane_add(lane_first, 5'd2);
+        end else begin
+          following_group = 4'd0;
+          following_row = 6'd0;
+          following_rotation = lane_add(rotation, 5'd1);
+          following_first = lane_add(rotation, 5'd1);
+        end
+      end
+      following_tag = (following_row == 6'd0) & (following_group == 4'd0);
+    end
+    following_second = lane_add(following_first, 5'd1);
+  end
+
+  assign plan_first = primed ? following_first : lane_first;
+  assign plan_second = primed ? following_second : lane_add(lane_first, 5'd1);
+
+  for (genvar p = 0; p < 20; p++) begin : g_match
+    assign match_first[p] = (lane_id[5*p +: 5] == plan_first);
+    assign match_second[p] = (lane_id[5*p +: 5] == plan_second);
+  end
+
+  assign phase_ok = kind ? ~own_slot : own_slot;
+  assign go = (state == STATE_RUN) & primed & phase_ok & (|(select_first & head_valid)) & (|(select_second & head_valid));
+  assign pop = (state == STATE_RUN) ? ((select_first | select_second) & {20{go}}) : pop_held;
+
+  always_ff @(posedge clk) begin
+    if (run_entry) begin
+      primed <= 1'b0;
+      kind <= 1'b0;
+      pair <= '0;
+      group_in_row <= '0;
+      if (cfg_otn) begin
+        lane_first <= frame_count;
+        rotation <= frame_count;
+        row <= remainder[6:1];
+        tag <= (remainder[6:1] == 6'd0);
+      end else begin
+        lane_first <= '0;
+        rotation <= '0;
+        row <= '0;
+        tag <= 1'b1;
+      end
+    end else if ((state == STATE_RUN) & ~primed) begin
+      primed <= 1'b1;
+      select_first <= match_first;
+      select_second <= match_second;
+    end else if (go) begin
+      select_first <= match_first;
+      select_second <= match_second;
+      lane_first <= following_first;
+      kind <= following_kind;
+      tag <= following_tag;
+      pair <= following_pair;
+      group_in_row <= following_group;
+      row <= following_row;
+      rotation <= following_rotation;
+    end
+  end
+
+  // selection: lane fields are data [65:0], stamp [83:66], marker [84]
+
+  logic [1699:0] lane_fields;
+  logic [84:0]   selected_first;
+  logic [84:0]   selected_second;
+  logic          first_valid;
+  logic          first_kind;
+  logic          first_tag;
+  logic          second_valid;
+  logic          second_kind;
+  logic          second_tag;
+
+  for (genvar p = 0; p < 20; p++) begin : g_fields
+    assign lane_fields[85*p +: 85] = {head_marker[p], head_stamp[18*p +: 18], head_data[66*p +: 66]};
+  end
+
+  reorder_select #(.WIDTH(85)) u_select_first (
+    .clk      (clk),
+    .load     (go),
+    .advance  (first_valid),
+    .select   (select_first),
+    .heads    (lane_fields),
+    .selected (selected_first)
+  );
+
+  reorder_select #(.WIDTH(85)) u_select_second (
+    .clk      (clk),
+    .load     (go),
+    .advance  (first_valid),
+    .select   (select_second),
+    .heads    (lane_fields),
+    .selected (selected_second)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset | lost | (state != STATE_RUN)) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= go;
+      second_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      first_kind <= kind;
+      first_tag <= tag;
+    end
+    if (first_valid) begin
+      second_kind <= first_kind;
+      second_tag <= first_tag;
+    end
+  end
+
+  // output: an Ethernet marker row must be markers on all 20 lanes and is dropped
+
+  logic row_marker;
+  logic marker_now;
+  logic marker_mismatch;
+  logic write_group;
+
+  assign marker_now = second_tag ? selected_first[84] : row_marker;
+  assign marker_mismatch = ~cfg_otn & second_valid & ((selected_first[84] != marker_now) | (selected_second[84] != marker_now));
+  assign write_group = second_valid & (cfg_otn | ~marker_now);
+
+  always_ff @(posedge clk) begin
+    if (second_valid) begin
+      row_marker <= marker_now;
+    end
+  end
+
+  assign lost = (state == STATE_RUN) & (~all_locked | marker_mismatch | (primed & ((select_first == 20'd0) | (select_second == 20'd0))));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      align_lost <= 1'b0;
+    end else begin
+      align_lost <= lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | lost | (state != STATE_RUN)) begin
+      group_valid <= 1'b0;
+    end else if (write_group & second_kind) begin
+      group_valid <= 1'b1;
+    end else if (group_take) begin
+      group_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_group) begin
+      if (cfg_otn) begin
+        if (second_kind) begin
+          group_data[127:64] <= selected_first[65:2];
+          group_data[255:192] <= selected_second[65:2];
+          group_frame <= second_tag;
+        end else begin
+          group_data[63:0] <= selected_first[65:2];
+          group_data[191:128] <= selected_second[65:2];
+        end
+      end else begin
+        if (second_kind) begin
+          group_data[263:132] <= {selected_second[65:0], selected_first[65:0]};
+          group_stamp[71:36] <= {selected_second[83:66], selected_first[83:66]};
+        end else begin
+          group_data[131:0] <= {selected_second[65:0], selected_first[65:0]};
+          group_stamp[35:0] <= {selected_second[83:66], selected_first[83:66]};
+        end
+      end
+    end
+  end
+
+endmodule
