@@ -1,0 +1,151 @@
+# times in ps, capacitance in fF (the units of the ASAP7 libraries)
+# Sign-off reads this file once in mode func and once in mode shift. The flow
+# reads it without a mode, as func with test_mode and scan_en left free, so
+# that the scan enable gets its buffer tree and the shift paths their hold
+# repair.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "marlin_xc.sdc: unknown mode $mode"
+}
+
+set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 tx_clk_a tx_clk_b}
+set resets [get_ports {core_rst_n rx_rst_n* tx_rst_n_a tx_rst_n_b apb_rst_n}]
+set framer_inputs [get_ports {framer_map_*_count[*] framer_map_*_row_start framer_demap_*}]
+set framer_outputs [get_ports {framer_map_*_data[*] framer_map_*_offset[*] framer_map_*_level[*] framer_map_*_fail framer_demap_*_level[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+if {$mode ne "shift"} {
+
+  # clocks
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  foreach lane {0 1 2 3 4 5 6 7} {
+    create_clock -name rx_clk$lane -period 2289 [get_ports rx_clk$lane]
+  }
+  create_clock -name tx_clk_a -period 2289 [get_ports tx_clk_a]
+  create_clock -name tx_clk_b -period 2289 [get_ports tx_clk_b]
+  create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+  set_clock_uncertainty -setup 69 [get_clocks $lane_clocks]
+  set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+  set_clock_uncertainty -hold 8 [get_clocks [concat core_clk apb_clk $lane_clocks]]
+}
+
+if {$mode eq "func"} {
+
+  # the test clock muxes pass the functional clocks, and scan muxes take functional data
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+
+} elseif {$mode eq "flow"} {
+
+  # scan_clk passes the test clock muxes beside the functional clocks, and
+  # the two never run together
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks [concat core_clk apb_clk $lane_clocks]]
+
+} else {
+
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+  # every clock root selects scan_clk, and every scan flop shifts
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have only a typical view, so they are derated by 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/tpram_128x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/tpram_128x64 */fakeram7_64x256}]
+
+source /opt/signoff/sdc.tcl
+
+if {$mode ne "shift"} {
+
+  # framer interface
+  set core [at_mean_arrival core_clk]
+  set_input_delay {*}$core -max 450 $framer_inputs
+  set_input_delay {*}$core -min 0 $framer_inputs
+  set_output_delay {*}$core -max 500 $framer_outputs
+  set_output_delay {*}$core -min 0 $framer_outputs
+
+  # apb interface
+  set apb [at_mean_arrival apb_clk]
+  set_input_delay {*}$apb -max 4000 $apb_inputs
+  set_input_delay {*}$apb -min 0 $apb_inputs
+  set_output_delay {*}$apb -max 4000 $apb_outputs
+  set_output_delay {*}$apb -min 0 $apb_outputs
+
+  # scan ports, idle in functional mode
+  set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+  # the test controls change only with scan_clk, as in shift
+  if {$mode eq "flow"} {
+    set scan [at_mean_arrival scan_clk]
+    set_input_delay {*}$scan -max 4000 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$scan -min 0 [get_ports {scan_en test_mode}]
+  }
+
+  # serdes interface, against each lane's clock pin
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set transmit [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]
+    set_input_delay -clock rx_clk$lane -max 1000 [get_ports serdes_rx_data$lane*]
+    set_input_delay -clock rx_clk$lane -min 0 [get_ports serdes_rx_data$lane*]
+    set_output_delay -clock $transmit -max 1000 [get_ports serdes_tx_data$lane*]
+    set_output_delay -clock $transmit -min 0 [get_ports serdes_tx_data$lane*]
+  }
+
+  # clock domain crossings
+  # Every path between core_clk and apb_clk or a lane clock is a crossing:
+  # Gray pointers, the time_gray buses, buffer words under a synchronised
+  # pointer, register fields under a synchronised request, and static
+  # configuration. The specification bounds each one to 1500 ps of data
+  # path, and no crossing has a hold relation because its clocks are
+  # asynchronous.
+  foreach other [concat apb_clk $lane_clocks] {
+    set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
+    set_max_delay 1500 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
+  }
+
+} else {
+
+  # scan shift at the specification's 4000 ps on every port
+  set scan [at_mean_arrival scan_clk]
+  set shift_inputs [get_ports {scan_in[*] serdes_rx_data* framer_map_*_count[*] framer_map_*_row_start framer_demap_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+  set_input_delay {*}$scan -max 4000 $shift_inputs
+  set_input_delay {*}$scan -min 0 $shift_inputs
+  set_output_delay {*}$scan -max 4000 [all_outputs]
+  set_output_delay {*}$scan -min 0 [all_outputs]
+
+}
+
+# asynchronous resets
+# The resets only reach reset synchronisers, which release synchronously.
+# The specification allows 1500 ps from the pins, the partitions' timing
+# models included.
+set_max_delay 1500 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

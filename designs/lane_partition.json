@@ -1,0 +1,142 @@
+{
+  "top": "lane_partition",
+  "files": [
+    "rtl/common/marlin_pkg.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/two_port_ram.sv",
+    "rtl/partition/partition_transmit.sv",
+    "rtl/partition/rx_gray_pointer.sv",
+    "rtl/partition/tx_depart_return.sv",
+    "rtl/partition/tx_fifo.sv",
+    "rtl/partition/tx_gray_to_binary.sv",
+    "rtl/partition/tx_lane.sv",
+    "rtl/partition/lane_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 2.289,
+      "target_ns": 2.289
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 2.289,
+      "target_ns": 2.289
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "marlin_xc_tb",
+    "files": [
+      "rtl/common/superblock_ram.sv",
+      "rtl/top/apb_regs.sv",
+      "rtl/top/control.sv",
+      "rtl/top/control_access.sv",
+      "rtl/top/control_counter.sv",
+      "rtl/top/control_lane_status.sv",
+      "rtl/top/control_time_base.sv",
+      "rtl/top/demapper.sv",
+      "rtl/top/demapper_rotator.sv",
+      "rtl/top/egress_classifier.sv",
+      "rtl/top/egress_correction.sv",
+      "rtl/top/egress_crc_multiply.sv",
+      "rtl/top/egress_crc_power.sv",
+      "rtl/top/egress_departure.sv",
+      "rtl/top/egress_distributor.sv",
+      "rtl/top/egress_fcs_update.sv",
+      "rtl/top/egress_pipeline.sv",
+      "rtl/top/egress_reverse_transcoder.sv",
+      "rtl/top/egress_scheduler.sv",
+      "rtl/top/egress_scrambler.sv",
+      "rtl/top/ingress_block_decode.sv",
+      "rtl/top/ingress_classifier.sv",
+      "rtl/top/ingress_crc_shift.sv",
+      "rtl/top/ingress_descrambler.sv",
+      "rtl/top/ingress_fcs_update.sv",
+      "rtl/top/ingress_pipeline.sv",
+      "rtl/top/ingress_stamp.sv",
+      "rtl/top/ingress_tod_convert.sv",
+      "rtl/top/ingress_transcoder.sv",
+      "rtl/top/lane_reorder.sv",
+      "rtl/top/mapper.sv",
+      "rtl/top/mapper_shifter.sv",
+      "rtl/top/reorder_select.sv",
+      "rtl/top/superblock_buffer.sv",
+      "rtl/top/time_of_day.sv",
+      "rtl/top/timestamp_fifo.sv",
+      "rtl/marlin_xc.sv",
+      "tests/bench/bench_pkg.sv",
+      "tests/bench/bench_clock.sv",
+      "tests/bench/apb_master.sv",
+      "tests/bench/client_source.sv",
+      "tests/bench/client_receiver.sv",
+      "tests/bench/framer_model.sv",
+      "tests/bench/marlin_xc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_partition[0].u_partition",
+    "plusargs": [
+      "+test=workload",
+      "+test=ptp",
+      "+test=skew",
+      "+test=lockloss",
+      "+test=errors",
+      "+test=resets",
+      "+test=ppm",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/marlin_model.py",
+  "macros": [
+    "tpram_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane_partition/config.mk",
+    "sdc": [
+      "constraints/lane_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

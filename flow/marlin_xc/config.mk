@@ -1,0 +1,57 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = marlin_xc
+export DESIGN_NICKNAME = marlin_xc
+
+# sources
+# The partition is a black box, known from its Liberty view.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/marlin_pkg.sv \
+                       $(filter-out %/marlin_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+                       $(PROJECT_ROOT)/rtl/marlin_xc.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/marlin_xc.sdc
+
+# macros: partition views from its own flow, the kit's fakeram and the
+# project's two-port memory
+export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/lane_partition/views
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/views/tpram_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PARTITION_VIEWS)/lane_partition.lef
+export ADDITIONAL_LIBS = $(PROJECT_ROOT)/views/tpram_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PARTITION_VIEWS)/lane_partition_slow.lib
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT and SLVT is kept for
+# failing paths. Synthesis maps at the slow corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQN,
+# which the scan swap replaces. override keeps the platform from resetting
+# the list.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# synthesis
+# The stock adder map and ABC pass inside synth give slow arithmetic at 1 GHz.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export NUM_CORES = 4
+
+# floorplan
+# The die is as wide as the row of partitions with 10 um channels and as
+# tall as the plan's 205 um. The keep-out is the specification's 40 um square.
+export DIE_HEIGHT = 205
+export KEEPOUT_SIZE = 40
+export CORE_MARGIN = 1.08
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,146 @@
+module egress_departure (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [15:0]  time_count,
+  input  logic [29:0]  tod_ns,
+  // the time of day is used to 2^-8 ns and the departure index to six bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  tod_frac,
+  input  logic [7:0]   tx_depart_strobe,
+  input  logic [23:0]  tx_depart_lane,
+  input  logic [127:0] tx_depart_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [143:0] tx_depart_time,
+  input  logic [7:0]   usable,
+  output logic [1:0]   timed,
+  input  logic         issue_client,
+  input  logic [2:0]   issue_group,
+  input  logic [23:0]  issue_index,
+  input  logic         class_client,
+  input  logic         class_stamp_valid,
+  input  logic [1:0]   class_stamp_position,
+  output logic [63:0]  egress_time
+);
+
+  // 12.8 ns Ethernet block time in 2^-8 ns
+  function automatic logic [64*18-1:0] block_times();
+    for (int n = 0; n < 64; n++) begin
+      block_times[18*n +: 18] = 18'((n * 32768 + 5) / 10);
+    end
+  endfunction
+
+  localparam logic [64*18-1:0] BLOCK_TIMES = block_times();
+
+  // ten unit intervals from a block's first bit to its payload bit 0 (0.388 ns), plus half a
+  // quarter nanosecond to round the result, in 2^-8 ns
+  localparam logic [23:0] PAYLOAD_OFFSET = 24'd131;
+  localparam logic [32:0] SECOND = 33'd4_000_000_000;
+
+  logic [5:0]   pair_index [40];
+  logic [17:0]  pair_time [40];
+  logic [39:0]  fresh;
+
+  logic [5:0]   distance [4];
+  logic [17:0]  latest [4];
+  logic [17:0]  offset [4];
+  logic [17:0]  latest_held [4];
+  logic [23:0]  ahead [4];
+  logic [15:0]  count_sample;
+  logic [37:0]  day_sample;
+  logic [37:0]  day_base;
+  logic [23:0]  chosen;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0]  stamp_fine;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0]  stamp;
+  logic         stamp_valid;
+  logic         stamp_client;
+  logic [63:0]  egress;
+
+  // latest departure pair of every lane
+  for (genvar n = 0; n < 40; n++) begin : lanes
+    always_ff @(posedge clk) begin
+      if (tx_depart_strobe[n/5] && (tx_depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
+        pair_index[n] <= tx_depart_index[16*(n/5) +: 6];
+        pair_time[n] <= tx_depart_time[18*(n/5) +: 18];
+      end
+    end
+  end
+
+  // a lane is fresh once it has returned a pair since its partition became usable
+  for (genvar n = 0; n < 40; n++) begin : freshness
+    always_ff @(posedge clk) begin
+      if (reset || !usable[n/5]) begin
+        fresh[n] <= 1'b0;
+      end else if (tx_depart_strobe[n/5] && (tx_depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
+        fresh[n] <= 1'b1;
+      end
+    end
+  end
+
+  assign timed[0] = &fresh[19:0];
+  assign timed[1] = &fresh[39:20];
+
+  // A lane holds at most 16 blocks and returns a pair every 64 cycles, so the distance from its
+  // latest departure stays below 32 blocks and six bits of index are enough.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      distance[i] <= issue_index[6*i +: 6] - pair_index[20*issue_client + 4*issue_group + i];
+      latest[i] <= pair_time[20*issue_client + 4*issue_group + i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      offset[i] <= BLOCK_TIMES[18*distance[i] +: 18];
+      latest_held[i] <= latest[i];
+    end
+  end
+
+  // predicted departure less the current count, mod 2^16 ns
+  always_ff @(posedge clk) begin
+    count_sample <= time_count;
+    day_sample <= {tod_ns, tod_frac[31:24]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      ahead[i] <= {latest_held[i], 6'd0} + {6'd0, offset[i]} + PAYLOAD_OFFSET - {count_sample, 8'd0};
+    end
+    day_base <= day_sample;
+  end
+
+  // time of day of the timestamp point, in quarter ns
+  assign chosen = ahead[class_stamp_position];
+  assign stamp_fine = {1'b0, day_base} + {{15{chosen[23]}}, chosen};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stamp_valid <= 1'b0;
+    end else begin
+      stamp_valid <= class_stamp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp <= stamp_fine[38:6];
+    stamp_client <= class_client;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress <= '0;
+    end else if (stamp_valid) begin
+      if (stamp[32]) begin
+        egress[32*stamp_client +: 32] <= 32'(stamp + SECOND);
+      end else if (stamp >= SECOND) begin
+        egress[32*stamp_client +: 32] <= 32'(stamp - SECOND);
+      end else begin
+        egress[32*stamp_client +: 32] <= stamp[31:0];
+      end
+    end
+  end
+
+  assign egress_time = egress;
+
+endmodule

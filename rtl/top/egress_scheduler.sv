@@ -1,0 +1,221 @@
+module egress_scheduler (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         slot,
+  input  logic         cfg_otn_a,
+  input  logic         cfg_otn_b,
+  input  logic [14:0]  cfg_marker_spacing,
+  input  logic [1:0]   in_frame,
+  input  logic [1:0]   timed,
+  input  logic         class_read,
+  input  logic         class_commit,
+  input  logic         class_client,
+  input  logic [5:0]   class_address,
+  input  logic         class_end_frame,
+  input  logic [6:0]   a_wr_ptr,
+  input  logic [6:0]   b_wr_ptr,
+  output logic         a_rd_en,
+  output logic [5:0]   a_rd_addr,
+  output logic [6:0]   a_rd_ptr,
+  output logic         b_rd_en,
+  output logic [5:0]   b_rd_addr,
+  output logic [6:0]   b_rd_ptr,
+  input  logic [7:0]   tx_ready,
+  input  logic [199:0] tx_fill,
+  output logic [7:0]   usable,
+  output logic         issue_valid,
+  output logic [1:0]   issue_kind,
+  output logic         issue_client,
+  output logic         issue_otn,
+  output logic [2:0]   issue_group,
+  output logic [23:0]  issue_index,
+  output logic         issue_read,
+  output logic [5:0]   issue_address,
+  output logic         a_underflow,
+  output logic         b_underflow
+);
+
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_IDLE = 2'd1;
+  localparam logic [1:0] KIND_MARKER = 2'd2;
+
+  // a lane takes at most one issue in ten cycles and sees it about twelve cycles later, so two
+  // entries can be in flight beyond the mark
+  localparam logic [4:0] ETHERNET_MARK = 5'd11;
+  localparam logic [4:0] OTN_MARK = 5'd10;
+  localparam logic [4:0] LOW_MARK = 5'd4;
+
+  // longer than the decision-to-port latency, so no block sent before a transmit reset lands after it
+  localparam logic [3:0] FLUSH_CYCLES = 4'd15;
+
+  logic [7:0]   ready_held;
+  logic [1:0]   pace_held;
+  logic [1:0]   low_held;
+  logic [3:0]   flush [8];
+
+  logic [6:0]   read_pointer [2];
+  logic [2:0]   group [2];
+  logic [14:0]  round [2];
+  logic [1:0]   previous_data;
+  logic [5:0]   lane_count [40];
+
+  logic         client;
+  logic         otn;
+  logic [6:0]   level;
+  logic         client_ready;
+  logic         pace;
+  logic         low;
+  logic         marker_slot;
+  logic         closed;
+  logic         send_data;
+  logic         send_marker;
+  logic         send_idle;
+  logic         send;
+  logic         starved;
+  logic         read;
+  logic [23:0]  group_index;
+
+  // transmit status
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      pace_held[c] <= 1'b1;
+      low_held[c] <= 1'b0;
+      for (int n = 0; n < 20; n++) begin
+        if (tx_fill[100*c+5*n +: 5] > ((c == 0 ? cfg_otn_a : cfg_otn_b) ? OTN_MARK : ETHERNET_MARK)) begin
+          pace_held[c] <= 1'b0;
+        end
+        if (tx_fill[100*c+5*n +: 5] <= LOW_MARK) begin
+          low_held[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_held <= '0;
+    end else begin
+      ready_held <= tx_ready;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : partitions
+    always_ff @(posedge clk) begin
+      if (reset || !ready_held[p]) begin
+        flush[p] <= FLUSH_CYCLES;
+      end else if (flush[p] != 4'd0) begin
+        flush[p] <= flush[p] - 4'd1;
+      end
+    end
+
+    assign usable[p] = ready_held[p] && (flush[p] == 4'd0);
+  end
+
+  // decision for the client whose slot is next
+  assign client = ~slot;
+  assign otn = client ? cfg_otn_b : cfg_otn_a;
+  assign level = (client ? b_wr_ptr : a_wr_ptr) - read_pointer[client];
+  assign client_ready = client ? &usable[7:4] : &usable[3:0];
+  assign marker_slot = !otn && (round[client] == 15'd0);
+
+  assign pace = pace_held[client];
+  assign low = low_held[client];
+
+  // A block leaves only with its successor written. The fields of a message and the bytes that
+  // decide it lie within two 257-bit blocks, and the read in the next slot brings the successor
+  // to the hold stage. The last written block may leave alone once a look-ahead read has shown
+  // that no frame is open at its end. Every slot reads the next block to leave.
+  assign closed = class_read && !class_commit && (class_client == client) && !class_end_frame
+                  && (class_address == read_pointer[client][5:0]);
+  assign send_data = client_ready && pace && !marker_slot
+                     && (otn ? (level != 7'd0) : (timed[client] && ((level >= 7'd2) || (closed && level != 7'd0))));
+
+  // Idles go in only between frames, once the committed frame state is current. Until every lane
+  // of the client has returned a departure pair, idles fill the lanes and do not count as underflow.
+  assign send_marker = client_ready && pace && marker_slot;
+  assign send_idle = client_ready && pace && !otn && !marker_slot && !send_data && low
+                     && !in_frame[client] && !previous_data[client];
+  assign send = send_data || send_marker || send_idle;
+  assign starved = (send_idle && timed[client]) || (client_ready && otn && low && (level == 7'd0));
+  assign read = otn ? send_data : (level != 7'd0);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      group_index[6*i +: 6] = lane_count[20*client + 4*group[client] + i];
+    end
+  end
+
+  // per-client sequence state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer[0] <= '0;
+      read_pointer[1] <= '0;
+      group[0] <= '0;
+      group[1] <= '0;
+      round[0] <= '0;
+      round[1] <= '0;
+      previous_data <= '0;
+    end else begin
+      previous_data[client] <= send_data;
+      if (send_data) begin
+        read_pointer[client] <= read_pointer[client] + 7'd1;
+      end
+      if (!client_ready) begin
+        group[client] <= '0;
+        round[client] <= '0;
+      end else if (send && !otn) begin
+        if (group[client] == 3'd4) begin
+          group[client] <= '0;
+          round[client] <= (round[client] + 15'd1 >= cfg_marker_spacing) ? 15'd0 : round[client] + 15'd1;
+        end else begin
+          group[client] <= group[client] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // blocks written to each lane since its partition became usable, mod 64
+  for (genvar n = 0; n < 40; n++) begin : lanes
+    always_ff @(posedge clk) begin
+      if (reset || !usable[n/5]) begin
+        lane_count[n] <= '0;
+      end else if (send && !otn && (client == 1'(n / 20)) && (group[client] == 3'((n % 20) / 4))) begin
+        lane_count[n] <= lane_count[n] + 6'd1;
+      end
+    end
+  end
+
+  // issue register, valid in the client's slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= 1'b0;
+      issue_read <= 1'b0;
+      a_rd_en <= 1'b0;
+      b_rd_en <= 1'b0;
+      a_underflow <= 1'b0;
+      b_underflow <= 1'b0;
+    end else begin
+      issue_valid <= send;
+      issue_read <= read;
+      a_rd_en <= read && !client;
+      b_rd_en <= read && client;
+      a_underflow <= starved && !client;
+      b_underflow <= starved && client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_kind <= send_marker ? KIND_MARKER : (send_idle ? KIND_IDLE : KIND_DATA);
+    issue_client <= client;
+    issue_otn <= otn;
+    issue_group <= group[client];
+    issue_index <= group_index;
+    issue_address <= read_pointer[client][5:0];
+    a_rd_addr <= read_pointer[0][5:0];
+    b_rd_addr <= read_pointer[1][5:0];
+  end
+
+  assign a_rd_ptr = read_pointer[0];
+  assign b_rd_ptr = read_pointer[1];
+
+endmodule

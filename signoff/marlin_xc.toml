@@ -1,0 +1,60 @@
+include = "signoff/marlin_xc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/marlin_xc/orfs/results/asap7/marlin_xc/base/1_2_yosys.v"
+odb = "build/flow/marlin_xc/6_final.odb"
+gds = "build/flow/marlin_xc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marlin_xc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marlin_xc.sdc"]
+
+[[macro]]
+name = "lane_partition"
+lef = "build/flow/lane_partition/views/lane_partition.lef"
+gds = "build/flow/lane_partition/6_final.gds"
+lib = { slow = "build/flow/lane_partition/views/lane_partition_slow.lib", typical = "build/flow/lane_partition/views/lane_partition_typical.lib", fast = "build/flow/lane_partition/views/lane_partition_fast.lib" }
+report = "build/signoff/lane_partition/report.json"
+
+[[macro]]
+name = "tpram_128x64"
+lef = "views/tpram_128x64.lef"
+lib = { typical = "views/tpram_128x64.lib" }
+model = ["models/tpram_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[power]
+macro_mw.tpram_128x64 = 2.0
+macro_mw.fakeram7_64x256 = 3.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n_a", "tx_rst_n_b", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n_a", "tx_rst_n_b", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchroniser released during scan shift"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by case analysis in each mode and set by the tester before a test starts"

@@ -1,0 +1,251 @@
+`timescale 1ns/1ps
+module client_receiver #(
+  parameter int CLIENT = 0
+) (
+  input logic tx_clk,
+  input logic [255:0] serdes
+);
+  import bench_pkg::*;
+
+  localparam int STREAMS = 20;
+
+  bit enabled;
+  bit otn;
+  longint serial [4];
+  real last_edge;
+  real period;
+
+  // per stream (serdes lane * 5 + bit slot)
+  bit locked [STREAMS];
+  int lane_id [STREAMS];
+  logic [127:0] window [STREAMS];
+  logic [127:0] gather [STREAMS];
+  int count [STREAMS];
+  real first_time [STREAMS];
+  int since_marker [STREAMS];
+  logic [7:0] parity [STREAMS];
+  int next_frame [STREAMS];
+  int next_chunk [STREAMS];
+
+  // per logical lane, Ethernet
+  logic [66:0] lane_queue [LANES][$];
+  real lane_time [LANES][$];
+  bit lane_seen [LANES];
+  bit aligned;
+  int alignments;
+  int marker_rows;
+  int streams_locked;
+  int losses;
+  int settle;
+  int markers_in_frames;
+  int markers_in_headers;
+
+  descrambler unscramble;
+  frame_decoder decoder;
+
+  initial begin
+    unscramble = new();
+    decoder = new(SIDE_TX, CLIENT);
+  end
+
+  function automatic void lose(int s, string message);
+    if (in_window(CLIENT, $realtime, SIDE_TX)) begin
+      losses++;
+      locked[s] = 0;
+      aligned = 0;
+      decoder.reset();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_queue[lane].delete();
+        lane_time[lane].delete();
+      end
+    end else
+      fail($sformatf("client %s serdes_tx%0d slot %0d: %s", CLIENT == 0 ? "a" : "b", 4 * CLIENT + s / 5, s % 5, message));
+  endfunction
+
+  function automatic void claim(int s, int lane);
+    if (lane / 5 != s / 5)
+      fail($sformatf("client %s: logical lane %0d found on serdes_tx%0d", CLIENT == 0 ? "a" : "b", lane, 4 * CLIENT + s / 5));
+    for (int other = 0; other < STREAMS; other++)
+      if (other != s && locked[other] && lane_id[other] == lane)
+        fail($sformatf("client %s: logical lane %0d on two slots", CLIENT == 0 ? "a" : "b", lane));
+    lane_id[s] = lane;
+    locked[s] = 1;
+    streams_locked++;
+  endfunction
+
+  // Ethernet lanes: find the marker, then follow blocks and check every marker and its parity
+  function automatic void ethernet_bit(int s, bit value, real t);
+    int lane;
+    logic [65:0] block;
+    if (!locked[s]) begin
+      window[s] = {value, window[s][127:1]};
+      if (window[s][63:62] == 2'b01) begin
+        block = window[s][127:62];
+        lane = marker_lane(block);
+        if (lane >= 0) begin
+          claim(s, lane);
+          since_marker[s] = 0;
+          parity[s] = block_parity(block);
+          count[s] = 0;
+          lane_queue[lane].push_back({1'b1, block});
+          lane_time[lane].push_back(t);
+        end
+      end
+      return;
+    end
+    gather[s][count[s]] = value;
+    if (count[s] == 2)
+      first_time[s] = t;
+    count[s]++;
+    if (count[s] < 66)
+      return;
+    count[s] = 0;
+    block = gather[s][65:0];
+    lane = marker_lane(block);
+    since_marker[s]++;
+    if (since_marker[s] == marker_spacing) begin
+      if (lane != lane_id[s])
+        lose(s, $sformatf("no alignment marker of lane %0d after %0d blocks", lane_id[s], marker_spacing));
+      else if (block[33:26] != parity[s] || block[65:58] != ~parity[s])
+        fail($sformatf("client %s lane %0d: marker parity %02x, expected %02x", CLIENT == 0 ? "a" : "b", lane, block[33:26], parity[s]));
+      since_marker[s] = 0;
+      parity[s] = block_parity(block);
+      lane_queue[lane_id[s]].push_back({1'b1, block});
+      lane_time[lane_id[s]].push_back(first_time[s]);
+      return;
+    end
+    if (lane >= 0)
+      lose(s, $sformatf("alignment marker of lane %0d after %0d blocks", lane, since_marker[s]));
+    if (block[1:0] == 2'b00 || block[1:0] == 2'b11)
+      lose(s, $sformatf("invalid sync header on lane %0d", lane_id[s]));
+    parity[s] = parity[s] ^ block_parity(block);
+    lane_queue[lane_id[s]].push_back({1'b0, block});
+    lane_time[lane_id[s]].push_back(first_time[s]);
+  endfunction
+
+  // lanes to client stream, dropping the marker rows
+  function automatic void ethernet_assemble();
+    logic [66:0] head;
+    logic [65:0] block;
+    int markers;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_queue[lane].size() == 0)
+        return;
+    if (!aligned) begin
+      markers = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (lane_queue[lane].size() > 0 && !lane_queue[lane][0][66]) begin
+          lane_queue[lane].delete(0);
+          lane_time[lane].delete(0);
+        end
+        if (lane_queue[lane].size() > 0)
+          markers++;
+      end
+      if (markers < LANES)
+        return;
+      aligned = 1;
+      alignments++;
+      settle = 1;
+      decoder.reset();
+    end
+    while (1) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() == 0)
+          return;
+      markers = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        markers += int'(lane_queue[lane][0][66]);
+      if (markers == LANES) begin
+        marker_rows++;
+        if (decoder.in_frame) begin
+          markers_in_frames++;
+          if (decoder.bytes.size() < 48)
+            markers_in_headers++;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_queue[lane].delete(0);
+          lane_time[lane].delete(0);
+        end
+        continue;
+      end
+      if (markers != 0) begin
+        lose(0, "alignment markers not on all lanes together");
+        return;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        head = lane_queue[lane][0];
+        lane_queue[lane].delete(0);
+        block = head[65:0];
+        block[65:2] = unscramble.run(block[65:2]);
+        if (settle == 0)
+          decoder.push(block, lane_time[lane][0]);
+        lane_time[lane].delete(0);
+      end
+      if (settle > 0)
+        settle--;
+    end
+  endfunction
+
+  function automatic void next_on_lane(int s);
+    next_chunk[s] += LANES;
+    if (next_chunk[s] >= 1020) begin
+      next_frame[s] = (next_frame[s] + 1) % 65536;
+      next_chunk[s] = ((lane_id[s] - next_frame[s]) % LANES + LANES) % LANES;
+    end
+  endfunction
+
+  // OTN lanes: every chunk names its frame and number, so each is checked where it stands
+  function automatic void otn_bit(int s, bit value);
+    int frame;
+    int chunk;
+    if (!locked[s]) begin
+      window[s] = {value, window[s][127:1]};
+      if (window[s][23:0] == otn_chunk(1, 1) [23:0] && otn_identify(window[s], frame, chunk)) begin
+        if (window[s] == otn_chunk(frame, chunk)) begin
+          claim(s, (frame + chunk) % LANES);
+          next_frame[s] = frame;
+          next_chunk[s] = chunk;
+          next_on_lane(s);
+          count[s] = 0;
+          otn_chunks_checked[CLIENT][SIDE_TX]++;
+        end
+      end
+      return;
+    end
+    gather[s][count[s]] = value;
+    count[s]++;
+    if (count[s] < 128)
+      return;
+    count[s] = 0;
+    if (gather[s] != otn_chunk(next_frame[s], next_chunk[s])) begin
+      lose(s, $sformatf("chunk %0d of frame %0d wrong on lane %0d", next_chunk[s], next_frame[s], lane_id[s]));
+      return;
+    end
+    otn_chunks_checked[CLIENT][SIDE_TX]++;
+    next_on_lane(s);
+  endfunction
+
+  always @(posedge tx_clk) begin
+    logic [63:0] word;
+    int s;
+    if (last_edge > 0.0)
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+    if (enabled && period > 0.0) begin
+      for (int j = 0; j < 4; j++) begin
+        word = serdes[64 * j +: 64];
+        for (int i = 0; i < 64; i++) begin
+          s = 5 * j + int'((serial[j] + i) % 5);
+          if (otn)
+            otn_bit(s, word[i]);
+          else
+            ethernet_bit(s, word[i], $realtime - period + real'(i) * period / 64.0);
+        end
+        serial[j] += 64;
+      end
+      if (!otn)
+        ethernet_assemble();
+    end
+  end
+
+endmodule

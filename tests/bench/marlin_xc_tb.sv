@@ -1,0 +1,1171 @@
+`timescale 1ns/1ps
+module marlin_xc_tb;
+  import bench_pkg::*;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] MARKER_SPACING = 12'h008;
+  localparam logic [11:0] STATUS_A = 12'h010;
+  localparam logic [11:0] STATUS_B = 12'h014;
+  localparam logic [11:0] TOD_INC_FRAC = 12'h020;
+  localparam logic [11:0] TOD_INC_NS = 12'h024;
+  localparam logic [11:0] TOD_SEC_HI = 12'h028;
+  localparam logic [11:0] TOD_SEC_LO = 12'h02C;
+  localparam logic [11:0] TOD_NS = 12'h030;
+  localparam logic [11:0] TOD_ADJUST = 12'h034;
+  localparam logic [11:0] TOD_COMMAND = 12'h038;
+  localparam logic [11:0] PTP_STAMPED_A = 12'h040;
+  localparam logic [11:0] PTP_CORRECTED_A = 12'h048;
+  localparam logic [11:0] LAST_SEQUENCE_A = 12'h050;
+  localparam logic [11:0] LAST_EGRESS_A = 12'h054;
+  localparam logic [11:0] MAP_OVERFLOW_A = 12'h060;
+  localparam logic [11:0] ALIGN_LOSS_A = 12'h080;
+
+  localparam real OTN_PERIOD = 2.289;
+  localparam real ETHERNET_PERIOD = 2.4826;
+
+  // clocks and resets
+  wire core_clk;
+  wire apb_clk;
+  wire [7:0] rx_clk;
+  wire tx_clk_a;
+  wire tx_clk_b;
+  logic scan_clk = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [71:0] scan_in = '0;
+  wire [71:0] scan_out;
+  logic core_rst_n = 0;
+  logic [7:0] rx_rst_n = '0;
+  logic tx_rst_n_a = 0;
+  logic tx_rst_n_b = 0;
+  logic apb_rst_n = 0;
+
+  bench_clock core_clock (.clk(core_clk));
+  bench_clock apb_clock (.clk(apb_clk));
+  bench_clock tx_clock_a (.clk(tx_clk_a));
+  bench_clock tx_clock_b (.clk(tx_clk_b));
+  for (genvar n = 0; n < 8; n++) begin : rx_clock
+    bench_clock generator (.clk(rx_clk[n]));
+  end
+
+  // lanes
+  wire [255:0] rx_a;
+  wire [255:0] rx_b;
+  wire [63:0] serdes_tx [8];
+
+  client_source #(.CLIENT(0)) source_a (.rx_clk(rx_clk[3:0]), .serdes(rx_a));
+  client_source #(.CLIENT(1)) source_b (.rx_clk(rx_clk[7:4]), .serdes(rx_b));
+  client_receiver #(.CLIENT(0)) receiver_a (.tx_clk(tx_clk_a), .serdes({serdes_tx[3], serdes_tx[2], serdes_tx[1], serdes_tx[0]}));
+  client_receiver #(.CLIENT(1)) receiver_b (.tx_clk(tx_clk_b), .serdes({serdes_tx[7], serdes_tx[6], serdes_tx[5], serdes_tx[4]}));
+
+  // framer
+  wire [8:0] map_a_count;
+  wire map_a_row_start;
+  wire [256:0] map_a_data;
+  wire [8:0] map_a_offset;
+  wire [6:0] map_a_level;
+  wire map_a_fail;
+  wire [256:0] demap_a_data;
+  wire [8:0] demap_a_count;
+  wire demap_a_row_start;
+  wire [8:0] demap_a_offset;
+  wire [6:0] demap_a_level;
+  wire [8:0] map_b_count;
+  wire map_b_row_start;
+  wire [256:0] map_b_data;
+  wire [8:0] map_b_offset;
+  wire [6:0] map_b_level;
+  wire map_b_fail;
+  wire [256:0] demap_b_data;
+  wire [8:0] demap_b_count;
+  wire demap_b_row_start;
+  wire [8:0] demap_b_offset;
+  wire [6:0] demap_b_level;
+
+  framer_model #(.CLIENT(0)) framer_a (
+    .core_clk(core_clk),
+    .map_count(map_a_count),
+    .map_row_start(map_a_row_start),
+    .map_data(map_a_data),
+    .map_offset(map_a_offset),
+    .map_level(map_a_level),
+    .map_fail(map_a_fail),
+    .demap_data(demap_a_data),
+    .demap_count(demap_a_count),
+    .demap_row_start(demap_a_row_start),
+    .demap_offset(demap_a_offset),
+    .demap_level(demap_a_level)
+  );
+
+  framer_model #(.CLIENT(1)) framer_b (
+    .core_clk(core_clk),
+    .map_count(map_b_count),
+    .map_row_start(map_b_row_start),
+    .map_data(map_b_data),
+    .map_offset(map_b_offset),
+    .map_level(map_b_level),
+    .map_fail(map_b_fail),
+    .demap_data(demap_b_data),
+    .demap_count(demap_b_count),
+    .demap_row_start(demap_b_row_start),
+    .demap_offset(demap_b_offset),
+    .demap_level(demap_b_level)
+  );
+
+  // apb
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  apb_master apb (
+    .apb_clk(apb_clk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  marlin_xc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_clk4(rx_clk[4]),
+    .rx_clk5(rx_clk[5]),
+    .rx_clk6(rx_clk[6]),
+    .rx_clk7(rx_clk[7]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_rst_n4(rx_rst_n[4]),
+    .rx_rst_n5(rx_rst_n[5]),
+    .rx_rst_n6(rx_rst_n[6]),
+    .rx_rst_n7(rx_rst_n[7]),
+    .serdes_rx_data0(rx_a[63:0]),
+    .serdes_rx_data1(rx_a[127:64]),
+    .serdes_rx_data2(rx_a[191:128]),
+    .serdes_rx_data3(rx_a[255:192]),
+    .serdes_rx_data4(rx_b[63:0]),
+    .serdes_rx_data5(rx_b[127:64]),
+    .serdes_rx_data6(rx_b[191:128]),
+    .serdes_rx_data7(rx_b[255:192]),
+    .tx_clk_a(tx_clk_a),
+    .tx_clk_b(tx_clk_b),
+    .tx_rst_n_a(tx_rst_n_a),
+    .tx_rst_n_b(tx_rst_n_b),
+    .serdes_tx_data0(serdes_tx[0]),
+    .serdes_tx_data1(serdes_tx[1]),
+    .serdes_tx_data2(serdes_tx[2]),
+    .serdes_tx_data3(serdes_tx[3]),
+    .serdes_tx_data4(serdes_tx[4]),
+    .serdes_tx_data5(serdes_tx[5]),
+    .serdes_tx_data6(serdes_tx[6]),
+    .serdes_tx_data7(serdes_tx[7]),
+    .framer_map_a_count(map_a_count),
+    .framer_map_b_count(map_b_count),
+    .framer_map_a_row_start(map_a_row_start),
+    .framer_map_b_row_start(map_b_row_start),
+    .framer_map_a_data(map_a_data),
+    .framer_map_b_data(map_b_data),
+    .framer_map_a_offset(map_a_offset),
+    .framer_map_b_offset(map_b_offset),
+    .framer_map_a_level(map_a_level),
+    .framer_map_b_level(map_b_level),
+    .framer_map_a_fail(map_a_fail),
+    .framer_map_b_fail(map_b_fail),
+    .framer_demap_a_data(demap_a_data),
+    .framer_demap_b_data(demap_b_data),
+    .framer_demap_a_count(demap_a_count),
+    .framer_demap_b_count(demap_b_count),
+    .framer_demap_a_row_start(demap_a_row_start),
+    .framer_demap_b_row_start(demap_b_row_start),
+    .framer_demap_a_offset(demap_a_offset),
+    .framer_demap_b_offset(demap_b_offset),
+    .framer_demap_a_level(demap_a_level),
+    .framer_demap_b_level(demap_b_level),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test;
+  int seed;
+  real core_period = 1.0;
+  real rx_period [2];
+  bit feeding [2];
+  bit follow_level [2];
+  real tx_nominal [2];
+  int next_id;
+  int mix [2];
+  int case_cursor [2];
+  bit between [2];
+  frame_item templates [2][$];
+  real aligned_time [2];
+  real stop_time;
+  real wobble_ppm;
+  logic [31:0] value;
+
+  // frame supply
+  function automatic frame_item copy_item(frame_item template, int client);
+    frame_item item;
+    item = new();
+    item.id = next_id++;
+    item.client = client;
+    item.gap = template.gap;
+    item.data = template.data;
+    item.kind = template.kind;
+    item.reserved_at = template.reserved_at;
+    item.correction_at = template.correction_at;
+    item.checksum_at = template.checksum_at;
+    item.fcs_good = template.fcs_good;
+    item.error_at = template.error_at;
+    item.align = template.align;
+    return item;
+  endfunction
+
+  function automatic frame_item random_frame(int client, int length, bit good);
+    frame_item item;
+    item = new();
+    item.id = next_id++;
+    item.client = client;
+    item.gap = 1 + $urandom % 4;
+    item.kind = 0;
+    item.reserved_at = -1;
+    item.correction_at = -1;
+    item.checksum_at = -1;
+    item.error_at = -1;
+    for (int i = 0; i < 6; i++)
+      item.data.push_back(8'h02 + 8'(i));
+    for (int i = 0; i < 6; i++)
+      item.data.push_back(8'($urandom));
+    item.data.push_back(8'h88);
+    item.data.push_back(8'hB5);
+    for (int i = 14; i < length - 4; i++)
+      item.data.push_back(8'($urandom));
+    fcs_append(item.data);
+    if (!good)
+      item.data[item.data.size() - 2] ^= 8'h01;
+    item.fcs_good = good;
+    return item;
+  endfunction
+
+  function automatic bit parse_hex(string text, ref byte unsigned data[$]);
+    int digit;
+    byte unsigned value;
+    data.delete();
+    for (int i = 0; i + 1 < text.len(); i += 2) begin
+      value = 0;
+      for (int k = 0; k < 2; k++) begin
+        digit = text.getc(i + k);
+        if (digit >= "0" && digit <= "9")
+          value = value * 16 + byte'(digit - "0");
+        else if (digit >= "a" && digit <= "f")
+          value = value * 16 + byte'(digit - "a" + 10);
+        else
+          return 0;
+      end
+      data.push_back(value);
+    end
+    return data.size() > 0;
+  endfunction
+
+  function automatic bit next_line(int file, output string line);
+    line = "";
+    while ($fgets(line, file) > 0)
+      if (line.len() > 1 && line.getc(0) != "#")
+        return 1;
+    return 0;
+  endfunction
+
+  // NAME.frames and NAME.expect, one frame per line after the title line
+  task automatic load_case(string name);
+    int frames;
+    int outcomes;
+    string line;
+    string outcome;
+    string client;
+    string hex;
+    int gap;
+    int kind;
+    int reserved_at;
+    int correction_at;
+    int checksum_at;
+    int fcs_good;
+    int count;
+    bit first [2];
+    frame_item item;
+    frames = $fopen({name, ".frames"}, "r");
+    outcomes = $fopen({name, ".expect"}, "r");
+    if (frames == 0 || outcomes == 0) begin
+      fail($sformatf("cannot open %s.frames and %s.expect", name, name));
+      return;
+    end
+    count = 0;
+    first[0] = 1;
+    first[1] = 1;
+    while (next_line(frames, line)) begin
+      if ($sscanf(line, "%s %d %s", client, gap, hex) != 3 || (client != "a" && client != "b")) begin
+        fail($sformatf("%s.frames: frame %0d not understood", name, count + 1));
+        break;
+      end
+      if (!next_line(outcomes, outcome) || $sscanf(outcome, "%d %d %d %d %d", kind, reserved_at, correction_at, checksum_at, fcs_good) != 5) begin
+        fail($sformatf("%s.expect: line for frame %0d missing or not understood", name, count + 1));
+        break;
+      end
+      item = new();
+      item.client = client == "a" ? 0 : 1;
+      item.gap = gap;
+      item.kind = kind;
+      item.reserved_at = reserved_at;
+      item.correction_at = correction_at;
+      item.checksum_at = checksum_at;
+      item.fcs_good = fcs_good != 0;
+      item.error_at = -1;
+      item.align = first[item.client];
+      first[item.client] = 0;
+      if (!parse_hex(hex, item.data)) begin
+        fail($sformatf("%s.frames: frame %0d has bad hex", name, count + 1));
+        break;
+      end
+      if (fcs_valid(item.data) != item.fcs_good)
+        fail($sformatf("%s: frame %0d FCS does not match FCS_GOOD", name, count + 1));
+      templates[item.client].push_back(item);
+      count++;
+    end
+    if (next_line(outcomes, outcome))
+      fail($sformatf("%s.expect has more lines than %s.frames", name, name));
+    $fclose(frames);
+    $fclose(outcomes);
+    if (count == 0)
+      fail($sformatf("%s: no frames", name));
+  endtask
+
+  task automatic load_cases(string names);
+    string list;
+    int from;
+    if ($value$plusargs("cases=%s", list))
+      names = list;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        if (i > from)
+          load_case({"tests/cases/", names.substr(from, i - 1)});
+        from = i + 1;
+      end
+    $display("cases %s: %0d frames for client a, %0d for client b", names, templates[0].size(), templates[1].size());
+  endtask
+
+  // mix 0: random frames, 1: the cases, each file's frames back to back, 2: errored frames between the files
+  function automatic frame_item next_frame(int client);
+    frame_item template;
+    frame_item item;
+    if (mix[client] == 0 || templates[client].size() == 0)
+      return random_frame(client, 64 + $urandom % 400, 1);
+    template = templates[client][case_cursor[client] % templates[client].size()];
+    if (template.align && !between[client]) begin
+      between[client] = 1;
+      if (mix[client] == 2 && $urandom % 2 == 0) begin
+        item = random_frame(client, 64 + $urandom % 200, 1);
+        item.error_at = 8 * (1 + $urandom % 5);
+        return item;
+      end
+      if (mix[client] == 2)
+        return random_frame(client, 64 + $urandom % 100, 0);
+      if ($urandom % 2 == 0)
+        return random_frame(client, 64 + $urandom % 300, 1);
+    end
+    between[client] = 0;
+    case_cursor[client]++;
+    return copy_item(template, client);
+  endfunction
+
+  task automatic feed(int client);
+    while (feeding[client]) begin
+      if (client == 0 && source_a.backlog() < 2)
+        source_a.send(next_frame(0));
+      if (client == 1 && source_b.backlog() < 2)
+        source_b.send(next_frame(1));
+      #(20.0);
+    end
+  endtask
+
+  // pick lane order, skew and clock phases of one client
+  task automatic place_lanes(int client, real skew_ns);
+    int order [LANES];
+    int pick;
+    int swap;
+    real skew [4];
+    for (int lane = 0; lane < LANES; lane++)
+      order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      pick = $urandom % (lane + 1);
+      swap = order[lane];
+      order[lane] = order[pick];
+      order[pick] = swap;
+    end
+    for (int j = 0; j < 4; j++)
+      skew[j] = skew_ns * real'($urandom % 1000) / 1000.0;
+    if (skew_ns > 0.0) begin
+      pick = $urandom % 4;
+      skew[pick] = 0.0;
+      skew[(pick + 1 + $urandom % 3) % 4] = skew_ns;
+    end
+    if (client == 0) begin
+      source_a.set_lanes(order);
+      for (int j = 0; j < 4; j++)
+        source_a.skew_bits[j] = longint'(skew[j] * 64.0 / rx_period[0]);
+    end else begin
+      source_b.set_lanes(order);
+      for (int j = 0; j < 4; j++)
+        source_b.skew_bits[j] = longint'(skew[j] * 64.0 / rx_period[1]);
+    end
+    $display("client %s lanes %p, skew %0.1f %0.1f %0.1f %0.1f ns", client == 0 ? "a" : "b", order, skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
+  function automatic void set_rx_period(int client, real period);
+    rx_period[client] = period;
+    for (int j = 0; j < 4; j++)
+      case (4 * client + j)
+        0: rx_clock[0].generator.period_ns = period;
+        1: rx_clock[1].generator.period_ns = period;
+        2: rx_clock[2].generator.period_ns = period;
+        3: rx_clock[3].generator.period_ns = period;
+        4: rx_clock[4].generator.period_ns = period;
+        5: rx_clock[5].generator.period_ns = period;
+        6: rx_clock[6].generator.period_ns = period;
+        default: rx_clock[7].generator.period_ns = period;
+      endcase
+  endfunction
+
+  function automatic real client_bits_per_cycle(int client, real period);
+    real bits;
+    bits = 256.0 / period;
+    if (otn_mode[client])
+      return bits * 257.0 / 256.0 * core_period;
+    return bits * 257.0 / 264.0 * (1.0 - 1.0 / real'(marker_spacing)) * core_period;
+  endfunction
+
+  // protocol, rates and lanes of both clients; resets stay asserted
+  task automatic configure(bit otn_a, bit otn_b, int spacing, real skew_a, real skew_b, real ppm_a, real ppm_b);
+    otn_mode[0] = otn_a;
+    otn_mode[1] = otn_b;
+    marker_spacing = spacing;
+    source_a.otn = otn_a;
+    source_b.otn = otn_b;
+    receiver_a.otn = otn_a;
+    receiver_b.otn = otn_b;
+    framer_a.otn = otn_a;
+    framer_b.otn = otn_b;
+    set_rx_period(0, (otn_a ? OTN_PERIOD : ETHERNET_PERIOD) * (1.0 - ppm_a * 1.0e-6));
+    set_rx_period(1, (otn_b ? OTN_PERIOD : ETHERNET_PERIOD) * (1.0 - ppm_b * 1.0e-6));
+    tx_nominal[0] = otn_a ? OTN_PERIOD : ETHERNET_PERIOD;
+    tx_nominal[1] = otn_b ? OTN_PERIOD : ETHERNET_PERIOD;
+    tx_clock_a.period_ns = rx_period[0];
+    tx_clock_b.period_ns = rx_period[1];
+    follow_level[0] = 1;
+    follow_level[1] = 1;
+    framer_a.nominal = client_bits_per_cycle(0, rx_period[0]);
+    framer_b.nominal = client_bits_per_cycle(1, rx_period[1]);
+    place_lanes(0, skew_a);
+    place_lanes(1, skew_b);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic tod_set(longint sec, longint ns);
+    apb.write(TOD_SEC_HI, 32'(sec >> 32));
+    apb.write(TOD_SEC_LO, 32'(sec));
+    apb.write(TOD_NS, 32'(ns));
+    apb.write(TOD_COMMAND, 32'h1);
+    tod_epoch(apb.access_time, sec, real'(ns), int'((apb.done_time - apb.access_time) / core_period) + 2, apb.done_time + 10.0);
+  endtask
+
+  // reset release order: apb, configuration, core, transmit, receive
+  task automatic bring_up(bit otn_a, bit otn_b);
+    real release_time;
+    #(25.0);
+    apb_rst_n = 1;
+    apb.write(CONTROL, 32'h30 | {30'h0, otn_b, otn_a});
+    apb.write(MARKER_SPACING, 32'(marker_spacing));
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1;
+    release_time = $realtime;
+    tod_epoch(release_time, 0, 0.0, 12, release_time + 20.0);
+    wait_core(20);
+    tx_rst_n_a = 1;
+    tx_rst_n_b = 1;
+    receiver_a.enabled = 1;
+    receiver_b.enabled = 1;
+    framer_a.enabled = 1;
+    framer_b.enabled = 1;
+    source_a.running = 1;
+    source_b.running = 1;
+    wait_core(10);
+    rx_rst_n = 8'hFF;
+    for (int client = 0; client < 2; client++)
+      open_window(client, 0.0, 1.0e12, 3);
+  endtask
+
+  task automatic wait_aligned(real limit_ns);
+    real start;
+    start = $realtime;
+    while ((map_a_fail || map_b_fail) && $realtime - start < limit_ns)
+      wait_core(50);
+    if (map_a_fail || map_b_fail)
+      fail($sformatf("clients not aligned within %0.0f ns (fail a %0d, b %0d)", limit_ns, map_a_fail, map_b_fail));
+    aligned_time[0] = $realtime;
+    aligned_time[1] = $realtime;
+    close_window(0, $realtime + 2000.0);
+    close_window(1, $realtime + 2000.0);
+    $display("aligned at %0.0f ns", $realtime);
+  endtask
+
+  task automatic start_traffic();
+    feeding[0] = 1;
+    feeding[1] = 1;
+    fork
+      feed(0);
+      feed(1);
+    join_none
+  endtask
+
+  // every frame sent outside a disruption must have been seen at both places
+  task automatic drain_and_check(real drain_ns);
+    frame_item item;
+    int missing;
+    stop_time = $realtime;
+    feeding[0] = 0;
+    feeding[1] = 0;
+    #(drain_ns);
+    for (int client = 0; client < 2; client++) begin
+      if (otn_mode[client])
+        continue;
+      missing = 0;
+      for (int i = 0; i < sent_count(client); i++) begin
+        item = sent_at(client, i);
+        if (item.error_at >= 0 || item.start_time > stop_time)
+          continue;
+        if (!item.map_seen && !in_window(client, item.start_time, SIDE_MAP))
+          missing++;
+        if (!item.tx_seen && !in_window(client, item.start_time, SIDE_TX))
+          missing++;
+      end
+      if (missing > 0)
+        fail($sformatf("client %s: %0d frames not seen at the framer or at serdes_tx", client == 0 ? "a" : "b", missing));
+      $display("client %s: %0d frames sent, %0d checked at the framer, %0d at serdes_tx, %0d dropped in disruptions, %0d stamps, %0d residence times",
+               client == 0 ? "a" : "b", sent_count(client), frames_checked[client][SIDE_MAP], frames_checked[client][SIDE_TX],
+               frames_dropped[client][SIDE_TX], stamps_checked[client], residences_checked[client]);
+    end
+  endtask
+
+  task automatic expect_frames(int client, int minimum);
+    if (frames_checked[client][SIDE_TX] < minimum || frames_checked[client][SIDE_MAP] < minimum)
+      fail($sformatf("client %s: only %0d frames at the framer and %0d at serdes_tx, expected at least %0d", client == 0 ? "a" : "b",
+                     frames_checked[client][SIDE_MAP], frames_checked[client][SIDE_TX], minimum));
+  endtask
+
+  task automatic expect_chunks(int client, int minimum);
+    $display("client %s: %0d OTN chunks checked at the framer, %0d at serdes_tx", client == 0 ? "a" : "b", otn_chunks_checked[client][SIDE_MAP], otn_chunks_checked[client][SIDE_TX]);
+    if (otn_chunks_checked[client][SIDE_MAP] < minimum || otn_chunks_checked[client][SIDE_TX] < minimum)
+      fail($sformatf("client %s: too few OTN chunks checked, expected at least %0d", client == 0 ? "a" : "b", minimum));
+  endtask
+
+  task automatic expect_zero(logic [11:0] address, string name);
+    logic [31:0] data;
+    apb.read(address, data);
+    if (data != 0)
+      fail($sformatf("%s reads %0d, expected 0", name, data));
+  endtask
+
+  task automatic clear_fault_counters();
+    logic [31:0] data;
+    for (int i = 0; i < 8; i++)
+      apb.read(MAP_OVERFLOW_A + 12'(4 * i), data);
+  endtask
+
+  task automatic expect_no_faults();
+    expect_zero(MAP_OVERFLOW_A, "MAP_OVERFLOW_A");
+    expect_zero(MAP_OVERFLOW_A + 12'h4, "MAP_UNDERFLOW_A");
+    expect_zero(MAP_OVERFLOW_A + 12'h8, "DEMAP_OVERFLOW_A");
+    expect_zero(MAP_OVERFLOW_A + 12'hC, "DEMAP_UNDERFLOW_A");
+    expect_zero(MAP_OVERFLOW_A + 12'h10, "MAP_OVERFLOW_B");
+    expect_zero(MAP_OVERFLOW_A + 12'h14, "MAP_UNDERFLOW_B");
+    expect_zero(MAP_OVERFLOW_A + 12'h18, "DEMAP_OVERFLOW_B");
+    expect_zero(MAP_OVERFLOW_A + 12'h1C, "DEMAP_UNDERFLOW_B");
+  endtask
+
+  longint core_cycles;
+  always @(posedge core_clk)
+    core_cycles++;
+
+  task automatic wait_until_sent(int client, int rounds, real limit_ns);
+    real start;
+    start = $realtime;
+    while (case_cursor[client] < rounds * templates[client].size() && $realtime - start < limit_ns)
+      #(200.0);
+  endtask
+
+  task automatic wait_fail(int client, bit level, real limit_ns, string what);
+    real start;
+    start = $realtime;
+    while ((client == 0 ? map_a_fail : map_b_fail) != level && $realtime - start < limit_ns)
+      wait_core(10);
+    if ((client == 0 ? map_a_fail : map_b_fail) != level)
+      fail($sformatf("client %s: framer_map fail not %0d within %0.0f ns after %s", client == 0 ? "a" : "b", level, limit_ns, what));
+  endtask
+
+  task automatic wait_receiver(int client, real limit_ns, string what);
+    real start;
+    start = $realtime;
+    while (!(client == 0 ? receiver_a.aligned : receiver_b.aligned) && $realtime - start < limit_ns)
+      wait_core(20);
+    if (!(client == 0 ? receiver_a.aligned : receiver_b.aligned))
+      fail($sformatf("client %s: serdes_tx lanes not aligned within %0.0f ns after %s", client == 0 ? "a" : "b", limit_ns, what));
+  endtask
+
+  // until client a's source is inside a PTP event message
+  task automatic wait_for_message();
+    real start;
+    start = $realtime;
+    while ($realtime - start < 20000.0) begin
+      if (source_a.current != null && source_a.current.kind == 1 && source_a.position > 0)
+        return;
+      #(1.0);
+    end
+    fail("no PTP message to cut");
+  endtask
+
+  // both clients OTU4 at line rate
+  task automatic run_workload();
+    longint blocks_start;
+    longint blocks_end;
+    longint cycles_start;
+    int level_start;
+    real figure;
+    configure(1, 1, 64, 0.0, 0.0, 0.0, 0.0);
+    bring_up(1, 1);
+    wait_aligned(90000.0);
+    #(4000.0);
+    blocks_start = framer_a.blocks_taken + framer_b.blocks_taken;
+    level_start = int'(map_a_level) + int'(map_b_level);
+    cycles_start = core_cycles;
+    #(12000.0);
+    blocks_end = framer_a.blocks_taken + framer_b.blocks_taken;
+    figure = (real'(blocks_end - blocks_start) + real'(int'(map_a_level) + int'(map_b_level) - level_start)) / real'(core_cycles - cycles_start);
+    $display("FIGURE blocks_per_cycle %0.4f", figure);
+    if (figure < 0.87)
+      fail($sformatf("ingress carries %0.4f blocks per cycle, below 0.87", figure));
+    expect_chunks(0, 8000);
+    expect_chunks(1, 8000);
+  endtask
+
+  // Ethernet PTP cases, framer rate gaps, short marker spacing
+  task automatic run_ptp();
+    configure(0, 0, 64, 60.0, 25.0, 0.0, 0.0);
+    wobble_ppm = 150.0;
+    framer_a.gap_cycles = 14;
+    framer_b.gap_cycles = 6;
+    framer_a.demap_gap_cycles = 10;
+    framer_b.demap_gap_cycles = 18;
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan,r5_l2_delay_req_slot3,r5_udp_sync_90,bench_ptp");
+    bring_up(0, 0);
+    wait_aligned(20000.0);
+    tod_set(3, 250000000);
+    mix[0] = 1;
+    mix[1] = 1;
+    start_traffic();
+    wait_until_sent(0, 3, 60000.0);
+    wait_until_sent(1, 3, 20000.0);
+    drain_and_check(5000.0);
+    expect_frames(0, 3 * templates[0].size());
+    expect_frames(1, 3 * templates[1].size());
+    for (int client = 0; client < 2; client++)
+      if (stamps_checked[client] == 0 || residences_checked[client] == 0)
+        fail($sformatf("client %s: no PTP message checked", client == 0 ? "a" : "b"));
+    $display("worst residence error %0.3f ns, marker rows inside message headers %0d and %0d", worst_residence_error, receiver_a.markers_in_headers, receiver_b.markers_in_headers);
+    if (receiver_a.markers_in_headers + receiver_b.markers_in_headers == 0)
+      fail("no marker row fell inside a frame header at serdes_tx");
+  endtask
+
+  // 180 ns of skew on both clients, one of each protocol
+  task automatic run_skew();
+    bit otn_a;
+    otn_a = seed % 2 == 0;
+    configure(otn_a, !otn_a, 128, 180.0, 180.0, 0.0, 0.0);
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    bring_up(otn_a, !otn_a);
+    wait_aligned(90000.0);
+    tod_set(11, 5000000);
+    mix[otn_a ? 1 : 0] = 1;
+    feeding[otn_a ? 1 : 0] = 1;
+    fork
+      feed(otn_a ? 1 : 0);
+    join_none
+    #(12000.0);
+    drain_and_check(4000.0);
+    expect_frames(otn_a ? 1 : 0, 40);
+    expect_chunks(otn_a ? 0 : 1, 6000);
+  endtask
+
+  // one lane of client a broken and restored
+  task automatic run_lockloss();
+    configure(0, 0, 64, 40.0, 40.0, 0.0, 0.0);
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    bring_up(0, 0);
+    wait_aligned(20000.0);
+    tod_set(5, 0);
+    apb.read(ALIGN_LOSS_A, value);
+    apb.read(ALIGN_LOSS_A + 12'h4, value);
+    mix[0] = 1;
+    mix[1] = 1;
+    start_traffic();
+    #(3000.0);
+    open_window(0, $realtime - 1000.0, 1.0e12, 3);
+    source_a.broken[2] = 1;
+    wait_fail(0, 1, 4000.0, "a broken lane");
+    #(1500.0);
+    source_a.broken[2] = 0;
+    wait_fail(0, 0, 20000.0, "the lane was restored");
+    close_window(0, $realtime + 1000.0);
+    if (framer_a.local_fault_blocks == 0)
+      fail("client a: no Local Fault blocks at the framer during the alignment loss");
+    #(6000.0);
+    drain_and_check(5000.0);
+    apb.read(ALIGN_LOSS_A, value);
+    if (value == 0)
+      fail("ALIGN_LOSS_A did not count the loss");
+    apb.expect_read(ALIGN_LOSS_A, 0);
+    apb.expect_read(ALIGN_LOSS_A + 12'h4, 0);
+    expect_frames(0, 20);
+    expect_frames(1, 40);
+  endtask
+
+  // short, truncated, errored and bad-FCS frames
+  task automatic run_errors();
+    configure(0, 0, 64, 20.0, 70.0, 0.0, 0.0);
+    load_cases("non_ptp,bad_fcs,r8_short,bench_errors");
+    bring_up(0, 0);
+    wait_aligned(20000.0);
+    tod_set(1, 700000000);
+    mix[0] = 2;
+    mix[1] = 2;
+    start_traffic();
+    wait_until_sent(0, 2, 60000.0);
+    wait_until_sent(1, 2, 20000.0);
+    drain_and_check(5000.0);
+    expect_frames(0, 2 * templates[0].size());
+    expect_frames(1, 2 * templates[1].size());
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    configure(0, 0, 64, 30.0, 50.0, 0.0, 0.0);
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    bring_up(0, 0);
+    wait_aligned(20000.0);
+    tod_set(2, 100000000);
+    mix[0] = 1;
+    mix[1] = 1;
+    start_traffic();
+    #(3000.0);
+
+    wait_for_message();
+    $display("rx_rst_n1 at %0.0f ns, inside a PTP message", $realtime);
+    open_window(0, $realtime - 1500.0, 1.0e12, 3);
+    rx_rst_n[1] = 0;
+    #(300.0);
+    rx_rst_n[1] = 1;
+    wait_fail(0, 1, 2000.0, "rx_rst_n1");
+    wait_fail(0, 0, 20000.0, "rx_rst_n1");
+    close_window(0, $realtime + 1000.0);
+    #(4000.0);
+
+    for (int client = 0; client < 2; client++) begin
+      $display("tx reset of client %s at %0.0f ns", client == 0 ? "a" : "b", $realtime);
+      open_window(client, $realtime - 4000.0, 1.0e12, 2);
+      if (client == 0)
+        tx_rst_n_a = 0;
+      else
+        tx_rst_n_b = 0;
+      #(200.0);
+      if (client == 0)
+        tx_rst_n_a = 1;
+      else
+        tx_rst_n_b = 1;
+      #(500.0);
+      wait_receiver(client, 8000.0, "its tx reset");
+      close_window(client, $realtime);
+      #(3000.0);
+    end
+
+    // the apb reset brings back the default marker spacing, so the lanes are reset to apply the spacing again
+    $display("apb_rst_n at %0.0f ns", $realtime);
+    open_window(0, $realtime - 4000.0, 1.0e12, 3);
+    open_window(1, $realtime - 4000.0, 1.0e12, 3);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 0;
+    #(40.0);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    apb.transfer(0, ID, '0, data, error, 1);
+    if (error || data != 32'h4D58_0001 || apb.wait_cycles != 1)
+      fail($sformatf("first access after apb_rst_n: ID %08x, pslverr %0d, %0d access cycles", data, error, apb.wait_cycles));
+    apb.expect_read(MARKER_SPACING, 32'd16384);
+    apb.expect_read(STATUS_A, 32'h800F_FFFF);
+    snapshot_check("time of day across apb_rst_n");
+    apb.write(MARKER_SPACING, 32'(marker_spacing));
+    rx_rst_n = 8'h00;
+    tx_rst_n_a = 0;
+    tx_rst_n_b = 0;
+    #(100.0);
+    tx_rst_n_a = 1;
+    tx_rst_n_b = 1;
+    #(100.0);
+    rx_rst_n = 8'hFF;
+    #(300.0);
+    wait_aligned(20000.0);
+    wait_receiver(0, 8000.0, "the lane resets");
+    wait_receiver(1, 8000.0, "the lane resets");
+    close_window(0, $realtime + 1000.0);
+    close_window(1, $realtime + 1000.0);
+    #(3000.0);
+
+    $display("core_rst_n at %0.0f ns", $realtime);
+    open_window(0, $realtime - 4000.0, 1.0e12, 3);
+    open_window(1, $realtime - 4000.0, 1.0e12, 3);
+    core_rst_n = 0;
+    #(50.0);
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1;
+    tod_epoch($realtime, 0, 0.0, 12, $realtime + 20.0);
+    framer_a.restart_map();
+    framer_b.restart_map();
+    #(300.0);
+    wait_aligned(20000.0);
+    tod_set(4, 0);
+    close_window(0, $realtime + 1000.0);
+    close_window(1, $realtime + 1000.0);
+    #(5000.0);
+    drain_and_check(5000.0);
+    if (framer_a.demap_nonzero_offsets == 0 || framer_b.demap_nonzero_offsets == 0)
+      fail("the demapper never started at a non-zero offset");
+    expect_frames(0, 40);
+    expect_frames(1, 60);
+  endtask
+
+  // 100 ppm offsets, framer and transmit clocks following the levels
+  task automatic run_ppm();
+    configure(1, 0, 64, 50.0, 50.0, 100.0, -100.0);
+    tx_nominal[0] = OTN_PERIOD * (1.0 + 100.0e-6);
+    tx_nominal[1] = ETHERNET_PERIOD * (1.0 - 100.0e-6);
+    tx_clock_a.period_ns = tx_nominal[0];
+    tx_clock_b.period_ns = tx_nominal[1];
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    bring_up(1, 0);
+    follow_level[0] = 1;
+    follow_level[1] = 1;
+    wait_aligned(90000.0);
+    tod_set(6, 0);
+    mix[1] = 1;
+    feeding[1] = 1;
+    fork
+      feed(1);
+    join_none
+    #(4000.0);
+    clear_fault_counters();
+    #(14000.0);
+    expect_no_faults();
+    drain_and_check(4000.0);
+    expect_chunks(0, 6000);
+    expect_frames(1, 60);
+  endtask
+
+  task automatic expect_error(logic [11:0] address, bit write);
+    logic [31:0] data;
+    bit error;
+    apb.transfer(write, address, 32'hFFFF_FFFF, data, error);
+    if (!error)
+      fail($sformatf("apb: no pslverr at unmapped address %03x", address));
+    if (!write && data != 0)
+      fail($sformatf("apb: unmapped address %03x reads %08x", address, data));
+  endtask
+
+  task automatic snapshot_check(string what);
+    logic [31:0] ns;
+    real low;
+    real high;
+    real expected;
+    apb.write(TOD_COMMAND, 32'h4);
+    low = tod_ns_at(apb.access_time) - real'(tod_latency_cycles) * core_period - 2.0;
+    high = tod_ns_at(apb.done_time) + 2.0;
+    apb.read(TOD_NS, ns);
+    expected = real'(ns);
+    if (wrap_ns(expected - low) < 0.0 || wrap_ns(high - expected) < 0.0)
+      fail($sformatf("%s: snapshot %0d ns outside %0.1f to %0.1f", what, ns, low, high));
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] first;
+    int stamped;
+    int last_sequence;
+    frame_item last;
+    configure(0, 0, 64, 30.0, 30.0, 0.0, 0.0);
+    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    #(25.0);
+    apb_rst_n = 1;
+    @(posedge core_clk);
+    core_rst_n = 1;
+    tod_epoch($realtime, 0, 0.0, 12, $realtime + 20.0);
+    wait_core(20);
+
+    // reset values
+    apb.expect_read(ID, 32'h4D58_0001);
+    apb.expect_read(CONTROL, 32'h30);
+    apb.expect_read(MARKER_SPACING, 32'd16384);
+    apb.expect_read(STATUS_A, 32'h0);
+    apb.expect_read(STATUS_B, 32'h0);
+    apb.expect_read(TOD_INC_FRAC, 32'h0);
+    apb.expect_read(TOD_INC_NS, 32'h1);
+    apb.expect_read(TOD_ADJUST, 32'h0);
+    for (int i = 0; i < 4; i++)
+      apb.expect_read(PTP_STAMPED_A + 12'(4 * i), 32'h0);
+    for (int i = 0; i < 4; i++)
+      apb.expect_read(LAST_SEQUENCE_A + 12'(4 * i), 32'h0);
+    for (int i = 0; i < 8; i++)
+      apb.expect_read(MAP_OVERFLOW_A + 12'(4 * i), 32'h0);
+    apb.expect_read(ALIGN_LOSS_A, 32'h0);
+    apb.expect_read(ALIGN_LOSS_A + 12'h4, 32'h0);
+
+    // read and write
+    apb.write(CONTROL, 32'h33);
+    apb.expect_read(CONTROL, 32'h33);
+    apb.write(CONTROL, 32'hFFFF_FFFF);
+    apb.expect_read(CONTROL, 32'h33, 32'h33);
+    apb.write(CONTROL, 32'h0);
+    apb.expect_read(CONTROL, 32'h0, 32'h33);
+    apb.write(CONTROL, 32'h30);
+    apb.write(MARKER_SPACING, 32'h1234);
+    apb.expect_read(MARKER_SPACING, 32'h1234);
+    apb.write(MARKER_SPACING, 32'h7FFF);
+    apb.expect_read(MARKER_SPACING, 32'h7FFF, 32'h7FFF);
+    apb.write(MARKER_SPACING, 32'(marker_spacing));
+    apb.write(TOD_ADJUST, 32'h1234_5678);
+    apb.expect_read(TOD_ADJUST, 32'h1234_5678);
+    apb.write(TOD_ADJUST, 32'h0);
+    apb.write(ID, 32'h0);
+    apb.expect_read(ID, 32'h4D58_0001);
+    apb.write(PTP_STAMPED_A, 32'h55);
+    apb.expect_read(PTP_STAMPED_A, 32'h0);
+    apb.write(STATUS_A, 32'hFFFF_FFFF);
+    apb.expect_read(STATUS_A, 32'h0);
+    expect_error(12'h00C, 0);
+    expect_error(12'h018, 1);
+    expect_error(12'h03C, 0);
+    expect_error(12'h088, 0);
+    expect_error(12'h100, 1);
+    expect_error(12'hFFC, 0);
+    expect_error(12'h006, 0);
+
+    // time of day commands
+    tod_set(64'h1_0000_0002, 500000000);
+    apb.write(TOD_COMMAND, 32'h4);
+    apb.expect_read(TOD_SEC_HI, 32'h1, 32'hFFFF);
+    apb.expect_read(TOD_SEC_LO, 32'h2);
+    snapshot_check("after SET");
+    apb.write(TOD_ADJUST, -32'sd1000);
+    apb.write(TOD_COMMAND, 32'h2);
+    tod_adjust(-1000.0);
+    snapshot_check("after ADJUST -1000");
+    apb.write(TOD_ADJUST, 32'd123456);
+    apb.write(TOD_COMMAND, 32'h2);
+    tod_adjust(123456.0);
+    snapshot_check("after ADJUST +123456");
+    apb.write(TOD_INC_NS, 32'h5);
+    apb.expect_read(TOD_INC_NS, 32'h5, 32'hF);
+    apb.write(TOD_INC_FRAC, 32'h8000_0000);
+    apb.expect_read(TOD_INC_FRAC, 32'h8000_0000);
+    apb.write(TOD_COMMAND, 32'h4);
+    apb.read(TOD_NS, first);
+    #(1000.0);
+    apb.write(TOD_COMMAND, 32'h4);
+    apb.read(TOD_NS, data);
+    if (wrap_ns(real'(data) - real'(first)) < 5.5 * 900.0 || wrap_ns(real'(data) - real'(first)) > 5.5 * 1400.0)
+      fail($sformatf("TOD_INC 5.5 ns: snapshots %0d and %0d about 1000 ns apart", first, data));
+    apb.write(TOD_INC_NS, 32'h1);
+    apb.write(TOD_INC_FRAC, 32'h0);
+
+    // traffic, a second boundary under a message in flight
+    tx_rst_n_a = 1;
+    tx_rst_n_b = 1;
+    receiver_a.enabled = 1;
+    receiver_b.enabled = 1;
+    framer_a.enabled = 1;
+    framer_b.enabled = 1;
+    source_a.running = 1;
+    source_b.running = 1;
+    wait_core(10);
+    rx_rst_n = 8'hFF;
+    open_window(0, 0.0, 1.0e12, 3);
+    open_window(1, 0.0, 1.0e12, 3);
+    wait_aligned(20000.0);
+    apb.expect_read(STATUS_A, 32'h800F_FFFF);
+    apb.expect_read(STATUS_B, 32'h800F_FFFF);
+    tod_set(9, 999994000);
+    for (int i = 0; i < 4; i++)
+      apb.read(PTP_STAMPED_A + 12'(4 * i), data);
+    mix[0] = 1;
+    mix[1] = 1;
+    start_traffic();
+    #(14000.0);
+    drain_and_check(5000.0);
+    if (second_crossings == 0)
+      fail("no PTP message was in flight across the second boundary");
+    stamped = 0;
+    last = null;
+    for (int i = 0; i < sent_count(0); i++)
+      if (sent_at(0, i).kind == 1 && sent_at(0, i).map_seen) begin
+        stamped++;
+        last = sent_at(0, i);
+      end
+    apb.expect_read(PTP_STAMPED_A, 32'(stamped));
+    apb.expect_read(PTP_STAMPED_A, 32'h0);
+    apb.expect_read(PTP_CORRECTED_A, 32'(stamped));
+    apb.expect_read(PTP_CORRECTED_A, 32'h0);
+    if (last != null) begin
+      last_sequence = int'(get_field(last.data, last.reserved_at + 14, 2));
+      apb.expect_read(LAST_SEQUENCE_A, 32'(last_sequence), 32'hFFFF);
+      apb.read(LAST_EGRESS_A, data);
+      tod_sample(last.tx_time, real'(data) / 4.0, "LAST_EGRESS_A");
+    end
+    stamped = 0;
+    for (int i = 0; i < sent_count(1); i++)
+      if (sent_at(1, i).kind == 1 && sent_at(1, i).map_seen)
+        stamped++;
+    apb.expect_read(PTP_STAMPED_A + 12'h4, 32'(stamped));
+    apb.expect_read(PTP_CORRECTED_A + 12'h4, 32'(stamped));
+    apb.expect_read(ALIGN_LOSS_A, 32'h0);
+    expect_frames(0, 20);
+    expect_frames(1, 20);
+  endtask
+
+  // stop early once the errors pile up
+  initial begin
+    wait (errors >= MAX_ERRORS);
+    $display("BENCH FAIL: %0d errors, stopped", errors);
+    $finish;
+  end
+
+  initial begin
+    real limit;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", core_period))
+      core_period_ns = core_period;
+    void'($urandom(seed));
+    core_clock.period_ns = core_period;
+    apb_clock.period_ns = 10.0;
+    apb_clock.phase_ns = 0.37;
+    core_clock.phase_ns = 0.11;
+    for (int n = 0; n < 8; n++)
+      case (n)
+        0: rx_clock[0].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        1: rx_clock[1].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        2: rx_clock[2].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        3: rx_clock[3].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        4: rx_clock[4].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        5: rx_clock[5].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        6: rx_clock[6].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+        default: rx_clock[7].generator.phase_ns = real'($urandom % 2000) / 1000.0;
+      endcase
+    tx_clock_b.phase_ns = 0.77;
+    $display("test %s, seed %0d, core_clk %0.3f ns", test, seed, core_period);
+    case (test)
+      "workload": run_workload();
+      "ptp": run_ptp();
+      "skew": run_skew();
+      "lockloss": run_lockloss();
+      "errors": run_errors();
+      "resets": run_resets();
+      "ppm": run_ppm();
+      "apb": run_apb();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    tod_close();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // tx clock steered by the egress buffer fill, as the framer's clock recovery does
+  always @(posedge core_clk) begin
+    if (follow_level[0])
+      tx_clock_a.period_ns = tx_nominal[0] * (1.0 + steer(demap_a_level));
+    if (follow_level[1])
+      tx_clock_b.period_ns = tx_nominal[1] * (1.0 + steer(demap_b_level));
+  end
+
+  // a square wobble on top moves the transmit FIFO fill
+  function automatic real steer(logic [6:0] level);
+    real ppm;
+    ppm = -20.0 * (real'(level) - 16.0);
+    if (ppm > 300.0)
+      ppm = 300.0;
+    if (ppm < -300.0)
+      ppm = -300.0;
+    if ((core_cycles / 3000) % 2 == 1)
+      ppm += wobble_ppm;
+    else
+      ppm -= wobble_ppm;
+    return ppm * 1.0e-6;
+  endfunction
+
+  initial begin
+    real limit;
+    limit = 400000.0;
+    #(limit);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
