@@ -23,7 +23,8 @@ lockloss, errors, resets, ppm, apb).
      - Each OTN lane counts its position in the 2,040-word lane cycle from its FAS and LLM. The client is
        released when all heads stand at the same position. A 257-bit block takes two words from each of two
        lanes.
-     - skew run, both protocols, permuted lanes (not yet run)
+     - ``tests/unit/run_reorder.sh``, 20 permuted lanes with up to 180 ns of skew, the stream starting at a
+       frame of the lane cycle set by the seed (passes), and the skew run, both protocols (not yet run)
    * - R2
      - With the far client at +100 ppm and tx_clk at -100 ppm the egress must shed about 78,000 blocks per
        second, but no 257-bit block at line rate is all idle, so 64 entries overflow in 0.8 ms. OTU4 has no
@@ -53,7 +54,8 @@ lockloss, errors, resets, ppm, apb).
        stamp stage learns where the FCS is, block n+2 has already left.
      - medium
      - The ingress holds each client's newest block until its next block is classified.
-     - ptp run with the directed cases ``r5_udp_sync_90`` and ``r5_l2_delay_req_slot3`` (not yet run)
+     - ``tests/unit/run_ingress.sh`` with the directed cases ``r5_udp_sync_90`` and
+       ``r5_l2_delay_req_slot3`` (passes), and the ptp run (not yet run)
    * - R6
      - Both clients shared one ping-pong pair. A lane reset of client B stops B's writes, so client A's mapper
        runs dry for 82 of every 164 cycles, and about 64 blocks of both clients are lost when B returns.
@@ -76,7 +78,8 @@ lockloss, errors, resets, ppm, apb).
      - high
      - A message is stamped only with IPv4 total length at least 72 and messageLength at least 44, and a
        field is written only when it lies wholly before the FCS.
-     - errors run with the directed short and truncated cases (not yet run)
+     - ``tests/unit/run_ingress.sh`` with the directed case ``r8_short`` (passes), and the errors run (not
+       yet run)
    * - R9
      - At depth 12 the pointers count modulo 24, and the wrap from Gray 11100 to 00000 changes three bits.
        A sample in between can read 8, and about 20 stale blocks enter the deskew FIFO.
@@ -106,8 +109,11 @@ lockloss, errors, resets, ppm, apb).
      - high
      - The mapper drives its offset (``framer_map_x_offset``) at every row start, and the demapper loads
        ``framer_demap_x_offset`` at every row start, so either end recovers at the next row after any reset.
-     - resets run, a core reset with the framer model looping map to demap, and a framer restart (not yet
-       run)
+       The row-start word is placed by its own offset, so only the block in progress at the row start is
+       lost.
+     - ``tests/unit/run_mapper.sh``, the demapper released while the mapper stands at offset 100, then a
+       skipped row and a corrupted row offset, exact from the first whole block of the next row (passes),
+       and the resets run (not yet run)
    * - S2
      - Look-ahead was read only in the first marker slot. If the buffer then holds no more than the two
        blocks after the current one, the read rule bars the look-ahead, the four later marker slots read
@@ -124,15 +130,18 @@ lockloss, errors, resets, ppm, apb).
      - Ingress updates a non-zero UDP checksum by RFC 1624 for the reserved field, using the value as
        received. Egress updates it for both correctionField and the reserved field. A zero checksum stays
        zero.
-     - ptp run with the directed cases with non-zero and zero checksums and non-zero reserved fields (not yet
-       run), model self-test of RFC 1624 against a full recomputation (passes)
+     - ``tests/unit/run_ingress.sh``, non-zero reserved fields with non-zero and zero checksums and four
+       frames whose new checksum is sent as 0xFFFF, each checked by full recomputation (passes), model
+       self-test of RFC 1624 (passes), and the ptp run for the egress (not yet run)
    * - S4
      - The reserved field had no defined time format, and a message that enters at 999,999,990 ns and leaves
        400 ns later, at 390 ns of the next second, got its correction reduced by 999,999,600 ns.
      - high
      - The reserved field holds the nanoseconds within the second and two fraction bits. A negative residence
        has 10\ :sup:`9` ns added.
-     - ptp run with the time of day set just below a second boundary (not yet run), model self-test of the
-       residence across a second boundary (passes)
+     - ``tests/unit/run_ingress.sh``, arrivals in the last 330 ns of a second converted after it, with a
+       fraction that rounds up (passes), model self-test of the residence across a second boundary (passes),
+       and the ptp run for the egress (not yet run)
 
-None of the faults was left without a fix. Every bench run above waits for the top-level testbench.
+None of the faults was left without a fix. Every bench run above waits for the top-level testbench. The unit
+testbenches in ``tests/unit`` cover the top's units alone.

@@ -708,7 +708,8 @@ def classify(frame):
 # time arithmetic
 
 def tod_quarters(nanoseconds, fraction):
-    return 4 * nanoseconds + (fraction >> 30)
+    """Time of day in quarter nanoseconds, the 32-bit fraction rounded to the nearest quarter."""
+    return 4 * nanoseconds + ((fraction + (1 << 29)) >> 30)
 
 
 def arrival_reserved(tod_ns, tod_fraction, time_count_now, stamp):
@@ -722,6 +723,29 @@ def residence_quarters(egress, ingress):
     if difference < 0:
         difference += QUARTERS_PER_SECOND
     return difference
+
+
+# departure prediction, in units of 2^-8 ns
+
+ETHERNET_BLOCK_FINE = 32768 / 10
+PAYLOAD_OFFSET_FINE = round(10 * 256 / 25.78125) + 32
+
+
+def block_distance_fine(distance):
+    """distance blocks at the nominal 12.8 ns, rounded half up to 2^-8 ns."""
+    return (distance * 32768 + 5) // 10
+
+
+def egress_reserved(pair_time, distance, time_count, tod_ns, tod_fraction):
+    """Reserved-field time of the departure of payload bit 0 of a block distance blocks after a pair.
+
+    pair_time is the pair's 18-bit stamp and time_count the count sampled with tod_ns and tod_fraction.
+    """
+    ahead = (pair_time * 64 + block_distance_fine(distance) + PAYLOAD_OFFSET_FINE - time_count * 256) % (1 << 24)
+    if ahead >> 23:
+        ahead -= 1 << 24
+    value = (tod_ns * 256 + (tod_fraction >> 24) + ahead) >> 6
+    return value % QUARTERS_PER_SECOND
 
 
 def corrected(correction, egress, ingress):

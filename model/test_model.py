@@ -148,6 +148,32 @@ class ResidenceTest(unittest.TestCase):
         reserved = model.arrival_reserved(1, 0, 0x20, (0x20 - 3) << 2)
         self.assertEqual(reserved, model.QUARTERS_PER_SECOND - 8)
 
+    def test_arrival_rounds_time_of_day(self):
+        self.assertEqual(model.tod_quarters(10, 0x1FFFFFFF), 40)
+        self.assertEqual(model.tod_quarters(10, 0x20000000), 41)
+        # 999,999,999.9375 ns rounds to a whole second, and the age brings it back into the second
+        reserved = model.arrival_reserved(999_999_999, 0xF0000000, 0x100, (0x100 << 2) - 1)
+        self.assertEqual(reserved, model.QUARTERS_PER_SECOND - 1)
+
+    def test_residence_example(self):
+        ingress = 4 * 999_999_800
+        egress = 4 * ((999_999_800 + 1_000) % model.NS_PER_SECOND)
+        self.assertEqual(model.residence_quarters(egress, ingress), 4 * 1_000)
+        self.assertEqual(model.corrected(0, egress, ingress), (4 * 1_000) << 14)
+
+    def test_departure_prediction(self):
+        self.assertEqual(model.PAYLOAD_OFFSET_FINE, 131)
+        # five blocks are 64 ns exactly
+        self.assertEqual(model.block_distance_fine(5), 64 * 256)
+        self.assertEqual(model.block_distance_fine(1), 3277)
+        # pair at count 100.25 ns, block 5 later, time of day 1000 ns at count 90
+        value = model.egress_reserved(4 * 100 + 1, 5, 90, 1000, 0)
+        self.assertEqual(value, 4 * (1000 + 10 + 64) + 1 + 2)
+        # the count wraps between the pair and the sample, and the time of day crosses a second
+        value = model.egress_reserved(((0xFFFF << 2) | 3), 2, 3, 999_999_999, 0)
+        # the pair lies 3.25 ns before the sample, so payload bit 0 leaves 22.74 ns after it, at 21.74 ns
+        self.assertEqual(value, 87)
+
     def test_correction_through_both_directions(self):
         frame = udp_sync(correction=-5 << 16)
         ingress = 4 * 999_999_999 + 3

@@ -36,54 +36,40 @@ module demapper (
     end
   end
 
-  // fill loop, one copy per slice
-  logic [COPIES*9-1:0] offset;
-  logic [COPIES*9-1:0] offset_next;
-  logic [COPIES-1:0]   wrap;
+  // fill loop. A row start replaces the loop's own position with the framer's, so the
+  // row-start word is placed by its own offset.
+  logic [8:0] resume;
+  logic [8:0] start;
+  logic [9:0] sum;
+  logic [8:0] wrapped;
+  logic       wrap;
 
-  for (genvar i = 0; i < COPIES; i++) begin : g_copy
-    logic [8:0] start;
-    logic [9:0] sum;
-    logic [8:0] wrapped;
+  assign start = row_start ? row_offset : resume;
+  assign sum = {1'b0, start} + {1'b0, count};
+  assign wrapped = sum[8:0] - 9'd257;
+  assign wrap = sum > 10'd256;
 
-    assign start = row_start ? row_offset : offset[i*9 +: 9];
-    assign sum = {1'b0, start} + {1'b0, count};
-    assign wrapped = sum[8:0] - 9'd257;
-    assign wrap[i] = sum > 10'd256;
-    assign offset_next[i*9 +: 9] = wrap[i] ? wrapped : sum[8:0];
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        offset[i*9 +: 9] <= '0;
-      end else begin
-        offset[i*9 +: 9] <= offset_next[i*9 +: 9];
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resume <= '0;
+    end else if (wrap) begin
+      resume <= wrapped;
+    end else begin
+      resume <= sum[8:0];
     end
   end
 
-  logic [256:0] rotated;
-
-  // the rotator follows the loop registers only, keeping the row-start select off its path
-  demapper_rotator #(
-    .COPIES (COPIES),
-    .SLICE  (SLICE)
-  ) u_rotator (
-    .data   (data),
-    .amount (offset),
-    .result (rotated)
-  );
-
   // nothing is written before the first row start. A row start whose offset disagrees with the
-  // fill (first lock, or a restarted far mapper) discards its own word and restarts the fill
-  // from the framer's offset. The block then in progress lacks its first bits and is dropped,
-  // unless the word ended exactly on a block boundary.
+  // loop (first lock, or a restarted far mapper) drops the block in progress, because its bits
+  // before the row start were placed by the old count. A row offset of zero leaves nothing to drop.
   logic locked;
   logic mismatch;
+  logic drop_now;
   logic drop_pending;
   logic complete;
 
-  assign mismatch = row_start & (~locked | (row_offset != offset[8:0]));
+  assign mismatch = row_start & (~locked | (row_offset != resume));
+  assign drop_now = mismatch ? (row_offset != 9'd0) : drop_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,19 +78,43 @@ module demapper (
       complete <= 1'b0;
     end else begin
       locked <= locked | row_start;
-      if (mismatch) begin
-        drop_pending <= offset_next[8:0] != 9'd0;
-      end else if (wrap[0]) begin
-        drop_pending <= 1'b0;
-      end
-      complete <= wrap[0] & locked & ~mismatch & ~drop_pending;
+      drop_pending <= drop_now & ~wrap;
+      complete <= wrap & (locked | row_start) & ~drop_now;
     end
   end
+
+  // rotate stage, the word and its start registered once more so that the rotator select
+  // comes from flip-flops, one copy per slice
+  logic [256:0]        word;
+  logic [COPIES*9-1:0] offset;
+  logic                word_wrap;
+
+  always_ff @(posedge clk) begin
+    word <= data;
+    word_wrap <= wrap;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    offset <= {COPIES{start}};
+  end
+
+  logic [256:0] rotated;
+
+  demapper_rotator #(
+    .COPIES (COPIES),
+    .SLICE  (SLICE)
+  ) u_rotator (
+    .data   (word),
+    .amount (offset),
+    .result (rotated)
+  );
 
   // merge stage
   logic [256:0]        rotated_stage;
   logic [COPIES*9-1:0] start_stage;
   logic [COPIES-1:0]   wrap_stage;
+  logic                merge_complete;
 
   always_ff @(posedge clk) begin
     rotated_stage <= rotated;
@@ -113,7 +123,15 @@ module demapper (
   (* keep *)
   always_ff @(posedge clk) begin
     start_stage <= offset;
-    wrap_stage <= wrap;
+    wrap_stage <= {COPIES{word_wrap}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_complete <= 1'b0;
+    end else begin
+      merge_complete <= complete;
+    end
   end
 
   logic [256:0] assembly;
@@ -136,7 +154,7 @@ module demapper (
   end
 
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (merge_complete) begin
       block <= merged;
     end
   end
@@ -147,7 +165,7 @@ module demapper (
       block_valid <= 1'b0;
       framer_level <= '0;
     end else begin
-      block_valid <= complete | (block_valid & ~wr_slot);
+      block_valid <= merge_complete | (block_valid & ~wr_slot);
       framer_level <= level;
     end
   end

@@ -70,20 +70,46 @@ module mapper (
     end
   end
 
+  // alignment loss, registered once per slice of the window and once for the read control
+  logic [COPIES-1:0] clear_window;
+  logic              clear;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_window <= '1;
+      clear <= 1'b1;
+    end else begin
+      clear_window <= {COPIES{~aligned}};
+      clear <= ~aligned;
+    end
+  end
+
   // one block waits in flip-flops and one more at the memory output, which holds it until the
   // next read. An advance takes the ready block first, then the held one, then the replacement.
+  // Both are discarded while the client is not aligned.
   logic [256:0] ready;
   logic         ready_valid;
   logic         held_valid;
+  logic         ready_live;
+  logic         held_live;
   logic         take_ready;
   logic         take_held;
   logic         move;
   logic [256:0] head_block;
+  logic         head_fail;
+  logic         running;
+  logic         primed;
 
-  assign take_ready = advance[0] & ready_valid;
-  assign take_held = advance[0] & ~ready_valid & held_valid;
-  assign move = held_valid & ~take_held & (~ready_valid | take_ready);
-  assign head_block = ready_valid ? ready : (held_valid ? rd_data : replacement);
+  assign ready_live = ready_valid & ~clear;
+  assign held_live = held_valid & ~clear;
+  assign take_ready = advance[0] & ready_live;
+  assign take_held = advance[0] & ~ready_live & held_live;
+  assign move = held_live & ~take_held & (~ready_live | take_ready);
+  assign head_block = ready_live ? ready : (held_live ? rd_data : replacement);
+
+  // a replacement block is sent with fail low only as an underflow of a primed client
+  assign head_fail = ~ready_live & ~held_live & ~(primed & ~clear);
 
   always_ff @(posedge clk) begin
     if (move) begin
@@ -92,7 +118,7 @@ module mapper (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | clear) begin
       ready_valid <= 1'b0;
       held_valid <= 1'b0;
     end else begin
@@ -101,9 +127,11 @@ module mapper (
     end
   end
 
-  // window of the current and the next block
+  // window of the current and the next block, each with the fail state it is sent with
   logic [256:0] current_block;
   logic [256:0] next_block;
+  logic         current_fail;
+  logic         next_fail;
 
   for (genvar b = 0; b < 257; b++) begin : g_window
     localparam int OWNER = b / SLICE;
@@ -115,7 +143,21 @@ module mapper (
       end else if (advance[OWNER]) begin
         current_block[b] <= next_block[b];
         next_block[b] <= head_block[b];
+      end else if (clear_window[OWNER]) begin
+        next_block[b] <= replacement[b];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_fail <= 1'b1;
+      next_fail <= 1'b1;
+    end else if (advance[0]) begin
+      current_fail <= next_fail;
+      next_fail <= head_fail;
+    end else if (clear) begin
+      next_fail <= 1'b1;
     end
   end
 
@@ -135,11 +177,8 @@ module mapper (
   end
 
   // buffer reads
-  logic running;
-  logic primed;
-
   // a held block always leaves when the ready stage is empty, so a read may replace it
-  assign rd_en = rd_slot & running & (level != 7'd0) & (~held_valid | ~ready_valid);
+  assign rd_en = rd_slot & running & ~clear & (level != 7'd0) & (~held_valid | ~ready_valid);
   assign rd_addr = rd_ptr[5:0];
 
   always_ff @(posedge clk) begin
@@ -158,6 +197,13 @@ module mapper (
     end
   end
 
+  // fail changes with the word that carries bit 0 of a block
+  logic starts_current;
+  logic starts_next;
+
+  assign starts_current = (offset[8:0] == 9'd0) & (count != 9'd0);
+  assign starts_next = g_copy[0].sum > 10'd257;
+
   // framer outputs
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -170,8 +216,12 @@ module mapper (
         framer_offset <= offset[8:0];
       end
       framer_level <= level;
-      framer_fail <= ~primed;
-      underflow <= advance[0] & ~ready_valid & ~held_valid & primed;
+      if (starts_current) begin
+        framer_fail <= current_fail;
+      end else if (starts_next) begin
+        framer_fail <= next_fail;
+      end
+      underflow <= advance[0] & ~ready_live & ~held_live & primed & ~clear;
     end
   end
 

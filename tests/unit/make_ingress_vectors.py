@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Write stimulus and expected blocks for tests/unit/ingress_tb.sv."""
+
+import argparse
+import json
+import os
+import sys
+
+here = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(here, "..", "..", "model"))
+
+import make_cases  # noqa: E402
+import marlin_model as model  # noqa: E402
+
+CASE_FILES = ("ptp_layer2", "ptp_vlan", "ptp_udp", "r5_udp_sync_90", "r5_l2_delay_req_slot3", "r8_short",
+              "bad_fcs", "non_ptp")
+
+# arrival of a client's 66-bit blocks at the pins, 0.64 ns apart, in quarter nanoseconds
+QUARTERS_PER_BLOCK = 2.56
+PIPE_DELAY_CYCLES = 24
+FLUSH_GROUPS = 6
+
+
+def read_frames(name):
+    frames = []
+    with open(os.path.join(here, "..", "cases", name + ".frames")) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            client, gap, data = line.split()
+            frames.append((client, int(gap), bytes.fromhex(data)))
+    return frames
+
+
+def reserved_of(arrival, tod_start, tod_fraction):
+    """Reserved field of an arrival (quarters of the bench cycle count), converted some cycles later.
+
+    The bench runs time_count and the time of day from the same cycle count, so the result does not
+    depend on the cycle of the conversion.
+    """
+    now = arrival // 4 + 40
+    tod_ns = (tod_start + now) % model.NS_PER_SECOND
+    return model.arrival_reserved(tod_ns, tod_fraction, now % (1 << 16), arrival % (1 << 18))
+
+
+class Client:
+    def __init__(self, name, first_quarter):
+        self.name = name
+        self.first_quarter = first_quarter
+        self.entries = []
+
+    def add(self, gap, frame):
+        self.entries.append((gap, frame))
+
+
+def build(clients, tod_start, tod_fraction):
+    """Return (groups, expected, frames) for both clients."""
+    groups = []
+    expected = []
+    frames = []
+    for client in clients:
+        # one idle group ahead, so the descrambler history is settled before the first frame
+        blocks = [model.idle_block()] * 4
+        out_blocks = [model.idle_block()] * 4
+        for gap, frame in client.entries:
+            start = len(blocks) + gap
+            stamp_block = start + 1
+            arrival = client.first_quarter + int(stamp_block * QUARTERS_PER_BLOCK)
+            reserved = reserved_of(arrival, tod_start, tod_fraction)
+            stamped = model.ingress_stamp(frame, reserved)
+            offsets = model.classify(frame)
+            blocks += model.encode_stream([(gap, frame)])
+            out_blocks += model.encode_stream([(gap, stamped)])
+            frames.append({
+                "client": client.name, "input": frame.hex(), "expected": stamped.hex(),
+                "kind": int(offsets is not None), "reserved": reserved, "arrival": arrival,
+                "offsets": offsets,
+            })
+        tail = (-len(blocks)) % 4 + 4 * FLUSH_GROUPS
+        blocks += [model.idle_block()] * tail
+        out_blocks += [model.idle_block()] * tail
+        scrambled = model.scramble_blocks(blocks)
+        for g in range(len(blocks) // 4):
+            data = 0
+            stamps = 0
+            for i in range(4):
+                k = 4 * g + i
+                data |= scrambled[k] << (66 * i)
+                quarter = client.first_quarter + int(k * QUARTERS_PER_BLOCK)
+                stamps |= (quarter % (1 << 18)) << (18 * i)
+            last = client.first_quarter + int((4 * g + 3) * QUARTERS_PER_BLOCK)
+            offer = last // 4 + PIPE_DELAY_CYCLES
+            groups.append((offer, client.name, data, stamps))
+        # the newest group stays in the hold stage, so the last flush group never leaves
+        for g in range(len(out_blocks) // 4 - 1):
+            expected.append((client.name, model.transcode(out_blocks[4 * g:4 * g + 4])))
+    groups.sort(key=lambda entry: (entry[0], entry[1]))
+    return groups, expected, frames
+
+
+def write(path, groups, expected, frames, tod_start, tod_fraction):
+    with open(path, "w") as out:
+        out.write(f"T x {tod_start} {tod_fraction:08x} 0\n")
+        for client in ("a", "b"):
+            stamped = sum(frame["kind"] for frame in frames if frame["client"] == client)
+            out.write(f"S {client} {stamped} 0 0\n")
+        for offer, client, data, stamps in groups:
+            out.write(f"G {client} {offer} {data:066x} {stamps:018x}\n")
+        for client, block in expected:
+            out.write(f"E {client} 0 {block:066x} 0\n")
+        out.write("X x 0 0 0\n")
+
+
+def cases_set():
+    clients = {"a": Client("a", 4 * 300), "b": Client("b", 4 * 310 + 1)}
+    for name in CASE_FILES:
+        for client, gap, frame in read_frames(name):
+            clients[client].add(gap, frame)
+    return [clients["a"], clients["b"]], 123_456_789, 0
+
+
+def checksum_set():
+    """UDP checksums: non-zero reserved fields as received, zero checksums, and a result of zero."""
+    a = Client("a", 4 * 300)
+    b = Client("b", 4 * 300 + 2)
+    fraction = 0
+    tod_start = 700_000_000
+    plain = make_cases.sync(90, reserved=0x89ABCDEF)
+    for gap in (1, 2, 3, 4):
+        a.add(gap, make_cases.udp(plain))
+        a.add(gap, make_cases.udp(make_cases.delay_req(91, reserved=0x00010002), vlan=0x0123))
+        b.add(gap, make_cases.udp(plain, checksum=False))
+        b.add(gap, make_cases.udp(make_cases.sync(92, reserved=0xFFFFFFFF), vlan=0x0ABC, checksum=False))
+    # frames whose stamped checksum computes to zero, which must be sent as 0xFFFF
+    for client, gap, vlan in ((a, 2, None), (a, 3, 0x0055), (b, 1, None), (b, 4, 0x0777)):
+        position = len([model.idle_block()] * 4) + sum(
+            g + model.frame_block_count(len(f)) for g, f in client.entries) + gap
+        arrival = client.first_quarter + int((position + 1) * QUARTERS_PER_BLOCK)
+        reserved = reserved_of(arrival, tod_start, fraction)
+        client.add(gap, zero_result_frame(reserved, vlan))
+    return [a, b], tod_start, fraction
+
+
+def zero_result_frame(reserved, vlan):
+    """A UDP Sync whose checksum, recomputed with the stamped reserved field, is zero."""
+    message = bytearray(make_cases.sync(93, reserved=0x13572468))
+
+    def stamped_sum(filler):
+        message[34:36] = filler.to_bytes(2, "big")
+        frame = make_cases.udp(bytes(message), vlan=vlan)
+        offsets = model.classify(frame)
+        udp = bytearray(frame[offsets["udp"]:offsets["udp"] + 8 + len(message)])
+        udp[24:28] = reserved.to_bytes(4, "big")
+        udp[6:8] = bytes(2)
+        ip = offsets["udp"] - 20
+        pseudo = frame[ip + 12:ip + 20] + bytes([0, 17]) + len(udp).to_bytes(2, "big")
+        return frame, model.ones_add(model.ones_sum(pseudo), model.ones_sum(bytes(udp)))
+
+    _, rest = stamped_sum(0)
+    frame, total = stamped_sum(~rest & 0xFFFF)
+    assert total == 0xFFFF
+    return frame
+
+
+def second_set(shift):
+    """Arrivals just before a second boundary, converted after it, with a fraction that rounds up.
+
+    The boundary moves by shift cycles between sets, so that some conversion falls in the last
+    nanosecond of the second, where the rounded time of day is a whole second.
+    """
+    a = Client("a", 4 * 300)
+    b = Client("b", 4 * 300 + 3)
+    fraction = 0xF0000000
+    for gap in (1, 2, 3, 4, 2, 3, 1, 4):
+        a.add(gap, make_cases.udp(make_cases.sync(95, reserved=0x0BADF00D)))
+        b.add(gap, make_cases.layer2(make_cases.delay_req(96)))
+    tod_start = model.NS_PER_SECOND - 330 - shift
+    return [a, b], tod_start, fraction
+
+
+SETS = {"cases": cases_set, "checksum": checksum_set}
+for _shift in range(8):
+    SETS[f"second{_shift}"] = (lambda shift: lambda: second_set(shift))(_shift)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, make in SETS.items():
+        clients, tod_start, fraction = make()
+        groups, expected, frames = build(clients, tod_start, fraction)
+        write(os.path.join(arguments.out, name + ".vec"), groups, expected, frames, tod_start, fraction)
+        with open(os.path.join(arguments.out, name + ".json"), "w") as out:
+            json.dump({"tod_start": tod_start, "fraction": fraction, "frames": frames}, out)
+
+
+if __name__ == "__main__":
+    main()
