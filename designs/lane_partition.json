@@ -11,7 +11,7 @@
     "rtl/partition/tx_depart_return.sv",
     "rtl/partition/tx_fifo.sv",
     "rtl/partition/tx_gray_to_binary.sv",
-    "rtl/partition/tx_lane.sv",
+    "rtl/partition/tx_gearbox.sv",
     "rtl/partition/lane_partition.sv"
   ],
   "inc": [],
@@ -117,7 +117,8 @@
       "+test=resets",
       "+test=ppm",
       "+test=apb"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/marlin_model.py",

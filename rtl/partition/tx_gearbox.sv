@@ -17,12 +17,13 @@ module tx_gearbox (
 
   // lane periods in units of 0.1 ps
   localparam int PERIOD_OTN = 22890;
-  localparam int PERIOD_ETH = 24826;
+  localparam int PERIOD_ETHERNET = 24826;
 
   // ten unit intervals in 2^-12 ns, one gearbox step of a block start
-  localparam int ETH_STEP = (PERIOD_ETH * 40 + 312) / 625;
+  localparam int ETHERNET_STEP = (PERIOD_ETHERNET * 40 + 312) / 625;
 
   localparam logic [65:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
+  localparam logic [7:0] IDLE_PARITY = 8'h16;
   localparam logic [7:0] MARKER_PARITY = 8'h08;
 
   // time from the sample to the block's first bit at the pins, scaled by 64 so that the unit
@@ -38,8 +39,8 @@ module tx_gearbox (
   endfunction
 
   // ethernet in 2^-12 ns, with the rounding to quarter ns
-  function automatic logic [16:0] eth_base(input int lane);
-    return 17'((departure_scaled(PERIOD_ETH, lane) * 4 + 312) / 625 + 512);
+  function automatic logic [16:0] ethernet_base(input int lane);
+    return 17'((departure_scaled(PERIOD_ETHERNET, lane) * 4 + 312) / 625 + 512);
   endfunction
 
   logic [4:0]  slot;
@@ -50,8 +51,8 @@ module tx_gearbox (
   logic        need_next;
   logic [65:0] marker_block;
   logic [6:0]  otn_select;
-  logic [16:0] eth_select;
-  logic [6:0]  eth_offset;
+  logic [16:0] ethernet_select;
+  logic [6:0]  ethernet_offset;
   logic        need;
   logic        taken;
   logic        is_marker;
@@ -63,9 +64,12 @@ module tx_gearbox (
   logic [63:0] word;
   logic [7:0]  block_parity;
   logic [63:0] stored_word [4];
+  logic [63:0] start_word;
+  logic        starting;
+  logic        hold;
 
   // lane slots
-  // reset holds the slot at the step, so the group keeps loading cleared words and the first
+  // reset holds the slot at the step, so the group keeps loading start words and the first
   // word launched after reset is word 0 of a group
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,19 +82,27 @@ module tx_gearbox (
   assign gear = {slot[0], slot[4:1]};
   assign step = slot[0];
 
+  // the group launched at the first edge after reset is loaded in the cycle after reset, so the
+  // lane state and the start words are held for that cycle too
+  always_ff @(posedge clk) begin
+    starting <= reset;
+  end
+
+  assign hold = reset || starting;
+
   always_comb begin
     fetch_lane = '0;
     fetch_data = '0;
     fetch_empty = 1'b0;
     otn_select = '0;
-    eth_select = '0;
+    ethernet_select = '0;
     for (int s = 0; s < 5; s++) begin
       if (slot[s]) begin
         fetch_lane = 3'(s);
         fetch_data = read_data[s*67 +: 67];
         fetch_empty = empty[s];
         otn_select = otn_offset(s);
-        eth_select = eth_base(s);
+        ethernet_select = ethernet_base(s);
       end
     end
   end
@@ -124,10 +136,10 @@ module tx_gearbox (
     end
   end
 
-  assign eth_offset = 7'((eth_select + 17'(ring_count[1][5:1]) * 17'(ETH_STEP)) >> 10);
+  assign ethernet_offset = 7'((ethernet_select + 17'(ring_count[1][5:1]) * 17'(ETHERNET_STEP)) >> 10);
 
   always_ff @(posedge clk) begin
-    offset <= otn ? otn_select : eth_offset;
+    offset <= otn ? otn_select : ethernet_offset;
   end
 
   // gearbox
@@ -154,13 +166,15 @@ module tx_gearbox (
   end
 
   // lane state ring
-  // a marker restarts the parity with its own contribution, which is the same for every lane
+  // A marker restarts the parity with its own contribution, which is the same for every lane.
+  // Reset leaves every lane two bits into an idle block whose first 64 bits the first group
+  // after reset carries, so each lane sends whole blocks from its first bit.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (hold) begin
       for (int i = 0; i < 5; i++) begin
-        ring_count[i] <= '0;
+        ring_count[i] <= 7'd2;
         ring_bits[i] <= '0;
-        ring_bip[i] <= '0;
+        ring_bip[i] <= IDLE_PARITY;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -186,15 +200,19 @@ module tx_gearbox (
   end
 
   // words of lanes 0 to 3 wait for lane 4, which goes to the group straight from the gearbox
+  assign start_word = otn ? '0 : IDLE_BLOCK[63:0];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (gear[l] || reset) begin
+      if (hold) begin
+        stored_word[l] <= start_word;
+      end else if (gear[l]) begin
         stored_word[l] <= word;
       end
     end
   end
 
-  assign lane_word = {word, stored_word[3], stored_word[2], stored_word[1], stored_word[0]};
+  assign lane_word = {hold ? start_word : word, stored_word[3], stored_word[2], stored_word[1], stored_word[0]};
 
   // departure stamps
   assign advance = gear & {5{taken}};
