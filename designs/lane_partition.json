@@ -7,11 +7,19 @@
     "rtl/common/sync_cell.sv",
     "rtl/common/two_port_ram.sv",
     "rtl/partition/partition_transmit.sv",
-    "rtl/partition/rx_gray_pointer.sv",
     "rtl/partition/tx_depart_return.sv",
     "rtl/partition/tx_fifo.sv",
     "rtl/partition/tx_gray_to_binary.sv",
     "rtl/partition/tx_gearbox.sv",
+    "rtl/partition/rx_gray_pointer.sv",
+    "rtl/partition/rx_lane_demux.sv",
+    "rtl/partition/rx_window.sv",
+    "rtl/partition/rx_stamp.sv",
+    "rtl/partition/rx_lock.sv",
+    "rtl/partition/rx_elastic.sv",
+    "rtl/partition/rx_deskew.sv",
+    "rtl/partition/rx_head.sv",
+    "rtl/partition/partition_receive.sv",
     "rtl/partition/lane_partition.sv"
   ],
   "inc": [],

@@ -1,5 +1,5 @@
 module lane_partition #(
-  parameter int RX_ELASTIC_DEPTH = 16
+  parameter int RX_ELASTIC_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

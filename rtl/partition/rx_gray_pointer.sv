@@ -11,8 +11,8 @@ module rx_gray_pointer #(
   output logic [ADDRESS_WIDTH-1:0] address
 );
 
-  // The count runs through the 2*DEPTH values centred in the WIDTH-bit range.
-  // Reflected Gray codes of values mirrored about the centre differ only in the
+  // the count runs through the 2*DEPTH values centred in the WIDTH-bit range.
+  // reflected Gray codes of values mirrored about the centre differ only in the
   // top bit, so the wrap from LAST back to FIRST changes one bit at any depth.
   localparam logic [WIDTH-1:0] FIRST = WIDTH'(2 ** (WIDTH - 1) - DEPTH);
   localparam logic [WIDTH-1:0] LAST = WIDTH'(2 ** (WIDTH - 1) + DEPTH - 1);

@@ -1,12 +1,12 @@
 #!/bin/sh
-# Proves the receive elastic buffer's Gray pointer at every legal depth.
-# An optional argument replaces rtl/partition/rx_gray_pointer.sv as the design under proof.
+# usage: tests/formal/run_gray_proof.sh [POINTER]
+# POINTER replaces rtl/partition/rx_gray_pointer.sv as the design under proof
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 pointer=$(realpath "${1:-$root/rtl/partition/rx_gray_pointer.sv}")
-work=${GRAY_PROOF_DIR:-$root/build/formal/gray_pointer}
+work=${GRAY_PROOF_DIR:-$root/build/rx/formal/gray_pointer}
 
 command -v sby >/dev/null || { echo "FAIL: sby not found"; exit 1; }
 [ -f "$pointer" ] || { echo "FAIL: $pointer not found"; exit 1; }
@@ -17,7 +17,10 @@ sed -e "s|^rx_gray_pointer.sv .*|rx_gray_pointer.sv $pointer|" \
     -e "s|^gray_pointer_proof.sv$|gray_pointer_proof.sv $here/gray_pointer_proof.sv|" \
     "$here/gray_pointer.sby" > "$work/gray_pointer.sby"
 
-(cd "$work" && timeout 600 sby -j 2 -f gray_pointer.sby > sby.out 2>&1)
+# one sby run per depth, two at a time, because sby stops starting tasks after the first failure
+export work
+printf '%s\n' 12 13 14 15 16 17 18 19 20 | \
+  xargs -P 2 -I DEPTH sh -c 'cd "$work" && timeout 600 sby -f gray_pointer.sby depthDEPTH > depthDEPTH.out 2>&1'
 
 failed=0
 for depth in 12 13 14 15 16 17 18 19 20; do
@@ -25,7 +28,7 @@ for depth in 12 13 14 15 16 17 18 19 20; do
   if [ "$status" = "PASS" ]; then
     echo "PASS depth $depth"
   else
-    echo "FAIL depth $depth (${status:-no status}, see $work/sby.out)"
+    echo "FAIL depth $depth (${status:-no status}, see $work/depth$depth.out)"
     failed=1
   fi
 done
