@@ -137,8 +137,8 @@ Test
 ----
 
 ``test_mode`` high selects ``scan_clk`` at every clock root and releases every reset synchronizer. There are
-72 scan chains on ``scan_in`` and ``scan_out``: chains 0 to 63 are in the partitions (chain c of partition p
-is bit 8p + c) and chains 64 to 71 are the top's own. Each chain stays within one clock tree and holds at most
+80 scan chains on ``scan_in`` and ``scan_out``: chains 0 to 63 are in the partitions (chain c of partition p
+is bit 8p + c) and chains 64 to 79 are the top's own. Each chain stays within one clock tree and holds at most
 2,000 flip-flops. The reset synchronizer flip-flops are not on the chains. Shift is timed at 100 MHz with 4 ns
 of input and output delay. Capture cycles also run on scan_clk, which is slower than every functional clock,
 and are not timed as a mode of their own. The chain order is delivered with the netlist.

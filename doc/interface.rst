@@ -71,11 +71,11 @@ Clocks and resets
      - scan shift enable
    * - ``scan_in``
      - in
-     - 72
-     - chain inputs, chain 8p + c is chain c of partition p, chains 64 to 71 the top's own
+     - 80
+     - chain inputs, chain 8p + c is chain c of partition p, chains 64 to 79 the top's own
    * - ``scan_out``
      - out
-     - 72
+     - 80
      - chain outputs, numbered as ``scan_in`` (tied to zero in the RTL, stitched in the flow)
 
 SerDes

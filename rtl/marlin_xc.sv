@@ -78,8 +78,8 @@ module marlin_xc (
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [79:0]  scan_in,
+  output logic [79:0]  scan_out
 );
 
   // test clock muxes
@@ -217,7 +217,7 @@ module marlin_xc (
     );
   end
 
-  assign scan_out[71:64] = 8'h00;
+  assign scan_out[79:64] = 16'h0000;
 
   // lane reorder per client
   logic          a_group_valid;
