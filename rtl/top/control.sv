@@ -136,10 +136,17 @@ module control (
   logic [13:0]  counter_clear;
   logic [447:0] counters;
 
-  assign events = {b_align_lost, a_align_lost,
-                   b_demap_underflow, b_demap_overflow, b_map_underflow, b_map_overflow,
-                   a_demap_underflow, a_demap_overflow, a_map_underflow, a_map_overflow,
-                   b_corrected, a_corrected, b_stamped, a_stamped};
+  // the events come from units across the die and are registered before they are counted
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      events <= '0;
+    end else begin
+      events <= {b_align_lost, a_align_lost,
+                 b_demap_underflow, b_demap_overflow, b_map_underflow, b_map_overflow,
+                 a_demap_underflow, a_demap_overflow, a_map_underflow, a_map_overflow,
+                 b_corrected, a_corrected, b_stamped, a_stamped};
+    end
+  end
 
   for (genvar i = 0; i < 14; i++) begin : g_counter
     control_counter u_counter (

@@ -94,9 +94,11 @@ module demapper (
     word_wrap <= wrap;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    offset <= {COPIES{start}};
+  for (genvar i = 0; i < COPIES; i++) begin : g_offset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      offset[i*9 +: 9] <= start;
+    end
   end
 
   logic [256:0] rotated;
@@ -110,27 +112,63 @@ module demapper (
     .result (rotated)
   );
 
+  // Which bits the word supplies (bit index at or above its start) is decoded here and
+  // registered, so the merge stage only selects. The decode is split into the high five and the
+  // low four bits of the start to keep it shallow.
+  logic [256:0] from_word;
+
+  for (genvar b = 0; b < 257; b++) begin : g_from_word
+    localparam int OWNER = b / SLICE;
+    localparam logic [4:0] HIGH = 5'(b / 16);
+    localparam logic [3:0] LOW = 4'(b % 16);
+
+    logic [4:0] own_high;
+    logic       high_below;
+    logic       low_reached;
+
+    assign own_high = offset[OWNER*9+4 +: 5];
+
+    if (HIGH == 5'd0) begin : g_first_high
+      assign high_below = 1'b0;
+    end else begin : g_high
+      assign high_below = own_high < HIGH;
+    end
+
+    if (LOW == 4'd15) begin : g_last_low
+      assign low_reached = 1'b1;
+    end else begin : g_low
+      assign low_reached = offset[OWNER*9 +: 4] <= LOW;
+    end
+
+    always_ff @(posedge clk) begin
+      from_word[b] <= high_below | ((own_high == HIGH) & low_reached);
+    end
+  end
+
   // merge stage
-  logic [256:0]        rotated_stage;
-  logic [COPIES*9-1:0] start_stage;
-  logic [COPIES-1:0]   wrap_stage;
-  logic                merge_complete;
+  logic [256:0]      rotated_stage;
+  logic [COPIES-1:0] wrap_stage;
+  logic [COPIES-1:0] merge_complete;
 
   always_ff @(posedge clk) begin
     rotated_stage <= rotated;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    start_stage <= offset;
-    wrap_stage <= {COPIES{word_wrap}};
+  for (genvar i = 0; i < COPIES; i++) begin : g_wrap
+    (* keep *)
+    always_ff @(posedge clk) begin
+      wrap_stage[i] <= word_wrap;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      merge_complete <= 1'b0;
-    end else begin
-      merge_complete <= complete;
+  for (genvar i = 0; i < COPIES; i++) begin : g_complete
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_complete[i] <= 1'b0;
+      end else begin
+        merge_complete[i] <= complete;
+      end
     end
   end
 
@@ -142,7 +180,7 @@ module demapper (
   for (genvar b = 0; b < 257; b++) begin : g_merge
     localparam int OWNER = b / SLICE;
 
-    assign merged[b] = (start_stage[OWNER*9 +: 9] <= 9'(b)) ? rotated_stage[b] : assembly[b];
+    assign merged[b] = from_word[b] ? rotated_stage[b] : assembly[b];
 
     always_ff @(posedge clk) begin
       if (wrap_stage[OWNER]) begin
@@ -150,12 +188,9 @@ module demapper (
       end else begin
         assembly[b] <= merged[b];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_complete) begin
-      block <= merged;
+      if (merge_complete[OWNER]) begin
+        block[b] <= merged[b];
+      end
     end
   end
 
@@ -165,7 +200,7 @@ module demapper (
       block_valid <= 1'b0;
       framer_level <= '0;
     end else begin
-      block_valid <= merge_complete | (block_valid & ~wr_slot);
+      block_valid <= merge_complete[0] | (block_valid & ~wr_slot);
       framer_level <= level;
     end
   end

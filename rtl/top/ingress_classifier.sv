@@ -43,141 +43,6 @@ module ingress_classifier (
   localparam logic [1:0] CHECKSUM_AT_0 = 2'd1;
   localparam logic [1:0] CHECKSUM_AT_4 = 2'd2;
 
-  // stage b: frame block index of every block
-
-  logic [1:0] client_a_clear;
-  logic       position_in_frame [2];
-  logic [3:0] position_index [2];
-  logic       position_beyond [2];
-  logic       position_after_start [2];
-
-  logic       walk_in_frame;
-  logic [3:0] walk_index;
-  logic       walk_beyond;
-  logic       walk_after_start;
-  logic [3:0] block_in_frame;
-  logic [15:0] block_index;
-  logic [3:0] block_beyond;
-
-  assign client_a_clear = {clear_b, clear_a};
-
-  always_comb begin
-    walk_in_frame = position_in_frame[in_client];
-    walk_index = position_index[in_client];
-    walk_beyond = position_beyond[in_client];
-    walk_after_start = position_after_start[in_client];
-    stamp_select = '0;
-    block_in_frame = '0;
-    block_index = '0;
-    block_beyond = '0;
-    for (int i = 0; i < 4; i++) begin
-      block_index[4*i +: 4] = walk_index;
-      block_beyond[i] = walk_beyond;
-      case (in_kind[2*i +: 2])
-        KIND_START: begin
-          walk_in_frame = 1'b1;
-          walk_index = 4'd0;
-          walk_beyond = 1'b0;
-        end
-        KIND_DATA: begin
-          block_in_frame[i] = walk_in_frame;
-          if (walk_in_frame) begin
-            if (walk_after_start) begin
-              stamp_select = 4'd1 << i;
-            end
-            walk_index = walk_index + 4'd1;
-            walk_beyond = walk_beyond | (walk_index == 4'd0);
-          end
-        end
-        KIND_TERM: begin
-          block_in_frame[i] = walk_in_frame;
-          walk_in_frame = 1'b0;
-        end
-        default: begin
-          block_in_frame[i] = walk_in_frame;
-          walk_in_frame = 1'b0;
-        end
-      endcase
-      walk_after_start = (in_kind[2*i +: 2] == KIND_START);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (reset | client_a_clear[c]) begin
-        position_in_frame[c] <= 1'b0;
-        position_index[c] <= '0;
-        position_beyond[c] <= 1'b0;
-        position_after_start[c] <= 1'b0;
-      end else if (in_valid & (in_client == c[0])) begin
-        position_in_frame[c] <= walk_in_frame;
-        position_index[c] <= walk_index;
-        position_beyond[c] <= walk_beyond;
-        position_after_start[c] <= walk_after_start;
-      end
-    end
-  end
-
-  logic        stage_valid;
-  logic        stage_client;
-  logic        stage_candidate;
-  logic [7:0]  stage_kind;
-  logic [11:0] stage_term_bytes;
-  logic [83:0] stage_facts;
-  logic [3:0]  stage_in_frame;
-  logic [15:0] stage_index;
-  logic [3:0]  stage_beyond;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= in_valid & ~client_a_clear[in_client];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_client <= in_client;
-    stage_candidate <= in_candidate;
-    stage_kind <= in_kind;
-    stage_term_bytes <= in_term_bytes;
-    stage_facts <= in_facts;
-    stage_in_frame <= block_in_frame;
-    stage_index <= block_index;
-    stage_beyond <= block_beyond;
-  end
-
-  // stage c: header checks and fifo events in block order
-
-  logic       frame_candidate [2];
-  logic [2:0] frame_layout [2];
-  logic       frame_pending [2];
-  logic       frame_positive [2];
-
-  logic       walk_candidate;
-  logic [2:0] walk_layout;
-  logic       walk_pending;
-  logic       walk_positive;
-  logic       check_pass;
-  logic       check_decide;
-  logic [2:0] check_layout;
-  logic [3:0] at;
-  logic [20:0] fact;
-  logic [2:0]  bytes;
-  logic        pop_event;
-  logic        pop_positive;
-
-  logic [7:0]  next_reserved;
-  logic [7:0]  next_checksum;
-  logic [3:0]  next_confirm;
-  logic [3:0]  next_term;
-  logic [3:0]  next_end;
-  logic        next_push;
-  logic        next_pop;
-  logic        next_positive;
-  logic        next_inside;
-  logic [1:0]  next_layout;
-
   function automatic logic [4:0] header_check(input logic [2:0] layout, input logic [3:0] index, input logic [20:0] f);
     logic       pass;
     logic       decide;
@@ -249,9 +114,164 @@ module ingress_classifier (
     return {pass, decide, following};
   endfunction
 
+  // stage b: frame block index and header layout of every block. The layout depends only on
+  // the frame's own bytes, so it is followed here and stage c checks every block in parallel.
+
+  logic [1:0] client_a_clear;
+  logic       position_in_frame [2];
+  logic [3:0] position_index [2];
+  logic       position_beyond [2];
+  logic       position_after_start [2];
+  logic [2:0] position_layout [2];
+
+  logic       walk_in_frame;
+  logic [3:0] walk_index;
+  logic       walk_beyond;
+  logic       walk_after_start;
+  logic [2:0] walk_header;
+  logic [4:0] walk_check;
+  logic [3:0] walk_at;
+  logic [11:0] block_layout;
+  logic [19:0] block_check;
+  logic [3:0] block_in_frame;
+  logic [15:0] block_index;
+  logic [3:0] block_beyond;
+
+  assign client_a_clear = {clear_b, clear_a};
+
+  always_comb begin
+    walk_in_frame = position_in_frame[in_client];
+    walk_index = position_index[in_client];
+    walk_beyond = position_beyond[in_client];
+    walk_after_start = position_after_start[in_client];
+    walk_header = position_layout[in_client];
+    walk_check = '0;
+    block_check = '0;
+    walk_at = '0;
+    block_layout = '0;
+    stamp_select = '0;
+    block_in_frame = '0;
+    block_index = '0;
+    block_beyond = '0;
+    for (int i = 0; i < 4; i++) begin
+      block_index[4*i +: 4] = walk_index;
+      block_beyond[i] = walk_beyond;
+      block_layout[3*i +: 3] = walk_header;
+      walk_at = walk_beyond ? 4'd15 : walk_index;
+      walk_check = header_check(walk_header, walk_at, in_facts[21*i +: 21]);
+      block_check[5*i +: 5] = walk_check;
+      case (in_kind[2*i +: 2])
+        KIND_START: begin
+          walk_in_frame = 1'b1;
+          walk_index = 4'd0;
+          walk_beyond = 1'b0;
+          walk_header = LAYOUT_NONE;
+        end
+        KIND_DATA: begin
+          block_in_frame[i] = walk_in_frame;
+          if (walk_in_frame) begin
+            walk_header = walk_check[2:0];
+            if (walk_after_start) begin
+              stamp_select = 4'd1 << i;
+            end
+            walk_index = walk_index + 4'd1;
+            walk_beyond = walk_beyond | (walk_index == 4'd0);
+          end
+        end
+        KIND_TERM: begin
+          block_in_frame[i] = walk_in_frame;
+          walk_in_frame = 1'b0;
+        end
+        default: begin
+          block_in_frame[i] = walk_in_frame;
+          walk_in_frame = 1'b0;
+        end
+      endcase
+      walk_after_start = (in_kind[2*i +: 2] == KIND_START);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset | client_a_clear[c]) begin
+        position_in_frame[c] <= 1'b0;
+        position_index[c] <= '0;
+        position_beyond[c] <= 1'b0;
+        position_after_start[c] <= 1'b0;
+        position_layout[c] <= LAYOUT_NONE;
+      end else if (in_valid & (in_client == c[0])) begin
+        position_in_frame[c] <= walk_in_frame;
+        position_index[c] <= walk_index;
+        position_beyond[c] <= walk_beyond;
+        position_after_start[c] <= walk_after_start;
+        position_layout[c] <= walk_header;
+      end
+    end
+  end
+
+  logic        stage_valid;
+  logic        stage_client;
+  logic        stage_candidate;
+  logic [7:0]  stage_kind;
+  logic [11:0] stage_term_bytes;
+  logic [3:0]  stage_in_frame;
+  logic [15:0] stage_index;
+  logic [3:0]  stage_beyond;
+  logic [11:0] stage_layout;
+  logic [19:0] stage_check;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= in_valid & ~client_a_clear[in_client];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_client <= in_client;
+    stage_candidate <= in_candidate;
+    stage_kind <= in_kind;
+    stage_term_bytes <= in_term_bytes;
+    stage_in_frame <= block_in_frame;
+    stage_index <= block_index;
+    stage_beyond <= block_beyond;
+    stage_layout <= block_layout;
+    stage_check <= block_check;
+  end
+
+  // stage c: header checks and fifo events in block order
+
+  logic       frame_candidate [2];
+  logic       frame_pending [2];
+  logic       frame_positive [2];
+
+  logic       walk_candidate;
+  logic [2:0] walk_layout;
+  logic       walk_pending;
+  logic       walk_positive;
+  logic       check_pass;
+  logic       check_decide;
+  logic [2:0] check_layout;
+  logic [3:0] at;
+  logic [2:0]  bytes;
+  logic        pop_event;
+  logic        pop_positive;
+
+  logic [7:0]  next_reserved;
+  logic [7:0]  next_checksum;
+  logic [3:0]  next_confirm;
+  logic [3:0]  next_term;
+  logic [3:0]  next_end;
+  logic        next_push;
+  logic        next_pop;
+  logic        next_positive;
+  logic        next_inside;
+  logic [1:0]  next_layout;
+
   always_comb begin
     walk_candidate = frame_candidate[stage_client];
-    walk_layout = frame_layout[stage_client];
+    walk_layout = LAYOUT_NONE;
     walk_pending = frame_pending[stage_client];
     walk_positive = frame_positive[stage_client];
     next_reserved = '0;
@@ -269,7 +289,7 @@ module ingress_classifier (
     check_layout = LAYOUT_NONE;
     for (int i = 0; i < 4; i++) begin
       at = stage_beyond[i] ? 4'd15 : stage_index[4*i +: 4];
-      fact = stage_facts[21*i +: 21];
+      walk_layout = stage_layout[3*i +: 3];
       bytes = stage_term_bytes[3*i +: 3];
       pop_event = 1'b0;
       pop_positive = 1'b0;
@@ -277,7 +297,6 @@ module ingress_classifier (
       if (stage_kind[2*i +: 2] == KIND_START) begin
         pop_event = walk_pending;
         walk_candidate = stage_candidate;
-        walk_layout = LAYOUT_NONE;
         walk_pending = 1'b0;
         walk_positive = 1'b0;
       end else if (stage_in_frame[i] & (stage_kind[2*i +: 2] == KIND_DATA)) begin
@@ -285,7 +304,7 @@ module ingress_classifier (
           next_push = 1'b1;
           walk_pending = 1'b1;
         end
-        {check_pass, check_decide, check_layout} = header_check(walk_layout, at, fact);
+        {check_pass, check_decide, check_layout} = stage_check[5*i +: 5];
         if (walk_candidate) begin
           walk_layout = check_layout;
           if (~check_pass) begin
@@ -369,12 +388,10 @@ module ingress_classifier (
     for (int c = 0; c < 2; c++) begin
       if (reset | client_a_clear[c]) begin
         frame_candidate[c] <= 1'b0;
-        frame_layout[c] <= LAYOUT_NONE;
         frame_pending[c] <= 1'b0;
         frame_positive[c] <= 1'b0;
       end else if (stage_valid & (stage_client == c[0])) begin
         frame_candidate[c] <= walk_candidate;
-        frame_layout[c] <= walk_layout;
         frame_pending[c] <= walk_pending;
         frame_positive[c] <= walk_positive;
       end

@@ -33,12 +33,52 @@ module ingress_pipeline (
   logic       clear_b;
   logic [1:0] client_clear;
 
-  // a client that is not aligned holds its pipeline state, hold stage and fifo cleared
-  assign clear_a = ~a_aligned;
-  assign clear_b = ~b_aligned;
+  // A client that is not aligned holds its pipeline state, hold stage and fifo cleared. The
+  // aligned flags come from the reorders at the edges of the die and are registered here first.
+  // The clear then starts one cycle after an alignment loss, and a block written in that cycle
+  // is discarded by the mapper, which follows the write pointer while the client is not aligned.
+  logic aligned_a;
+  logic aligned_b;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aligned_a <= 1'b0;
+      aligned_b <= 1'b0;
+    end else begin
+      aligned_a <= a_aligned;
+      aligned_b <= b_aligned;
+    end
+  end
+
+  assign clear_a = ~aligned_a;
+  assign clear_b = ~aligned_b;
   assign client_clear = {clear_b, clear_a};
 
-  // take: client a in slot 0 cycles, b in slot 1 cycles
+  // take: client a in slot 0 cycles, b in slot 1 cycles. take_client registers the complement of
+  // slot, which equals slot in every working cycle because slot toggles every cycle from core
+  // reset. It keeps the wire from the control unit out of the take.
+  logic take_client;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_client <= 1'b0;
+    end else begin
+      take_client <= ~slot;
+    end
+  end
+
+  // the configuration is registered here, because it is static or waits for a frame start
+  logic otn_a;
+  logic otn_b;
+  logic ptp_a;
+  logic ptp_b;
+
+  always_ff @(posedge clk) begin
+    otn_a <= cfg_otn_a;
+    otn_b <= cfg_otn_b;
+    ptp_a <= cfg_ptp_a;
+    ptp_b <= cfg_ptp_b;
+  end
 
   logic         take;
   logic         take_otn;
@@ -49,18 +89,18 @@ module ingress_pipeline (
   logic [11:0]  take_term_bytes;
   logic [83:0]  take_facts;
 
-  assign a_group_take = ~slot & a_group_valid & a_aligned;
-  assign b_group_take = slot & b_group_valid & b_aligned;
+  assign a_group_take = ~take_client & a_group_valid & aligned_a;
+  assign b_group_take = take_client & b_group_valid & aligned_b;
   assign take = a_group_take | b_group_take;
-  assign take_otn = slot ? cfg_otn_b : cfg_otn_a;
-  assign take_candidate = (slot ? cfg_ptp_b : cfg_ptp_a) & ~take_otn;
-  assign take_data = slot ? b_group_data : a_group_data;
+  assign take_otn = take_client ? otn_b : otn_a;
+  assign take_candidate = (take_client ? ptp_b : ptp_a) & ~take_otn;
+  assign take_data = take_client ? b_group_data : a_group_data;
 
   ingress_descrambler u_descrambler (
     .clk       (clk),
     .reset     (reset),
     .valid     (take),
-    .client    (slot),
+    .client    (take_client),
     .otn       (take_otn),
     .scrambled (take_data),
     .plain     (take_plain)
@@ -95,15 +135,15 @@ module ingress_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    first_client <= slot;
+    first_client <= take_client;
     first_otn <= take_otn;
     first_candidate <= take_candidate;
-    first_frame <= slot ? b_group_frame : a_group_frame;
+    first_frame <= take_client ? b_group_frame : a_group_frame;
     first_data <= take_plain;
     first_kind <= take_kind;
     first_term_bytes <= take_term_bytes;
     first_facts <= take_facts;
-    first_stamp <= slot ? b_group_stamp : a_group_stamp;
+    first_stamp <= take_client ? b_group_stamp : a_group_stamp;
   end
 
   // classify over two cycles, and convert the arrival time of the newest frame start

@@ -335,8 +335,12 @@ module ingress_stamp (
   logic [15:0] checksum_new;
   logic [15:0] checksum_delta;
 
+  // the sum plus one is formed beside the sum, and the carry out picks one of them
+  logic [15:0] pair_sum_plus;
+
   assign pair_sum = {1'b0, first_sum[15:0]} + {1'b0, first_sum[31:16]};
-  assign folded = pair_sum[15:0] + {15'd0, pair_sum[16]};
+  assign pair_sum_plus = first_sum[15:0] + first_sum[31:16] + 16'd1;
+  assign folded = pair_sum[16] ? pair_sum_plus : pair_sum[15:0];
 
   // both zeros of the sum give all ones, which is how UDP sends a computed zero; a zero checksum means none was sent
   assign checksum_new = (folded == 16'hFFFF) ? 16'hFFFF : ~folded;
@@ -440,15 +444,24 @@ module ingress_stamp (
     .shifted (checksum_advanced)
   );
 
+  // only the held state passes the 256-bit matrix, because a group that injects never steps
   assign injected = reserved_word ^ checksum_advanced;
-  assign state_base = second_inject ? injected : crc_state[second_client];
+  assign state_base = crc_state[second_client];
 
   ingress_crc_shift #(.BITS(256)) u_group_advance (
     .state   (state_base),
     .shifted (state_stepped)
   );
 
-  assign state_next = second_step ? state_stepped : state_base;
+  always_comb begin
+    if (second_inject) begin
+      state_next = injected;
+    end else if (second_step) begin
+      state_next = state_stepped;
+    end else begin
+      state_next = state_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin

@@ -11,19 +11,17 @@ module ingress_tod_convert (
   localparam logic [31:0] SECOND_QUARTERS = 32'd4_000_000_000;
 
   logic [31:0] now_quarters;
-  logic [31:0] now_wrapped;
+  logic        now_round;
+  logic [17:0] count_quarters;
   logic [17:0] stamp;
+  logic [17:0] stamp_held;
   logic [17:0] age;
   logic [32:0] difference;
   logic [31:0] difference_wrapped;
 
-  // time of day in quarter nanoseconds, rounded, and the same plus one second for the wrap
-  always_ff @(posedge clk) begin
-    now_quarters <= {tod_ns, tod_frac[31:30]} + {31'd0, tod_frac[29]};
-    now_wrapped <= {tod_ns, tod_frac[31:30]} + {31'd0, tod_frac[29]} + SECOND_QUARTERS;
-  end
-
-  // age against time_count of this cycle, so that the next cycle pairs it with the time of day of this cycle
+  // The time of day, time_count and the selected stamp are registered in one cycle, and the
+  // conversion is done in the next. The rounding of the time of day to a quarter nanosecond is
+  // taken off the age, which is never zero.
   always_comb begin
     stamp = '0;
     for (int i = 0; i < 4; i++) begin
@@ -34,11 +32,16 @@ module ingress_tod_convert (
   end
 
   always_ff @(posedge clk) begin
-    age <= {time_count, 2'b00} - stamp;
+    now_quarters <= {tod_ns, tod_frac[31:30]};
+    now_round <= tod_frac[29];
+    count_quarters <= {time_count, 2'b00};
+    stamp_held <= stamp;
   end
 
+  // a negative difference has passed a second boundary, and the second form adds one second
+  assign age = count_quarters - stamp_held - {17'd0, now_round};
   assign difference = {1'b0, now_quarters} - {15'd0, age};
-  assign difference_wrapped = now_wrapped - {14'd0, age};
+  assign difference_wrapped = now_quarters + SECOND_QUARTERS - {14'd0, age};
 
   always_ff @(posedge clk) begin
     arrival <= difference[32] ? difference_wrapped : difference[31:0];

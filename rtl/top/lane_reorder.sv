@@ -34,15 +34,27 @@ module lane_reorder #(
   // some lanes had already passed this marker row when alignment began, so the row is dropped.
   localparam logic [7:0] MARKER_WAIT = 8'd240;
 
-  // a is ahead of b on the 2,040-word lane cycle by less than half a cycle
+  // a is ahead of b on the 2,040-word lane cycle by less than half a cycle. The wrapped case
+  // (a - b + 2040 from 1 to 1019) is tested as a range of the plain difference, below -1020
+  // (4096 - 1020 = 3076 in twelve bits), so that only one subtraction lies in the path.
   function automatic logic circular_ahead(input logic [10:0] a, input logic [10:0] b);
     logic [11:0] difference;
     difference = {1'b0, a} - {1'b0, b};
     if (difference[11]) begin
-      difference = difference + 12'd2040;
+      return difference < 12'd3076;
     end
     return (difference != 12'd0) && (difference < 12'd1020);
   endfunction
+
+  // local copies of the protocol and the lane numbers, which stay fixed while any lane is
+  // locked, keep the wires from the control unit and the partitions out of the read plan
+  logic        otn;
+  logic [99:0] lane_number;
+
+  always_ff @(posedge clk) begin
+    otn <= cfg_otn;
+    lane_number <= lane_id;
+  end
 
   logic [1:0]  state;
   logic        own_slot;
@@ -50,21 +62,39 @@ module lane_reorder #(
   logic        lost;
   logic        run_entry;
 
-  assign own_slot = (slot == CLIENT_SLOT);
+  // a register of the complement of slot equals slot, because slot toggles every cycle from reset
+  logic slot_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_now <= 1'b0;
+    end else begin
+      slot_now <= ~slot;
+    end
+  end
+
+  assign own_slot = (slot_now == CLIENT_SLOT);
   assign all_locked = &lane_locked;
   assign aligned = (state == STATE_RUN);
 
-  // alignment: pops are registered and skip a cycle after each pop, so the head that was judged is the one popped
+  // alignment: each head is judged in one cycle and the judgement registered, and the pop
+  // follows in the next cycle. A lane therefore waits two cycles after each of its pops, and the
+  // head that was judged is still the one popped.
 
   logic [19:0] pop_held;
+  logic [19:0] pop_previous;
   logic [19:0] ready_held;
   logic [19:0] pop_following;
   logic [19:0] ready_following;
+  logic [19:0] judged_valid;
+  logic [19:0] judged_marker;
   logic [19:0] behind;
   logic [19:0] level;
   logic [10:0] target;
   logic        target_valid;
   logic        target_moved;
+  logic        target_moved_previous;
+  logic        target_settled;
   logic [4:0]  scan_index;
   logic [10:0] scan_position;
   logic        scan_valid;
@@ -75,25 +105,34 @@ module lane_reorder #(
   logic        release_odd;
 
   for (genvar p = 0; p < 20; p++) begin : g_lane
-    assign behind[p] = target_valid & circular_ahead(target, head_position[11*p +: 11]);
-    assign level[p] = target_valid & (head_position[11*p +: 11] == target);
+    always_ff @(posedge clk) begin
+      behind[p] <= target_valid & circular_ahead(target, head_position[11*p +: 11]);
+      level[p] <= target_valid & (head_position[11*p +: 11] == target);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judged_valid <= head_valid;
+    judged_marker <= head_marker;
   end
 
   always_comb begin
     case (state)
-      STATE_WAIT: pop_following = head_valid & ~pop_held;
-      STATE_ALIGN: pop_following = head_valid & ~pop_held & (cfg_otn ? behind : (~head_marker | {20{marker_timeout}}));
+      STATE_WAIT: pop_following = judged_valid & ~pop_held & ~pop_previous;
+      STATE_ALIGN: pop_following = judged_valid & ~pop_held & ~pop_previous & (otn ? behind : (~judged_marker | {20{marker_timeout}}));
       default: pop_following = '0;
     endcase
-    ready_following = head_valid & ~pop_held & (cfg_otn ? level : head_marker);
+    ready_following = judged_valid & ~pop_held & ~pop_previous & (otn ? level : judged_marker);
   end
 
   always_ff @(posedge clk) begin
     if (reset | (state == STATE_RUN)) begin
       pop_held <= '0;
+      pop_previous <= '0;
       ready_held <= '0;
     end else begin
       pop_held <= pop_following;
+      pop_previous <= pop_held;
       ready_held <= ready_following;
     end
   end
@@ -102,14 +141,15 @@ module lane_reorder #(
   assign marker_timeout = (marker_wait == MARKER_WAIT);
 
   always_ff @(posedge clk) begin
-    if (reset | (state != STATE_ALIGN) | cfg_otn | ~(|ready_held) | marker_timeout) begin
+    if (reset | (state != STATE_ALIGN) | otn | ~(|ready_held) | marker_timeout) begin
       marker_wait <= '0;
     end else begin
       marker_wait <= marker_wait + 8'd1;
     end
   end
-  assign release_even = all_ready & (~cfg_otn | (target_valid & ~target_moved & ~target[0]));
-  assign release_odd = all_ready & cfg_otn & target_valid & ~target_moved & target[0];
+  assign target_settled = ~target_moved & ~target_moved_previous;
+  assign release_even = all_ready & (~otn | (target_valid & target_settled & ~target[0]));
+  assign release_odd = all_ready & otn & target_valid & target_settled & target[0];
 
   // the target is the most advanced head position; lanes behind it are popped forward
   always_ff @(posedge clk) begin
@@ -118,9 +158,11 @@ module lane_reorder #(
       scan_valid <= 1'b0;
       target_valid <= 1'b0;
       target_moved <= 1'b0;
+      target_moved_previous <= 1'b0;
     end else begin
+      target_moved_previous <= target_moved;
       scan_index <= (scan_index == 5'd19) ? 5'd0 : scan_index + 5'd1;
-      scan_valid <= cfg_otn & head_valid[scan_index];
+      scan_valid <= otn & head_valid[scan_index];
       if (scan_valid & (~target_valid | circular_ahead(scan_position, target))) begin
         target_valid <= 1'b1;
         target_moved <= 1'b1;
@@ -156,7 +198,7 @@ module lane_reorder #(
     end
   end
 
-  assign run_entry = ((state == STATE_ALIGN) & release_even & ~cfg_otn) | ((state == STATE_LOCATE) & (remainder < FRAME_WORDS));
+  assign run_entry = ((state == STATE_ALIGN) & release_even & ~otn) | ((state == STATE_LOCATE) & (remainder < FRAME_WORDS));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -172,7 +214,7 @@ module lane_reorder #(
           if (~all_locked) begin
             state <= STATE_WAIT;
           end else if (release_even) begin
-            state <= cfg_otn ? STATE_LOCATE : STATE_RUN;
+            state <= otn ? STATE_LOCATE : STATE_RUN;
           end
         end
         STATE_LOCATE: begin
@@ -232,7 +274,7 @@ module lane_reorder #(
     following_rotation = rotation;
     following_first = lane_first;
     following_kind = ~kind;
-    if (~cfg_otn) begin
+    if (~otn) begin
       following_pair = (pair == 4'd9) ? 4'd0 : pair + 4'd1;
       following_first = {following_pair, 1'b0};
       following_tag = (following_pair == 4'd0);
@@ -262,8 +304,8 @@ module lane_reorder #(
   assign plan_second = primed ? following_second : lane_add(lane_first, 5'd1);
 
   for (genvar p = 0; p < 20; p++) begin : g_match
-    assign match_first[p] = (lane_id[5*p +: 5] == plan_first);
-    assign match_second[p] = (lane_id[5*p +: 5] == plan_second);
+    assign match_first[p] = (lane_number[5*p +: 5] == plan_first);
+    assign match_second[p] = (lane_number[5*p +: 5] == plan_second);
   end
 
   assign phase_ok = kind ? ~own_slot : own_slot;
@@ -276,7 +318,7 @@ module lane_reorder #(
       kind <= 1'b0;
       pair <= '0;
       group_in_row <= '0;
-      if (cfg_otn) begin
+      if (otn) begin
         lane_first <= frame_count;
         rotation <= frame_count;
         row <= remainder[6:1];
@@ -322,7 +364,6 @@ module lane_reorder #(
 
   reorder_select #(.WIDTH(85)) u_select_first (
     .clk      (clk),
-    .load     (go),
     .advance  (first_valid),
     .select   (select_first),
     .heads    (lane_fields),
@@ -331,7 +372,6 @@ module lane_reorder #(
 
   reorder_select #(.WIDTH(85)) u_select_second (
     .clk      (clk),
-    .load     (go),
     .advance  (first_valid),
     .select   (select_second),
     .heads    (lane_fields),
@@ -367,8 +407,8 @@ module lane_reorder #(
   logic write_group;
 
   assign marker_now = second_tag ? selected_first[84] : row_marker;
-  assign marker_mismatch = ~cfg_otn & second_valid & ((selected_first[84] != marker_now) | (selected_second[84] != marker_now));
-  assign write_group = second_valid & (cfg_otn | ~marker_now);
+  assign marker_mismatch = ~otn & second_valid & ((selected_first[84] != marker_now) | (selected_second[84] != marker_now));
+  assign write_group = second_valid & (otn | ~marker_now);
 
   always_ff @(posedge clk) begin
     if (second_valid) begin
@@ -386,19 +426,33 @@ module lane_reorder #(
     end
   end
 
+  // The take from the ingress is registered before it clears the group, so the round trip to
+  // the centre of the die ends in a flip-flop. Because the ingress takes only in every other
+  // cycle, the late clear never lets a group be taken twice. A take in the cycle that writes the
+  // next group must not clear that group.
+  logic take_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_seen <= 1'b0;
+    end else begin
+      take_seen <= group_take & ~(write_group & second_kind);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset | lost | (state != STATE_RUN)) begin
       group_valid <= 1'b0;
     end else if (write_group & second_kind) begin
       group_valid <= 1'b1;
-    end else if (group_take) begin
+    end else if (take_seen) begin
       group_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_group) begin
-      if (cfg_otn) begin
+      if (otn) begin
         if (second_kind) begin
           group_data[127:64] <= selected_first[65:2];
           group_data[255:192] <= selected_second[65:2];

@@ -21,6 +21,7 @@ module mapper (
 
   localparam int COPIES = 8;
   localparam int SLICE = 33;
+  localparam int COUNT_COPIES = 2;
   localparam int START_LEVEL = 32;
 
   // four Local Fault ordered sets in one 257-bit block, the first type byte cut to its high nibble
@@ -32,109 +33,128 @@ module mapper (
 
   assign replacement = cfg_otn ? '0 : LOCAL_FAULT;
 
-  // pin registers
-  logic [8:0] count;
-  logic       row_start;
+  // pin registers, the count copied once per four offset copies
+  logic [COUNT_COPIES*9-1:0] count_copy;
+  logic [8:0]                count;
+  logic                      row_start;
+
+  for (genvar j = 0; j < COUNT_COPIES; j++) begin : g_count
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count_copy[j*9 +: 9] <= '0;
+      end else begin
+        count_copy[j*9 +: 9] <= framer_count;
+      end
+    end
+  end
+
+  assign count = count_copy[8:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
       row_start <= 1'b0;
     end else begin
-      count <= framer_count;
       row_start <= framer_row_start;
     end
   end
 
-  // offset loop, one copy per slice
+  // Each copy runs its own offset loop and keeps the room left in the current block (257 - offset)
+  // beside it, so the advance is a plain compare of two registers. The ready and held states are
+  // copied per slice as well, because their enables reach every bit of the slice.
   logic [COPIES*9-1:0] offset;
+  logic [COPIES*9-1:0] room;
   logic [COPIES-1:0]   advance;
+  logic [COPIES-1:0]   clear;
+  logic [COPIES-1:0]   ready_valid;
+  logic [COPIES-1:0]   held_valid;
+  logic [COPIES-1:0]   ready_live;
+  logic [COPIES-1:0]   held_live;
+  logic [COPIES-1:0]   take_ready;
+  logic [COPIES-1:0]   take_held;
+  logic [COPIES-1:0]   move;
 
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
-    logic [9:0] sum;
-    logic [8:0] wrapped;
+    localparam int SOURCE = i * COUNT_COPIES / COPIES;
 
-    assign sum = {1'b0, offset[i*9 +: 9]} + {1'b0, count};
-    assign wrapped = sum[8:0] - 9'd257;
-    assign advance[i] = sum > 10'd256;
+    logic [8:0] own_count;
+    logic [8:0] own_offset;
+    logic [8:0] own_room;
+    logic [8:0] offset_wrapped;
+    logic [8:0] room_wrapped;
+
+    assign own_count = count_copy[SOURCE*9 +: 9];
+    assign own_offset = offset[i*9 +: 9];
+    assign own_room = room[i*9 +: 9];
+    assign advance[i] = own_count >= own_room;
+    assign offset_wrapped = own_count - own_room;
+    assign room_wrapped = own_room + 9'd257 - own_count;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (reset) begin
         offset[i*9 +: 9] <= '0;
+        room[i*9 +: 9] <= 9'd257;
       end else if (advance[i]) begin
-        offset[i*9 +: 9] <= wrapped;
+        offset[i*9 +: 9] <= offset_wrapped;
+        room[i*9 +: 9] <= room_wrapped;
       end else begin
-        offset[i*9 +: 9] <= sum[8:0];
+        offset[i*9 +: 9] <= own_offset + own_count;
+        room[i*9 +: 9] <= own_room - own_count;
+      end
+    end
+
+    // one block waits in flip-flops and one more at the memory output, which holds it until the
+    // next read. An advance takes the ready block first, then the held one, then the replacement.
+    // Both are discarded while the client is not aligned.
+    assign ready_live[i] = ready_valid[i] & ~clear[i];
+    assign held_live[i] = held_valid[i] & ~clear[i];
+    assign take_ready[i] = advance[i] & ready_live[i];
+    assign take_held[i] = advance[i] & ~ready_live[i] & held_live[i];
+    assign move[i] = held_live[i] & ~take_held[i] & (~ready_live[i] | take_ready[i]);
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        clear[i] <= 1'b1;
+      end else begin
+        clear[i] <= ~aligned;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset | clear[i]) begin
+        ready_valid[i] <= 1'b0;
+        held_valid[i] <= 1'b0;
+      end else begin
+        ready_valid[i] <= (ready_valid[i] & ~take_ready[i]) | move[i];
+        held_valid[i] <= rd_en | (held_valid[i] & ~take_held[i] & ~move[i]);
       end
     end
   end
 
-  // alignment loss, registered once per slice of the window and once for the read control
-  logic [COPIES-1:0] clear_window;
-  logic              clear;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      clear_window <= '1;
-      clear <= 1'b1;
-    end else begin
-      clear_window <= {COPIES{~aligned}};
-      clear <= ~aligned;
-    end
-  end
-
-  // one block waits in flip-flops and one more at the memory output, which holds it until the
-  // next read. An advance takes the ready block first, then the held one, then the replacement.
-  // Both are discarded while the client is not aligned.
+  // window of the current and the next block, each with the fail state it is sent with
   logic [256:0] ready;
-  logic         ready_valid;
-  logic         held_valid;
-  logic         ready_live;
-  logic         held_live;
-  logic         take_ready;
-  logic         take_held;
-  logic         move;
   logic [256:0] head_block;
+  logic [256:0] current_block;
+  logic [256:0] next_block;
   logic         head_fail;
+  logic         current_fail;
+  logic         next_fail;
   logic         running;
   logic         primed;
 
-  assign ready_live = ready_valid & ~clear;
-  assign held_live = held_valid & ~clear;
-  assign take_ready = advance[0] & ready_live;
-  assign take_held = advance[0] & ~ready_live & held_live;
-  assign move = held_live & ~take_held & (~ready_live | take_ready);
-  assign head_block = ready_live ? ready : (held_live ? rd_data : replacement);
-
-  // a replacement block is sent with fail low only as an underflow of a primed client
-  assign head_fail = ~ready_live & ~held_live & ~(primed & ~clear);
-
-  always_ff @(posedge clk) begin
-    if (move) begin
-      ready <= rd_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset | clear) begin
-      ready_valid <= 1'b0;
-      held_valid <= 1'b0;
-    end else begin
-      ready_valid <= (ready_valid & ~take_ready) | move;
-      held_valid <= rd_en | (held_valid & ~take_held & ~move);
-    end
-  end
-
-  // window of the current and the next block, each with the fail state it is sent with
-  logic [256:0] current_block;
-  logic [256:0] next_block;
-  logic         current_fail;
-  logic         next_fail;
-
   for (genvar b = 0; b < 257; b++) begin : g_window
     localparam int OWNER = b / SLICE;
+
+    assign head_block[b] = ready_live[OWNER] ? ready[b] : (held_live[OWNER] ? rd_data[b] : replacement[b]);
+
+    always_ff @(posedge clk) begin
+      if (move[OWNER]) begin
+        ready[b] <= rd_data[b];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -143,11 +163,14 @@ module mapper (
       end else if (advance[OWNER]) begin
         current_block[b] <= next_block[b];
         next_block[b] <= head_block[b];
-      end else if (clear_window[OWNER]) begin
+      end else if (clear[OWNER]) begin
         next_block[b] <= replacement[b];
       end
     end
   end
+
+  // a replacement block is sent with fail low only as an underflow of a primed client
+  assign head_fail = ~ready_live[0] & ~held_live[0] & ~(primed & ~clear[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -156,7 +179,7 @@ module mapper (
     end else if (advance[0]) begin
       current_fail <= next_fail;
       next_fail <= head_fail;
-    end else if (clear) begin
+    end else if (clear[0]) begin
       next_fail <= 1'b1;
     end
   end
@@ -164,8 +187,7 @@ module mapper (
   logic [256:0] shifted;
 
   mapper_shifter #(
-    .COPIES (COPIES),
-    .SLICE  (SLICE)
+    .COPIES (COPIES)
   ) u_shifter (
     .window ({next_block, current_block}),
     .amount (offset),
@@ -178,7 +200,7 @@ module mapper (
 
   // buffer reads
   // a held block always leaves when the ready stage is empty, so a read may replace it
-  assign rd_en = rd_slot & running & ~clear & (level != 7'd0) & (~held_valid | ~ready_valid);
+  assign rd_en = rd_slot & running & ~clear[0] & (level != 7'd0) & (~held_valid[0] | ~ready_valid[0]);
   assign rd_addr = rd_ptr[5:0];
 
   always_ff @(posedge clk) begin
@@ -193,7 +215,7 @@ module mapper (
         rd_ptr <= rd_ptr + 7'd1;
       end
       running <= aligned & (running | (level >= 7'(START_LEVEL)));
-      primed <= running & (primed | held_valid);
+      primed <= running & (primed | held_valid[0]);
     end
   end
 
@@ -202,7 +224,7 @@ module mapper (
   logic starts_next;
 
   assign starts_current = (offset[8:0] == 9'd0) & (count != 9'd0);
-  assign starts_next = g_copy[0].sum > 10'd257;
+  assign starts_next = count > room[8:0];
 
   // framer outputs
   always_ff @(posedge clk) begin
@@ -221,7 +243,7 @@ module mapper (
       end else if (starts_next) begin
         framer_fail <= next_fail;
       end
-      underflow <= advance[0] & ~ready_live & ~held_live & primed & ~clear;
+      underflow <= advance[0] & ~ready_live[0] & ~held_live[0] & primed & ~clear[0];
     end
   end
 

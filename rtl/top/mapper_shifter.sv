@@ -1,6 +1,5 @@
 module mapper_shifter #(
-  parameter int COPIES = 8,
-  parameter int SLICE = 33
+  parameter int COPIES = 8
 ) (
   input  logic [513:0]          window,
   input  logic [COPIES*9-1:0]   amount,
@@ -8,7 +7,7 @@ module mapper_shifter #(
 );
 
   // largest step first, stage k keeping the 257 + 2^k - 1 bits that later stages can still reach.
-  // Each bit is selected by the copy of the amount that owns its slice, to share the fanout.
+  // The copies of the amount share each stage evenly, to keep their fanout low.
   for (genvar k = 8; k >= 0; k--) begin : g_stage
     localparam int STEP = 1 << k;
     localparam int OUT_WIDTH = 257 + STEP - 1;
@@ -24,7 +23,7 @@ module mapper_shifter #(
     end
 
     for (genvar x = 0; x < OUT_WIDTH; x++) begin : g_bit
-      localparam int OWNER = (x / SLICE < COPIES) ? x / SLICE : COPIES - 1;
+      localparam int OWNER = x * COPIES / OUT_WIDTH;
 
       if (x + STEP < IN_WIDTH) begin : g_mux
         assign value[x] = amount[OWNER*9+k] ? source[x+STEP] : source[x];

@@ -2,7 +2,6 @@ module reorder_select #(
   parameter int WIDTH = 85
 ) (
   input  logic                 clk,
-  input  logic                 load,
   input  logic                 advance,
   input  logic [19:0]          select,
   input  logic [20*WIDTH-1:0]  heads,
@@ -25,12 +24,11 @@ module reorder_select #(
     end
   end
 
+  // loaded every cycle, because the second stage takes it only in the cycle after a pop
   always_ff @(posedge clk) begin
-    if (load) begin
-      half_held[0] <= half_choice[0];
-      half_held[1] <= half_choice[1];
-      low_half_held <= |select[9:0];
-    end
+    half_held[0] <= half_choice[0];
+    half_held[1] <= half_choice[1];
+    low_half_held <= |select[9:0];
   end
 
   // second stage: one of the two halves

@@ -28,8 +28,11 @@ module time_of_day (
   logic signed [31:0] step_up;
   logic [32:0]        frac_ahead;
 
-  assign step_value = (command_start && command[1]) ? $signed(adjust_ns) + $signed({28'd0, inc_ns})
-                                                    : $signed({28'd0, inc_ns});
+  // an ADJUST written together with a SET is ignored
+  logic adjust_now;
+
+  assign adjust_now = command_start & command[1] & ~command[0];
+  assign step_value = adjust_now ? $signed(adjust_ns) + $signed({28'd0, inc_ns}) : $signed({28'd0, inc_ns});
 
   always_ff @(posedge clk) begin
     step <= step_value;
@@ -88,7 +91,7 @@ module time_of_day (
       adjusting <= 1'b0;
       snapshot_pending <= 1'b0;
     end else begin
-      adjusting <= command_start & command[1];
+      adjusting <= adjust_now;
       if (command_start) begin
         snapshot_pending <= command[2];
       end else if (!adjusting) begin

@@ -13,7 +13,8 @@ module timestamp_fifo (
   logic [7:0]  stored;
   logic        head_from_memory;
   logic [31:0] bypass;
-  logic [63:0] read_word;
+  logic [31:0] read_word;
+  logic [31:0] read_unused;
   logic        refill;
   logic        read_enable;
   logic        through;
@@ -53,8 +54,9 @@ module timestamp_fifo (
     end
   end
 
-  assign head_data = head_from_memory ? read_word[31:0] : bypass;
+  assign head_data = head_from_memory ? read_word : bypass;
 
+  // an entry takes the low half of the 64-bit word, and the high half is written as zero
   two_port_ram u_memory (
     .wr_clk  (clk),
     .wr_en   (write_enable),
@@ -63,7 +65,7 @@ module timestamp_fifo (
     .rd_clk  (clk),
     .rd_en   (read_enable),
     .rd_addr (read_pointer),
-    .rd_data (read_word)
+    .rd_data ({read_unused, read_word})
   );
 
 endmodule
