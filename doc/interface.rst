@@ -250,9 +250,9 @@ APB
      - error, valid with pready
 
 An access follows the AMBA 3 APB protocol: a setup cycle with psel high and penable low, then access cycles
-with both high until pready is high. Registers from 0x000 to 0x034 answer in the first access cycle.
-``TOD_COMMAND``, the counters and the last-message
-registers (0x038 and 0x040 to 0x084) cross to core_clk and answer within 8 apb_clk cycles of the setup cycle.
+with both high until pready is high. ``ID``, ``CONTROL`` and ``MARKER_SPACING`` (0x000 to 0x008) answer in
+the first access cycle. Every other register (0x010 to 0x084) crosses to core_clk and answers within 8 apb_clk
+cycles of the setup cycle, so a bench must accept wait states there.
 pready is low while the APB domain is in reset.
 
 An address that is not in the register map, or that is not a multiple of 4, completes with pslverr high and
@@ -633,7 +633,7 @@ A write to ``TOD_COMMAND`` crosses to core_clk, where the command takes effect i
      - the seconds and nanoseconds of the next cycle, after any SET or ADJUST of the same write, are held for
        reading
    * - no bit set
-     - nothing, and the write completes without wait states
+     - nothing
 
 The set values and the adjustment are stable during the command, because pready holds the bus until the
 command has taken effect. A ``TOD_NS`` of 10\ :sup:`9` or more or an adjustment of magnitude 10\ :sup:`9` or
