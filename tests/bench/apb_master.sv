@@ -12,9 +12,16 @@ module apb_master (
 );
   import bench_pkg::*;
 
+  localparam real DRIVE_DELAY = 0.05;
+
   real access_time;
   real done_time;
   int wait_cycles;
+  bit late_reported [logic [11:0]];
+
+  logic sampled_ready;
+  logic sampled_error;
+  logic [31:0] sampled_data;
 
   initial begin
     psel = 0;
@@ -24,54 +31,155 @@ module apb_master (
     pwdata = '0;
   end
 
-  // setup phase at the next edge, or at once when the caller already stands on an edge
-  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit error, input bit on_edge = 0);
-    if (!on_edge)
-      @(posedge apb_clk);
-    psel <= 1;
-    penable <= 0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= data;
+  // the edge values are taken by a plain always block, so a task that wakes at the edge never sees the next cycle's outputs
+  always @(posedge apb_clk) begin
+    sampled_ready <= pready;
+    sampled_error <= pslverr;
+    sampled_data <= prdata;
+  end
+
+  // local registers answer in the first access cycle, core-side ones within 8 cycles of the setup cycle
+  function automatic int answer_limit(logic [11:0] address);
+    case (address)
+      12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: return 1;
+      default: return 8;
+    endcase
+  endfunction
+
+  task automatic after_edge();
     @(posedge apb_clk);
-    penable <= 1;
-    access_time = $realtime;
+    #(DRIVE_DELAY);
+  endtask
+
+  // one process drives the bus and callers post requests to it, which keeps the inlined callers small
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_ERROR = 1;
+  localparam int CHECK_VALUE = 2;
+
+  bit request_valid;
+  int request_kind;
+  logic [31:0] request_mask;
+  bit request_write;
+  bit request_now;
+  bit request_hold;
+  int request_cycles;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit response_error;
+
+  initial begin
+    forever begin
+      wait (request_valid);
+      if (request_hold)
+        drive_held();
+      else
+        drive();
+      request_valid = 0;
+    end
+  end
+
+  task automatic drive();
+    if (!request_now)
+      after_edge();
+    psel = 1;
+    penable = 0;
+    pwrite = request_write;
+    paddr = request_address;
+    pwdata = request_data;
+    after_edge();
+    access_time = $realtime - DRIVE_DELAY;
+    penable = 1;
     wait_cycles = 0;
     do begin
-      @(posedge apb_clk);
+      after_edge();
       wait_cycles++;
-      if (wait_cycles > 4000) begin
-        fail($sformatf("apb: no pready for address %03x", address));
+      if (wait_cycles > 400) begin
+        fail($sformatf("apb: no pready for address %03x", request_address));
         break;
       end
-    end while (!pready);
-    done_time = $realtime;
-    read_data = prdata;
-    error = pslverr;
-    psel <= 0;
-    penable <= 0;
+    end while (!sampled_ready);
+    done_time = $realtime - DRIVE_DELAY;
+    if (wait_cycles > answer_limit(request_address) && !late_reported.exists(request_address)) begin
+      late_reported[request_address] = 1;
+      fail($sformatf("apb: %03x answered after %0d access cycles, at most %0d allowed", request_address, wait_cycles, answer_limit(request_address)));
+    end
+    response_data = sampled_data;
+    response_error = sampled_error;
+    psel = 0;
+    penable = 0;
+    if (request_kind != CHECK_NONE && response_error)
+      fail($sformatf("apb: pslverr on a %s %03x", request_write ? "write to" : "read of", request_address));
+    if (request_kind == CHECK_VALUE && (response_data & request_mask) != (request_data & request_mask))
+      fail($sformatf("apb: %03x reads %08x, expected %08x", request_address, response_data, request_data));
+  endtask
+
+  // a write held in its access phase while the domain is in reset, which must never see pready
+  task automatic drive_held();
+    after_edge();
+    psel = 1;
+    penable = 0;
+    pwrite = 1;
+    paddr = request_address;
+    pwdata = request_data;
+    after_edge();
+    penable = 1;
+    repeat (request_cycles) begin
+      after_edge();
+      if (sampled_ready)
+        fail($sformatf("apb: pready during the apb reset, write to %03x", request_address));
+    end
+    psel = 0;
+    penable = 0;
+  endtask
+
+  // the setup cycle is sampled at the next edge, after stepping past one unless now is set
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit error, input bit now = 0);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_now = now;
+    request_kind = CHECK_NONE;
+    request_hold = 0;
+    request_valid = 1;
+    wait (!request_valid);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic write_in_reset(input logic [11:0] address, input logic [31:0] data, input int cycles);
+    request_address = address;
+    request_data = data;
+    request_cycles = cycles;
+    request_hold = 1;
+    request_valid = 1;
+    wait (!request_valid);
+  endtask
+
+  // checks of the completed access, done here once rather than at every caller
+  task automatic post(input int kind, input bit write, input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask);
+    request_kind = kind;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_mask = mask;
+    request_now = 0;
+    request_hold = 0;
+    request_valid = 1;
+    wait (!request_valid);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    bit error;
-    transfer(1, address, data, unused, error);
-    if (error)
-      fail($sformatf("apb: pslverr on a write to %03x", address));
+    post(CHECK_ERROR, 1, address, data, '0);
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
-    bit error;
-    transfer(0, address, '0, data, error);
-    if (error)
-      fail($sformatf("apb: pslverr on a read of %03x", address));
+    post(CHECK_ERROR, 0, address, '0, '0);
+    data = response_data;
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
-    logic [31:0] data;
-    read(address, data);
-    if ((data & mask) != (expected & mask))
-      fail($sformatf("apb: %03x reads %08x, expected %08x", address, data, expected));
+    post(CHECK_VALUE, 0, address, expected, mask);
   endtask
 
 endmodule

@@ -24,6 +24,7 @@ package bench_pkg;
     real rx_time;
     bit rx_timed;
     real tx_time;
+    real map_time;
     bit map_seen;
     bit tx_seen;
   endclass
@@ -42,12 +43,21 @@ package bench_pkg;
   int stamps_checked[CLIENTS];
   int residences_checked[CLIENTS];
   real worst_residence_error;
+  real longest_ingress;
+  real longest_egress;
   int second_crossings;
   int otn_chunks_checked[CLIENTS][2];
 
-  real window_low[CLIENTS][$];
-  real window_high[CLIENTS][$];
-  int window_sides[CLIENTS][$];
+  // first OTN frame seen whole at the framer after alignment
+  // The egress takes each frame's rotation from its own LLM, so the partial frame before it has no defined
+  // lanes at serdes_tx.
+  int otn_first_frame[CLIENTS] = '{-1, -1};
+
+  // one flat list of windows, because arrays of queues lose entries in the Verilator release in use
+  int window_client[$];
+  real window_low[$];
+  real window_high[$];
+  int window_sides[$];
 
   // time of day model, one epoch per SET or core reset
   real tod_reference;
@@ -90,19 +100,23 @@ package bench_pkg;
   endfunction
 
   function automatic void open_window(int client, real low, real high, int sides);
-    window_low[client].push_back(low);
-    window_high[client].push_back(high);
-    window_sides[client].push_back(sides);
+    window_client.push_back(client);
+    window_low.push_back(low);
+    window_high.push_back(high);
+    window_sides.push_back(sides);
   endfunction
 
   function automatic void close_window(int client, real high);
-    if (window_high[client].size() > 0)
-      window_high[client][window_high[client].size() - 1] = high;
+    for (int i = window_client.size() - 1; i >= 0; i--)
+      if (window_client[i] == client) begin
+        window_high[i] = high;
+        return;
+      end
   endfunction
 
   function automatic bit in_window(int client, real t, int side);
-    for (int i = 0; i < window_low[client].size(); i++)
-      if (t >= window_low[client][i] && t <= window_high[client][i] && window_sides[client][i][side])
+    for (int i = 0; i < window_client.size(); i++)
+      if (window_client[i] == client && t >= window_low[i] && t <= window_high[i] && window_sides[i][side])
         return 1;
     return 0;
   endfunction
@@ -283,6 +297,17 @@ package bench_pkg;
     return data[n - 4] == crc[7:0] && data[n - 3] == crc[15:8] && data[n - 2] == crc[23:16] && data[n - 1] == crc[31:24];
   endfunction
 
+  // FCS error pattern, zero for a good frame and kept by a differential update
+  function automatic logic [31:0] fcs_syndrome(const ref byte unsigned data[$]);
+    logic [31:0] crc;
+    int n;
+    n = data.size();
+    if (n < 5)
+      return 32'hFFFF_FFFF;
+    crc = crc32(data, 0, n - 5);
+    return crc ^ {data[n - 1], data[n - 2], data[n - 3], data[n - 4]};
+  endfunction
+
   function automatic void fcs_append(ref byte unsigned data[$]);
     logic [31:0] crc;
     crc = crc32(data, 0, data.size() - 1);
@@ -328,7 +353,7 @@ package bench_pkg;
     return sum == 16'hFFFF;
   endfunction
 
-  // OTN test pattern: every 16-byte chunk names its frame and chunk
+  // OTN test pattern, in which every 16-byte chunk names its frame and chunk
   function automatic logic [7:0] otn_byte(int frame, int chunk, int index);
     int mix;
     if (chunk == 0) begin
@@ -414,7 +439,7 @@ package bench_pkg;
     return difference;
   endfunction
 
-  // one stamp of the DUT against the model; the SET latency is fitted once per epoch
+  // one stamp against the model, with the SET latency fitted once per epoch
   function automatic void tod_sample(real t, real stamp_ns, string what);
     real e;
     if (!tod_defined || t < tod_valid_from)
@@ -476,8 +501,12 @@ package bench_pkg;
     name = $sformatf("client %s frame %0d %s", item.client == 0 ? "a" : "b", item.id, side == SIDE_MAP ? "at the framer" : "at serdes_tx");
     if (fcs_valid(got) != item.fcs_good)
       fail($sformatf("%s: FCS %s, sent %s", name, fcs_valid(got) ? "good" : "bad", item.fcs_good ? "good" : "bad"));
+    else if (fcs_syndrome(got) != fcs_syndrome(item.data))
+      fail($sformatf("%s: FCS error pattern %08x, sent %08x", name, fcs_syndrome(got), fcs_syndrome(item.data)));
     if (item.checksum_at >= 0 && !udp_valid(got, item.checksum_at))
-      fail($sformatf("%s: UDP checksum wrong", name));
+      fail($sformatf("%s: UDP checksum %04x wrong", name, get_field(got, item.checksum_at, 2)));
+    if (item.checksum_at >= 0 && get_field(got, item.checksum_at, 2) == 0)
+      fail($sformatf("%s: UDP checksum became zero", name));
     if (item.kind != 1)
       return;
     reserved = get_field(got, item.reserved_at, 4);
@@ -498,7 +527,7 @@ package bench_pkg;
       correction_in = get_field(item.data, item.correction_at, 8);
       correction_out = get_field(got, item.correction_at, 8);
       delta = real'(correction_out - correction_in) / 65536.0;
-      residence = t - item.rx_time;
+      residence = (t - item.rx_time) * tod_rate;
       if (!item.rx_timed)
         fail($sformatf("%s: no pin time recorded for the timestamp point", name));
       else if (delta - residence > STAMP_LIMIT_NS || residence - delta > STAMP_LIMIT_NS)
@@ -516,12 +545,14 @@ package bench_pkg;
   function automatic void check_frame(int side, int client, const ref byte unsigned got[$], input bit aborted, input real t);
     frame_item item;
     int index;
+    int found;
+    int limit;
     string where;
     where = side == SIDE_MAP ? "framer interface" : "serdes_tx";
     index = next_index[client][side];
-    while (index < sent_count(client)) begin
-      item = sent_at(client, index);
-      if (aborted) begin
+    if (aborted) begin
+      while (index < sent_count(client)) begin
+        item = sent_at(client, index);
         if (item.error_at >= 0) begin
           next_index[client][side] = index + 1;
           frames_checked[client][side]++;
@@ -532,24 +563,59 @@ package bench_pkg;
         fail($sformatf("client %s: aborted frame of %0d bytes at the %s, expected frame %0d", client == 0 ? "a" : "b", got.size(), where, item.id));
         return;
       end
+      if (!in_window(client, $realtime, side))
+        fail($sformatf("client %s: unexpected aborted frame of %0d bytes at the %s", client == 0 ? "a" : "b", got.size(), where));
+      return;
+    end
+    found = -1;
+    limit = -1;
+    while (index < sent_count(client)) begin
+      item = sent_at(client, index);
       if (item.error_at < 0 && same_outside(item, got)) begin
-        next_index[client][side] = index + 1;
-        frames_checked[client][side]++;
-        if (side == SIDE_MAP)
-          item.map_seen = 1;
-        else
-          item.tx_seen = 1;
-        check_patched(item, side, got, t);
-        return;
+        found = index;
+        break;
       end
       if (!in_window(client, item.start_time, side) && item.error_at < 0) begin
-        fail($sformatf("client %s: frame %0d (%0d bytes) missing or changed at the %s, got %0d bytes", client == 0 ? "a" : "b", item.id, item.data.size(), where, got.size()));
-        next_index[client][side] = index + 1;
-        return;
+        limit = index;
+        break;
       end
-      frames_dropped[client][side]++;
       index++;
-      next_index[client][side] = index;
+    end
+
+    // a later frame that matches means the ones before it were lost, otherwise the frame arrived corrupted
+    if (found < 0 && limit >= 0)
+      for (int i = limit + 1; i < sent_count(client) && i <= limit + 16; i++) begin
+        item = sent_at(client, i);
+        if (item.error_at < 0 && same_outside(item, got)) begin
+          fail($sformatf("client %s: frames %0d to %0d lost at the %s", client == 0 ? "a" : "b", sent_at(client, limit).id, sent_at(client, i - 1).id, where));
+          found = i;
+          break;
+        end
+      end
+
+    if (found >= 0) begin
+      for (int i = next_index[client][side]; i < found; i++)
+        frames_dropped[client][side]++;
+      item = sent_at(client, found);
+      next_index[client][side] = found + 1;
+      frames_checked[client][side]++;
+      if (side == SIDE_MAP) begin
+        item.map_seen = 1;
+        item.map_time = $realtime;
+        if ($realtime - item.start_time > longest_ingress)
+          longest_ingress = $realtime - item.start_time;
+      end else begin
+        item.tx_seen = 1;
+        if ($realtime - item.map_time > longest_egress)
+          longest_egress = $realtime - item.map_time;
+      end
+      check_patched(item, side, got, t);
+      return;
+    end
+    if (limit >= 0) begin
+      item = sent_at(client, limit);
+      fail($sformatf("client %s: frame of %0d bytes at the %s matches none sent, frame %0d (%0d bytes) expected", client == 0 ? "a" : "b", got.size(), where, item.id, item.data.size()));
+      return;
     end
     if (!in_window(client, $realtime, side))
       fail($sformatf("client %s: unexpected frame of %0d bytes at the %s", client == 0 ? "a" : "b", got.size(), where));

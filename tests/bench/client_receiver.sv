@@ -28,8 +28,13 @@ module client_receiver #(
   int next_chunk [STREAMS];
 
   // per logical lane, Ethernet
-  logic [66:0] lane_queue [LANES][$];
-  real lane_time [LANES][$];
+  // lane FIFOs are plain circular buffers, because arrays of queues lose entries in the Verilator release in use
+  localparam int FIFO_DEPTH = 4096;
+  logic [65:0] fifo_block [LANES][FIFO_DEPTH];
+  bit fifo_marker [LANES][FIFO_DEPTH];
+  real fifo_time [LANES][FIFO_DEPTH];
+  int fifo_head [LANES];
+  int fifo_count [LANES];
   bit lane_seen [LANES];
   bit aligned;
   int alignments;
@@ -42,11 +47,31 @@ module client_receiver #(
 
   descrambler unscramble;
   frame_decoder decoder;
+  logic [23:0] chunk_mark;
 
   initial begin
+    logic [127:0] sample;
     unscramble = new();
     decoder = new(SIDE_TX, CLIENT);
+    sample = otn_chunk(1, 1);
+    chunk_mark = sample[23:0];
   end
+
+  function automatic void fifo_push(int lane, logic [65:0] block, bit marker, real t);
+    int at;
+    if (fifo_count[lane] == FIFO_DEPTH)
+      fifo_pop(lane);
+    at = (fifo_head[lane] + fifo_count[lane]) % FIFO_DEPTH;
+    fifo_block[lane][at] = block;
+    fifo_marker[lane][at] = marker;
+    fifo_time[lane][at] = t;
+    fifo_count[lane]++;
+  endfunction
+
+  function automatic void fifo_pop(int lane);
+    fifo_head[lane] = (fifo_head[lane] + 1) % FIFO_DEPTH;
+    fifo_count[lane]--;
+  endfunction
 
   function automatic void lose(int s, string message);
     if (in_window(CLIENT, $realtime, SIDE_TX)) begin
@@ -54,10 +79,8 @@ module client_receiver #(
       locked[s] = 0;
       aligned = 0;
       decoder.reset();
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_queue[lane].delete();
-        lane_time[lane].delete();
-      end
+      for (int lane = 0; lane < LANES; lane++)
+        fifo_count[lane] = 0;
     end else
       fail($sformatf("client %s serdes_tx%0d slot %0d: %s", CLIENT == 0 ? "a" : "b", 4 * CLIENT + s / 5, s % 5, message));
   endfunction
@@ -73,7 +96,7 @@ module client_receiver #(
     streams_locked++;
   endfunction
 
-  // Ethernet lanes: find the marker, then follow blocks and check every marker and its parity
+  // Ethernet lanes lock on a marker, then every later marker and its parity is checked
   function automatic void ethernet_bit(int s, bit value, real t);
     int lane;
     logic [65:0] block;
@@ -87,8 +110,7 @@ module client_receiver #(
           since_marker[s] = 0;
           parity[s] = block_parity(block);
           count[s] = 0;
-          lane_queue[lane].push_back({1'b1, block});
-          lane_time[lane].push_back(t);
+          fifo_push(lane, block, 1, t);
         end
       end
       return;
@@ -110,8 +132,7 @@ module client_receiver #(
         fail($sformatf("client %s lane %0d: marker parity %02x, expected %02x", CLIENT == 0 ? "a" : "b", lane, block[33:26], parity[s]));
       since_marker[s] = 0;
       parity[s] = block_parity(block);
-      lane_queue[lane_id[s]].push_back({1'b1, block});
-      lane_time[lane_id[s]].push_back(first_time[s]);
+      fifo_push(lane_id[s], block, 1, first_time[s]);
       return;
     end
     if (lane >= 0)
@@ -119,26 +140,22 @@ module client_receiver #(
     if (block[1:0] == 2'b00 || block[1:0] == 2'b11)
       lose(s, $sformatf("invalid sync header on lane %0d", lane_id[s]));
     parity[s] = parity[s] ^ block_parity(block);
-    lane_queue[lane_id[s]].push_back({1'b0, block});
-    lane_time[lane_id[s]].push_back(first_time[s]);
+    fifo_push(lane_id[s], block, 0, first_time[s]);
   endfunction
 
   // lanes to client stream, dropping the marker rows
   function automatic void ethernet_assemble();
-    logic [66:0] head;
     logic [65:0] block;
     int markers;
     for (int lane = 0; lane < LANES; lane++)
-      if (lane_queue[lane].size() == 0)
+      if (fifo_count[lane] == 0)
         return;
     if (!aligned) begin
       markers = 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        while (lane_queue[lane].size() > 0 && !lane_queue[lane][0][66]) begin
-          lane_queue[lane].delete(0);
-          lane_time[lane].delete(0);
-        end
-        if (lane_queue[lane].size() > 0)
+        while (fifo_count[lane] > 0 && !fifo_marker[lane][fifo_head[lane]])
+          fifo_pop(lane);
+        if (fifo_count[lane] > 0)
           markers++;
       end
       if (markers < LANES)
@@ -150,11 +167,11 @@ module client_receiver #(
     end
     while (1) begin
       for (int lane = 0; lane < LANES; lane++)
-        if (lane_queue[lane].size() == 0)
+        if (fifo_count[lane] == 0)
           return;
       markers = 0;
       for (int lane = 0; lane < LANES; lane++)
-        markers += int'(lane_queue[lane][0][66]);
+        markers += int'(fifo_marker[lane][fifo_head[lane]]);
       if (markers == LANES) begin
         marker_rows++;
         if (decoder.in_frame) begin
@@ -162,10 +179,8 @@ module client_receiver #(
           if (decoder.bytes.size() < 48)
             markers_in_headers++;
         end
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_queue[lane].delete(0);
-          lane_time[lane].delete(0);
-        end
+        for (int lane = 0; lane < LANES; lane++)
+          fifo_pop(lane);
         continue;
       end
       if (markers != 0) begin
@@ -173,13 +188,11 @@ module client_receiver #(
         return;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        head = lane_queue[lane][0];
-        lane_queue[lane].delete(0);
-        block = head[65:0];
+        block = fifo_block[lane][fifo_head[lane]];
         block[65:2] = unscramble.run(block[65:2]);
         if (settle == 0)
-          decoder.push(block, lane_time[lane][0]);
-        lane_time[lane].delete(0);
+          decoder.push(block, fifo_time[lane][fifo_head[lane]]);
+        fifo_pop(lane);
       end
       if (settle > 0)
         settle--;
@@ -194,14 +207,14 @@ module client_receiver #(
     end
   endfunction
 
-  // OTN lanes: every chunk names its frame and number, so each is checked where it stands
+  // every OTN chunk names its frame and number, so each is checked where it stands
   function automatic void otn_bit(int s, bit value);
     int frame;
     int chunk;
     if (!locked[s]) begin
       window[s] = {value, window[s][127:1]};
-      if (window[s][23:0] == otn_chunk(1, 1) [23:0] && otn_identify(window[s], frame, chunk)) begin
-        if (window[s] == otn_chunk(frame, chunk)) begin
+      if (window[s][23:0] == chunk_mark && otn_identify(window[s], frame, chunk)) begin
+        if (window[s] == otn_chunk(frame, chunk) && otn_first_frame[CLIENT] >= 0 && frame >= otn_first_frame[CLIENT]) begin
           claim(s, (frame + chunk) % LANES);
           next_frame[s] = frame;
           next_chunk[s] = chunk;
@@ -228,18 +241,21 @@ module client_receiver #(
   always @(posedge tx_clk) begin
     logic [63:0] word;
     int s;
+    int slot;
     if (last_edge > 0.0)
       period = $realtime - last_edge;
     last_edge = $realtime;
     if (enabled && period > 0.0) begin
       for (int j = 0; j < 4; j++) begin
         word = serdes[64 * j +: 64];
+        slot = int'(serial[j] % 5);
         for (int i = 0; i < 64; i++) begin
-          s = 5 * j + int'((serial[j] + i) % 5);
+          s = 5 * j + slot;
           if (otn)
             otn_bit(s, word[i]);
           else
             ethernet_bit(s, word[i], $realtime - period + real'(i) * period / 64.0);
+          slot = slot == 4 ? 0 : slot + 1;
         end
         serial[j] += 64;
       end

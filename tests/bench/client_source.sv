@@ -54,8 +54,10 @@ module client_source #(
   endfunction
 
   function automatic void put_block(int lane, logic [65:0] block);
+    int at;
+    at = int'(written % DEPTH);
     for (int p = 0; p < 66; p++)
-      lane_bits[lane][int'((written + p) % DEPTH)] = block[p];
+      lane_bits[lane][(at + p) & (DEPTH - 1)] = block[p];
   endfunction
 
   function automatic logic [63:0] scramble(logic [63:0] clear);
@@ -139,13 +141,15 @@ module client_source #(
   function automatic void otn_frame();
     logic [127:0] chunk;
     int lane;
+    int at;
     longint base;
     for (int c = 0; c < 1020; c++) begin
       lane = (frame_number + c) % LANES;
       base = written + 128 * (c / LANES);
       chunk = otn_chunk(frame_number % 65536, c);
+      at = int'(base % DEPTH);
       for (int t = 0; t < 128; t++)
-        lane_bits[lane][int'((base + t) % DEPTH)] = chunk[t];
+        lane_bits[lane][(at + t) & (DEPTH - 1)] = chunk[t];
     end
     frame_number++;
     written += 51 * 128;
@@ -185,16 +189,22 @@ module client_source #(
 
   function automatic logic [63:0] lane_word(int j);
     logic [63:0] word;
-    longint k;
     longint first;
+    int slot;
+    int index;
     first = serial[j] - skew_bits[j];
     fill_to(first / 5 + 14);
+    if (first < 0 || broken[j])
+      return {$urandom, $urandom};
+    slot = int'(first % 5);
+    index = int'((first / 5) % DEPTH);
     for (int i = 0; i < 64; i++) begin
-      k = first + i;
-      if (k < 0 || broken[j])
-        word[i] = 1'($urandom);
-      else
-        word[i] = lane_bits[lane_of[j][int'(k % 5)]][int'((k / 5) % DEPTH)];
+      word[i] = lane_bits[lane_of[j][slot]][index];
+      if (slot == 4) begin
+        slot = 0;
+        index = (index + 1) & (DEPTH - 1);
+      end else
+        slot++;
     end
     return word;
   endfunction

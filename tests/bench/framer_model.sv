@@ -55,6 +55,12 @@ module framer_model #(
   int demap_gap_cycles;
   int demap_rows;
   int demap_nonzero_offsets;
+  int demap_restarts;
+
+  // hold_rows stops the row starts until force_row gives one at the edge that ends a core reset
+  bit hold_rows;
+  bit force_row;
+  int forced_count;
 
   initial begin
     decoder = new(SIDE_MAP, CLIENT);
@@ -65,6 +71,15 @@ module framer_model #(
     demap_row_start = 0;
     demap_offset = '0;
   end
+
+  // far end restart in mid-block, losing the rest of the block
+  function automatic void restart_demap();
+    if (loop.size() > 0 && loop_position != 0) begin
+      loop.delete(0);
+      loop_position = 0;
+    end
+    demap_restarts++;
+  endfunction
 
   function automatic void restart_map();
     map_aligned = 0;
@@ -86,6 +101,8 @@ module framer_model #(
         otn_synced = 1;
         otn_frame = frame;
         otn_next = 0;
+        if (otn_first_frame[CLIENT] < 0)
+          otn_first_frame[CLIENT] = frame;
       end else
         return;
     end
@@ -131,8 +148,7 @@ module framer_model #(
       end else if (discard == 0) begin
         offset_checks++;
         if (int'(map_offset) != gathered) begin
-          if (!in_window(CLIENT, $realtime, SIDE_MAP))
-            fail($sformatf("client %s: framer_map offset %0d at a row start, the block stream stands at bit %0d", CLIENT == 0 ? "a" : "b", map_offset, gathered));
+          fail($sformatf("client %s: framer_map offset %0d at a row start, the block stream stands at bit %0d", CLIENT == 0 ? "a" : "b", map_offset, gathered));
           gathered = 0;
           discard = map_offset == 0 ? 0 : 257 - int'(map_offset);
           otn_synced = 0;
@@ -189,8 +205,16 @@ module framer_model #(
       take(count_history[2], row_history[2]);
     if (map_fail)
       fail_cycles++;
-    count = enabled ? map_next(count_history[0]) : 0;
+    count = enabled && !hold_rows ? map_next(count_history[0]) : 0;
     row_start = enabled && count > 0 && map_row_position == 0;
+    if (force_row) begin
+      count = 100;
+      forced_count = count;
+      row_start = 1;
+      map_row_position = 0;
+      force_row = 0;
+      hold_rows = 0;
+    end
     if (!row_start && map_row_position == 0 && enabled)
       map_row_position = row_cycles - 1;
     map_row_position = (map_row_position + 1) % row_cycles;
@@ -204,7 +228,7 @@ module framer_model #(
     map_row_start <= row_start;
   end
 
-  // loop back: serialise the blocks again on the framer's own row timing
+  // loop back, serialising the blocks again on the framer's own row timing
   always @(posedge core_clk) begin
     real rate;
     int count;

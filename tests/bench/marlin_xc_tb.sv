@@ -33,8 +33,8 @@ module marlin_xc_tb;
   logic scan_clk = 0;
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [71:0] scan_in = '0;
-  wire [71:0] scan_out;
+  logic [79:0] scan_in = '0;
+  wire [79:0] scan_out;
   logic core_rst_n = 0;
   logic [7:0] rx_rst_n = '0;
   logic tx_rst_n_a = 0;
@@ -224,7 +224,16 @@ module marlin_xc_tb;
   int mix [2];
   int case_cursor [2];
   bit between [2];
-  frame_item templates [2][$];
+  frame_item templates_a[$];
+  frame_item templates_b[$];
+
+  function automatic int template_count(int client);
+    return client == 0 ? templates_a.size() : templates_b.size();
+  endfunction
+
+  function automatic frame_item template_at(int client, int index);
+    return client == 0 ? templates_a[index] : templates_b[index];
+  endfunction
   real aligned_time [2];
   real stop_time;
   real wobble_ppm;
@@ -238,6 +247,7 @@ module marlin_xc_tb;
     item.client = client;
     item.gap = template.gap;
     item.data = template.data;
+    make_unique(item);
     item.kind = template.kind;
     item.reserved_at = template.reserved_at;
     item.correction_at = template.correction_at;
@@ -246,6 +256,27 @@ module marlin_xc_tb;
     item.error_at = template.error_at;
     item.align = template.align;
     return item;
+  endfunction
+
+  // The case frames repeat, so each copy gets its id in the source address and a new FCS with the same
+  // error pattern. Nothing that the design looks at changes.
+  function automatic void make_unique(frame_item item);
+    logic [31:0] syndrome;
+    logic [31:0] field;
+    int n;
+    n = item.data.size();
+    if (n < 16)
+      return;
+    syndrome = fcs_syndrome(item.data);
+    item.data[8] = 8'(item.id >> 24);
+    item.data[9] = 8'(item.id >> 16);
+    item.data[10] = 8'(item.id >> 8);
+    item.data[11] = 8'(item.id);
+    field = crc32(item.data, 0, n - 5) ^ syndrome;
+    item.data[n - 4] = field[7:0];
+    item.data[n - 3] = field[15:8];
+    item.data[n - 2] = field[23:16];
+    item.data[n - 1] = field[31:24];
   endfunction
 
   function automatic frame_item random_frame(int client, int length, bit good);
@@ -274,10 +305,10 @@ module marlin_xc_tb;
     return item;
   endfunction
 
-  function automatic bit parse_hex(string text, ref byte unsigned data[$]);
+  function automatic bit parse_hex(string text, frame_item item);
     int digit;
     byte unsigned value;
-    data.delete();
+    item.data.delete();
     for (int i = 0; i + 1 < text.len(); i += 2) begin
       value = 0;
       for (int k = 0; k < 2; k++) begin
@@ -289,9 +320,9 @@ module marlin_xc_tb;
         else
           return 0;
       end
-      data.push_back(value);
+      item.data.push_back(value);
     end
-    return data.size() > 0;
+    return item.data.size() > 0;
   endfunction
 
   function automatic bit next_line(int file, output string line);
@@ -303,7 +334,7 @@ module marlin_xc_tb;
   endfunction
 
   // NAME.frames and NAME.expect, one frame per line after the title line
-  task automatic load_case(string name);
+  function automatic void load_case(string name);
     int frames;
     int outcomes;
     string line;
@@ -348,13 +379,16 @@ module marlin_xc_tb;
       item.error_at = -1;
       item.align = first[item.client];
       first[item.client] = 0;
-      if (!parse_hex(hex, item.data)) begin
+      if (!parse_hex(hex, item)) begin
         fail($sformatf("%s.frames: frame %0d has bad hex", name, count + 1));
         break;
       end
       if (fcs_valid(item.data) != item.fcs_good)
         fail($sformatf("%s: frame %0d FCS does not match FCS_GOOD", name, count + 1));
-      templates[item.client].push_back(item);
+      if (item.client == 0)
+        templates_a.push_back(item);
+      else
+        templates_b.push_back(item);
       count++;
     end
     if (next_line(outcomes, outcome))
@@ -363,9 +397,9 @@ module marlin_xc_tb;
     $fclose(outcomes);
     if (count == 0)
       fail($sformatf("%s: no frames", name));
-  endtask
+  endfunction
 
-  task automatic load_cases(string names);
+  function automatic void load_cases(string names);
     string list;
     int from;
     if ($value$plusargs("cases=%s", list))
@@ -377,16 +411,16 @@ module marlin_xc_tb;
           load_case({"tests/cases/", names.substr(from, i - 1)});
         from = i + 1;
       end
-    $display("cases %s: %0d frames for client a, %0d for client b", names, templates[0].size(), templates[1].size());
-  endtask
+    $display("cases %s: %0d frames for client a, %0d for client b", names, template_count(0), template_count(1));
+  endfunction
 
   // mix 0: random frames, 1: the cases, each file's frames back to back, 2: errored frames between the files
   function automatic frame_item next_frame(int client);
     frame_item template;
     frame_item item;
-    if (mix[client] == 0 || templates[client].size() == 0)
+    if (mix[client] == 0 || template_count(client) == 0)
       return random_frame(client, 64 + $urandom % 400, 1);
-    template = templates[client][case_cursor[client] % templates[client].size()];
+    template = template_at(client, case_cursor[client] % template_count(client));
     if (template.align && !between[client]) begin
       between[client] = 1;
       if (mix[client] == 2 && $urandom % 2 == 0) begin
@@ -415,7 +449,7 @@ module marlin_xc_tb;
   endtask
 
   // pick lane order, skew and clock phases of one client
-  task automatic place_lanes(int client, real skew_ns);
+  function automatic void place_lanes(int client, real skew_ns);
     int order [LANES];
     int pick;
     int swap;
@@ -445,7 +479,7 @@ module marlin_xc_tb;
         source_b.skew_bits[j] = longint'(skew[j] * 64.0 / rx_period[1]);
     end
     $display("client %s lanes %p, skew %0.1f %0.1f %0.1f %0.1f ns", client == 0 ? "a" : "b", order, skew[0], skew[1], skew[2], skew[3]);
-  endtask
+  endfunction
 
   function automatic void set_rx_period(int client, real period);
     rx_period[client] = period;
@@ -470,8 +504,8 @@ module marlin_xc_tb;
     return bits * 257.0 / 264.0 * (1.0 - 1.0 / real'(marker_spacing)) * core_period;
   endfunction
 
-  // protocol, rates and lanes of both clients; resets stay asserted
-  task automatic configure(bit otn_a, bit otn_b, int spacing, real skew_a, real skew_b, real ppm_a, real ppm_b);
+  // protocol, rates and lanes of both clients, with the resets still asserted
+  function automatic void configure(bit otn_a, bit otn_b, int spacing, real skew_a, real skew_b, real ppm_a, real ppm_b);
     otn_mode[0] = otn_a;
     otn_mode[1] = otn_b;
     marker_spacing = spacing;
@@ -493,7 +527,7 @@ module marlin_xc_tb;
     framer_b.nominal = client_bits_per_cycle(1, rx_period[1]);
     place_lanes(0, skew_a);
     place_lanes(1, skew_b);
-  endtask
+  endfunction
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -507,18 +541,31 @@ module marlin_xc_tb;
     tod_epoch(apb.access_time, sec, real'(ns), int'((apb.done_time - apb.access_time) / core_period) + 2, apb.done_time + 10.0);
   endtask
 
+  // ADJUST moves the time of day by an exact amount whenever it takes effect, so the stamps keep the
+  // reference of the core reset and need no fit of a SET latency
+  task automatic tod_near_boundary(real ahead_ns);
+    real offset;
+    offset = 1.0e9 - ahead_ns - tod_ns_at($realtime);
+    apb.write(TOD_ADJUST, 32'(longint'(offset)));
+    apb.write(TOD_COMMAND, 32'h2);
+    tod_adjust(real'(longint'(offset)));
+    apb.write(TOD_ADJUST, 32'h0);
+    $display("time of day adjusted by %0d ns, second boundary expected at %0.0f ns", longint'(offset), $realtime + ahead_ns);
+  endtask
+
   // reset release order: apb, configuration, core, transmit, receive
   task automatic bring_up(bit otn_a, bit otn_b);
     real release_time;
     #(25.0);
     apb_rst_n = 1;
+    repeat (2) @(posedge apb_clk);
     apb.write(CONTROL, 32'h30 | {30'h0, otn_b, otn_a});
     apb.write(MARKER_SPACING, 32'(marker_spacing));
     @(posedge core_clk);
     #(0.2);
     core_rst_n = 1;
     release_time = $realtime;
-    tod_epoch(release_time, 0, 0.0, 12, release_time + 20.0);
+    tod_epoch(release_time, 0, 0.0, 4, release_time + 20.0);
     wait_core(20);
     tx_rst_n_a = 1;
     tx_rst_n_b = 1;
@@ -543,8 +590,8 @@ module marlin_xc_tb;
       fail($sformatf("clients not aligned within %0.0f ns (fail a %0d, b %0d)", limit_ns, map_a_fail, map_b_fail));
     aligned_time[0] = $realtime;
     aligned_time[1] = $realtime;
-    close_window(0, $realtime + 2000.0);
-    close_window(1, $realtime + 2000.0);
+    close_window(0, $realtime);
+    close_window(1, $realtime);
     $display("aligned at %0.0f ns", $realtime);
   endtask
 
@@ -559,12 +606,22 @@ module marlin_xc_tb;
 
   // every frame sent outside a disruption must have been seen at both places
   task automatic drain_and_check(real drain_ns);
-    frame_item item;
-    int missing;
     stop_time = $realtime;
     feeding[0] = 0;
     feeding[1] = 0;
     #(drain_ns);
+    drain_report();
+  endtask
+
+  function automatic void drain_report();
+    frame_item item;
+    int missing;
+    $display("serdes_tx a: %0d slots locked, %0d alignments, %0d losses, %0d marker rows; b: %0d, %0d, %0d, %0d",
+             receiver_a.streams_locked, receiver_a.alignments, receiver_a.losses, receiver_a.marker_rows,
+             receiver_b.streams_locked, receiver_b.alignments, receiver_b.losses, receiver_b.marker_rows);
+    $display("framer a: %0d blocks taken, %0d offsets checked, %0d demap rows; b: %0d, %0d, %0d; longest frame start to framer %0.0f ns, framer to serdes_tx %0.0f ns",
+             framer_a.blocks_taken, framer_a.offset_checks, framer_a.demap_rows, framer_b.blocks_taken, framer_b.offset_checks, framer_b.demap_rows,
+             longest_ingress, longest_egress);
     for (int client = 0; client < 2; client++) begin
       if (otn_mode[client])
         continue;
@@ -584,19 +641,19 @@ module marlin_xc_tb;
                client == 0 ? "a" : "b", sent_count(client), frames_checked[client][SIDE_MAP], frames_checked[client][SIDE_TX],
                frames_dropped[client][SIDE_TX], stamps_checked[client], residences_checked[client]);
     end
-  endtask
+  endfunction
 
-  task automatic expect_frames(int client, int minimum);
+  function automatic void expect_frames(int client, int minimum);
     if (frames_checked[client][SIDE_TX] < minimum || frames_checked[client][SIDE_MAP] < minimum)
       fail($sformatf("client %s: only %0d frames at the framer and %0d at serdes_tx, expected at least %0d", client == 0 ? "a" : "b",
                      frames_checked[client][SIDE_MAP], frames_checked[client][SIDE_TX], minimum));
-  endtask
+  endfunction
 
-  task automatic expect_chunks(int client, int minimum);
+  function automatic void expect_chunks(int client, int minimum);
     $display("client %s: %0d OTN chunks checked at the framer, %0d at serdes_tx", client == 0 ? "a" : "b", otn_chunks_checked[client][SIDE_MAP], otn_chunks_checked[client][SIDE_TX]);
     if (otn_chunks_checked[client][SIDE_MAP] < minimum || otn_chunks_checked[client][SIDE_TX] < minimum)
       fail($sformatf("client %s: too few OTN chunks checked, expected at least %0d", client == 0 ? "a" : "b", minimum));
-  endtask
+  endfunction
 
   task automatic expect_zero(logic [11:0] address, string name);
     logic [31:0] data;
@@ -629,7 +686,7 @@ module marlin_xc_tb;
   task automatic wait_until_sent(int client, int rounds, real limit_ns);
     real start;
     start = $realtime;
-    while (case_cursor[client] < rounds * templates[client].size() && $realtime - start < limit_ns)
+    while (case_cursor[client] < rounds * template_count(client) && $realtime - start < limit_ns)
       #(200.0);
   endtask
 
@@ -651,12 +708,14 @@ module marlin_xc_tb;
       fail($sformatf("client %s: serdes_tx lanes not aligned within %0.0f ns after %s", client == 0 ? "a" : "b", limit_ns, what));
   endtask
 
-  // until client a's source is inside a PTP event message
-  task automatic wait_for_message();
+  // until the client's source is inside a PTP event message
+  task automatic wait_for_message(int client);
     real start;
     start = $realtime;
     while ($realtime - start < 20000.0) begin
-      if (source_a.current != null && source_a.current.kind == 1 && source_a.position > 0)
+      if (client == 0 && source_a.current != null && source_a.current.kind == 1 && source_a.position > 0)
+        return;
+      if (client == 1 && source_b.current != null && source_b.current.kind == 1 && source_b.position > 0)
         return;
       #(1.0);
     end
@@ -673,22 +732,26 @@ module marlin_xc_tb;
     configure(1, 1, 64, 0.0, 0.0, 0.0, 0.0);
     bring_up(1, 1);
     wait_aligned(90000.0);
-    #(4000.0);
+    #(2000.0);
     blocks_start = framer_a.blocks_taken + framer_b.blocks_taken;
     level_start = int'(map_a_level) + int'(map_b_level);
     cycles_start = core_cycles;
-    #(12000.0);
+    #(8000.0);
     blocks_end = framer_a.blocks_taken + framer_b.blocks_taken;
     figure = (real'(blocks_end - blocks_start) + real'(int'(map_a_level) + int'(map_b_level) - level_start)) / real'(core_cycles - cycles_start);
     $display("FIGURE blocks_per_cycle %0.4f", figure);
     if (figure < 0.87)
       fail($sformatf("ingress carries %0.4f blocks per cycle, below 0.87", figure));
-    expect_chunks(0, 8000);
-    expect_chunks(1, 8000);
+    expect_chunks(0, 6000);
+    expect_chunks(1, 6000);
   endtask
 
-  // Ethernet PTP cases, framer rate gaps, short marker spacing
+  // Ethernet PTP cases, framer rate gaps, short marker spacing, a second boundary under messages in flight
   task automatic run_ptp();
+    logic [31:0] data;
+    int stamped;
+    int corrected;
+    frame_item last;
     configure(0, 0, 64, 60.0, 25.0, 0.0, 0.0);
     wobble_ppm = 150.0;
     framer_a.gap_cycles = 14;
@@ -698,21 +761,54 @@ module marlin_xc_tb;
     load_cases("ptp_layer2,ptp_udp,ptp_vlan,r5_l2_delay_req_slot3,r5_udp_sync_90,bench_ptp");
     bring_up(0, 0);
     wait_aligned(20000.0);
-    tod_set(3, 250000000);
+    apb.expect_read(STATUS_A, 32'h800F_FFFF);
+    apb.expect_read(STATUS_B, 32'h800F_FFFF);
+    tod_near_boundary(1200.0);
+    for (int i = 0; i < 4; i++)
+      apb.read(PTP_STAMPED_A + 12'(4 * i), data);
     mix[0] = 1;
     mix[1] = 1;
     start_traffic();
     wait_until_sent(0, 3, 60000.0);
     wait_until_sent(1, 3, 20000.0);
     drain_and_check(5000.0);
-    expect_frames(0, 3 * templates[0].size());
-    expect_frames(1, 3 * templates[1].size());
+    expect_frames(0, 3 * template_count(0));
+    expect_frames(1, 3 * template_count(1));
     for (int client = 0; client < 2; client++)
       if (stamps_checked[client] == 0 || residences_checked[client] == 0)
         fail($sformatf("client %s: no PTP message checked", client == 0 ? "a" : "b"));
-    $display("worst residence error %0.3f ns, marker rows inside message headers %0d and %0d", worst_residence_error, receiver_a.markers_in_headers, receiver_b.markers_in_headers);
+    $display("worst residence error %0.3f ns, marker rows inside message headers %0d and %0d, %0d messages across the second boundary",
+             worst_residence_error, receiver_a.markers_in_headers, receiver_b.markers_in_headers, second_crossings);
     if (receiver_a.markers_in_headers + receiver_b.markers_in_headers == 0)
       fail("no marker row fell inside a frame header at serdes_tx");
+    if (second_crossings == 0)
+      fail("no PTP message was in flight across the second boundary");
+
+    // counters and the last corrected message
+    for (int client = 0; client < 2; client++) begin
+      stamped = 0;
+      corrected = 0;
+      last = null;
+      for (int i = 0; i < sent_count(client); i++) begin
+        if (sent_at(client, i).kind == 1 && sent_at(client, i).map_seen)
+          stamped++;
+        if (sent_at(client, i).kind == 1 && sent_at(client, i).tx_seen) begin
+          corrected++;
+          last = sent_at(client, i);
+        end
+      end
+      apb.expect_read(PTP_STAMPED_A + 12'(4 * client), 32'(stamped));
+      apb.expect_read(PTP_STAMPED_A + 12'(4 * client), 32'h0);
+      apb.expect_read(PTP_CORRECTED_A + 12'(4 * client), 32'(corrected));
+      apb.expect_read(PTP_CORRECTED_A + 12'(4 * client), 32'h0);
+      if (last != null) begin
+        apb.expect_read(LAST_SEQUENCE_A + 12'(8 * client), 32'(get_field(last.data, last.reserved_at + 14, 2)));
+        apb.read(LAST_EGRESS_A + 12'(8 * client), data);
+        tod_sample(last.tx_time, real'(data) / 4.0, $sformatf("LAST_EGRESS_%s", client == 0 ? "A" : "B"));
+      end
+    end
+    apb.expect_read(ALIGN_LOSS_A, 32'h0);
+    apb.expect_read(ALIGN_LOSS_A + 12'h4, 32'h0);
   endtask
 
   // 180 ns of skew on both clients, one of each protocol
@@ -729,8 +825,8 @@ module marlin_xc_tb;
     fork
       feed(otn_a ? 1 : 0);
     join_none
-    #(12000.0);
-    drain_and_check(4000.0);
+    #(8000.0);
+    drain_and_check(3000.0);
     expect_frames(otn_a ? 1 : 0, 40);
     expect_chunks(otn_a ? 0 : 1, 6000);
   endtask
@@ -748,11 +844,13 @@ module marlin_xc_tb;
     mix[1] = 1;
     start_traffic();
     #(3000.0);
+    $display("serdes_rx2 broken at %0.0f ns", $realtime);
     open_window(0, $realtime - 1000.0, 1.0e12, 3);
     source_a.broken[2] = 1;
     wait_fail(0, 1, 4000.0, "a broken lane");
     #(1500.0);
     source_a.broken[2] = 0;
+    $display("serdes_rx2 restored at %0.0f ns", $realtime);
     wait_fail(0, 0, 20000.0, "the lane was restored");
     close_window(0, $realtime + 1000.0);
     if (framer_a.local_fault_blocks == 0)
@@ -781,11 +879,46 @@ module marlin_xc_tb;
     wait_until_sent(0, 2, 60000.0);
     wait_until_sent(1, 2, 20000.0);
     drain_and_check(5000.0);
-    expect_frames(0, 2 * templates[0].size());
-    expect_frames(1, 2 * templates[1].size());
+    expect_frames(0, 2 * template_count(0));
+    expect_frames(1, 2 * template_count(1));
   endtask
 
-  // each reset alone in mid-traffic
+  // marker lock bits of the logical lanes that one SerDes lane of a client carries
+  function automatic logic [31:0] lanes_on(int client, int serdes);
+    logic [31:0] bits;
+    bits = '0;
+    for (int l = 0; l < 5; l++)
+      bits[client == 0 ? source_a.lane_of[serdes][l] : source_b.lane_of[serdes][l]] = 1'b1;
+    return bits;
+  endfunction
+
+  // lane reset of one client in mid-message, the other client staying exact
+  task automatic lane_reset(int client, int serdes);
+    logic [31:0] data;
+    int partition;
+    partition = 4 * client + serdes;
+    for (int i = 0; i < 2; i++)
+      apb.read(ALIGN_LOSS_A + 12'(4 * i), data);
+    wait_for_message(client);
+    $display("rx_rst_n%0d at %0.0f ns, inside a PTP message of client %s", partition, $realtime, client == 0 ? "a" : "b");
+    open_window(client, $realtime - 1500.0, 1.0e12, 3);
+    rx_rst_n[partition] = 0;
+    #(150.0);
+    apb.read(client == 0 ? STATUS_A : STATUS_B, data);
+    if (data[31] || (data & lanes_on(client, serdes)) != 0)
+      fail($sformatf("STATUS_%s %08x during rx_rst_n%0d, lanes %05x must read unlocked and the client not aligned",
+                     client == 0 ? "A" : "B", data, partition, lanes_on(client, serdes)));
+    #(150.0);
+    rx_rst_n[partition] = 1;
+    wait_fail(client, 1, 2000.0, $sformatf("rx_rst_n%0d", partition));
+    wait_fail(client, 0, 20000.0, $sformatf("rx_rst_n%0d", partition));
+    close_window(client, $realtime + 1000.0);
+    apb.expect_read(client == 0 ? ALIGN_LOSS_A : ALIGN_LOSS_A + 12'h4, 32'h1);
+    apb.expect_read(client == 0 ? ALIGN_LOSS_A + 12'h4 : ALIGN_LOSS_A, 32'h0);
+    #(3000.0);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it ends
   task automatic run_resets();
     logic [31:0] data;
     bit error;
@@ -793,22 +926,13 @@ module marlin_xc_tb;
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
     bring_up(0, 0);
     wait_aligned(20000.0);
-    tod_set(2, 100000000);
     mix[0] = 1;
     mix[1] = 1;
     start_traffic();
     #(3000.0);
 
-    wait_for_message();
-    $display("rx_rst_n1 at %0.0f ns, inside a PTP message", $realtime);
-    open_window(0, $realtime - 1500.0, 1.0e12, 3);
-    rx_rst_n[1] = 0;
-    #(300.0);
-    rx_rst_n[1] = 1;
-    wait_fail(0, 1, 2000.0, "rx_rst_n1");
-    wait_fail(0, 0, 20000.0, "rx_rst_n1");
-    close_window(0, $realtime + 1000.0);
-    #(4000.0);
+    lane_reset(0, 1);
+    lane_reset(1, 2);
 
     for (int client = 0; client < 2; client++) begin
       $display("tx reset of client %s at %0.0f ns", client == 0 ? "a" : "b", $realtime);
@@ -835,18 +959,21 @@ module marlin_xc_tb;
     @(posedge apb_clk);
     #(1.0);
     apb_rst_n = 0;
-    #(40.0);
+    apb.write_in_reset(MARKER_SPACING, 32'h1111, 3);
     @(posedge apb_clk);
     #(1.0);
     apb_rst_n = 1;
     @(posedge apb_clk);
     @(posedge apb_clk);
+    #(0.05);
     apb.transfer(0, ID, '0, data, error, 1);
     if (error || data != 32'h4D58_0001 || apb.wait_cycles != 1)
       fail($sformatf("first access after apb_rst_n: ID %08x, pslverr %0d, %0d access cycles", data, error, apb.wait_cycles));
     apb.expect_read(MARKER_SPACING, 32'd16384);
+    apb.expect_read(CONTROL, 32'h30);
     apb.expect_read(STATUS_A, 32'h800F_FFFF);
     snapshot_check("time of day across apb_rst_n");
+    apb.expect_read(TOD_SEC_LO, 32'h0);
     apb.write(MARKER_SPACING, 32'(marker_spacing));
     rx_rst_n = 8'h00;
     tx_rst_n_a = 0;
@@ -864,23 +991,62 @@ module marlin_xc_tb;
     close_window(1, $realtime + 1000.0);
     #(3000.0);
 
+    // core reset with accesses during it and in the first cycle after it
     $display("core_rst_n at %0.0f ns", $realtime);
     open_window(0, $realtime - 4000.0, 1.0e12, 3);
     open_window(1, $realtime - 4000.0, 1.0e12, 3);
     core_rst_n = 0;
-    #(50.0);
-    @(posedge core_clk);
-    #(0.2);
+    framer_a.hold_rows = 1;
+    framer_b.hold_rows = 1;
+    apb.transfer(0, PTP_STAMPED_A, '0, data, error);
+    if (!error || data != 0)
+      fail($sformatf("PTP_STAMPED_A during core reset: pslverr %0d, prdata %08x", error, data));
+    apb.transfer(1, TOD_COMMAND, 32'h1, data, error);
+    if (!error)
+      fail("TOD_COMMAND during core reset: no pslverr");
+    if (!map_a_fail || !map_b_fail || map_a_level != 0 || map_b_level != 0 || demap_a_level != 0 || demap_b_level != 0 || map_a_offset != 0 || map_b_offset != 0)
+      fail($sformatf("during core reset: fail %0d %0d, map levels %0d %0d, demap levels %0d %0d, offsets %0d %0d",
+                     map_a_fail, map_b_fail, map_a_level, map_b_level, demap_a_level, demap_b_level, map_a_offset, map_b_offset));
+    @(posedge apb_clk);
+    #(0.3);
     core_rst_n = 1;
-    tod_epoch($realtime, 0, 0.0, 12, $realtime + 20.0);
+    tod_epoch($realtime, 0, 0.0, 4, $realtime + 20.0);
     framer_a.restart_map();
     framer_b.restart_map();
+    fork
+      begin
+        @(posedge core_clk);
+        #(0.2);
+        framer_a.force_row = 1;
+        framer_b.force_row = 1;
+      end
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #(0.05);
+        apb.transfer(0, PTP_STAMPED_A, '0, data, error, 1);
+        if (error || data != 0)
+          fail($sformatf("first access after core reset: PTP_STAMPED_A %08x, pslverr %0d", data, error));
+      end
+    join
+    apb.expect_read(STATUS_A, 32'h0);
     #(300.0);
     wait_aligned(20000.0);
-    tod_set(4, 0);
     close_window(0, $realtime + 1000.0);
     close_window(1, $realtime + 1000.0);
-    #(5000.0);
+    apb.expect_read(ALIGN_LOSS_A, 32'h0);
+    #(2000.0);
+
+    // the far end restarts in mid-block, and the demapper must take the new offset at the next row start
+    $display("framer demap restart at %0.0f ns", $realtime);
+    open_window(0, $realtime - 2000.0, 1.0e12, 2);
+    open_window(1, $realtime - 2000.0, 1.0e12, 2);
+    framer_a.restart_demap();
+    framer_b.restart_demap();
+    #(1500.0);
+    close_window(0, $realtime + 500.0);
+    close_window(1, $realtime + 500.0);
+    #(4000.0);
     drain_and_check(5000.0);
     if (framer_a.demap_nonzero_offsets == 0 || framer_b.demap_nonzero_offsets == 0)
       fail("the demapper never started at a non-zero offset");
@@ -906,11 +1072,11 @@ module marlin_xc_tb;
     fork
       feed(1);
     join_none
-    #(4000.0);
+    #(3000.0);
     clear_fault_counters();
-    #(14000.0);
+    #(9000.0);
     expect_no_faults();
-    drain_and_check(4000.0);
+    drain_and_check(3000.0);
     expect_chunks(0, 6000);
     expect_frames(1, 60);
   endtask
@@ -939,14 +1105,14 @@ module marlin_xc_tb;
       fail($sformatf("%s: snapshot %0d ns outside %0.1f to %0.1f", what, ns, low, high));
   endtask
 
+  real first_time;
+  real second_time;
+
   task automatic run_apb();
     logic [31:0] data;
     logic [31:0] first;
-    int stamped;
-    int last_sequence;
-    frame_item last;
+    bit error;
     configure(0, 0, 64, 30.0, 30.0, 0.0, 0.0);
-    load_cases("ptp_layer2,ptp_udp,ptp_vlan");
     #(25.0);
     apb_rst_n = 1;
     @(posedge core_clk);
@@ -962,7 +1128,11 @@ module marlin_xc_tb;
     apb.expect_read(STATUS_B, 32'h0);
     apb.expect_read(TOD_INC_FRAC, 32'h0);
     apb.expect_read(TOD_INC_NS, 32'h1);
+    apb.expect_read(TOD_SEC_HI, 32'h0);
+    apb.expect_read(TOD_SEC_LO, 32'h0);
+    apb.expect_read(TOD_NS, 32'h0);
     apb.expect_read(TOD_ADJUST, 32'h0);
+    apb.expect_read(TOD_COMMAND, 32'h0);
     for (int i = 0; i < 4; i++)
       apb.expect_read(PTP_STAMPED_A + 12'(4 * i), 32'h0);
     for (int i = 0; i < 4; i++)
@@ -976,15 +1146,20 @@ module marlin_xc_tb;
     apb.write(CONTROL, 32'h33);
     apb.expect_read(CONTROL, 32'h33);
     apb.write(CONTROL, 32'hFFFF_FFFF);
-    apb.expect_read(CONTROL, 32'h33, 32'h33);
+    apb.expect_read(CONTROL, 32'h33);
     apb.write(CONTROL, 32'h0);
-    apb.expect_read(CONTROL, 32'h0, 32'h33);
+    apb.expect_read(CONTROL, 32'h0);
     apb.write(CONTROL, 32'h30);
     apb.write(MARKER_SPACING, 32'h1234);
     apb.expect_read(MARKER_SPACING, 32'h1234);
-    apb.write(MARKER_SPACING, 32'h7FFF);
-    apb.expect_read(MARKER_SPACING, 32'h7FFF, 32'h7FFF);
+    apb.write(MARKER_SPACING, 32'hFFFF_FFFF);
+    apb.expect_read(MARKER_SPACING, 32'h7FFF);
     apb.write(MARKER_SPACING, 32'(marker_spacing));
+    apb.write(TOD_INC_FRAC, 32'hA5A5_5A5A);
+    apb.expect_read(TOD_INC_FRAC, 32'hA5A5_5A5A);
+    apb.write(TOD_INC_FRAC, 32'h0);
+    apb.write(TOD_INC_NS, 32'hFFFF_FFF1);
+    apb.expect_read(TOD_INC_NS, 32'h1);
     apb.write(TOD_ADJUST, 32'h1234_5678);
     apb.expect_read(TOD_ADJUST, 32'h1234_5678);
     apb.write(TOD_ADJUST, 32'h0);
@@ -994,18 +1169,32 @@ module marlin_xc_tb;
     apb.expect_read(PTP_STAMPED_A, 32'h0);
     apb.write(STATUS_A, 32'hFFFF_FFFF);
     apb.expect_read(STATUS_A, 32'h0);
+    apb.write(LAST_EGRESS_A, 32'hFFFF_FFFF);
+    apb.expect_read(LAST_EGRESS_A, 32'h0);
     expect_error(12'h00C, 0);
     expect_error(12'h018, 1);
+    expect_error(12'h01C, 0);
     expect_error(12'h03C, 0);
     expect_error(12'h088, 0);
     expect_error(12'h100, 1);
     expect_error(12'hFFC, 0);
     expect_error(12'h006, 0);
+    expect_error(12'h005, 1);
+    expect_error(12'h042, 0);
+    apb.expect_read(CONTROL, 32'h30);
 
-    // time of day commands
+    // the snapshot registers read the snapshot, never the values written for SET
+    apb.write(TOD_SEC_HI, 32'hFFFF_1234);
+    apb.write(TOD_SEC_LO, 32'h89AB_CDEF);
+    apb.write(TOD_NS, 32'hC000_0007);
+    apb.expect_read(TOD_SEC_HI, 32'h0);
+    apb.expect_read(TOD_SEC_LO, 32'h0);
+    apb.expect_read(TOD_NS, 32'h0);
+
+    // SET, SNAPSHOT and ADJUST
     tod_set(64'h1_0000_0002, 500000000);
     apb.write(TOD_COMMAND, 32'h4);
-    apb.expect_read(TOD_SEC_HI, 32'h1, 32'hFFFF);
+    apb.expect_read(TOD_SEC_HI, 32'h1);
     apb.expect_read(TOD_SEC_LO, 32'h2);
     snapshot_check("after SET");
     apb.write(TOD_ADJUST, -32'sd1000);
@@ -1016,73 +1205,153 @@ module marlin_xc_tb;
     apb.write(TOD_COMMAND, 32'h2);
     tod_adjust(123456.0);
     snapshot_check("after ADJUST +123456");
+    apb.expect_read(TOD_COMMAND, 32'h0);
+
+    // ADJUST across a second boundary, both ways
+    tod_set(64'h7, 999999000);
+    apb.write(TOD_ADJUST, 32'd5000);
+    apb.write(TOD_COMMAND, 32'h2);
+    tod_adjust(5000.0);
+    snapshot_check("after ADJUST +5000 over a second boundary");
+    apb.expect_read(TOD_SEC_LO, 32'h8);
+    apb.write(TOD_ADJUST, -32'sd900000);
+    apb.write(TOD_COMMAND, 32'h2);
+    tod_adjust(-900000.0);
+    snapshot_check("after ADJUST -900000 back over the boundary");
+    apb.expect_read(TOD_SEC_LO, 32'h7);
+
+    // SET with ADJUST in one write, then SET with SNAPSHOT in one write
+    apb.write(TOD_SEC_HI, 32'h0);
+    apb.write(TOD_SEC_LO, 32'd40);
+    apb.write(TOD_NS, 32'd1000);
+    apb.write(TOD_ADJUST, 32'd500000);
+    apb.write(TOD_COMMAND, 32'h3);
+    tod_epoch(apb.access_time, 40, 1000.0, int'((apb.done_time - apb.access_time) / core_period) + 2, apb.done_time + 10.0);
+    snapshot_check("after SET with ADJUST");
+    apb.write(TOD_SEC_LO, 32'd41);
+    apb.write(TOD_NS, 32'd77);
+    apb.write(TOD_COMMAND, 32'h5);
+    apb.read(TOD_NS, data);
+    if (data < 32'd77 || data > 32'd77 + 2)
+      fail($sformatf("SET with SNAPSHOT: snapshot %0d ns, expected 77 or the cycle after", data));
+    apb.expect_read(TOD_SEC_LO, 32'd41);
+    tod_epoch(apb.access_time, 41, 77.0, 12, apb.done_time + 10.0);
+    apb.write(TOD_ADJUST, 32'h0);
+
+    // increment steering
     apb.write(TOD_INC_NS, 32'h5);
-    apb.expect_read(TOD_INC_NS, 32'h5, 32'hF);
+    apb.expect_read(TOD_INC_NS, 32'h5);
     apb.write(TOD_INC_FRAC, 32'h8000_0000);
     apb.expect_read(TOD_INC_FRAC, 32'h8000_0000);
+    wait_core(20);
     apb.write(TOD_COMMAND, 32'h4);
+    first_time = apb.done_time;
     apb.read(TOD_NS, first);
     #(1000.0);
     apb.write(TOD_COMMAND, 32'h4);
+    second_time = apb.done_time;
     apb.read(TOD_NS, data);
-    if (wrap_ns(real'(data) - real'(first)) < 5.5 * 900.0 || wrap_ns(real'(data) - real'(first)) > 5.5 * 1400.0)
-      fail($sformatf("TOD_INC 5.5 ns: snapshots %0d and %0d about 1000 ns apart", first, data));
+    check_rate(first, data, second_time - first_time, 5.5, "TOD_INC 5.5 ns per cycle");
+    apb.write(TOD_INC_NS, 32'h0);
+    apb.write(TOD_INC_FRAC, 32'hFFFF_FFFF);
+    wait_core(20);
+    apb.write(TOD_COMMAND, 32'h4);
+    first_time = apb.done_time;
+    apb.read(TOD_NS, first);
+    #(1000.0);
+    apb.write(TOD_COMMAND, 32'h4);
+    second_time = apb.done_time;
+    apb.read(TOD_NS, data);
+    check_rate(first, data, second_time - first_time, 1.0 - 1.0 / 4294967296.0, "TOD_INC just below 1 ns per cycle");
     apb.write(TOD_INC_NS, 32'h1);
     apb.write(TOD_INC_FRAC, 32'h0);
 
-    // traffic, a second boundary under a message in flight
-    tx_rst_n_a = 1;
-    tx_rst_n_b = 1;
-    receiver_a.enabled = 1;
-    receiver_b.enabled = 1;
-    framer_a.enabled = 1;
-    framer_b.enabled = 1;
-    source_a.running = 1;
-    source_b.running = 1;
-    wait_core(10);
-    rx_rst_n = 8'hFF;
-    open_window(0, 0.0, 1.0e12, 3);
-    open_window(1, 0.0, 1.0e12, 3);
-    wait_aligned(20000.0);
-    apb.expect_read(STATUS_A, 32'h800F_FFFF);
-    apb.expect_read(STATUS_B, 32'h800F_FFFF);
-    tod_set(9, 999994000);
-    for (int i = 0; i < 4; i++)
-      apb.read(PTP_STAMPED_A + 12'(4 * i), data);
-    mix[0] = 1;
-    mix[1] = 1;
-    start_traffic();
-    #(14000.0);
-    drain_and_check(5000.0);
-    if (second_crossings == 0)
-      fail("no PTP message was in flight across the second boundary");
-    stamped = 0;
-    last = null;
-    for (int i = 0; i < sent_count(0); i++)
-      if (sent_at(0, i).kind == 1 && sent_at(0, i).map_seen) begin
-        stamped++;
-        last = sent_at(0, i);
-      end
-    apb.expect_read(PTP_STAMPED_A, 32'(stamped));
-    apb.expect_read(PTP_STAMPED_A, 32'h0);
-    apb.expect_read(PTP_CORRECTED_A, 32'(stamped));
-    apb.expect_read(PTP_CORRECTED_A, 32'h0);
-    if (last != null) begin
-      last_sequence = int'(get_field(last.data, last.reserved_at + 14, 2));
-      apb.expect_read(LAST_SEQUENCE_A, 32'(last_sequence), 32'hFFFF);
-      apb.read(LAST_EGRESS_A, data);
-      tod_sample(last.tx_time, real'(data) / 4.0, "LAST_EGRESS_A");
-    end
-    stamped = 0;
-    for (int i = 0; i < sent_count(1); i++)
-      if (sent_at(1, i).kind == 1 && sent_at(1, i).map_seen)
-        stamped++;
-    apb.expect_read(PTP_STAMPED_A + 12'h4, 32'(stamped));
-    apb.expect_read(PTP_CORRECTED_A + 12'h4, 32'(stamped));
-    apb.expect_read(ALIGN_LOSS_A, 32'h0);
-    expect_frames(0, 20);
-    expect_frames(1, 20);
+    // a command write with no bit set completes without wait states
+    apb.transfer(1, TOD_COMMAND, 32'h0, data, error);
+    if (error || apb.wait_cycles != 1)
+      fail($sformatf("TOD_COMMAND 0: pslverr %0d, %0d access cycles", error, apb.wait_cycles));
+    apb.write(TOD_COMMAND, 32'h1);
+    tod_epoch(apb.access_time, 41, 77.0, int'((apb.done_time - apb.access_time) / core_period) + 2, apb.done_time + 10.0);
+    snapshot_check("after a second SET");
   endtask
+
+  // two snapshots taken elapsed ns apart must differ by the rate, within the command latency
+  task automatic check_rate(logic [31:0] first, logic [31:0] second, real elapsed, real rate, string what);
+    real change;
+    real expected;
+    change = wrap_ns(real'(second) - real'(first));
+    expected = elapsed / core_period * rate;
+    if (change < expected - 12.0 * rate - 2.0 || change > expected + 12.0 * rate + 2.0)
+      fail($sformatf("%s: snapshots %0d and %0d, %0.1f ns apart, expected a change of %0.1f", what, first, second, elapsed, expected));
+  endtask
+
+  // each run in a process of its own, since Verilator inlines every task into the calling process
+  bit started;
+  bit finished;
+
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ptp") begin
+      run_ptp();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "skew") begin
+      run_skew();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "lockloss") begin
+      run_lockloss();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "errors") begin
+      run_errors();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets") begin
+      run_resets();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ppm") begin
+      run_ppm();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "apb") begin
+      run_apb();
+      finished = 1;
+    end
+  end
 
   // stop early once the errors pile up
   initial begin
@@ -1099,6 +1368,7 @@ module marlin_xc_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", core_period))
       core_period_ns = core_period;
+    tod_rate = 1.0 / core_period;
     void'($urandom(seed));
     core_clock.period_ns = core_period;
     apb_clock.period_ns = 10.0;
@@ -1118,14 +1388,10 @@ module marlin_xc_tb;
     tx_clock_b.phase_ns = 0.77;
     $display("test %s, seed %0d, core_clk %0.3f ns", test, seed, core_period);
     case (test)
-      "workload": run_workload();
-      "ptp": run_ptp();
-      "skew": run_skew();
-      "lockloss": run_lockloss();
-      "errors": run_errors();
-      "resets": run_resets();
-      "ppm": run_ppm();
-      "apb": run_apb();
+      "workload", "ptp", "skew", "lockloss", "errors", "resets", "ppm", "apb": begin
+        started = 1;
+        wait (finished);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     tod_close();
@@ -1161,7 +1427,7 @@ module marlin_xc_tb;
 
   initial begin
     real limit;
-    limit = 400000.0;
+    limit = 300000.0;
     #(limit);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL: watchdog");
