@@ -54,6 +54,7 @@ module egress_classifier (
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
   localparam logic [31:0] POWER_ONE = 32'h8000_0000;
 
   // variants 0 and 1 are layer 2 untagged and tagged, 2 and 3 UDP untagged and tagged
@@ -199,26 +200,43 @@ module egress_classifier (
       long_enough[f] = (f == 1 ? 4'h0 : state_long[client]) | reach[f];
     end
 
-    // field capture
+    // field capture, as a sum of one-hot terms so that the late ok bits pass only the last gates
     always_comb begin
+      logic [7:0]  found [4][14];
+      logic [13:0] seen [4];
+      logic [7:0]  taken [14];
+      logic [13:0] hit;
+      for (int v = 0; v < 4; v++) begin
+        for (int j = 0; j < 14; j++) begin
+          found[v][j] = '0;
+          seen[v][j] = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            if ((j >= 2 || v >= 2) && member[i] && (is_new[i] == 1'(f))
+                && (word[4*i +: 4] == 4'(field_offset(v, j) / 8))) begin
+              found[v][j] = found[v][j] | decode_view[64*i+8*(field_offset(v, j)%8) +: 8];
+              seen[v][j] = 1'b1;
+            end
+          end
+        end
+      end
+      for (int j = 0; j < 14; j++) begin
+        taken[j] = '0;
+        hit[j] = 1'b0;
+        for (int v = 0; v < 4; v++) begin
+          taken[j] = taken[j] | (ok[f][v] ? found[v][j] : 8'h00);
+          hit[j] = hit[j] | (ok[f][v] && seen[v][j]);
+        end
+      end
       checksum[f] = (f == 1) ? '0 : state_checksum[client];
       correction[f] = (f == 1) ? '0 : state_correction[client];
       reserved[f] = (f == 1) ? '0 : state_reserved[client];
-      for (int v = 0; v < 4; v++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (ok[f][v] && member[i] && (is_new[i] == 1'(f))) begin
-            for (int j = 0; j < 14; j++) begin
-              if ((j >= 2 || v >= 2) && (word[4*i +: 4] == 4'(field_offset(v, j) / 8))) begin
-                if (j < 2) begin
-                  checksum[f][15-8*j -: 8] = decode_view[64*i+8*(field_offset(v, j)%8) +: 8];
-                end else if (j < 10) begin
-                  correction[f][63-8*(j-2) -: 8] = decode_view[64*i+8*(field_offset(v, j)%8) +: 8];
-                end else begin
-                  reserved[f][31-8*(j-10) -: 8] = decode_view[64*i+8*(field_offset(v, j)%8) +: 8];
-                end
-              end
-            end
-          end
+      for (int j = 0; j < 14; j++) begin
+        if (hit[j] && j < 2) begin
+          checksum[f][15-8*j -: 8] = taken[j];
+        end else if (hit[j] && j < 10) begin
+          correction[f][63-8*(j-2) -: 8] = taken[j];
+        end else if (hit[j]) begin
+          reserved[f][31-8*(j-10) -: 8] = taken[j];
         end
       end
     end
@@ -286,6 +304,8 @@ module egress_classifier (
       state_stamp_pending[1] <= 1'b0;
     end else if (commit) begin
       state_stamp_pending[client] <= started && (decode_last_start == 2'd3);
+    end else if (decode_valid && decode_kind == KIND_ERROR) begin
+      state_stamp_pending[client] <= 1'b0;
     end
   end
 

@@ -62,7 +62,8 @@ module egress_correction (
   output logic [31:0]  b_last_egress
 );
 
-  localparam logic [32:0] SECOND = 33'd4_000_000_000;
+  localparam logic [31:0] SECOND_PLUS_ONE = 32'd4_000_000_001;
+  localparam logic [33:0] PLAIN_ONE = 34'd1;
 
   // first frame word of the 32-byte window that holds the checksum, correctionField and reserved field
   function automatic logic [3:0] region_word(input logic [1:0] variant);
@@ -93,6 +94,43 @@ module egress_correction (
 
   function automatic logic [2:0] sequence_byte(input logic [1:0] variant);
     sequence_byte = (variant == 2'd0 || variant == 2'd3) ? 3'd4 : 3'd0;
+  endfunction
+
+  // 32-bit add split at bit 16 with both upper sums formed at once, to keep the carry chains short
+  function automatic logic [32:0] split_add(input logic [31:0] left, input logic [31:0] right, input logic carry);
+    logic [16:0] low;
+    logic [16:0] high;
+    logic [16:0] high_plus_one;
+    low = {1'b0, left[15:0]} + {1'b0, right[15:0]} + {16'd0, carry};
+    high = {1'b0, left[31:16]} + {1'b0, right[31:16]};
+    high_plus_one = {1'b0, left[31:16]} + {1'b0, right[31:16]} + 17'd1;
+    split_add = {low[16] ? high_plus_one : high, low[15:0]};
+  endfunction
+
+  // the same for 34 bits, split at bit 17
+  function automatic logic [33:0] wide_add(input logic [33:0] left, input logic [33:0] right);
+    logic [17:0] low;
+    logic [16:0] high;
+    logic [16:0] high_plus_one;
+    low = {1'b0, left[16:0]} + {1'b0, right[16:0]};
+    high = left[33:17] + right[33:17];
+    high_plus_one = left[33:17] + right[33:17] + 17'd1;
+    wide_add = {low[17] ? high_plus_one : high, low[16:0]};
+  endfunction
+
+  // four operands to two, as carry-save
+  function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c,
+                                           input logic [33:0] d);
+    logic [33:0] first_sum;
+    logic [33:0] first_carry;
+    logic [33:0] second_sum;
+    logic [33:0] second_carry;
+    first_sum = a ^ b ^ c;
+    first_carry = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b0};
+    second_sum = first_sum ^ first_carry ^ d;
+    second_carry = {(first_sum[32:0] & first_carry[32:0]) | (first_sum[32:0] & d[32:0])
+                    | (first_carry[32:0] & d[32:0]), 1'b0};
+    compress = {second_sum, second_carry};
   endfunction
 
   // ones' complement sum of two words, end-around carry by carry select
@@ -132,7 +170,10 @@ module egress_correction (
   logic [63:0]  field_correction;
   logic [31:0]  field_reserved;
   logic [15:0]  sequence_id;
+  logic [31:0]  egress;
   logic [32:0]  difference;
+  logic [31:0]  wrapped_sum;
+  logic [30:0]  wrapped_carry;
   logic [31:0]  difference_wrapped;
   logic [31:0]  residence;
   logic [15:0]  partial_sum;
@@ -179,10 +220,28 @@ module egress_correction (
     end
   end
 
-  // residence in quarter ns, wrapped into the second
-  assign difference = {1'b0, egress_time[32*hold_client +: 32]} - {1'b0, field_reserved};
-  assign difference_wrapped = egress_time[32*hold_client +: 32] + ~field_reserved + SECOND[31:0] + 32'd1;
-  assign residence = difference[32] ? difference_wrapped : difference[31:0];
+  // residence in quarter ns, wrapped into the second, both candidates formed at once
+  assign egress = egress_time[32*hold_client +: 32];
+  assign difference = split_add(egress, ~field_reserved, 1'b1);
+  assign wrapped_sum = egress ^ ~field_reserved ^ SECOND_PLUS_ONE;
+  assign wrapped_carry = (egress[30:0] & ~field_reserved[30:0]) | (egress[30:0] & SECOND_PLUS_ONE[30:0])
+                         | (~field_reserved[30:0] & SECOND_PLUS_ONE[30:0]);
+  assign difference_wrapped = 32'(split_add(wrapped_sum, {wrapped_carry, 1'b0}, 1'b0));
+  assign residence = difference[32] ? difference[31:0] : difference_wrapped;
+
+  // Bits 45 to 14 of correctionField plus the residence, formed here beside the residence itself so
+  // that the next stage has only the carry into the upper bits left. Both wrap cases are summed and
+  // the sign of the difference picks one.
+  logic [67:0]  plain_pair;
+  logic [67:0]  wrapped_pair;
+  logic [32:0]  plain_middle;
+  logic [32:0]  wrapped_middle;
+
+  assign plain_pair = compress({2'b00, field_correction[45:14]}, {2'b00, egress}, {2'b11, ~field_reserved}, PLAIN_ONE);
+  assign wrapped_pair = compress({2'b00, field_correction[45:14]}, {2'b00, egress}, {2'b11, ~field_reserved},
+                                 {2'b00, SECOND_PLUS_ONE});
+  assign plain_middle = 33'(wide_add(plain_pair[67:34], plain_pair[33:0]));
+  assign wrapped_middle = 33'(wide_add(wrapped_pair[67:34], wrapped_pair[33:0]));
 
   // old checksum less both old reserved words, as the old correctionField words cancel
   assign partial_pair = ones_compress(~field_checksum, ~field_reserved[31:16], ~field_reserved[15:0]);
@@ -210,8 +269,9 @@ module egress_correction (
   logic [63:0]  stage_correction;
   logic [31:0]  stage_reserved;
   logic [31:0]  stage_residence;
+  logic [32:0]  stage_middle;
   logic [15:0]  stage_partial;
-  logic [17:0]  stage_upper;
+  logic         stage_upper_ones;
   logic         stage_fcs;
   logic         stage_fcs_split;
   logic [5:0]   stage_fcs_position;
@@ -246,8 +306,9 @@ module egress_correction (
     stage_correction <= field_correction;
     stage_reserved <= field_reserved;
     stage_residence <= residence;
+    stage_middle <= difference[32] ? plain_middle : wrapped_middle;
     stage_partial <= partial_sum;
-    stage_upper <= field_correction[63:46] + 18'd1;
+    stage_upper_ones <= &field_correction[63:46];
     stage_fcs <= fcs_own || fcs_split;
     stage_fcs_split <= fcs_split;
     stage_fcs_position <= fcs_split ? 6'd28 + {1'b0, next_finish_position} : {1'b0, hold_finish_position} - 6'd4;
@@ -256,6 +317,7 @@ module egress_correction (
   end
 
   // correctionField gains the residence times 2^14
+  logic [17:0]  upper_plus_one;
   logic [32:0]  middle;
   logic         wrap;
   logic [63:0]  new_correction;
@@ -268,9 +330,10 @@ module egress_correction (
   logic [15:0]  new_checksum;
   logic         checksum_update;
 
-  assign middle = {1'b0, stage_correction[45:14]} + {1'b0, stage_residence};
-  assign wrap = middle[32] && (&stage_correction[63:46]);
-  assign new_correction = {middle[32] ? stage_upper : stage_correction[63:46], middle[31:0], stage_correction[13:0]};
+  assign upper_plus_one = stage_correction[63:46] + 18'd1;
+  assign middle = stage_middle;
+  assign wrap = middle[32] && stage_upper_ones;
+  assign new_correction = {middle[32] ? upper_plus_one : stage_correction[63:46], middle[31:0], stage_correction[13:0]};
 
   // the new correctionField words sum to the old ones plus the added words, less the carry lost
   // out of bit 63, so the checksum does not wait for the 64-bit add

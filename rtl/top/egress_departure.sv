@@ -34,7 +34,19 @@ module egress_departure (
   // ten unit intervals from a block's first bit to its payload bit 0 (0.388 ns), plus half a
   // quarter nanosecond to round the result, in 2^-8 ns
   localparam logic [23:0] PAYLOAD_OFFSET = 24'd131;
-  localparam logic [32:0] SECOND = 33'd4_000_000_000;
+  localparam logic [31:0] SECOND = 32'd4_000_000_000;
+  localparam logic [31:0] LESS_SECOND = 32'd294_967_296;
+
+  // 32-bit add split at bit 16 with both upper sums formed at once, to keep the carry chains short
+  function automatic logic [32:0] split_add(input logic [31:0] left, input logic [31:0] right);
+    logic [16:0] low;
+    logic [16:0] high;
+    logic [16:0] high_plus_one;
+    low = {1'b0, left[15:0]} + {1'b0, right[15:0]};
+    high = {1'b0, left[31:16]} + {1'b0, right[31:16]};
+    high_plus_one = {1'b0, left[31:16]} + {1'b0, right[31:16]} + 17'd1;
+    split_add = {low[16] ? high_plus_one : high, low[15:0]};
+  endfunction
 
   logic [5:0]   pair_index [40];
   logic [17:0]  pair_time [40];
@@ -43,16 +55,23 @@ module egress_departure (
   logic [5:0]   distance [4];
   logic [17:0]  latest [4];
   logic [17:0]  offset [4];
-  logic [17:0]  latest_held [4];
+  logic [23:0]  base [4];
   logic [23:0]  ahead [4];
   logic [15:0]  count_sample;
   logic [37:0]  day_sample;
-  logic [37:0]  day_base;
+  logic [37:0]  day_held;
+  logic [23:0]  day_low;
+  logic [14:0]  day_high;
+  logic [14:0]  day_high_plus;
+  logic [14:0]  day_high_minus;
   logic [23:0]  chosen;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [38:0]  stamp_fine;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [24:0]  low_sum;
+  logic [14:0]  high_sum;
   logic [32:0]  stamp;
+  logic [32:0]  stamp_less;
+  logic [32:0]  stamp_more;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         stamp_valid;
   logic         stamp_client;
   logic [63:0]  egress;
@@ -83,36 +102,67 @@ module egress_departure (
 
   // A lane holds at most 16 blocks and returns a pair every 64 cycles, so the distance from its
   // latest departure stays below 32 blocks and six bits of index are enough.
-  always_ff @(posedge clk) begin
+  logic [5:0]   group_pair_index [4];
+  logic [17:0]  group_pair_time [4];
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      distance[i] <= issue_index[6*i +: 6] - pair_index[20*issue_client + 4*issue_group + i];
-      latest[i] <= pair_time[20*issue_client + 4*issue_group + i];
+      group_pair_index[i] = '0;
+      group_pair_time[i] = '0;
+      for (int g = 0; g < 5; g++) begin
+        if (issue_group == 3'(g)) begin
+          group_pair_index[i] = issue_client ? pair_index[20+4*g+i] : pair_index[4*g+i];
+          group_pair_time[i] = issue_client ? pair_time[20+4*g+i] : pair_time[4*g+i];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      offset[i] <= BLOCK_TIMES[18*distance[i] +: 18];
-      latest_held[i] <= latest[i];
+      distance[i] <= issue_index[6*i +: 6] - group_pair_index[i];
+      latest[i] <= group_pair_time[i];
     end
   end
 
-  // predicted departure less the current count, mod 2^16 ns
+  // the count and the time of day are sampled together and stay paired down the stages
   always_ff @(posedge clk) begin
     count_sample <= time_count;
     day_sample <= {tod_ns, tod_frac[31:24]};
   end
 
+  // predicted departure less the sampled count, mod 2^16 ns
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      ahead[i] <= {latest_held[i], 6'd0} + {6'd0, offset[i]} + PAYLOAD_OFFSET - {count_sample, 8'd0};
+      offset[i] <= BLOCK_TIMES[18*distance[i] +: 18];
+      base[i] <= {latest[i], 6'd0} + PAYLOAD_OFFSET - {count_sample, 8'd0};
     end
-    day_base <= day_sample;
+    day_held <= day_sample;
   end
 
-  // time of day of the timestamp point, in quarter ns
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      ahead[i] <= base[i] + {6'd0, offset[i]};
+    end
+    day_low <= day_held[23:0];
+    day_high <= {1'b0, day_held[37:24]};
+    day_high_plus <= {1'b0, day_held[37:24]} + 15'd1;
+    day_high_minus <= {1'b0, day_held[37:24]} - 15'd1;
+  end
+
+  // time of day of the timestamp point, in quarter ns, the upper part chosen by the carry
   assign chosen = ahead[class_stamp_position];
-  assign stamp_fine = {1'b0, day_base} + {{15{chosen[23]}}, chosen};
+  assign low_sum = {1'b0, day_low} + {1'b0, chosen};
+
+  always_comb begin
+    if (low_sum[24] == chosen[23]) begin
+      high_sum = day_high;
+    end else if (low_sum[24]) begin
+      high_sum = day_high_plus;
+    end else begin
+      high_sum = day_high_minus;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -123,18 +173,22 @@ module egress_departure (
   end
 
   always_ff @(posedge clk) begin
-    stamp <= stamp_fine[38:6];
+    stamp <= {high_sum, low_sum[23:6]};
     stamp_client <= class_client;
   end
+
+  // into the second
+  assign stamp_less = split_add(stamp[31:0], LESS_SECOND);
+  assign stamp_more = split_add(stamp[31:0], SECOND);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       egress <= '0;
     end else if (stamp_valid) begin
       if (stamp[32]) begin
-        egress[32*stamp_client +: 32] <= 32'(stamp + SECOND);
-      end else if (stamp >= SECOND) begin
-        egress[32*stamp_client +: 32] <= 32'(stamp - SECOND);
+        egress[32*stamp_client +: 32] <= stamp_more[31:0];
+      end else if (stamp_less[32]) begin
+        egress[32*stamp_client +: 32] <= stamp_less[31:0];
       end else begin
         egress[32*stamp_client +: 32] <= stamp[31:0];
       end

@@ -73,9 +73,7 @@ module egress_distributor (
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        block[c] <= '0;
-      end else if (mine && !line_otn) begin
+      if (mine && !line_otn) begin
         block[c] <= line_block;
       end else if (mine) begin
         block[c][66*line_lane[1:0] +: 66] <= line_block[65:0];

@@ -32,8 +32,7 @@ module egress_fcs_update (
   output logic [255:0] fcs_view,
   output logic [3:0]   fcs_control,
   output logic [31:0]  fcs_type,
-  output logic         fcs_present,
-  output logic [5:0]   fcs_position,
+  output logic [127:0] fcs_select,
   output logic [31:0]  fcs_change
 );
 
@@ -165,10 +164,14 @@ module egress_fcs_update (
   always_ff @(posedge clk) begin
     if (reset) begin
       fcs_valid <= 1'b0;
-      fcs_present <= 1'b0;
+      fcs_select <= '0;
     end else begin
       fcs_valid <= stage_valid;
-      fcs_present <= stage_fcs;
+      for (int v = 0; v < 32; v++) begin
+        for (int m = 0; m < 4; m++) begin
+          fcs_select[4*v+m] <= stage_fcs && (stage_fcs_position == 6'(v - m));
+        end
+      end
     end
   end
 
@@ -180,7 +183,6 @@ module egress_fcs_update (
     fcs_view <= stage_view;
     fcs_control <= stage_control;
     fcs_type <= stage_type;
-    fcs_position <= stage_fcs_position;
     fcs_change <= change_at_end;
   end
 

@@ -40,7 +40,6 @@ module egress_pipeline (
 );
 
   // issue
-  logic [1:0]   in_frame;
   logic [1:0]   timed;
   logic         class_client;
   logic         class_read;
@@ -64,7 +63,6 @@ module egress_pipeline (
     .cfg_otn_a          (cfg_otn_a),
     .cfg_otn_b          (cfg_otn_b),
     .cfg_marker_spacing (cfg_marker_spacing),
-    .in_frame           (in_frame),
     .timed              (timed),
     .class_read         (class_read),
     .class_commit       (class_commit),
@@ -129,7 +127,6 @@ module egress_pipeline (
     .issue_address    (issue_address),
     .a_rd_data        (a_rd_data),
     .b_rd_data        (b_rd_data),
-    .in_frame         (in_frame),
     .decode_valid     (decode_valid),
     .decode_kind      (decode_kind),
     .decode_client    (decode_client),
@@ -447,8 +444,7 @@ module egress_pipeline (
   logic [255:0] fcs_view;
   logic [3:0]   fcs_control;
   logic [31:0]  fcs_type;
-  logic         fcs_present;
-  logic [5:0]   fcs_position;
+  logic [127:0] fcs_select;
   logic [31:0]  fcs_change;
 
   egress_fcs_update fcs_update (
@@ -485,8 +481,7 @@ module egress_pipeline (
     .fcs_view              (fcs_view),
     .fcs_control           (fcs_control),
     .fcs_type              (fcs_type),
-    .fcs_present           (fcs_present),
-    .fcs_position          (fcs_position),
+    .fcs_select            (fcs_select),
     .fcs_change            (fcs_change)
   );
 
@@ -509,8 +504,7 @@ module egress_pipeline (
     .fcs_view     (fcs_view),
     .fcs_control  (fcs_control),
     .fcs_type     (fcs_type),
-    .fcs_present  (fcs_present),
-    .fcs_position (fcs_position),
+    .fcs_select   (fcs_select),
     .fcs_change   (fcs_change),
     .line_valid   (line_valid),
     .line_kind    (line_kind),

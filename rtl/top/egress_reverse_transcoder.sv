@@ -10,7 +10,6 @@ module egress_reverse_transcoder (
   input  logic [5:0]   issue_address,
   input  logic [256:0] a_rd_data,
   input  logic [256:0] b_rd_data,
-  output logic [1:0]   in_frame,
   output logic         decode_valid,
   output logic [1:0]   decode_kind,
   output logic         decode_client,
@@ -36,6 +35,7 @@ module egress_reverse_transcoder (
 
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_IDLE = 2'd1;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
 
   // low nibble of a control block type from the nibble that the transcoding keeps
   function automatic logic [3:0] type_low(input logic [3:0] high);
@@ -74,6 +74,7 @@ module egress_reverse_transcoder (
   logic [2:0]   first_control;
   logic [255:0] payload;
   logic [255:0] view;
+  logic         cut;
   logic [3:0]   control;
   logic [31:0]  block_type;
   logic [7:0]   marker;
@@ -159,9 +160,6 @@ module egress_reverse_transcoder (
       if (otn) begin
         view[64*i +: 64] = block[1+64*i +: 64];
         block_type[8*i +: 8] = '0;
-      end else if (kind == KIND_IDLE) begin
-        view[64*i +: 64] = '0;
-        block_type[8*i +: 8] = 8'h1E;
       end else if (control[i]) begin
         view[64*i +: 64] = {8'h00, payload[64*i+8 +: 56]};
         block_type[8*i +: 8] = payload[64*i +: 8];
@@ -178,7 +176,7 @@ module egress_reverse_transcoder (
       start[i] = 1'b0;
       finish[i] = 1'b0;
       finish_bytes[3*i +: 3] = '0;
-      if (!otn && (kind == KIND_IDLE || control[i])) begin
+      if (!otn && control[i]) begin
         case (block_type[8*i +: 8])
           8'h78: start[i] = 1'b1;
           8'h87: finish[i] = 1'b1;
@@ -228,52 +226,75 @@ module egress_reverse_transcoder (
   end
 
   // frame membership and frame word of each 66-bit block, from the state left by the client's
-  // previous block, which is committed the cycle before
+  // previous block. Each position looks back to the last control block before it, so the four
+  // positions are formed side by side and not one after another.
+  logic [4:0]   open_at;
+  logic [19:0]  count_at;
+  logic [4:0]   opened_at;
+
   always_comb begin
-    logic       open;
-    logic [3:0] count;
-    logic       opened;
-    open = frame_state[client];
-    count = word_state[client];
-    opened = 1'b0;
-    last_start = 3'd4;
-    for (int i = 0; i < 4; i++) begin
-      member[i] = open && (!control[i] || finish[i]);
-      fresh[i] = opened;
-      word[4*i +: 4] = count;
-      if (!control[i]) begin
-        if (open && count != 4'd15) begin
-          count = count + 4'd1;
+    for (int i = 0; i <= 4; i++) begin
+      logic       found;
+      logic [1:0] last;
+      found = 1'b0;
+      last = 2'd0;
+      opened_at[i] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (k < i && control[k]) begin
+          found = 1'b1;
+          last = 2'(k);
         end
-      end else if (start[i]) begin
-        open = 1'b1;
-        count = 4'd0;
-        opened = 1'b1;
-        last_start = 3'(i);
-      end else begin
-        open = 1'b0;
+        if (k < i && control[k] && start[k]) begin
+          opened_at[i] = 1'b1;
+        end
       end
-    end
-    frame_open = open;
-    started = opened;
-    final_word = count;
-    // a frame wholly inside the block is too short to matter and belongs to neither record
-    for (int i = 0; i < 4; i++) begin
-      if (fresh[i] && (3'(i) < last_start)) begin
-        member[i] = 1'b0;
+      if (!found) begin
+        open_at[i] = frame_state[client];
+        if (!frame_state[client] || word_state[client] > 4'(15 - i)) begin
+          count_at[4*i +: 4] = frame_state[client] ? 4'd15 : word_state[client];
+        end else begin
+          count_at[4*i +: 4] = word_state[client] + 4'(i);
+        end
+      end else if (start[last]) begin
+        open_at[i] = 1'b1;
+        count_at[4*i +: 4] = 4'(i - 1) - {2'b00, last};
+      end else begin
+        open_at[i] = 1'b0;
+        count_at[4*i +: 4] = '0;
       end
     end
   end
 
-  // only blocks that leave for the lanes advance the frame state, look-ahead reads do not
+  always_comb begin
+    last_start = 3'd4;
+    for (int i = 0; i < 4; i++) begin
+      if (control[i] && start[i]) begin
+        last_start = 3'(i);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      fresh[i] = opened_at[i];
+      word[4*i +: 4] = count_at[4*i +: 4];
+      // a frame wholly inside the block is too short to matter and belongs to neither record
+      member[i] = open_at[i] && (!control[i] || finish[i]) && !(opened_at[i] && (3'(i) < last_start));
+    end
+    frame_open = open_at[4];
+    started = opened_at[4];
+    final_word = count_at[16 +: 4];
+  end
+
+  // A fill slot decodes its look-ahead read like any other, for the hold stage of the block before
+  // it, and its own content is replaced at the scrambler. Fill inside a frame becomes an error
+  // block that closes the frame. Only blocks that leave for the lanes advance the frame state.
+  assign cut = valid && (kind == KIND_IDLE) && !otn && frame_state[client];
   assign commit = valid && (kind == KIND_DATA) && !otn;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_state[0] <= 1'b0;
       frame_state[1] <= 1'b0;
-    end else if (commit) begin
-      frame_state[client] <= frame_open;
+    end else if (commit || cut) begin
+      frame_state[client] <= commit && frame_open;
     end
   end
 
@@ -282,9 +303,6 @@ module egress_reverse_transcoder (
       word_state[client] <= final_word;
     end
   end
-
-  assign in_frame[0] = frame_state[0];
-  assign in_frame[1] = frame_state[1];
 
   // the first chunk of an OTN frame goes to lane LLM mod 20, then two lanes follow per block
   always_comb begin
@@ -315,13 +333,13 @@ module egress_reverse_transcoder (
   end
 
   always_ff @(posedge clk) begin
-    decode_kind <= kind;
+    decode_kind <= cut ? KIND_ERROR : kind;
     decode_client <= client;
     decode_otn <= otn;
     decode_lane <= otn ? lane : {2'b00, group};
     decode_address <= address;
     decode_view <= view;
-    decode_control <= (otn || kind == KIND_IDLE) ? {4{!otn}} : control;
+    decode_control <= otn ? 4'h0 : control;
     decode_type <= block_type;
     decode_end <= finish;
     decode_end_bytes <= finish_bytes;

@@ -5,7 +5,6 @@ module egress_scheduler (
   input  logic         cfg_otn_a,
   input  logic         cfg_otn_b,
   input  logic [14:0]  cfg_marker_spacing,
-  input  logic [1:0]   in_frame,
   input  logic [1:0]   timed,
   input  logic         class_read,
   input  logic         class_commit,
@@ -56,7 +55,6 @@ module egress_scheduler (
   logic [6:0]   read_pointer [2];
   logic [2:0]   group [2];
   logic [14:0]  round [2];
-  logic [1:0]   previous_data;
   logic [5:0]   lane_count [40];
 
   logic         client;
@@ -69,7 +67,7 @@ module egress_scheduler (
   logic         closed;
   logic         send_data;
   logic         send_marker;
-  logic         send_idle;
+  logic         send_fill;
   logic         send;
   logic         starved;
   logic         read;
@@ -121,27 +119,33 @@ module egress_scheduler (
   assign pace = pace_held[client];
   assign low = low_held[client];
 
-  // A block leaves only with its successor written. The fields of a message and the bytes that
-  // decide it lie within two 257-bit blocks, and the read in the next slot brings the successor
-  // to the hold stage. The last written block may leave alone once a look-ahead read has shown
-  // that no frame is open at its end. Every slot reads the next block to leave.
+  // A block leaves only with the two blocks after it written, so its successor is read in the
+  // client's next slot whatever that slot sends. The last written blocks may leave with fewer once
+  // a look-ahead read has shown that no frame is open at the end of the block. Every slot reads
+  // the next block to leave.
   assign closed = class_read && !class_commit && (class_client == client) && !class_end_frame
                   && (class_address == read_pointer[client][5:0]);
   assign send_data = client_ready && pace && !marker_slot
-                     && (otn ? (level != 7'd0) : (timed[client] && ((level >= 7'd2) || (closed && level != 7'd0))));
+                     && (otn ? (level != 7'd0) : (timed[client] && ((level >= 7'd3) || (closed && level != 7'd0))));
 
-  // Idles go in only between frames, once the committed frame state is current. Until every lane
-  // of the client has returned a departure pair, idles fill the lanes and do not count as underflow.
+  // A slot with no block to send and a lane running low takes a fill block. The transcode stage,
+  // which knows the frame state by then, makes it an idle between frames and an error block inside
+  // one. Until every lane of the client has returned a departure pair, fill does not count as
+  // underflow.
   assign send_marker = client_ready && pace && marker_slot;
-  assign send_idle = client_ready && pace && !otn && !marker_slot && !send_data && low
-                     && !in_frame[client] && !previous_data[client];
-  assign send = send_data || send_marker || send_idle;
-  assign starved = (send_idle && timed[client]) || (client_ready && otn && low && (level == 7'd0));
+  assign send_fill = client_ready && pace && !otn && !marker_slot && !send_data && low;
+  assign send = send_data || send_marker || send_fill;
+  assign starved = (send_fill && timed[client]) || (client_ready && otn && low && (level == 7'd0));
   assign read = otn ? send_data : (level != 7'd0);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      group_index[6*i +: 6] = lane_count[20*client + 4*group[client] + i];
+      group_index[6*i +: 6] = '0;
+      for (int g = 0; g < 5; g++) begin
+        if (group[client] == 3'(g)) begin
+          group_index[6*i +: 6] = client ? lane_count[20+4*g+i] : lane_count[4*g+i];
+        end
+      end
     end
   end
 
@@ -154,9 +158,7 @@ module egress_scheduler (
       group[1] <= '0;
       round[0] <= '0;
       round[1] <= '0;
-      previous_data <= '0;
     end else begin
-      previous_data[client] <= send_data;
       if (send_data) begin
         read_pointer[client] <= read_pointer[client] + 7'd1;
       end
@@ -205,7 +207,7 @@ module egress_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    issue_kind <= send_marker ? KIND_MARKER : (send_idle ? KIND_IDLE : KIND_DATA);
+    issue_kind <= send_marker ? KIND_MARKER : (send_fill ? KIND_IDLE : KIND_DATA);
     issue_client <= client;
     issue_otn <= otn;
     issue_group <= group[client];

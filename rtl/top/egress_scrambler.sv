@@ -9,8 +9,7 @@ module egress_scrambler (
   input  logic [255:0] fcs_view,
   input  logic [3:0]   fcs_control,
   input  logic [31:0]  fcs_type,
-  input  logic         fcs_present,
-  input  logic [5:0]   fcs_position,
+  input  logic [127:0] fcs_select,
   input  logic [31:0]  fcs_change,
   output logic         line_valid,
   output logic [1:0]   line_kind,
@@ -20,27 +19,50 @@ module egress_scrambler (
   output logic [263:0] line_block
 );
 
+  localparam logic [1:0] KIND_IDLE = 2'd1;
   localparam logic [1:0] KIND_MARKER = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
 
-  // scrambler x^58 + x^39 + 1 in transmission order, history bit j being the output j+1 bits back
-  function automatic logic [185:0] scramble(input logic [127:0] data, input logic [57:0] history);
-    logic [127:0] result;
-    logic [57:0]  after;
-    logic         early;
-    logic         late;
+  // scrambler x^58 + x^39 + 1 in transmission order, history bit j being the output j+1 bits back.
+  // Each output bit is written out as the sum of the data and history bits that it depends on, so
+  // that it synthesizes as one balanced tree and not as a chain through earlier output bits.
+  function automatic logic [128*186-1:0] scramble_masks();
+    logic [185:0] mask;
     for (int k = 0; k < 128; k++) begin
-      early = (k >= 39) ? result[k-39] : history[38-k];
-      late = (k >= 58) ? result[k-58] : history[57-k];
-      result[k] = data[k] ^ early ^ late;
+      mask = '0;
+      mask[k] = 1'b1;
+      if (k >= 39) begin
+        mask = mask ^ scramble_masks[186*(k-39) +: 186];
+      end else begin
+        mask[128+38-k] = mask[128+38-k] ^ 1'b1;
+      end
+      if (k >= 58) begin
+        mask = mask ^ scramble_masks[186*(k-58) +: 186];
+      end else begin
+        mask[128+57-k] = mask[128+57-k] ^ 1'b1;
+      end
+      scramble_masks[186*k +: 186] = mask;
+    end
+  endfunction
+
+  localparam logic [128*186-1:0] SCRAMBLE_MASKS = scramble_masks();
+
+  function automatic logic [185:0] scramble(input logic [127:0] data, input logic [57:0] history);
+    logic [185:0] source;
+    logic [127:0] result;
+    source = {history, data};
+    for (int k = 0; k < 128; k++) begin
+      result[k] = ^(source & SCRAMBLE_MASKS[186*k +: 186]);
     end
     for (int j = 0; j < 58; j++) begin
-      after[j] = result[127-j];
+      scramble[128+j] = result[127-j];
     end
-    return {after, result};
+    scramble[127:0] = result;
   endfunction
 
   logic [255:0] view;
   logic [255:0] payload;
+  logic         fill;
   logic         scrambled;
   logic [57:0]  history [2];
   logic [185:0] first_half;
@@ -50,17 +72,24 @@ module egress_scrambler (
     view = fcs_view;
     for (int v = 0; v < 32; v++) begin
       for (int m = 0; m < 4; m++) begin
-        if (fcs_present && (fcs_position == 6'(v - m))) begin
+        if (fcs_select[4*v+m]) begin
           view[8*v +: 8] = view[8*v +: 8] ^ fcs_change[8*m +: 8];
         end
       end
     end
   end
 
+  // fill slots carry whatever their look-ahead read brought, which is replaced here
+  assign fill = !fcs_otn && ((fcs_kind == KIND_IDLE) || (fcs_kind == KIND_ERROR));
+
   // control blocks get their type byte back in front
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (fcs_control[i] && !fcs_otn) begin
+      if (fill && fcs_kind == KIND_ERROR) begin
+        payload[64*i +: 64] = {{8{7'h1E}}, 8'h1E};
+      end else if (fill) begin
+        payload[64*i +: 64] = {56'h0, 8'h1E};
+      end else if (fcs_control[i] && !fcs_otn) begin
         payload[64*i +: 64] = {view[64*i +: 56], fcs_type[8*i +: 8]};
       end else begin
         payload[64*i +: 64] = view[64*i +: 64];
@@ -101,7 +130,7 @@ module egress_scrambler (
     half_client <= fcs_client;
     half_otn <= fcs_otn;
     half_lane <= fcs_lane;
-    half_control <= fcs_control;
+    half_control <= fill ? 4'hF : fcs_control;
     half_done <= scrambled ? first_half[127:0] : payload[127:0];
     half_history <= first_half[185:128];
     half_rest <= payload[255:128];
