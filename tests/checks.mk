@@ -1,0 +1,51 @@
+# keep the including Makefile's default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+
+.PHONY: xcheck scan-shift formal units
+
+# four-state reset simulation
+xcheck:
+	@command -v iverilog > /dev/null || { echo "XCHECK FAIL: iverilog not found"; exit 1; }
+	XCHECK_WORK=$(CHECKS_BUILD)/xcheck tests/xcheck/run_xcheck.sh
+
+# shift through every chain of a stitched netlist
+# A partition alone needs SCAN_CLOCKS=core_clk, because the top switches its core clock.
+scan-shift:
+	@command -v verilator > /dev/null || { echo "SCAN FAIL: verilator not found"; exit 1; }
+	@command -v yosys > /dev/null || { echo "SCAN FAIL: yosys not found"; exit 1; }
+	@test -n "$(NETLIST)" || { echo "SCAN FAIL: give NETLIST (the top's netlist first, then its blocks')"; exit 1; }
+	@test -n "$(CHAINS)" || { echo "SCAN FAIL: give CHAINS, the number of chains"; exit 1; }
+	SCAN_WORK=$(CHECKS_BUILD)/scan_shift tests/scan/run_scan_shift.sh --chains $(CHAINS) \
+	  $(if $(SCAN_TOP),--top $(SCAN_TOP)) $(foreach clock,$(SCAN_CLOCKS),--clock $(clock)) $(NETLIST)
+
+# Gray pointer proof
+formal:
+	@command -v sby > /dev/null || { echo "FAIL: sby not found"; exit 1; }
+	@command -v yosys > /dev/null || { echo "FAIL: yosys not found"; exit 1; }
+	tests/formal/run_gray_proof.sh
+
+# unit benches
+# Every script runs, and the target fails afterwards if any of them failed.
+units:
+	@command -v timeout > /dev/null || { echo "UNITS FAIL: timeout not found"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/units
+	@scripts="$$(ls tests/unit/run_*.sh 2> /dev/null)"; \
+	if [ -z "$$scripts" ]; then echo "UNITS FAIL: no tests/unit/run_*.sh"; exit 1; fi; \
+	failed=0; \
+	for script in $$scripts; do \
+	  name=$$(basename $$script .sh); \
+	  runner=bash; [ -x $$script ] && runner=; \
+	  if timeout 1800 $$runner $$script > $(CHECKS_BUILD)/units/$$name.log 2>&1; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name, log in $(CHECKS_BUILD)/units/$$name.log"; \
+	    tail -5 $(CHECKS_BUILD)/units/$$name.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "UNITS FAIL: $$failed failed"; exit 1; fi; \
+	echo "UNITS PASS"
+
+.DEFAULT_GOAL := $(checks_default_goal)
