@@ -3,6 +3,7 @@ module egress_classifier (
   input  logic         reset,
   input  logic         cfg_ptp_a,
   input  logic         cfg_ptp_b,
+  input  logic [7:0]   usable,
   input  logic         decode_valid,
   input  logic [1:0]   decode_kind,
   input  logic         decode_client,
@@ -24,6 +25,7 @@ module egress_classifier (
   input  logic         decode_end_frame,
   input  logic         decode_started,
   input  logic [1:0]   decode_last_start,
+  input  logic         decode_flag,
   output logic         class_valid,
   output logic [1:0]   class_kind,
   output logic         class_client,
@@ -54,6 +56,7 @@ module egress_classifier (
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_IDLE = 2'd1;
   localparam logic [1:0] KIND_ERROR = 2'd3;
   localparam logic [31:0] POWER_ONE = 32'h8000_0000;
 
@@ -336,15 +339,54 @@ module egress_classifier (
     end
   end
 
+  // After a transmit reset the client sends idles, or zero blocks for OTN, until the first block
+  // with a frame start or frame flag. Blocks read before it are blanked, and so are the 66-bit
+  // blocks before the start in the block that holds it. OTN fill is blanked here as well.
+  logic [1:0]   present;
+  logic         waiting [2];
+  logic         resumed;
+  logic [3:0]   blank;
+
+  assign present[0] = &usable[3:0];
+  assign present[1] = &usable[7:4];
+  assign resumed = decode_valid && (decode_kind == KIND_DATA) && (decode_otn ? decode_flag : decode_started);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset || !present[c]) begin
+        waiting[c] <= 1'b1;
+      end else if (resumed && (client == 1'(c))) begin
+        waiting[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic before_start;
+    before_start = waiting[client];
+    for (int i = 0; i < 4; i++) begin
+      if (decode_control[i] && (decode_type[8*i +: 8] == 8'h78)) begin
+        before_start = 1'b0;
+      end
+      if (decode_otn) begin
+        blank[i] = (decode_kind == KIND_IDLE) || (waiting[client] && !decode_flag);
+      end else begin
+        blank[i] = before_start;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     class_kind <= decode_kind;
     class_client <= client;
     class_otn <= decode_otn;
     class_lane <= decode_lane;
     class_address <= decode_address;
-    class_view <= decode_view;
-    class_control <= decode_control;
-    class_type <= decode_type;
+    for (int i = 0; i < 4; i++) begin
+      class_view[64*i +: 64] <= blank[i] ? 64'h0 : decode_view[64*i +: 64];
+      class_control[i] <= decode_control[i] || (blank[i] && !decode_otn);
+      class_type[8*i +: 8] <= (blank[i] && !decode_otn) ? 8'h1E : decode_type[8*i +: 8];
+    end
     class_member <= member;
     class_new <= is_new;
     class_word <= word;

@@ -114,10 +114,12 @@ module egress_pipeline (
   logic         decode_end_frame;
   logic         decode_started;
   logic [1:0]   decode_last_start;
+  logic         decode_flag;
 
   egress_reverse_transcoder transcoder (
     .clk              (clk),
     .reset            (reset),
+    .usable           (usable),
     .issue_valid      (issue_valid),
     .issue_kind       (issue_kind),
     .issue_client     (issue_client),
@@ -147,7 +149,8 @@ module egress_pipeline (
     .decode_open       (decode_open),
     .decode_end_frame  (decode_end_frame),
     .decode_started    (decode_started),
-    .decode_last_start (decode_last_start)
+    .decode_last_start (decode_last_start),
+    .decode_flag       (decode_flag)
   );
 
   // classify
@@ -179,6 +182,7 @@ module egress_pipeline (
     .reset                 (reset),
     .cfg_ptp_a             (cfg_ptp_a),
     .cfg_ptp_b             (cfg_ptp_b),
+    .usable                (usable),
     .decode_valid          (decode_valid),
     .decode_kind           (decode_kind),
     .decode_client         (decode_client),
@@ -200,6 +204,7 @@ module egress_pipeline (
     .decode_end_frame      (decode_end_frame),
     .decode_started        (decode_started),
     .decode_last_start     (decode_last_start),
+    .decode_flag           (decode_flag),
     .class_valid           (class_valid),
     .class_kind            (class_kind),
     .class_client          (class_client),

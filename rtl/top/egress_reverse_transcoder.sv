@@ -1,6 +1,7 @@
 module egress_reverse_transcoder (
   input  logic         clk,
   input  logic         reset,
+  input  logic [7:0]   usable,
   input  logic         issue_valid,
   input  logic [1:0]   issue_kind,
   input  logic         issue_client,
@@ -30,7 +31,8 @@ module egress_reverse_transcoder (
   output logic         decode_open,
   output logic         decode_end_frame,
   output logic         decode_started,
-  output logic [1:0]   decode_last_start
+  output logic [1:0]   decode_last_start,
+  output logic         decode_flag
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
@@ -94,6 +96,11 @@ module egress_reverse_transcoder (
   logic         started;
   logic [2:0]   last_start;
   logic [3:0]   final_word;
+
+  logic [1:0]   present;
+  logic         stale [2];
+  logic         state;
+  logic         flagged;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -249,9 +256,9 @@ module egress_reverse_transcoder (
         end
       end
       if (!found) begin
-        open_at[i] = frame_state[client];
-        if (!frame_state[client] || word_state[client] > 4'(15 - i)) begin
-          count_at[4*i +: 4] = frame_state[client] ? 4'd15 : word_state[client];
+        open_at[i] = state;
+        if (!state || word_state[client] > 4'(15 - i)) begin
+          count_at[4*i +: 4] = state ? 4'd15 : word_state[client];
         end else begin
           count_at[4*i +: 4] = word_state[client] + 4'(i);
         end
@@ -286,7 +293,7 @@ module egress_reverse_transcoder (
   // A fill slot decodes its look-ahead read like any other, for the hold stage of the block before
   // it, and its own content is replaced at the scrambler. Fill inside a frame becomes an error
   // block that closes the frame. Only blocks that leave for the lanes advance the frame state.
-  assign cut = valid && (kind == KIND_IDLE) && !otn && frame_state[client];
+  assign cut = valid && (kind == KIND_IDLE) && !otn && state;
   assign commit = valid && (kind == KIND_DATA) && !otn;
 
   always_ff @(posedge clk) begin
@@ -297,6 +304,27 @@ module egress_reverse_transcoder (
       frame_state[client] <= commit && frame_open;
     end
   end
+
+  // A frame open when the transmit side went into reset is forgotten. The flag masks the frame
+  // state until the client's next block rewrites it, which keeps the clear off the late path from
+  // the memory data.
+  assign present[0] = &usable[3:0];
+  assign present[1] = &usable[7:4];
+  assign state = frame_state[client] && !stale[client];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset) begin
+        stale[c] <= 1'b0;
+      end else if (!present[c]) begin
+        stale[c] <= 1'b1;
+      end else if ((commit || cut) && (client == 1'(c))) begin
+        stale[c] <= 1'b0;
+      end
+    end
+  end
+
+  assign flagged = block[0] && (kind == KIND_DATA);
 
   always_ff @(posedge clk) begin
     if (commit) begin
@@ -311,13 +339,13 @@ module egress_reverse_transcoder (
     end
   end
 
-  assign lane = block[0] ? MARKER_LANES[5*marker +: 5] : lane_next[client];
+  assign lane = flagged ? MARKER_LANES[5*marker +: 5] : lane_next[client];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_next[0] <= '0;
       lane_next[1] <= '0;
-    end else if (valid && otn && kind == KIND_DATA) begin
+    end else if (valid && otn) begin
       lane_next[client] <= (lane >= 5'd18) ? lane - 5'd18 : lane + 5'd2;
     end
   end
@@ -344,7 +372,7 @@ module egress_reverse_transcoder (
     decode_end <= finish;
     decode_end_bytes <= finish_bytes;
     decode_check <= check;
-    decode_continued <= frame_state[client];
+    decode_continued <= state;
     decode_member <= member;
     decode_new <= fresh;
     decode_word <= word;
@@ -352,6 +380,7 @@ module egress_reverse_transcoder (
     decode_end_frame <= frame_open;
     decode_started <= started;
     decode_last_start <= last_start[1:0];
+    decode_flag <= flagged;
   end
 
 endmodule

@@ -65,6 +65,7 @@ module egress_scheduler (
   logic         low;
   logic         marker_slot;
   logic         closed;
+  logic         available;
   logic         send_data;
   logic         send_marker;
   logic         send_fill;
@@ -72,6 +73,7 @@ module egress_scheduler (
   logic         starved;
   logic         read;
   logic [23:0]  group_index;
+  logic [1:0]   client_present;
 
   // transmit status
   always_ff @(posedge clk) begin
@@ -125,17 +127,17 @@ module egress_scheduler (
   // the next block to leave.
   assign closed = class_read && !class_commit && (class_client == client) && !class_end_frame
                   && (class_address == read_pointer[client][5:0]);
-  assign send_data = client_ready && pace && !marker_slot
-                     && (otn ? (level != 7'd0) : (timed[client] && ((level >= 7'd3) || (closed && level != 7'd0))));
+  assign available = otn ? (level != 7'd0) : ((level >= 7'd3) || (closed && level != 7'd0));
+  assign send_data = client_ready && pace && !marker_slot && available && (otn || timed[client]);
 
-  // A slot with no block to send and a lane running low takes a fill block. The transcode stage,
-  // which knows the frame state by then, makes it an idle between frames and an error block inside
-  // one. Until every lane of the client has returned a departure pair, fill does not count as
-  // underflow.
+  // A slot with no block to send and a lane running low takes a fill block. The later stages,
+  // which know the frame state by then, make it an idle between frames, an error block inside one,
+  // or an all-zero block for OTN. Fill counts as underflow only when the buffer was short, and not
+  // while blocks wait for the departure pairs.
   assign send_marker = client_ready && pace && marker_slot;
-  assign send_fill = client_ready && pace && !otn && !marker_slot && !send_data && low;
+  assign send_fill = client_ready && pace && !marker_slot && !send_data && low;
   assign send = send_data || send_marker || send_fill;
-  assign starved = (send_fill && timed[client]) || (client_ready && otn && low && (level == 7'd0));
+  assign starved = send_fill && (otn ? (level == 7'd0) : (level < 7'd3));
   assign read = otn ? send_data : (level != 7'd0);
 
   always_comb begin
@@ -149,6 +151,11 @@ module egress_scheduler (
     end
   end
 
+  // While a transmit side is in reset the read pointer follows the write pointer, which empties
+  // the buffer and drops every demapper write without an overflow.
+  assign client_present[0] = &ready_held[3:0];
+  assign client_present[1] = &ready_held[7:4];
+
   // per-client sequence state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,6 +168,12 @@ module egress_scheduler (
     end else begin
       if (send_data) begin
         read_pointer[client] <= read_pointer[client] + 7'd1;
+      end
+      if (!client_present[0]) begin
+        read_pointer[0] <= a_wr_ptr;
+      end
+      if (!client_present[1]) begin
+        read_pointer[1] <= b_wr_ptr;
       end
       if (!client_ready) begin
         group[client] <= '0;

@@ -3,7 +3,7 @@ module egress_tb;
 
   localparam int LANES = 40;
   localparam int TICKS_PER_CYCLE = 20;
-  localparam int TICKS_PER_BLOCK = 256;
+  localparam int LOW_MARK = 4;
   localparam int FIFO_DEPTH = 16;
   localparam int CROSSING_CYCLES = 6;
   localparam int MAX_BLOCKS = 4096;
@@ -88,6 +88,7 @@ module egress_tb;
 
   // device under test
   logic [14:0]   marker_spacing;
+  logic          otn;
   logic [39:0]   tx_valid;
   logic [39:0]   tx_marker;
   logic [2639:0] tx_block;
@@ -113,8 +114,8 @@ module egress_tb;
     .time_count         (time_count),
     .tod_ns             (tod_ns),
     .tod_frac           (tod_frac),
-    .cfg_otn_a          (1'b0),
-    .cfg_otn_b          (1'b0),
+    .cfg_otn_a          (otn),
+    .cfg_otn_b          (otn),
     .cfg_ptp_a          (1'b1),
     .cfg_ptp_b          (1'b1),
     .cfg_marker_spacing (marker_spacing),
@@ -181,11 +182,28 @@ module egress_tb;
     $fclose(file);
   endtask
 
-  // the write side stays below 60 blocks so that the buffer never drops one
-  assign a_wr_valid = !reset && (next_block[0] < block_count[0]) && (wait_slots[0] == 0) && (a_level < 7'd60);
-  assign b_wr_valid = !reset && (next_block[1] < block_count[1]) && (wait_slots[1] == 0) && (b_level < 7'd60);
+  // The write side starts once the transmit lanes are ready, because the egress drops what is
+  // written before, and stays below 60 blocks so that the buffer never drops one.
+  int           write_start;
+  logic         writing;
+
+  assign writing = !reset && (cycle >= write_start);
+  assign a_wr_valid = writing && (next_block[0] < block_count[0]) && (wait_slots[0] == 0) && (a_level < 7'd60);
+  assign b_wr_valid = writing && (next_block[1] < block_count[1]) && (wait_slots[1] == 0) && (b_level < 7'd60);
   assign a_wr_block = blocks[0][next_block[0] % MAX_BLOCKS];
   assign b_wr_block = blocks[1][next_block[1] % MAX_BLOCKS];
+
+  // block number of every buffer entry, so that a consumed entry can be named
+  int           entry_block [2][128];
+
+  always @(posedge clk) begin
+    if (!reset && slot && a_wr_valid && !a_level[6]) begin
+      entry_block[0][a_wr_ptr] = next_block[0];
+    end
+    if (!reset && !slot && b_wr_valid && !b_level[6]) begin
+      entry_block[1][b_wr_ptr] = next_block[1];
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -202,7 +220,7 @@ module egress_tb;
         if (own && valid) begin
           next_block[c] <= next_block[c] + 1;
           wait_slots[c] <= gaps[c][(next_block[c] + 1) % MAX_BLOCKS];
-        end else if (own && wait_slots[c] > 0) begin
+        end else if (own && writing && wait_slots[c] > 0) begin
           wait_slots[c] <= wait_slots[c] - 1;
         end
       end
@@ -217,6 +235,22 @@ module egress_tb;
   longint latest_tick [LANES];
   longint latest_index [LANES];
   longint shown_index [LANES];
+  int     block_ticks;
+
+  // transmit reset of one client, as the partitions show it
+  int          reset_client;
+  int          reset_at;
+  int          reset_cycles;
+  logic [7:0]  ready_wanted;
+  logic [1:0]  low_seen;
+  logic [1:0]  low_logged;
+
+  always_comb begin
+    ready_wanted = (cycle >= 20) ? 8'hFF : 8'h00;
+    if (reset_client >= 0 && cycle >= reset_at && cycle < reset_at + reset_cycles) begin
+      ready_wanted[4*reset_client +: 4] = 4'h0;
+    end
+  end
 
   initial begin
     for (int n = 0; n < LANES; n++) begin
@@ -256,8 +290,43 @@ module egress_tb;
     if (reset) begin
       tx_ready <= '0;
       tx_depart_strobe <= '0;
+      low_logged = '0;
     end else begin
-      tx_ready <= (cycle >= 20) ? 8'hFF : 8'h00;
+      tx_ready <= ready_wanted;
+      if (ready_wanted != tx_ready) begin
+        $display("READY %0d %02h", cycle + 1, ready_wanted);
+      end
+
+      // a lane in transmit reset forgets its blocks and restarts its index at 0
+      for (int n = 0; n < LANES; n++) begin
+        if (!tx_ready[n/5]) begin
+          issued[n] = 0;
+          taken[n] = 0;
+          latest_index[n] = -1;
+          shown_index[n] = -1;
+        end
+      end
+
+      // lowest lane fill of each client as the egress sees it in this cycle
+      for (int c = 0; c < 2; c++) begin
+        low_seen[c] = 1'b0;
+        for (int n = 20 * c; n < 20 * c + 20; n++) begin
+          if (tx_fill[5*n +: 5] <= 5'(LOW_MARK)) begin
+            low_seen[c] = 1'b1;
+          end
+        end
+        if (low_seen[c] != low_logged[c]) begin
+          $display("LOW %s %0d %0d", c ? "b" : "a", cycle, low_seen[c]);
+          low_logged[c] = low_seen[c];
+        end
+      end
+
+      // OTN words as they reach the port, a block taking two cycles on two lanes
+      for (int n = 0; n < LANES; n++) begin
+        if (otn && tx_valid[n] && tx_ready[n/5]) begin
+          $display("WORD %s %0d %0d %017h", n < 20 ? "a" : "b", cycle, n % 20, tx_block[66*n +: 66]);
+        end
+      end
 
       // groups as they reach the port
       for (int c = 0; c < 2; c++) begin
@@ -265,7 +334,7 @@ module egress_tb;
         logic [19:0] marker;
         valid = tx_valid[20*c +: 20];
         marker = tx_marker[20*c +: 20];
-        if (valid != '0) begin
+        if (!otn && valid != '0 && tx_ready[4*c +: 4] == 4'hF) begin
           int g;
           g = -1;
           for (int k = 0; k < 5; k++) begin
@@ -290,7 +359,7 @@ module egress_tb;
 
       // blocks offered at the port
       for (int n = 0; n < LANES; n++) begin
-        if (tx_valid[n]) begin
+        if (tx_valid[n] && tx_ready[n/5]) begin
           issue_cycle[n][issued[n] % MAX_BLOCKS] = cycle;
           issued[n] = issued[n] + 1;
           if (issued[n] - taken[n] > FIFO_DEPTH) begin
@@ -313,7 +382,7 @@ module egress_tb;
             latest_tick[n] = next_slot[n];
             taken[n] = taken[n] + 1;
           end
-          next_slot[n] = next_slot[n] + TICKS_PER_BLOCK;
+          next_slot[n] = next_slot[n] + block_ticks;
         end
       end
 
@@ -321,11 +390,11 @@ module egress_tb;
       for (int p = 0; p < 8; p++) begin
         int n;
         n = 5 * p + int'(cycle % 5);
-        tx_depart_strobe[p] <= latest_index[n] >= 0;
+        tx_depart_strobe[p] <= tx_ready[p] && latest_index[n] >= 0;
         tx_depart_lane[3*p +: 3] <= 3'(cycle % 5);
         tx_depart_index[16*p +: 16] <= 16'(latest_index[n]);
         tx_depart_time[18*p +: 18] <= 18'((latest_tick[n] + 2) / 5);
-        if (latest_index[n] >= 0 && (cycle % 5 == 0 || latest_index[n] != shown_index[n])) begin
+        if (tx_ready[p] && latest_index[n] >= 0 && (cycle % 5 == 0 || latest_index[n] != shown_index[n])) begin
           $display("PAIR %0d %0d %0d %0d", n, latest_index[n], 18'((latest_tick[n] + 2) / 5), cycle + 1);
           shown_index[n] = latest_index[n];
         end
@@ -338,26 +407,50 @@ module egress_tb;
   logic [6:0] b_rd_ptr_seen;
   int         underflows [2];
 
+  // A pointer step without a read is allowed only while the client's transmit side is in reset,
+  // and names a dropped block.
+  logic [6:0] level_logged [2];
+  logic [2:0] resting [2];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      resting[c] <= reset ? 3'b000 : {resting[c][1:0], tx_ready[4*c +: 4] != 4'hF};
+    end
+  end
+
+  task automatic note_pointer(int c, logic [6:0] current, logic [6:0] previous, logic read_enable);
+    string name;
+    name = c ? "b" : "a";
+    for (logic [6:0] p = previous; p != current; p++) begin
+      if (resting[c] != 3'b000) begin
+        $display("DISCARD %s %0d %0d", name, cycle, entry_block[c][p]);
+      end else if (p + 7'd1 == current && read_enable) begin
+        $display("CONSUME %s %0d %0d", name, cycle, entry_block[c][p]);
+      end else begin
+        $display("ERROR client %s: block consumed without a read at cycle %0d", name, cycle);
+        errors++;
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     a_rd_ptr_seen <= a_rd_ptr;
     b_rd_ptr_seen <= b_rd_ptr;
     if (reset) begin
       underflows[0] <= 0;
       underflows[1] <= 0;
+      level_logged[0] <= '0;
+      level_logged[1] <= '0;
     end else begin
-      if (a_rd_ptr != a_rd_ptr_seen) begin
-        if (!a_rd_en) begin
-          $display("ERROR client a: block consumed without a read at cycle %0d", cycle);
-          errors++;
-        end
-        $display("CONSUME a %0d", cycle);
+      note_pointer(0, a_rd_ptr, a_rd_ptr_seen, a_rd_en);
+      note_pointer(1, b_rd_ptr, b_rd_ptr_seen, b_rd_en);
+      if (a_level != level_logged[0]) begin
+        $display("LEVEL a %0d %0d", cycle, a_level);
+        level_logged[0] <= a_level;
       end
-      if (b_rd_ptr != b_rd_ptr_seen) begin
-        if (!b_rd_en) begin
-          $display("ERROR client b: block consumed without a read at cycle %0d", cycle);
-          errors++;
-        end
-        $display("CONSUME b %0d", cycle);
+      if (b_level != level_logged[1]) begin
+        $display("LEVEL b %0d %0d", cycle, b_level);
+        level_logged[1] <= b_level;
       end
       if (a_corrected) begin
         $display("EGRESS a %0d %0d", cycle, a_last_egress);
@@ -367,9 +460,11 @@ module egress_tb;
       end
       if (a_underflow) begin
         underflows[0] <= underflows[0] + 1;
+        $display("UNDERFLOW a %0d", cycle);
       end
       if (b_underflow) begin
         underflows[1] <= underflows[1] + 1;
+        $display("UNDERFLOW b %0d", cycle);
       end
       if (a_overflow || b_overflow) begin
         $display("ERROR buffer overflow at cycle %0d", cycle);
@@ -381,6 +476,7 @@ module egress_tb;
   initial begin
     string path;
     int spacing;
+    int otn_setting;
     errors = 0;
     if (!$value$plusargs("blocks=%s", path)) begin
       $display("BENCH FAIL no +blocks");
@@ -395,6 +491,23 @@ module egress_tb;
     marker_spacing = 15'(spacing);
     if (!$value$plusargs("pace_gaps=%d", pace_gaps)) begin
       pace_gaps = 0;
+    end
+    if (!$value$plusargs("write_start=%d", write_start)) begin
+      write_start = 24;
+    end
+    if (!$value$plusargs("otn=%d", otn_setting)) begin
+      otn_setting = 0;
+    end
+    otn = otn_setting != 0;
+    block_ticks = otn ? 229 : 256;
+    if (!$value$plusargs("reset_client=%d", reset_client)) begin
+      reset_client = -1;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = 0;
     end
     load_blocks(path);
 

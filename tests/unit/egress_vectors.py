@@ -2,6 +2,7 @@
 """Input blocks for the egress unit testbench, and the check of its output against the reference model."""
 
 import argparse
+import bisect
 import json
 import os
 import random
@@ -24,11 +25,24 @@ DEPARTURE_LIMIT_NS = 0.3
 # cycles from the correction report to the port cycle of the block that holds the first written byte
 REPORT_TO_PORT = 4
 
+# a lane at or below this fill asks for a fill block
+LOW_MARK = 4
+# write slots of the long pauses in the underflow test
+PAUSE_SLOTS = 40
+# leading OTN blocks without frame flag, sent as zero blocks after reset
+OTN_LEADING = 5
+OTN_BLOCKS = 320
+OTN_FRAME_BLOCKS = 40
+
 TESTS = {
     "ptp": {"tod": 123_456_789, "marker_spacing": 6, "residence_ns": 3000},
     "second": {"tod": 1_000_000_000 - 400, "marker_spacing": 6, "ingress_ns": 999_999_800},
     "zero": {"tod": 555_000_000, "marker_spacing": 6, "residence_ns": 2000},
     "sparse": {"tod": 77_000_000, "marker_spacing": 4, "residence_ns": 1500, "sparse": True},
+    "underflow": {"tod": 31_000_000, "marker_spacing": 6, "residence_ns": 2500, "pauses": True},
+    "startup": {"tod": 44_000_000, "marker_spacing": 6, "residence_ns": 2500, "write_start": 56},
+    "txreset": {"tod": 66_000_000, "marker_spacing": 6, "residence_ns": 2500, "reset": (0, 520, 160)},
+    "otn": {"otn": True},
 }
 
 
@@ -78,6 +92,9 @@ def udp_checksum_of(frame):
 
 def build(test, out, egress_times=None):
     settings = TESTS[test]
+    if settings.get("otn"):
+        build_otn(test, out)
+        return
     frames = []
     for name in CASE_NAMES:
         frames += read_case(name)
@@ -119,22 +136,88 @@ def build(test, out, egress_times=None):
                 record["zero"] = True
                 streams[client][index] = (streams[client][index][0], bytes.fromhex(record["frame"]))
                 break
+    pauses = {"a": {}, "b": {}}
     with open(os.path.join(out, test + ".blocks"), "w") as blocks_file:
         for client in "ab":
             blocks = model.encode_stream(streams[client])
             blocks += [model.idle_block()] * 16
             blocks += [model.idle_block()] * ((-len(blocks)) % 4)
             values = model.transcode_stream(blocks)
-            for value in values:
-                gap = 0
-                if settings.get("sparse"):
-                    gap = generator.choice((0, 1, 2, 3))
+            gaps = [0] * len(values)
+            if settings.get("sparse"):
+                gaps = [generator.choice((0, 1, 2, 3)) for _ in values]
+            if settings.get("pauses"):
+                gaps = [generator.choice((0, 1)) for _ in values]
+            if settings.get("pauses"):
+                # one long write pause with a frame open at the end of the block before it, and
+                # one with no frame open
+                open_after = frame_open_after(blocks)
+                inside = next(j for j in range(100, len(values)) if open_after[j - 1])
+                between = next(j for j in range(200, len(values)) if not open_after[j - 1])
+                gaps[inside] = gaps[between] = PAUSE_SLOTS
+                pauses[client] = {"inside": inside, "between": between}
+            for value, gap in zip(values, gaps):
                 blocks_file.write(f"{client} {gap} {value:065x}\n")
     with open(os.path.join(out, test + ".json"), "w") as record_file:
-        json.dump({"test": test, "settings": settings, "records": records}, record_file)
+        json.dump({"test": test, "settings": settings, "records": records, "pauses": pauses}, record_file)
+    write_arguments(test, out, settings)
+
+
+def write_arguments(test, out, settings):
+    words = [f"+blocks={os.path.join(out, test + '.blocks')}", f"+tod={settings.get('tod', 0)}",
+             f"+marker_spacing={settings.get('marker_spacing', 64)}", f"+pace_gaps={settings.get('pace_gaps', 15)}"]
+    if "write_start" in settings:
+        words.append(f"+write_start={settings['write_start']}")
+    if settings.get("otn"):
+        words.append("+otn=1")
+    if "reset" in settings:
+        client, start, cycles = settings["reset"]
+        words += [f"+reset_client={client}", f"+reset_at={start}", f"+reset_cycles={cycles}"]
     with open(os.path.join(out, test + ".args"), "w") as arguments:
-        arguments.write(f"+blocks={os.path.join(out, test + '.blocks')} +tod={settings['tod']} "
-                        f"+marker_spacing={settings['marker_spacing']} +pace_gaps={settings.get('pace_gaps', 15)}\n")
+        arguments.write(" ".join(words) + "\n")
+
+
+def frame_open_after(blocks):
+    """For each 257-bit block of a 66-bit stream, whether a frame is open at its end."""
+    result = []
+    state = False
+    for k, block in enumerate(blocks):
+        if model.block_sync(block) != model.SYNC_DATA:
+            kind = model.payload_bytes(block)[0]
+            if kind == model.TYPE_START:
+                state = True
+            elif kind in model.TERMINATE_TYPES:
+                state = False
+        if k % 4 == 3:
+            result.append(state)
+    return result
+
+
+def build_otn(test, out):
+    """OTN blocks with a frame flag and an LLM every few blocks, written with gaps that starve the lanes.
+    The first blocks carry no flag and must leave as zero blocks."""
+    generator = random.Random(test)
+    inputs = {}
+    with open(os.path.join(out, test + ".blocks"), "w") as blocks_file:
+        for client in "ab":
+            values = []
+            for number in range(OTN_BLOCKS):
+                data = generator.getrandbits(256)
+                flag = 0
+                if number >= OTN_LEADING and (number - OTN_LEADING) % OTN_FRAME_BLOCKS == 0:
+                    flag = 1
+                    llm = generator.randrange(256)
+                    for j in range(8):
+                        bit = 47 - j
+                        data = (data & ~(1 << bit)) | (((llm >> j) & 1) << bit)
+                value = (data << 1) | flag
+                values.append(value)
+                gap = generator.choice((0, 1, 2, 3)) if number > 60 else 0
+                blocks_file.write(f"{client} {gap} {value:065x}\n")
+            inputs[client] = values
+    with open(os.path.join(out, test + ".json"), "w") as record_file:
+        json.dump({"test": test, "settings": TESTS[test], "records": {"a": [], "b": []}}, record_file)
+    write_arguments(test, out, TESTS[test])
 
 
 def fix_for_final_zero(original, ingress, egress):
@@ -169,43 +252,107 @@ def refresh_checksum(frame):
 
 
 def parse_log(path):
-    groups = {"a": [], "b": []}
-    consumes = {"a": [], "b": []}
-    egress = {"a": {}, "b": {}}
-    departures = {}
-    pairs = {}
-    last = {}
+    log_data = {"groups": {"a": [], "b": []}, "consumes": {"a": [], "b": []}, "discards": {"a": [], "b": []},
+                "egress": {"a": {}, "b": {}}, "departures": {}, "pairs": {}, "last": {},
+                "levels": {"a": [], "b": []}, "lows": {"a": [], "b": []}, "underflows": {"a": [], "b": []},
+                "ready": [], "words": {"a": [], "b": []}}
     with open(path) as log:
         for line in log:
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "GROUP":
+            key = fields[0]
+            if key == "GROUP":
                 client, cycle, group, marker = fields[1], int(fields[2]), int(fields[3]), int(fields[4])
                 blocks = [(int(fields[5 + 2 * i]), int(fields[6 + 2 * i], 16)) for i in range(4)]
-                groups[client].append({"cycle": cycle, "group": group, "marker": marker, "blocks": blocks})
-            elif fields[0] == "CONSUME":
-                consumes[fields[1]].append(int(fields[2]))
-            elif fields[0] == "EGRESS":
-                egress[fields[1]][int(fields[2])] = int(fields[3])
-            elif fields[0] == "DEPART":
-                departures[(int(fields[1]), int(fields[2]))] = int(fields[3])
-            elif fields[0] == "PAIR":
-                pairs.setdefault(int(fields[1]), []).append((int(fields[4]), int(fields[2]), int(fields[3])))
-            elif fields[0] == "LAST":
-                last[fields[1]] = int(fields[2])
-    return groups, consumes, egress, departures, pairs, last
+                log_data["groups"][client].append({"cycle": cycle, "group": group, "marker": marker,
+                                                   "blocks": blocks})
+            elif key in ("CONSUME", "DISCARD"):
+                log_data["consumes" if key == "CONSUME" else "discards"][fields[1]].append(
+                    (int(fields[2]), int(fields[3])))
+            elif key == "EGRESS":
+                log_data["egress"][fields[1]][int(fields[2])] = int(fields[3])
+            elif key == "DEPART":
+                log_data["departures"].setdefault((int(fields[1]), int(fields[2])), []).append(int(fields[3]))
+            elif key == "PAIR":
+                log_data["pairs"].setdefault(int(fields[1]), []).append(
+                    (int(fields[4]), int(fields[2]), int(fields[3])))
+            elif key == "LAST":
+                log_data["last"][fields[1]] = int(fields[2])
+            elif key == "LEVEL":
+                log_data["levels"][fields[1]].append((int(fields[2]), int(fields[3])))
+            elif key == "LOW":
+                log_data["lows"][fields[1]].append((int(fields[2]), int(fields[3])))
+            elif key == "UNDERFLOW":
+                log_data["underflows"][fields[1]].append(int(fields[2]))
+            elif key == "READY":
+                log_data["ready"].append((int(fields[1]), int(fields[2], 16)))
+            elif key == "WORD":
+                log_data["words"][fields[1]].append((int(fields[2]), int(fields[3]), int(fields[4], 16)))
+    return log_data
+
+
+def value_at(changes, cycle, initial=0):
+    """Value of a logged signal in a cycle, from its (cycle, value) changes."""
+    index = bisect.bisect_right(changes, (cycle, float("inf")))
+    return changes[index - 1][1] if index else initial
+
+
+def find_latency(consumes, port_values, written):
+    """Cycles from the consuming read to the port, found by matching each read block with what the port sent."""
+    hits = {}
+    for delay in range(1, 17):
+        hits[delay] = sum(1 for cycle, number in consumes if port_values.get(cycle + delay) == written[number])
+    ranked = sorted(hits, key=hits.get, reverse=True)
+    return ranked[0], hits
+
+
+def parse_frames(plain):
+    """Frames in a descrambled 66-bit stream. A frame cut by a control block is kept as cut."""
+    frames = []
+    current = None
+    for position, block in enumerate(plain):
+        data_bytes = model.payload_bytes(block)
+        if model.block_sync(block) == model.SYNC_DATA:
+            if current is not None:
+                current["bytes"].extend(data_bytes)
+                current["blocks"].append(position)
+            continue
+        kind = data_bytes[0]
+        if kind == model.TYPE_START:
+            if current is not None:
+                current["cut"] = True
+                frames.append(current)
+            current = {"bytes": bytearray(), "blocks": [], "start": position, "cut": False}
+        elif kind in model.TERMINATE_TYPES and current is not None:
+            count = model.TERMINATE_TYPES.index(kind)
+            current["bytes"].extend(data_bytes[1:1 + count])
+            current["blocks"].append(position)
+            frames.append(current)
+            current = None
+        elif current is not None:
+            current["cut"] = True
+            frames.append(current)
+            current = None
+    return frames
+
+
+def frame_key(data):
+    """What identifies a frame whatever the egress changed in it: its length and sequenceId or bytes."""
+    offsets = model.classify(data)
+    if offsets is None or offsets["sequence"] is None:
+        return len(data), data[:-4]
+    return len(data), data[offsets["sequence"]:offsets["sequence"] + 2]
 
 
 def check(test, out, log, wrong=False):
     with open(os.path.join(out, test + ".json")) as record_file:
         data = json.load(record_file)
-    tod = data["settings"]["tod"]
-    groups, consumes, egress, departures, pairs, last = parse_log(log)
+    settings = data["settings"]
+    log_data = parse_log(log)
     inputs = read_inputs(os.path.join(out, test + ".blocks"))
     passed = 0
     failed = 0
-    notes = []
 
     def verdict(ok, text):
         nonlocal passed, failed
@@ -215,83 +362,163 @@ def check(test, out, log, wrong=False):
             failed += 1
             print("MISS", text)
 
+    if settings.get("otn"):
+        check_otn(log_data, inputs, verdict, wrong)
+        print(f"egress {test}: {passed} passed, {failed} failed")
+        return failed == 0
+
+    tod = settings["tod"]
+    groups = log_data["groups"]
+    egress = log_data["egress"]
+    departures = log_data["departures"]
+    pairs = log_data["pairs"]
+    last = log_data["last"]
     coverage = {"empty_slot": 0, "marker_slot": 0, "crossing": 0, "zero_to_ffff": 0, "reserved_nonzero": 0,
-                "carry_out": 0}
+                "carry_out": 0, "fill_counted": 0, "fill_not_counted": 0, "fill_held_frame": 0,
+                "fill_after_drain": 0, "drained": 0, "fill_counted_early": 0}
+    resets = {}
+    if "reset" in settings:
+        client_number, _, _ = settings["reset"]
+        mask = 0xF << (4 * client_number)
+        low = [cycle for cycle, value in log_data["ready"] if value & mask != mask]
+        high = [cycle for cycle, value in log_data["ready"] if value & mask == mask and low and cycle > low[0]]
+        verdict(bool(low) and bool(high), "transmit reset not seen in the log")
+        if low and high:
+            resets["ab"[client_number]] = (low[0], high[0])
+
     for client in "ab":
         lane_base = 0 if client == "a" else 20
         records = data["records"][client]
-
-        # fixed latency from the consuming read to the partition port, found by matching each read
-        # block with a group sent that many cycles later
-        by_cycle = {g["cycle"]: g for g in groups[client] if not g["marker"]}
-        plain_groups = dict(zip([g["cycle"] for g in groups[client] if not g["marker"]],
-                                group_values(groups[client])))
+        consumes = log_data["consumes"][client]
         written = inputs[client]
-        hits = {}
-        for delay in range(1, 17):
-            hits[delay] = sum(1 for j, cycle in enumerate(consumes[client])
-                              if plain_groups.get(cycle + delay) == written[j])
-        ranked = sorted(hits, key=hits.get, reverse=True)
-        latency = ranked[0]
-        missing = [cycle for cycle in consumes[client] if cycle + latency not in by_cycle]
-        verdict(not missing and hits[latency] > 2 * hits[ranked[1]],
-                f"{client}: read to port latency not constant ({hits[latency]} of {len(consumes[client])} "
+        window = resets.get(client)
+
+        # the port stream in pieces that the lanes saw without a break, each descrambled alone
+        pieces = [[g for g in groups[client] if window is None or g["cycle"] < window[0]]]
+        if window is not None:
+            pieces.append([g for g in groups[client] if g["cycle"] >= window[1]])
+        port_values = {}
+        for piece in pieces:
+            port_values.update(dict(zip([g["cycle"] for g in piece if not g["marker"]], group_values(piece))))
+
+        # fixed latency from the consuming read to the partition port
+        latency, hits = find_latency(consumes, port_values, written)
+        ranked = sorted(hits.values(), reverse=True)
+        by_cycle = {g["cycle"]: g for g in groups[client] if not g["marker"]}
+        missing = [cycle for cycle, _ in consumes if cycle + latency not in by_cycle
+                   and (window is None or not window[0] <= cycle + latency < window[1])]
+        verdict(not missing and ranked[0] > 2 * ranked[1],
+                f"{client}: read to port latency not constant ({ranked[0]} of {len(consumes)} "
                 f"blocks after {latency} cycles, {len(missing)} missing)")
         verdict(latency <= 12, f"{client}: read to port latency {latency} cycles")
-        best = (latency, hits[latency])
         print(f"NOTE {client}: port register {latency} cycles after the read cycle, "
-              f"{len(consumes[client])} blocks read, {best[1]} unchanged")
-        consumed_cycles = set(cycle + latency for cycle in consumes[client])
-        first = min(consumed_cycles, default=0)
-        for g in groups[client]:
-            if not g["marker"] and g["cycle"] not in consumed_cycles and g["cycle"] > first:
-                verdict(all((b & 3) == model.SYNC_CONTROL for _, b in g["blocks"]),
-                        f"{client}: group at {g['cycle']} is neither a read block nor an inserted idle")
+              f"{len(consumes)} blocks read, {ranked[0]} unchanged")
 
-        # client stream, markers left out
+        # every block written is read once, in order, or dropped during a transmit reset
+        numbers = [number for _, number in consumes]
+        dropped = log_data["discards"][client]
+        verdict(numbers == sorted(numbers), f"{client}: blocks read out of order")
+        verdict(sorted(numbers + [number for _, number in dropped]) == list(range(len(written))),
+                f"{client}: {len(numbers)} blocks read and {len(dropped)} dropped of {len(written)} written")
+        for cycle, number in dropped:
+            verdict(window is not None and window[0] <= cycle <= window[1] + 3,
+                    f"{client}: block {number} dropped at cycle {cycle} outside a transmit reset")
+
+        # fill blocks: sent only for a lane at or below the low mark, counted when fewer than three
+        # blocks were written, and otherwise only while the departure pairs are awaited
+        consumed_cycles = set(cycle + latency for cycle, _ in consumes)
+        first_data = min(consumed_cycles, default=0)
+        expected_underflows = set()
+        levels = log_data["levels"][client]
+        lows = log_data["lows"][client]
+        for g in groups[client]:
+            if g["marker"] or g["cycle"] in consumed_cycles:
+                continue
+            decision = g["cycle"] - latency - 1
+            verdict(value_at(lows, decision - 1) == 1,
+                    f"{client}: fill group at {g['cycle']} sent with every lane above {LOW_MARK} blocks")
+            level = value_at(levels, decision)
+            after_reset = window is not None and g["cycle"] >= window[1]
+            if level < 3:
+                expected_underflows.add(g["cycle"] - latency)
+                coverage["fill_counted"] += 1
+                if g["cycle"] < first_data:
+                    coverage["fill_counted_early"] += 1
+                if 0 < level and g["cycle"] > first_data:
+                    coverage["fill_held_frame"] += 1
+                if level == 0 and g["cycle"] > first_data:
+                    coverage["fill_after_drain"] += 1
+            else:
+                coverage["fill_not_counted"] += 1
+                verdict(g["cycle"] < first_data or after_reset,
+                        f"{client}: fill group at {g['cycle']} with {level} blocks written")
+            verdict(all((b & 3) == model.SYNC_CONTROL for _, b in g["blocks"]),
+                    f"{client}: group at {g['cycle']} is neither a read block nor an inserted control block")
+        for cycle, _ in consumes:
+            if value_at(levels, cycle - 1) < 3:
+                coverage["drained"] += 1
+        # fill decided in the last cycles of the run does not reach the port before it ends
+        end = max((g["cycle"] for g in groups[client]), default=0) - latency
+        underflows = set(cycle for cycle in log_data["underflows"][client] if cycle <= end)
+        verdict(underflows == expected_underflows,
+                f"{client}: underflow counted at {sorted(underflows - expected_underflows)[:5]}, "
+                f"missed at {sorted(expected_underflows - underflows)[:5]}")
+
+        # frames as sent, piece by piece, with the lane, index and port cycle of every block
         stream = []
-        for g in groups[client]:
-            if g["marker"]:
-                continue
-            for i, (index, block) in enumerate(g["blocks"]):
-                stream.append((block, 4 * g["group"] + i, index, g["cycle"]))
-        plain = model.descramble_blocks([block for block, _, _, _ in stream])
-
-        # frames as sent, with the lane, index and port cycle of every block. A frame cut by an
-        # inserted error block is kept as cut, so the frames stay in step with the records.
         frames = []
-        current = None
-        for position, block in enumerate(plain):
-            data_bytes = model.payload_bytes(block)
-            sync = model.block_sync(block)
-            if sync == model.SYNC_DATA:
-                if current is not None:
-                    current["bytes"].extend(data_bytes)
-                    current["blocks"].append(position)
+        for number, piece in enumerate(pieces):
+            base = len(stream)
+            for g in piece:
+                if g["marker"]:
+                    continue
+                for i, (index, block) in enumerate(g["blocks"]):
+                    stream.append((block, 4 * g["group"] + i, index, g["cycle"]))
+            plain = model.descramble_blocks([block for block, _, _, _ in stream[base:]])
+            found = parse_frames(plain)
+            for frame in found:
+                frame["start"] += base
+                frame["blocks"] = [base + position for position in frame["blocks"]]
+            if number == 1:
+                # after the transmit reset: a marker row first, then idles up to the first start. The
+                # first block descrambles with the history of blocks that the lanes never took.
+                verdict(bool(piece) and piece[0]["marker"] == 1, f"{client}: first slot after the reset is no marker")
+                first_start = found[0]["start"] - base if found else len(plain)
+                idle = [b for b in plain[1:first_start]
+                        if model.block_sync(b) == model.SYNC_CONTROL and model.payload_bytes(b)[0] == 0x1E]
+                verdict(len(idle) == first_start - 1 and first_start > 4,
+                        f"{client}: {first_start - 1 - len(idle)} of the {first_start - 1} blocks before the first "
+                        f"start after the reset are not idle")
+                print(f"NOTE {client}: {first_start} idle blocks after the transmit reset")
+                frames.append(None)
+            frames += found
+
+        # pair frames with the records, skipping those whose blocks the reset dropped
+        paired = []
+        position = 0
+        for index, frame in enumerate(frames):
+            if frame is None:
+                if index + 1 < len(frames):
+                    key = frame_key(bytes(frames[index + 1]["bytes"]))
+                    skip = position
+                    while skip < len(records) and frame_key(bytes.fromhex(records[skip]["frame"])) != key:
+                        skip += 1
+                    print(f"NOTE {client}: {skip - position} frames lost to the transmit reset")
+                    verdict(skip < len(records), f"{client}: first frame after the reset not among the records")
+                    position = skip
                 continue
-            kind = data_bytes[0]
-            if kind == model.TYPE_START:
-                if current is not None:
-                    current["cut"] = True
-                    frames.append(current)
-                current = {"bytes": bytearray(), "blocks": [], "start": position, "cut": False}
-            elif kind in model.TERMINATE_TYPES and current is not None:
-                count = model.TERMINATE_TYPES.index(kind)
-                current["bytes"].extend(data_bytes[1:1 + count])
-                current["blocks"].append(position)
-                frames.append(current)
-                current = None
-            elif current is not None:
-                current["cut"] = True
-                frames.append(current)
-                current = None
-        verdict(len(frames) == len(records), f"{client}: {len(frames)} frames sent, {len(records)} expected")
-        cut = sum(1 for frame in frames if frame["cut"])
+            if position < len(records):
+                paired.append((frame, records[position], position))
+            position += 1
+        sent_count = sum(1 for frame in frames if frame is not None)
+        verdict(len(paired) == sent_count and position == len(records),
+                f"{client}: {sent_count} frames sent, {len(records)} expected")
+        cut = sum(1 for frame, _, _ in paired if frame["cut"])
         if cut:
             print(f"NOTE {client}: {cut} frames cut by inserted error blocks")
 
         corrected = 0
-        for number, (frame, record) in enumerate(zip(frames, records)):
+        for frame, record, number in paired:
             if frame["cut"]:
                 continue
             sent = bytes(frame["bytes"])
@@ -329,12 +556,18 @@ def check(test, out, log, wrong=False):
                 verdict(egress_time == predicted, f"{client} frame {number}: egress time {egress_time}, "
                                                   f"predicted {predicted} from pair {pair_index} at {pair_time}")
 
-            # and against the emulated departure of the timestamp point's block
-            tick = departures.get((lane, index))
-            if tick is None:
+            # and against the emulated departure of the timestamp point's block, the first departure of
+            # that index after the block reached the port
+            ticks = [tick for tick in departures.get((lane, index), []) if tick >= 20 * point[3]]
+            if window is not None and point[3] < window[0]:
+                ticks = [tick for tick in ticks if tick < 20 * window[0]]
+                if not ticks:
+                    print(f"NOTE {client} frame {number}: emptied from the transmit FIFO by the reset")
+                    continue
+            if not ticks:
                 verdict(False, f"{client} frame {number}: no departure of lane {lane} block {index}")
             else:
-                true_ns = (tod + tick / 20.0 + 10 * UNIT_INTERVAL_NS) % model.NS_PER_SECOND
+                true_ns = (tod + min(ticks) / 20.0 + 10 * UNIT_INTERVAL_NS) % model.NS_PER_SECOND
                 error = (egress_time / 4.0 - true_ns + 5e8) % 1e9 - 5e8
                 verdict(abs(error) <= DEPARTURE_LIMIT_NS,
                         f"{client} frame {number}: egress time off by {error:.3f} ns")
@@ -373,10 +606,11 @@ def check(test, out, log, wrong=False):
                 elif final_cycle - first_cycle > 2:
                     coverage["empty_slot"] += 1
         cut_reports = len(egress[client]) - corrected
-        verdict(cut_reports == 0 or cut, f"{client}: {len(egress[client])} corrections reported, {corrected} expected")
+        verdict(cut_reports == 0 or cut or window is not None,
+                f"{client}: {len(egress[client])} corrections reported, {corrected} expected")
         # the last sequence may also come from a later message that was cut after its sequenceId
         allowed = set()
-        for frame, record in zip(frames, records):
+        for frame, record, _ in paired:
             offsets = model.classify(bytes.fromhex(record["frame"]))
             if offsets is None or offsets["sequence"] is None:
                 continue
@@ -387,6 +621,13 @@ def check(test, out, log, wrong=False):
                 allowed.add(value)
         if allowed:
             verdict(last.get(client) in allowed, f"{client}: last sequence {last.get(client)}, expected {allowed}")
+
+        # while the transmit side is in reset the buffer stays empty and nothing reaches the lanes
+        if window is not None:
+            inside = [value for cycle, value in levels if window[0] + 3 <= cycle < window[1]]
+            verdict(bool(dropped) and max(inside, default=0) <= 1,
+                    f"{client}: buffer held {max(inside, default=0)} blocks during the transmit reset, "
+                    f"{len(dropped)} dropped")
 
     print("NOTE coverage " + " ".join(f"{key}={value}" for key, value in coverage.items()))
     if test in ("ptp", "sparse"):
@@ -400,8 +641,73 @@ def check(test, out, log, wrong=False):
         verdict(coverage["crossing"] > 0, "no message crossed a second boundary")
     if test == "zero":
         verdict(coverage["zero_to_ffff"] > 0, "no checksum was updated to zero")
+    if test == "underflow":
+        verdict(coverage["fill_held_frame"] > 0, "no fill while blocks were held for an open frame")
+        verdict(coverage["fill_after_drain"] > 0, "no fill after the buffer drained to empty")
+        verdict(coverage["drained"] > 0, "no block left with fewer than two written after it")
+    if test == "startup":
+        verdict(coverage["fill_counted_early"] > 0 and coverage["fill_not_counted"] > 0,
+                "startup fill not seen both at an empty buffer and with blocks waiting for departure pairs")
     print(f"egress {test}: {passed} passed, {failed} failed")
     return failed == 0
+
+
+def check_otn(log_data, inputs, verdict, wrong=False):
+    """OTN blocks in order on their lanes, zero blocks for underflow and before the first frame flag."""
+    for client in "ab":
+        words = sorted(log_data["words"][client])
+        blocks = []
+        k = 0
+        while k < len(words) and words[k][0] < words[-1][0]:
+            cycle = words[k][0]
+            first = [w for w in words[k:k + 4] if w[0] == cycle]
+            second = [w for w in words[k:k + 4] if w[0] == cycle + 1]
+            lanes = sorted(w[1] for w in first)
+            ok = len(first) == 2 and len(second) == 2 and lanes == sorted(w[1] for w in second) \
+                and (lanes[1] - lanes[0]) % 20 in (1, 19)
+            verdict(ok, f"{client}: OTN words at cycle {cycle} do not form a block on two adjacent lanes")
+            if not ok:
+                k += len(first)
+                continue
+            lane = 19 if lanes == [0, 19] else lanes[0]
+            word = {(w[0] - cycle, w[1]): w[2] >> 2 for w in first + second}
+            value = word[(0, lane)] | word[(1, lane)] << 64 | word[(0, (lane + 1) % 20)] << 128 \
+                | word[(1, (lane + 1) % 20)] << 192
+            blocks.append((cycle, lane, value))
+            k += 4
+        consumes = log_data["consumes"][client]
+        port = {cycle: value for cycle, _, value in blocks}
+        written = [value >> 1 for value in inputs[client]]
+        latency, hits = find_latency(consumes, port, written)
+        verdict(hits[latency] == len(consumes) - OTN_LEADING,
+                f"{client}: {hits[latency]} of {len(consumes)} OTN blocks {latency} cycles after their read")
+        consumed_cycles = set(cycle + latency for cycle, _ in consumes)
+        sent = [value for cycle, _, value in blocks if cycle in consumed_cycles]
+        expected = [0] * OTN_LEADING + written[OTN_LEADING:]
+        if wrong:
+            expected[OTN_LEADING] ^= 1
+        verdict(sent == expected, f"{client}: OTN blocks read differ from those written")
+        zero = [cycle for cycle, _, value in blocks if cycle not in consumed_cycles]
+        verdict(all(value == 0 for cycle, _, value in blocks if cycle not in consumed_cycles),
+                f"{client}: an inserted OTN block is not all zero")
+        end = words[-1][0] - latency - 1 if words else 0
+        underflows = [cycle for cycle in log_data["underflows"][client] if cycle <= end]
+        verdict(sorted(underflows) == sorted(cycle - latency for cycle in zero),
+                f"{client}: {len(underflows)} underflows counted for {len(zero)} zero blocks inserted")
+        verdict(len(zero) > 10, f"{client}: only {len(zero)} zero blocks inserted")
+        # lane rotation from each frame flag, two lanes per block after it, inserted blocks included
+        flagged = {cycle + latency: inputs[client][number] for cycle, number in consumes
+                   if inputs[client][number] & 1}
+        expected_lane = None
+        for cycle, lane, _ in blocks:
+            if cycle in flagged:
+                marker = sum(((flagged[cycle] >> (48 - j)) & 1) << j for j in range(8))
+                expected_lane = marker % 20
+            if expected_lane is not None:
+                verdict(lane == expected_lane, f"{client}: OTN block at {cycle} on lane {lane}, expected {expected_lane}")
+                expected_lane = (expected_lane + 2) % 20
+        print(f"NOTE {client}: {len(blocks)} OTN blocks, {len(zero)} inserted, {len(underflows)} counted, "
+              f"latency {latency}")
 
 
 def group_values(groups):
@@ -427,7 +733,7 @@ def read_inputs(path):
 
 
 def egress_times_of(log):
-    _, _, egress, _, _, _ = parse_log(log)
+    egress = parse_log(log)["egress"]
     return {client: [egress[client][cycle] for cycle in sorted(egress[client])] for client in egress}
 
 

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/egress
+build=build/units/egress
 mkdir -p "$build"
 
 # --wrong spoils one expected frame per client, to see the check fail
@@ -35,7 +35,7 @@ run() {
   python3 "$vectors" check "$test" "$build" --log "$build/$test.log" $wrong || status=1
 }
 
-for test in ptp second sparse; do
+for test in ptp second sparse underflow startup txreset otn; do
   python3 "$vectors" build "$test" "$build"
   run "$test"
 done
