@@ -142,7 +142,8 @@ The ports exist once per client, with x = a or b. All are in core_clk.
      - out
      - 7
      - 0
-     - fill of the client's ingress superblock buffer, blocks (0 to 64)
+     - fill of the client's ingress superblock buffer, blocks (0 to 64), or 32 while the replacement signal
+       is pending or sent
    * - ``framer_map_x_fail``
      - out
      - 1
@@ -155,12 +156,23 @@ consecutive cycles (count in cycle n plus count in cycle n + 1 at most 257). The
 words form one continuous stream of 257-bit blocks, block bit 0 first. Bits of ``framer_map_x_data`` at and
 above the count, and ``framer_map_x_offset`` outside row-start words, have no meaning.
 
-``framer_map_x_level`` is updated every cycle and lags the buffer by one cycle. ``framer_map_x_fail`` is high
-from reset until the client is aligned and its first aligned block has reached the mapper, and again from the
-first block boundary after an alignment loss. While it is high every block sent is the replacement block
-(four Local Fault blocks for Ethernet, all zeros for OTN). The change between data and replacement takes
-place at a block boundary, so the framer sees whole blocks of either kind. ``framer_map_x_fail`` changes in the
-word that carries bit 0 of the first block of the new kind.
+``framer_map_x_fail`` is high from reset until the client is aligned and its first aligned block has reached
+the mapper, and again from the first block boundary after an alignment loss. While it is high every block
+sent is the replacement block (four Local Fault blocks for Ethernet, all zeros for OTN). The change between
+data and replacement takes place at a block boundary, so the framer sees whole blocks of either kind.
+``framer_map_x_fail`` changes in the word that carries bit 0 of the first block of the new kind.
+
+An alignment loss is taken to happen in cycle n, the first cycle in which a lane of the client shows
+``rx_lane_locked`` low at its partition port or the lane reorder finds a broken marker row. For a lane reset,
+cycle n begins at the first core_clk edge at which ``rx_rst_nN`` is low. The block in progress is completed,
+and the words from cycle n + 4 on carry at most 257 payload bits of data before the first replacement block
+starts. ``framer_map_x_fail`` rises in the word that carries bit 0 of that block.
+
+Fail can only rise if the framer keeps taking payload, so ``framer_map_x_level`` reads 32, the middle of the
+buffer, in every cycle in which ``framer_map_x_fail`` is high, and after an alignment loss from cycle n + 3
+until fail rises. The justification then runs at its nominal rate of about 100 payload bits per cycle, and
+fail is high by cycle n + 8 unless the framer has overhead columns in that time. In every other cycle outside
+reset the level is the fill of the buffer one cycle earlier.
 
 Framer, egress direction
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,7 +593,7 @@ All registers are 32 bits wide and all addresses are byte addresses.
      - ``DEMAP_UNDERFLOW_A``
      - RO
      - 0
-     - blocks inserted by the egress at an empty egress buffer
+     - fill blocks sent by the egress because its egress buffer ran short
    * - 0x070 to 0x07C
      - ``MAP_OVERFLOW_B`` to ``DEMAP_UNDERFLOW_B``
      - RO
@@ -674,10 +686,15 @@ Requests that meet
        written in the next write slot, and a block written in a write slot can be read in the next read slot.
    * - egress buffer written when it holds 64 blocks
      - the block is dropped and ``DEMAP_OVERFLOW_x`` counts it
-   * - egress needs a block when fewer than three are written
-     - Between frames an idle block is inserted. Inside a frame a block of four error control blocks (all
-       characters /E/) is inserted, so the receiver discards the frame. For OTN an all-zero block without
-       frame flag is inserted. Each inserted block counts in ``DEMAP_UNDERFLOW_x``.
+   * - egress slot of a client with a transmit lane at 4 blocks or fewer (``tx_fill`` of the previous cycle)
+       and no block that may leave the egress buffer
+     - A fill block is sent in the slot. A block may leave once the two blocks after it are written, or, for
+       the last blocks written, once the look-ahead read of the next slot has shown that no frame is open at
+       its end. An OTN block may leave once it is written. The fill block is an idle block between frames and,
+       inside a frame, a block of four error control blocks (all characters /E/), so that the receiver
+       discards the frame. For OTN it is an all-zero block without frame flag. A fill block counts in
+       ``DEMAP_UNDERFLOW_x`` when the buffer held fewer than three blocks in its slot (OTN: none). Fill sent
+       while blocks wait for the first departure pair of every lane is not counted.
    * - pop of a partition lane and refill of its head in one cycle
      - both take place, and the entries stay in arrival order
    * - block arrives at a full deskew FIFO
@@ -717,10 +734,11 @@ Each reset below is applied alone, with the other domains running.
        low, the transmit FIFOs are emptied, ``serdes_tx_data`` carries nothing defined and no departure pairs
        are presented.
        While any of the client's partitions is not ready, the egress empties the client's egress buffer and
-       discards the demapper's writes to it without counting them. When all four are ready again, the egress
-       sends idle blocks until the next frame start for Ethernet, with a marker row in its first slot, or the
-       next block with the frame flag for OTN. Block indices restart at 0. The receive direction and the
-       other client are not affected.
+       drops the demapper's writes to it without counting them, so ``framer_demap_x_level`` stays at 0 or 1.
+       A frame that was open is abandoned. When all four are ready again, the egress starts with a marker row
+       (Ethernet) and sends idle blocks, or all-zero blocks for OTN, until the first block read that holds a
+       frame start or the frame flag. In that block the 66-bit blocks before the start are sent as idle
+       blocks. Block indices restart at 0. The receive direction and the other client are not affected.
    * - ``apb_rst_n``
      - Every APB register returns to its reset value, including the snapshot, and pready is low while the APB
        domain is in reset. The core sees the reset values of ``CONTROL``, ``MARKER_SPACING`` and the
