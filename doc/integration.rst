@@ -97,7 +97,8 @@ Framer duties
 The framer owns the rate of each client, and the block only reports its buffer levels.
 
 * Map direction: the framer's justification control sets ``framer_map_x_count`` from ``framer_map_x_level``
-  so that the ingress buffer stays near its middle (32 of 64 blocks).
+  so that the ingress buffer stays near its middle (32 of 64 blocks). While ``framer_map_x_fail`` is high the
+  level reads 32, so the framer keeps the nominal rate while the replacement signal is sent.
 * Demap direction: the framer's client clock recovery steers the client's transmit PLL from
   ``framer_demap_x_level`` so that the egress buffer stays near its middle. This also absorbs the marker
   overhead that the transmit lanes add.

@@ -263,8 +263,9 @@ APB
 
 An access follows the AMBA 3 APB protocol: a setup cycle with psel high and penable low, then access cycles
 with both high until pready is high. ``ID``, ``CONTROL`` and ``MARKER_SPACING`` (0x000 to 0x008) answer in
-the first access cycle. Every other register (0x010 to 0x084) crosses to core_clk and answers within 8 apb_clk
-cycles of the setup cycle, so a bench must accept wait states there.
+the first access cycle, and so do the time-of-day registers (0x020 to 0x034), which are kept in apb_clk. The
+status registers, ``TOD_COMMAND`` and the counters (0x010, 0x014, 0x038 and 0x040 to 0x084) cross to core_clk
+and answer within 8 apb_clk cycles of the setup cycle.
 pready is low while the APB domain is in reset.
 
 An address that is not in the register map, or that is not a multiple of 4, completes with pslverr high and

@@ -103,6 +103,7 @@ module marlin_xc (
   // reset synchronisers
   logic core_reset;
   logic apb_reset;
+  logic apb_core_reset;
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -116,6 +117,14 @@ module marlin_xc (
     .rst_n_in  (apb_rst_n),
     .test_mode (test_mode),
     .reset     (apb_reset)
+  );
+
+  // the core reset as the apb side sees it, so that accesses to the core end while it is in reset
+  reset_sync u_apb_core_reset_sync (
+    .clk       (apb_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .reset     (apb_core_reset)
   );
 
   // port arrays
@@ -177,7 +186,9 @@ module marlin_xc (
   logic [8*18-1:0]   tx_depart_time;
 
   // lane partitions
-  for (genvar p = 0; p < 8; p++) begin : g_partition
+  // the genvar is declared apart, because Icarus rejects part selects on an inline genvar here
+  genvar p;
+  for (p = 0; p < 8; p++) begin : g_partition
     lane_partition u_partition (
       .core_clk           (clk),
       .core_rst_n         (core_rst_n),
@@ -547,6 +558,7 @@ module marlin_xc (
     .core_reset         (core_reset),
     .apb_clk            (apb_clock),
     .apb_reset          (apb_reset),
+    .apb_core_reset     (apb_core_reset),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),

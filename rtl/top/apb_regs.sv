@@ -1,6 +1,7 @@
 module apb_regs (
   input  logic        clk,
   input  logic        reset,
+  input  logic        core_reset,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -15,10 +16,14 @@ module apb_regs (
   output logic [47:0] set_sec,
   output logic [29:0] set_ns,
   output logic [31:0] adjust_ns,
+  output logic [31:0] inc_frac,
+  output logic [3:0]  inc_ns,
+  input  logic [47:0] snapshot_sec,
+  input  logic [29:0] snapshot_ns,
   output logic        request,
   output logic        request_write,
   output logic [5:0]  request_index,
-  output logic [31:0] request_data,
+  output logic [2:0]  request_data,
   input  logic        acknowledge,
   input  logic [31:0] read_data
 );
@@ -44,6 +49,7 @@ module apb_regs (
   logic mapped;
   logic core_read;
   logic core_write;
+  logic core_side;
   logic counter_address;
 
   assign counter_address = (paddr >= FIRST_COUNTER) & (paddr <= LAST_COUNTER) & (paddr[1:0] == 2'b00);
@@ -52,36 +58,33 @@ module apb_regs (
     mapped = 1'b0;
     core_read = 1'b0;
     core_write = 1'b0;
+    core_side = 1'b0;
     case (paddr)
-      ID, CONTROL, MARKER_SPACING, TOD_ADJUST: begin
+      ID, CONTROL, MARKER_SPACING, TOD_INC_FRAC, TOD_INC_NS, TOD_SEC_HI, TOD_SEC_LO, TOD_NS, TOD_ADJUST: begin
         mapped = 1'b1;
       end
       STATUS_A, STATUS_B: begin
         mapped = 1'b1;
         core_read = 1'b1;
       end
-      TOD_INC_FRAC, TOD_INC_NS: begin
-        mapped = 1'b1;
-        core_read = 1'b1;
-        core_write = 1'b1;
-      end
-      TOD_SEC_HI, TOD_SEC_LO, TOD_NS: begin
-        mapped = 1'b1;
-        core_read = 1'b1;
-      end
       TOD_COMMAND: begin
         mapped = 1'b1;
         core_write = 1'b1;
+        core_side = 1'b1;
       end
       default: begin
         if (counter_address) begin
           mapped = 1'b1;
           core_read = 1'b1;
+          core_side = 1'b1;
         end
       end
     endcase
   end
 
+  // the snapshot is copied here when its command completes, so the core reset does not clear it
+  logic [47:0] snapshot_sec_held;
+  logic [29:0] snapshot_ns_held;
   logic [31:0] local_value;
 
   always_comb begin
@@ -89,6 +92,11 @@ module apb_regs (
       ID:             local_value = ID_VALUE;
       CONTROL:        local_value = {26'd0, ptp_enable, 2'b00, protocol};
       MARKER_SPACING: local_value = {17'd0, marker_spacing};
+      TOD_INC_FRAC:   local_value = inc_frac;
+      TOD_INC_NS:     local_value = {28'd0, inc_ns};
+      TOD_SEC_HI:     local_value = {16'd0, snapshot_sec_held[47:32]};
+      TOD_SEC_LO:     local_value = snapshot_sec_held[31:0];
+      TOD_NS:         local_value = {2'd0, snapshot_ns_held};
       TOD_ADJUST:     local_value = adjust_ns;
       default:        local_value = 32'd0;
     endcase
@@ -114,9 +122,11 @@ module apb_regs (
   state_t state;
   logic   setup;
   logic   to_core;
+  logic   snapshot_taken;
 
   assign setup = psel & ~penable;
   assign to_core = pwrite ? core_write : core_read;
+  assign snapshot_taken = request_write & request_data[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,15 +142,15 @@ module apb_regs (
       case (state)
         IDLE: begin
           if (setup) begin
-            if (!mapped) begin
+            if (!mapped || (core_side && core_reset)) begin
               pready <= 1'b1;
               pslverr <= 1'b1;
               prdata <= '0;
               state <= COMPLETE;
-            end else if (to_core) begin
+            end else if (to_core && !core_reset) begin
               request_write <= pwrite;
               request_index <= paddr[7:2];
-              request_data <= pwdata;
+              request_data <= pwdata[2:0];
               state <= WAIT_IDLE;
             end else begin
               pready <= 1'b1;
@@ -149,15 +159,27 @@ module apb_regs (
             end
           end
         end
-        // the previous request must have been released on both sides
+        // The previous request must have been released on both sides. A core reset ends the wait
+        // with an error, because the core side drops its acknowledge and may never act.
         WAIT_IDLE: begin
-          if (!acknowledge_sync) begin
+          if (core_reset) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            state <= COMPLETE;
+          end else if (!acknowledge_sync) begin
             request <= 1'b1;
             state <= WAIT_ACKNOWLEDGE;
           end
         end
         WAIT_ACKNOWLEDGE: begin
-          if (acknowledge_sync) begin
+          if (core_reset) begin
+            request <= 1'b0;
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            state <= COMPLETE;
+          end else if (acknowledge_sync) begin
             request <= 1'b0;
             pready <= 1'b1;
             prdata <= request_write ? 32'd0 : read_data;
@@ -186,6 +208,8 @@ module apb_regs (
       set_sec <= '0;
       set_ns <= '0;
       adjust_ns <= '0;
+      inc_frac <= '0;
+      inc_ns <= 4'd1;
     end else if (write_now) begin
       case (paddr)
         CONTROL: begin
@@ -194,6 +218,12 @@ module apb_regs (
         end
         MARKER_SPACING: begin
           marker_spacing <= (pwdata[14:0] < 15'd64) ? 15'd64 : pwdata[14:0];
+        end
+        TOD_INC_FRAC: begin
+          inc_frac <= pwdata;
+        end
+        TOD_INC_NS: begin
+          inc_ns <= pwdata[3:0];
         end
         TOD_SEC_HI: begin
           set_sec[47:32] <= pwdata[15:0];
@@ -210,6 +240,17 @@ module apb_regs (
         default: begin
         end
       endcase
+    end
+  end
+
+  // the core holds its snapshot from before the acknowledge until the next command
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snapshot_sec_held <= '0;
+      snapshot_ns_held <= '0;
+    end else if (state == WAIT_ACKNOWLEDGE && acknowledge_sync && !core_reset && snapshot_taken) begin
+      snapshot_sec_held <= snapshot_sec;
+      snapshot_ns_held <= snapshot_ns;
     end
   end
 

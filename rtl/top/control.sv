@@ -3,6 +3,7 @@ module control (
   input  logic         core_reset,
   input  logic         apb_clk,
   input  logic         apb_reset,
+  input  logic         apb_core_reset,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -55,16 +56,21 @@ module control (
   logic [47:0] set_sec;
   logic [29:0] set_ns;
   logic [31:0] adjust_ns;
+  logic [31:0] apb_inc_frac;
+  logic [3:0]  apb_inc_ns;
   logic        request;
   logic        request_write;
   logic [5:0]  request_index;
-  logic [31:0] request_data;
+  logic [2:0]  request_data;
   logic        acknowledge;
   logic [31:0] read_data;
+  logic [47:0] snapshot_sec;
+  logic [29:0] snapshot_ns;
 
   apb_regs u_apb_regs (
     .clk            (apb_clk),
     .reset          (apb_reset),
+    .core_reset     (apb_core_reset),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -79,6 +85,10 @@ module control (
     .set_sec        (set_sec),
     .set_ns         (set_ns),
     .adjust_ns      (adjust_ns),
+    .inc_frac       (apb_inc_frac),
+    .inc_ns         (apb_inc_ns),
+    .snapshot_sec   (snapshot_sec),
+    .snapshot_ns    (snapshot_ns),
     .request        (request),
     .request_write  (request_write),
     .request_index  (request_index),
@@ -96,6 +106,19 @@ module control (
     .q   ({cfg_ptp_b, cfg_ptp_a, cfg_otn_b, cfg_otn_a, cfg_marker_spacing})
   );
 
+  // The increment registers are synchronized bit by bit. A write may therefore give a mix of old and
+  // new values for a cycle, which the time of day accepts.
+  logic [31:0] inc_frac;
+  logic [3:0]  inc_ns;
+
+  sync_cell #(
+    .WIDTH (36)
+  ) u_increment_sync (
+    .clk (core_clk),
+    .d   ({apb_inc_ns, apb_inc_frac}),
+    .q   ({inc_ns, inc_frac})
+  );
+
   // core_clk side
   control_time_base u_time_base (
     .clk        (core_clk),
@@ -105,13 +128,9 @@ module control (
     .time_gray  (time_gray)
   );
 
-  logic [31:0] inc_frac;
-  logic [3:0]  inc_ns;
   logic        command_start;
   logic [2:0]  command;
   logic        command_busy;
-  logic [47:0] snapshot_sec;
-  logic [29:0] snapshot_ns;
 
   time_of_day u_time_of_day (
     .clk           (core_clk),
@@ -186,13 +205,9 @@ module control (
     .request_data     (request_data),
     .acknowledge      (acknowledge),
     .read_data        (read_data),
-    .inc_frac         (inc_frac),
-    .inc_ns           (inc_ns),
     .command_start    (command_start),
     .command          (command),
     .command_busy     (command_busy),
-    .snapshot_sec     (snapshot_sec),
-    .snapshot_ns      (snapshot_ns),
     .a_logical_locked (a_logical_locked),
     .b_logical_locked (b_logical_locked),
     .a_aligned        (a_aligned),

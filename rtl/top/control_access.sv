@@ -4,16 +4,12 @@ module control_access (
   input  logic         request,
   input  logic         request_write,
   input  logic [5:0]   request_index,
-  input  logic [31:0]  request_data,
+  input  logic [2:0]   request_data,
   output logic         acknowledge,
   output logic [31:0]  read_data,
-  output logic [31:0]  inc_frac,
-  output logic [3:0]   inc_ns,
   output logic         command_start,
   output logic [2:0]   command,
   input  logic         command_busy,
-  input  logic [47:0]  snapshot_sec,
-  input  logic [29:0]  snapshot_ns,
   input  logic [19:0]  a_logical_locked,
   input  logic [19:0]  b_logical_locked,
   input  logic         a_aligned,
@@ -29,12 +25,6 @@ module control_access (
   // word addresses
   localparam logic [5:0] STATUS_A = 6'h04;
   localparam logic [5:0] STATUS_B = 6'h05;
-  localparam logic [5:0] TOD_INC_FRAC = 6'h08;
-  localparam logic [5:0] TOD_INC_NS = 6'h09;
-  localparam logic [5:0] TOD_SEC_HI = 6'h0A;
-  localparam logic [5:0] TOD_SEC_LO = 6'h0B;
-  localparam logic [5:0] TOD_NS = 6'h0C;
-  localparam logic [5:0] TOD_COMMAND = 6'h0E;
   localparam logic [5:0] PTP_STAMPED_A = 6'h10;
   localparam logic [5:0] LAST_SEQUENCE_A = 6'h14;
   localparam logic [5:0] LAST_EGRESS_A = 6'h15;
@@ -69,12 +59,7 @@ module control_access (
   end
 
   logic [31:0] read_value;
-  logic [31:0] sec_high;
-  logic [31:0] sec_low;
   logic [31:0] counter_value;
-
-  assign sec_high = {16'd0, snapshot_sec[47:32]};
-  assign sec_low = snapshot_sec[31:0];
 
   always_comb begin
     counter_value = '0;
@@ -89,11 +74,6 @@ module control_access (
     case (request_index)
       STATUS_A:        read_value = {a_aligned, 11'd0, a_logical_locked};
       STATUS_B:        read_value = {b_aligned, 11'd0, b_logical_locked};
-      TOD_INC_FRAC:    read_value = inc_frac;
-      TOD_INC_NS:      read_value = {28'd0, inc_ns};
-      TOD_SEC_HI:      read_value = sec_high;
-      TOD_SEC_LO:      read_value = sec_low;
-      TOD_NS:          read_value = {2'd0, snapshot_ns};
       LAST_SEQUENCE_A: read_value = {16'd0, a_last_sequence};
       LAST_EGRESS_A:   read_value = a_last_egress;
       LAST_SEQUENCE_B: read_value = {16'd0, b_last_sequence};
@@ -102,11 +82,14 @@ module control_access (
     endcase
   end
 
-  // one request at a time: act, acknowledge, and wait for the request to drop
+  // One request at a time: act, acknowledge, and wait for the request to drop. After a core reset
+  // the request must be seen low once, because one raised before the reset has already been
+  // answered with an error on the apb side.
   logic perform;
   logic waiting;
+  logic armed;
 
-  assign perform = request_sync & ~acknowledge & ~waiting;
+  assign perform = request_sync & ~acknowledge & ~waiting & armed;
 
   // a counter is cleared in the cycle in which it is read, so no event falls between
   assign counter_clear = (perform && !request_write && counter_read) ? 14'(1) << counter_index : '0;
@@ -115,28 +98,23 @@ module control_access (
     if (reset) begin
       acknowledge <= 1'b0;
       waiting <= 1'b0;
+      armed <= 1'b0;
       read_data <= '0;
-      inc_frac <= '0;
-      inc_ns <= 4'd1;
       command_start <= 1'b0;
       command <= '0;
     end else begin
       command_start <= 1'b0;
+      if (!request_sync) begin
+        armed <= 1'b1;
+      end
+      // the only write that crosses is TOD_COMMAND
       if (perform) begin
-        if (!request_write) begin
-          read_data <= read_value;
-          acknowledge <= 1'b1;
-        end else if (request_index == TOD_COMMAND) begin
+        if (request_write) begin
           command_start <= 1'b1;
-          command <= request_data[2:0];
+          command <= request_data;
           waiting <= 1'b1;
         end else begin
-          if (request_index == TOD_INC_FRAC) begin
-            inc_frac <= request_data;
-          end
-          if (request_index == TOD_INC_NS) begin
-            inc_ns <= request_data[3:0];
-          end
+          read_data <= read_value;
           acknowledge <= 1'b1;
         end
       end else if (waiting && !command_start && !command_busy) begin

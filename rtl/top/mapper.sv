@@ -22,7 +22,7 @@ module mapper (
   localparam int COPIES = 8;
   localparam int SLICE = 33;
   localparam int COUNT_COPIES = 2;
-  localparam int START_LEVEL = 32;
+  localparam logic [6:0] MIDDLE_LEVEL = 7'd32;
 
   // four Local Fault ordered sets in one 257-bit block, the first type byte cut to its high nibble
   localparam logic [63:0] LOCAL_FAULT_PAYLOAD = 64'h0000_0000_0100_004B;
@@ -214,7 +214,7 @@ module mapper (
       end else if (rd_en) begin
         rd_ptr <= rd_ptr + 7'd1;
       end
-      running <= aligned & (running | (level >= 7'(START_LEVEL)));
+      running <= aligned & (running | (level >= MIDDLE_LEVEL));
       primed <= running & (primed | held_valid[0]);
     end
   end
@@ -222,9 +222,11 @@ module mapper (
   // fail changes with the word that carries bit 0 of a block
   logic starts_current;
   logic starts_next;
+  logic fail_following;
 
   assign starts_current = (offset[8:0] == 9'd0) & (count != 9'd0);
   assign starts_next = count > room[8:0];
+  assign fail_following = starts_current ? current_fail : (starts_next ? next_fail : framer_fail);
 
   // framer outputs
   always_ff @(posedge clk) begin
@@ -237,12 +239,11 @@ module mapper (
       if (row_start) begin
         framer_offset <= offset[8:0];
       end
-      framer_level <= level;
-      if (starts_current) begin
-        framer_fail <= current_fail;
-      end else if (starts_next) begin
-        framer_fail <= next_fail;
-      end
+      // The middle of the buffer is reported from an alignment loss until fail falls again. A framer
+      // that slowed down on the true fill would stop before the next block boundary, and fail
+      // could then never rise.
+      framer_level <= (clear[0] | fail_following) ? MIDDLE_LEVEL : level;
+      framer_fail <= fail_following;
       underflow <= advance[0] & ~ready_live[0] & ~held_live[0] & primed & ~clear[0];
     end
   end

@@ -3,7 +3,8 @@
 module mapper_tb;
 
   localparam int ROW_WORDS = 23;
-  localparam int CYCLES = 9000;
+  localparam int CYCLES = 12000;
+  localparam logic [6:0] MIDDLE_LEVEL = 7'd32;
   localparam int MAX_BLOCKS = 8192;
 
   logic clk = 1'b0;
@@ -152,7 +153,10 @@ module mapper_tb;
   int           fail_edges_down = 0;
   int           fail_edges_up = 0;
   int           loss_cycle = -1;
-  int           late_data = 0;
+  logic         loss_open = 1'b0;
+  int           losses = 0;
+  int           late_bits = 0;
+  int           late_bits_most = 0;
   int           rows_checked = 0;
   logic         wrong_expectation;
 
@@ -172,6 +176,7 @@ module mapper_tb;
   int           first_row_offset = -1;
   logic         recovering = 1'b0;
   logic [6:0]   level_before = '0;
+  logic         aligned_at [CYCLES + 8];
 
   function automatic int pick_count(int previous);
     int room;
@@ -342,6 +347,7 @@ module mapper_tb;
     for (int i = 0; i < CYCLES + 8; i++) begin
       count_at[i] = 0;
       row_at[i] = 1'b0;
+      aligned_at[i] = 1'b0;
     end
     for (int i = 0; i < MAX_BLOCKS; i++) begin
       start_fail[i] = 1'b1;
@@ -364,14 +370,27 @@ module mapper_tb;
       end
 
       if (!map_reset) begin
-        if (map_level !== level_before) begin
-          fail_check($sformatf("cycle %0d: level %0d, buffer held %0d", cycle, map_level, level_before));
+        // the middle of the buffer is reported from an alignment loss until fail falls
+        if (map_level !== ((!aligned_at[cycle - 2] || map_fail) ? MIDDLE_LEVEL : level_before)) begin
+          fail_check($sformatf("cycle %0d: level %0d, buffer held %0d, fail %0d", cycle, map_level, level_before, map_fail));
         end
         if (cycle - 2 >= 12) begin
-          take_map_word(count_at[cycle - 2], row_at[cycle - 2], map_data, map_offset, map_fail);
-          if (!map_fail && loss_cycle >= 0 && cycle > loss_cycle + 6 && aligned == 1'b0) begin
-            late_data++;
+          // data bits sent from the second cycle after the loss until the replacement starts
+          if (loss_open && cycle >= loss_cycle + 2) begin
+            if (map_fail && !last_fail) begin
+              late_bits += int'((257 - (map_position % 257)) % 257);
+            end else if (!map_fail) begin
+              late_bits += count_at[cycle - 2];
+            end
+            if (map_fail) begin
+              loss_open = 1'b0;
+              late_bits_most = (late_bits > late_bits_most) ? late_bits : late_bits_most;
+              if (late_bits > 257) begin
+                fail_check($sformatf("cycle %0d: %0d data bits after the alignment loss at %0d", cycle, late_bits, loss_cycle));
+              end
+            end
           end
+          take_map_word(count_at[cycle - 2], row_at[cycle - 2], map_data, map_offset, map_fail);
         end
       end
       level_before = buffer_level;
@@ -499,13 +518,20 @@ module mapper_tb;
         demap_reset = 1'b0;
         demap_release = cycle + 1;
       end
-      if (cycle == 5000) begin
+      if (cycle == 5000 || (cycle >= 7600 && cycle % 300 == (cycle / 300) % 7)) begin
+        if (loss_open) begin
+          fail_check($sformatf("cycle %0d: fail never rose after the alignment loss at %0d", cycle, loss_cycle));
+        end
         aligned = 1'b0;
         loss_cycle = cycle + 1;
+        loss_open = 1'b1;
+        late_bits = 0;
+        losses++;
       end
-      if (cycle == 5600) begin
+      if (cycle == 5600 || (cycle > 7600 && loss_cycle == cycle - 150)) begin
         aligned = 1'b1;
       end
+      aligned_at[cycle] = aligned;
     end
 
     // summary
@@ -515,8 +541,8 @@ module mapper_tb;
     if (fail_edges_down < 2 || fail_edges_up < 1) begin
       fail_check($sformatf("fail fell %0d and rose %0d times", fail_edges_down, fail_edges_up));
     end
-    if (late_data != 0) begin
-      fail_check($sformatf("%0d data words after the alignment loss", late_data));
+    if (loss_open) begin
+      fail_check($sformatf("fail never rose after the alignment loss at %0d", loss_cycle));
     end
     if (underflow_pulses == 0) begin
       fail_check("the writer pause caused no underflow");
@@ -538,6 +564,7 @@ module mapper_tb;
     $display("FIGURE demap_blocks %0d exact %0d not_judged_after_faults %0d first_row_offset %0d",
              demap_blocks, demap_exact, demap_skipped, first_row_offset);
     $display("FIGURE underflow %0d", underflow_pulses);
+    $display("FIGURE losses %0d most_data_bits_after_loss %0d", losses, late_bits_most);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
