@@ -24,7 +24,9 @@ lockloss, errors, resets, ppm, apb).
        released when all heads stand at the same position. A 257-bit block takes two words from each of two
        lanes.
      - ``tests/unit/run_reorder.sh``, 20 permuted lanes with up to 180 ns of skew, the stream starting at a
-       frame of the lane cycle set by the seed (passes), and the skew run, both protocols (not yet run)
+       frame of the lane cycle set by the seed (passes). The workload run carries two OTU4 clients on permuted
+       lanes with 180 ns of skew and checks every 16-byte chunk at the framer and at serdes_tx (passes). The
+       skew run gives both Ethernet clients 180 ns (passes).
    * - R2
      - With the far client at +100 ppm and tx_clk at -100 ppm the egress must shed about 78,000 blocks per
        second, but no 257-bit block at line rate is all idle, so 64 entries overflow in 0.8 ms. OTU4 has no
@@ -32,7 +34,11 @@ lockloss, errors, resets, ppm, apb).
      - high
      - The ingress fill drives the framer's justification (``framer_map_level``) and the egress fill its
        client clock recovery (``framer_demap_level``). Overflow and underflow are counted faults.
-     - ppm run with a framer model that follows the levels (not yet run)
+     - ppm run: both Ethernet clients arrive 100 ppm off the core clock with their transmit PLLs 100 ppm the
+       other way, the framer follows the map level and tx_clk the demap level. Over 15 us no frame is lost,
+       all eight fault counters stay at zero, and the egress buffer of client A moves by 5 blocks (passes).
+       The workload run carries both OTU4 clients in the same arrangement, with their fault counters checked
+       after the first 1.5 us (passes).
    * - R3
      - The egress time was taken at the partition port. A block then waits in the transmit FIFO for its
        lane's slot, one every 12.8 ns, whose phase drifts against core_clk, so the residence time was off by up
@@ -40,7 +46,9 @@ lockloss, errors, resets, ppm, apb).
      - high
      - Each partition stamps departures in tx_clk and returns each lane's latest index and time. The egress
        predicts the departure at the SerDes pins.
-     - ptp run, checks at the SerDes pins with the transmit FIFO fill varied (not yet run)
+     - ptp run, every stamp and correction checked against 2.6 ns at the SerDes pins (worst 1.50 ns), with
+       the transmit FIFO fill varied by about 4.5 blocks per lane, as measured from the blocks given to the
+       demapper less the egress level and the blocks seen at serdes_tx (passes)
    * - R4
      - The marker slots fall between blocks n+1 and n+2 of a UDP Sync. Block n+1 holds the checksum and n+2
        the reserved field, so the checksum patch waits 12 cycles, and either the checksum is wrong or the
@@ -48,22 +56,23 @@ lockloss, errors, resets, ppm, apb).
      - high
      - The memory is idle in the marker slot, and the next block is read into the hold stage as look-ahead
        (widened by S2).
-     - ptp run with a short marker spacing that puts marker rows inside message headers (not yet run)
+     - ptp run, with UDP messages started so that the egress marker row falls after the UDP checksum and
+       before the end of the reserved field, in 16 messages, checksum and correction checked (passes)
    * - R5
      - The FCS of a 90-byte UDP Sync sits at bytes 86 to 89, split over 257-bit blocks n+2 and n+3. When the
        stamp stage learns where the FCS is, block n+2 has already left.
      - medium
      - The ingress holds each client's newest block until its next block is classified.
      - ``tests/unit/run_ingress.sh`` with the directed cases ``r5_udp_sync_90`` and
-       ``r5_l2_delay_req_slot3`` (passes), and the ptp run (not yet run)
+       ``r5_l2_delay_req_slot3`` (passes), and the ptp run with both cases at serdes_tx (passes)
    * - R6
      - Both clients shared one ping-pong pair. A lane reset of client B stops B's writes, so client A's mapper
        runs dry for 82 of every 164 cycles, and about 64 blocks of both clients are lost when B returns.
      - high
      - One ``fakeram7_64x256`` per client and direction, used as a circular buffer whose port alternates
        between writing and reading.
-     - resets run, a lane reset of one client with the other client checked exact in both directions (not
-       yet run)
+     - resets run, a lane reset of each client in mid-message with the other client checked exact in both
+       directions (passes)
    * - R7
      - A lane reset just after a frame's start block leaves that frame's time in the timestamp FIFO. After
        realignment the next PTP message takes it and is about 13 us wrong, and every later message takes the
@@ -71,15 +80,16 @@ lockloss, errors, resets, ppm, apb).
      - high
      - The FIFO is popped at a decision, a frame end, an error block or a new start. Alignment loss clears
        the client's reorder, pipeline state and FIFO.
-     - resets run, cutting a PTP frame and checking the following messages against 2.6 ns (not yet run)
+     - resets run, each lane reset cutting a PTP message, and the following messages checked against 2.6 ns
+       (passes)
    * - R8
      - An IPv4/UDP Sync with UDP length 24, padded to 64 bytes, has its FCS at bytes 60 to 63. The stamp
        written at bytes 58 to 61 overwrites the FCS, and with a VLAN tag it reaches the terminate block.
      - high
      - A message is stamped only with IPv4 total length at least 72 and messageLength at least 44, and a
        field is written only when it lies wholly before the FCS.
-     - ``tests/unit/run_ingress.sh`` with the directed case ``r8_short`` (passes), and the errors run (not
-       yet run)
+     - ``tests/unit/run_ingress.sh`` with the directed case ``r8_short`` (passes), and the errors run, which
+       sends the short and truncated cases twice through both directions (passes)
    * - R9
      - At depth 12 the pointers count modulo 24, and the wrap from Gray 11100 to 00000 changes three bits.
        A sample in between can read 8, and about 20 stale blocks enter the deskew FIFO.
@@ -113,7 +123,7 @@ lockloss, errors, resets, ppm, apb).
        lost.
      - ``tests/unit/run_mapper.sh``, the demapper released while the mapper stands at offset 100, then a
        skipped row and a corrupted row offset, exact from the first whole block of the next row (passes),
-       and the resets run (not yet run)
+       and the resets run, the far end restarting in mid-block on both clients (passes)
    * - S2
      - Look-ahead was read only in the first marker slot. If the buffer then holds no more than the two
        blocks after the current one, the read rule bars the look-ahead, the four later marker slots read
@@ -121,7 +131,8 @@ lockloss, errors, resets, ppm, apb).
      - high
      - The next block is read as look-ahead in every client slot that consumes no block, marker slots and
        inserted idles alike.
-     - ptp run with a short marker spacing at a low egress buffer level, and the ppm run (not yet run)
+     - ptp run, in which client B's framer delivers only while the egress buffer holds 3 blocks or fewer.
+       8 of the marker rows inside UDP headers fall there, at an average level below 4 blocks (passes).
    * - S3
      - The ingress wrote the arrival time into the reserved field without touching a non-zero UDP checksum.
        The egress patch is differential, so a UDP Sync arriving with checksum 0x1234 leaves the far end with
@@ -132,7 +143,7 @@ lockloss, errors, resets, ppm, apb).
        zero.
      - ``tests/unit/run_ingress.sh``, non-zero reserved fields with non-zero and zero checksums and four
        frames whose new checksum is sent as 0xFFFF, each checked by full recomputation (passes), model
-       self-test of RFC 1624 (passes), and the ptp run for the egress (not yet run)
+       self-test of RFC 1624 (passes), and the ptp run, every UDP checksum at serdes_tx recomputed (passes)
    * - S4
      - The reserved field had no defined time format, and a message that enters at 999,999,990 ns and leaves
        400 ns later, at 390 ns of the next second, got its correction reduced by 999,999,600 ns.
@@ -141,7 +152,7 @@ lockloss, errors, resets, ppm, apb).
        has 10\ :sup:`9` ns added.
      - ``tests/unit/run_ingress.sh``, arrivals in the last 330 ns of a second converted after it, with a
        fraction that rounds up (passes), model self-test of the residence across a second boundary (passes),
-       and the ptp run for the egress (not yet run)
+       and the ptp run, with 30 messages in flight across a second boundary (passes)
 
-None of the faults was left without a fix. Every bench run above waits for the top-level testbench. The unit
-testbenches in ``tests/unit`` cover the top's units alone.
+None of the faults was left without a fix. The unit testbenches in ``tests/unit`` cover the top's units
+alone.

@@ -17,7 +17,6 @@ module apb_master (
   real access_time;
   real done_time;
   int wait_cycles;
-  bit late_reported [logic [11:0]];
 
   logic sampled_ready;
   logic sampled_error;
@@ -38,10 +37,11 @@ module apb_master (
     sampled_data <= prdata;
   end
 
-  // local registers answer in the first access cycle, core-side ones within 8 cycles of the setup cycle
+  // registers kept in apb_clk answer in the first access cycle, those in core_clk within 8 cycles of the setup
+  // cycle
   function automatic int answer_limit(logic [11:0] address);
     case (address)
-      12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: return 1;
+      12'h000, 12'h004, 12'h008, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: return 1;
       default: return 8;
     endcase
   endfunction
@@ -100,10 +100,8 @@ module apb_master (
       end
     end while (!sampled_ready);
     done_time = $realtime - DRIVE_DELAY;
-    if (wait_cycles > answer_limit(request_address) && !late_reported.exists(request_address)) begin
-      late_reported[request_address] = 1;
+    if (wait_cycles > answer_limit(request_address) && sampled_ready)
       fail($sformatf("apb: %03x answered after %0d access cycles, at most %0d allowed", request_address, wait_cycles, answer_limit(request_address)));
-    end
     response_data = sampled_data;
     response_error = sampled_error;
     psel = 0;

@@ -7,6 +7,7 @@ package bench_pkg;
   localparam int SIDE_TX = 1;
   localparam real STAMP_LIMIT_NS = 2.6;
   localparam int MAX_ERRORS = 10;
+  localparam real LOW_LEVEL = 4.0;
 
   class frame_item;
     int id;
@@ -27,6 +28,7 @@ package bench_pkg;
     real map_time;
     bit map_seen;
     bit tx_seen;
+    longint start_block;
   endclass
 
   int errors;
@@ -47,6 +49,35 @@ package bench_pkg;
   real longest_egress;
   int second_crossings;
   int otn_chunks_checked[CLIENTS][2];
+
+  // marker rows at serdes_tx between the UDP checksum and the end of the reserved field of a UDP message
+  int udp_header_markers[CLIENTS];
+  int udp_header_markers_low[CLIENTS];
+  real lowest_header_level[CLIENTS] = '{99.0, 99.0};
+
+  // Client blocks at serdes_tx run a constant distance behind the source's count, and the egress puts a marker
+  // row before every (spacing - 1) * 20 of them, so the source can start a UDP message where a row will split
+  // its header.
+  longint stream_offset[CLIENTS];
+  bit offset_known[CLIENTS];
+  longint row_index[CLIENTS] = '{-1, -1};
+
+  // egress buffer level of the last 512 core cycles
+  int level_ring[CLIENTS][512];
+  longint level_cycle;
+
+  // mean level over a span of past cycles, which holds the read of a block now at serdes_tx
+  function automatic real recent_level_mean(int client, int from, int to);
+    real sum;
+    int count;
+    sum = 0.0;
+    count = 0;
+    for (int back = from; back <= to && back < 512 && back <= level_cycle; back++) begin
+      sum += real'(level_ring[client][int'((level_cycle - back) % 512)]);
+      count++;
+    end
+    return count == 0 ? 99.0 : sum / real'(count);
+  endfunction
 
   // first OTN frame seen whole at the framer after alignment
   // The egress takes each frame's rotation from its own LLM, so the partial frame before it has no defined
@@ -71,10 +102,32 @@ package bench_pkg;
   int tod_samples;
   bit tod_defined;
 
+  // A run with keep_going set reports the errors of every phase and is not stopped early. Each phase prints
+  // its own first errors, so a fault in one phase never hides the outcome of the next.
+  localparam int PHASE_PRINTS = 4;
+  bit keep_going;
+  string phase_name[$];
+  int phase_errors[$];
+
+  function automatic void begin_phase(string name);
+    phase_name.push_back(name);
+    phase_errors.push_back(0);
+    $display("phase %s at %0.0f ns", name, $realtime);
+  endfunction
+
   function automatic void fail(string message);
+    int phase;
     errors++;
-    if (errors <= MAX_ERRORS)
+    phase = phase_errors.size() - 1;
+    if (phase >= 0)
+      phase_errors[phase]++;
+    if (errors <= MAX_ERRORS || (keep_going && phase >= 0 && phase_errors[phase] <= PHASE_PRINTS))
       $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void phase_report();
+    for (int i = 0; i < phase_name.size(); i++)
+      $display("phase %-28s %s, %0d errors", phase_name[i], phase_errors[i] == 0 ? "pass" : "FAIL", phase_errors[i]);
   endfunction
 
   function automatic void note(string message);
@@ -181,12 +234,9 @@ package bench_pkg;
   // IEEE 802.3 Clause 82.2.8 bit interleaved parity
   function automatic logic [7:0] block_parity(logic [65:0] block);
     logic [7:0] parity;
-    parity = 8'h00;
-    for (int p = 0; p < 66; p++)
-      if (p < 2)
-        parity[p + 3] = parity[p + 3] ^ block[p];
-      else
-        parity[(p - 2) % 8] = parity[(p - 2) % 8] ^ block[p];
+    parity = {3'b000, block[1:0], 3'b000};
+    for (int b = 0; b < 8; b++)
+      parity = parity ^ block[2 + 8 * b +: 8];
     return parity;
   endfunction
 
@@ -491,7 +541,7 @@ package bench_pkg;
     return 1;
   endfunction
 
-  function automatic void check_patched(frame_item item, int side, const ref byte unsigned got[$], input real t);
+  function automatic void check_patched(frame_item item, int side, const ref byte unsigned got[$], input real t, input int marker_at, input real marker_level);
     longint reserved;
     longint correction_in;
     longint correction_out;
@@ -521,6 +571,14 @@ package bench_pkg;
     end else begin
       if (reserved != 0)
         fail($sformatf("%s: reserved field %08x not cleared", name, reserved));
+      if (item.checksum_at >= 0 && marker_at >= item.checksum_at + 2 && marker_at < item.reserved_at + 4) begin
+        udp_header_markers[item.client]++;
+        $display("%s: marker row after byte %0d, egress buffer %0.1f blocks on average", name, marker_at, marker_level);
+        if (marker_level <= LOW_LEVEL)
+          udp_header_markers_low[item.client]++;
+        if (marker_level < lowest_header_level[item.client])
+          lowest_header_level[item.client] = marker_level;
+      end
       item.tx_time = t;
       if (tod_defined && tod_ns_at(t) < tod_ns_at(item.rx_time))
         second_crossings++;
@@ -542,7 +600,8 @@ package bench_pkg;
     end
   endfunction
 
-  function automatic void check_frame(int side, int client, const ref byte unsigned got[$], input bit aborted, input real t);
+  function automatic void check_frame(int side, int client, const ref byte unsigned got[$], input bit aborted, input real t,
+                                      input longint start_index, input int marker_at, input real marker_level);
     frame_item item;
     int index;
     int found;
@@ -606,10 +665,12 @@ package bench_pkg;
           longest_ingress = $realtime - item.start_time;
       end else begin
         item.tx_seen = 1;
+        stream_offset[client] = start_index - item.start_block;
+        offset_known[client] = 1;
         if ($realtime - item.map_time > longest_egress)
           longest_egress = $realtime - item.map_time;
       end
-      check_patched(item, side, got, t);
+      check_patched(item, side, got, t, marker_at, marker_level);
       return;
     end
     if (limit >= 0) begin
@@ -632,16 +693,29 @@ package bench_pkg;
     int frames;
     int aborts;
     int local_faults;
+    int marker_at;
+    real marker_level;
+    longint index;
+    longint start_index;
 
     function new(int side_index, int client_index);
       side = side_index;
       client = client_index;
+      marker_at = -1;
     endfunction
 
     function void reset();
       in_frame = 0;
       want_time = 0;
+      marker_at = -1;
       bytes.delete();
+    endfunction
+
+    function void marker_row(real level);
+      if (in_frame && marker_at < 0) begin
+        marker_at = bytes.size();
+        marker_level = level;
+      end
     endfunction
 
     function void finish(bit aborted);
@@ -649,8 +723,9 @@ package bench_pkg;
         aborts++;
       else
         frames++;
-      check_frame(side, client, bytes, aborted, frame_time);
+      check_frame(side, client, bytes, aborted, frame_time, start_index, marker_at, marker_level);
       in_frame = 0;
+      marker_at = -1;
       bytes.delete();
     endfunction
 
@@ -681,6 +756,8 @@ package bench_pkg;
           finish(1);
         in_frame = 1;
         want_time = 1;
+        marker_at = -1;
+        start_index = index;
         bytes.delete();
         return;
       end

@@ -10,6 +10,7 @@ module client_receiver #(
   localparam int STREAMS = 20;
 
   bit enabled;
+  bit listening;
   bit otn;
   longint serial [4];
   real last_edge;
@@ -42,8 +43,8 @@ module client_receiver #(
   int streams_locked;
   int losses;
   int settle;
-  int markers_in_frames;
-  int markers_in_headers;
+  longint blocks_out;
+  longint client_index;
 
   descrambler unscramble;
   frame_decoder decoder;
@@ -140,6 +141,7 @@ module client_receiver #(
     if (block[1:0] == 2'b00 || block[1:0] == 2'b11)
       lose(s, $sformatf("invalid sync header on lane %0d", lane_id[s]));
     parity[s] = parity[s] ^ block_parity(block);
+    blocks_out++;
     fifo_push(lane_id[s], block, 0, first_time[s]);
   endfunction
 
@@ -174,11 +176,8 @@ module client_receiver #(
         markers += int'(fifo_marker[lane][fifo_head[lane]]);
       if (markers == LANES) begin
         marker_rows++;
-        if (decoder.in_frame) begin
-          markers_in_frames++;
-          if (decoder.bytes.size() < 48)
-            markers_in_headers++;
-        end
+        decoder.marker_row(recent_level_mean(CLIENT, 60, 160));
+        row_index[CLIENT] = client_index;
         for (int lane = 0; lane < LANES; lane++)
           fifo_pop(lane);
         continue;
@@ -190,8 +189,10 @@ module client_receiver #(
       for (int lane = 0; lane < LANES; lane++) begin
         block = fifo_block[lane][fifo_head[lane]];
         block[65:2] = unscramble.run(block[65:2]);
+        decoder.index = client_index;
         if (settle == 0)
           decoder.push(block, fifo_time[lane][fifo_head[lane]]);
+        client_index++;
         fifo_pop(lane);
       end
       if (settle > 0)
@@ -245,7 +246,12 @@ module client_receiver #(
     if (last_edge > 0.0)
       period = $realtime - last_edge;
     last_edge = $realtime;
-    if (enabled && period > 0.0) begin
+    // OTN words are counted from the transmit reset, so that the bit slots keep their phase, and decoded only
+    // once the client has aligned, which roughly halves the time taken to simulate an OTU4 bring-up
+    if (enabled && period > 0.0 && !listening)
+      for (int j = 0; j < 4; j++)
+        serial[j] += 64;
+    if (enabled && period > 0.0 && listening) begin
       for (int j = 0; j < 4; j++) begin
         word = serdes[64 * j +: 64];
         slot = int'(serial[j] % 5);

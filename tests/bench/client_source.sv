@@ -31,6 +31,10 @@ module client_source #(
   logic [7:0] parity [LANES];
   int frame_number;
   int frames_started;
+  longint block_count;
+  bit place_in_rows;
+  longint hold_until;
+  int placements;
 
   int watch_lane[$];
   longint watch_bit[$];
@@ -69,16 +73,41 @@ module client_source #(
     return out;
   endfunction
 
+  // Start block of a UDP message set so that the next marker row at serdes_tx follows its 6th or 7th data
+  // block, between the UDP checksum and the end of the reserved field. Rows too far ahead are not waited for.
+  function automatic longint placed_start(frame_item item);
+    longint period;
+    longint row;
+    longint start;
+    if (!place_in_rows || item.kind != 1 || item.checksum_at < 0 || !offset_known[CLIENT] || row_index[CLIENT] < 0)
+      return -1;
+    period = longint'(marker_spacing - 1) * LANES;
+    row = row_index[CLIENT] - stream_offset[CLIENT];
+    start = row - 7 - longint'(placements % 2);
+    while (start < block_count + longint'(item.gap))
+      start += period;
+    if (start - block_count > 300)
+      return -1;
+    placements++;
+    return start;
+  endfunction
+
   // next block of the client stream, before scrambling
   function automatic logic [65:0] client_block(int lane);
     logic [63:0] payload;
     int remaining;
     payload = 64'h1E;
+    block_count++;
     if (current == null && pending.size() > 0) begin
       current = pending[0];
       pending.delete(0);
       gap_left = current.gap;
       position = -1;
+      hold_until = placed_start(current);
+      if (hold_until >= 0) begin
+        current.align = 0;
+        gap_left = 0;
+      end
     end
     if (current == null)
       return control_block(payload);
@@ -90,7 +119,10 @@ module client_source #(
         gap_left--;
         return control_block(payload);
       end
+      if (block_count < hold_until)
+        return control_block(payload);
       current.start_time = $realtime;
+      current.start_block = block_count;
       record_sent(current);
       frames_started++;
       position = 0;

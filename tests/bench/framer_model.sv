@@ -56,6 +56,8 @@ module framer_model #(
   int demap_rows;
   int demap_nonzero_offsets;
   int demap_restarts;
+  int demap_hold_level = -1;
+  longint demap_blocks;
 
   // hold_rows stops the row starts until force_row gives one at the edge that ends a core reset
   bit hold_rows;
@@ -249,6 +251,8 @@ module framer_model #(
       count = int'($floor(demap_credit));
       if (demap_row_position >= demap_row_cycles / 2 && demap_row_position < demap_row_cycles / 2 + demap_gap_cycles)
         count = 0;
+      if (demap_hold_level >= 0 && demap_level > 7'(demap_hold_level))
+        count = 0;
       if (count > 257 - demap_previous)
         count = 257 - demap_previous;
       available = 257 * loop.size() - loop_position;
@@ -273,6 +277,7 @@ module framer_model #(
       if (loop_position == 257) begin
         loop.delete(0);
         loop_position = 0;
+        demap_blocks++;
       end
     end
     demap_previous = count;

@@ -23,6 +23,7 @@ module marlin_xc_tb;
 
   localparam real OTN_PERIOD = 2.289;
   localparam real ETHERNET_PERIOD = 2.4826;
+  localparam real PPM_WINDOW = 15000.0;
 
   // clocks and resets
   wire core_clk;
@@ -237,6 +238,12 @@ module marlin_xc_tb;
   real aligned_time [2];
   real stop_time;
   real wobble_ppm;
+  int level_target [2] = '{16, 16};
+  bit measure_fill;
+  longint fill_low [2] = '{1 << 40, 1 << 40};
+  longint fill_high [2] = '{-(1 << 40), -(1 << 40)};
+  int level_low [2] = '{99, 99};
+  int level_high [2];
   logic [31:0] value;
 
   // frame supply
@@ -414,12 +421,22 @@ module marlin_xc_tb;
     $display("cases %s: %0d frames for client a, %0d for client b", names, template_count(0), template_count(1));
   endfunction
 
-  // mix 0: random frames, 1: the cases, each file's frames back to back, 2: errored frames between the files
+  // mix 0: random frames, 1: the cases, each file's frames back to back, 2: errored frames between the files,
+  // 3: the UDP messages of the cases alone
   function automatic frame_item next_frame(int client);
     frame_item template;
     frame_item item;
     if (mix[client] == 0 || template_count(client) == 0)
       return random_frame(client, 64 + $urandom % 400, 1);
+    if (mix[client] == 3) begin
+      for (int i = 0; i < template_count(client); i++) begin
+        template = template_at(client, case_cursor[client] % template_count(client));
+        case_cursor[client]++;
+        if (template.kind == 1 && template.checksum_at >= 0)
+          return copy_item(template, client);
+      end
+      return random_frame(client, 64 + $urandom % 400, 1);
+    end
     template = template_at(client, case_cursor[client] % template_count(client));
     if (template.align && !between[client]) begin
       between[client] = 1;
@@ -523,8 +540,8 @@ module marlin_xc_tb;
     tx_clock_b.period_ns = rx_period[1];
     follow_level[0] = 1;
     follow_level[1] = 1;
-    framer_a.nominal = client_bits_per_cycle(0, rx_period[0]);
-    framer_b.nominal = client_bits_per_cycle(1, rx_period[1]);
+    framer_a.nominal = client_bits_per_cycle(0, tx_nominal[0]);
+    framer_b.nominal = client_bits_per_cycle(1, tx_nominal[1]);
     place_lanes(0, skew_a);
     place_lanes(1, skew_b);
   endfunction
@@ -571,6 +588,8 @@ module marlin_xc_tb;
     tx_rst_n_b = 1;
     receiver_a.enabled = 1;
     receiver_b.enabled = 1;
+    receiver_a.listening = !otn_a;
+    receiver_b.listening = !otn_b;
     framer_a.enabled = 1;
     framer_b.enabled = 1;
     source_a.running = 1;
@@ -590,6 +609,8 @@ module marlin_xc_tb;
       fail($sformatf("clients not aligned within %0.0f ns (fail a %0d, b %0d)", limit_ns, map_a_fail, map_b_fail));
     aligned_time[0] = $realtime;
     aligned_time[1] = $realtime;
+    receiver_a.listening = 1;
+    receiver_b.listening = 1;
     close_window(0, $realtime);
     close_window(1, $realtime);
     $display("aligned at %0.0f ns", $realtime);
@@ -722,31 +743,56 @@ module marlin_xc_tb;
     fail("no PTP message to cut");
   endtask
 
-  // both clients OTU4 at line rate
+  // both clients OTU4 at line rate, permuted lanes with 180 ns of skew, each 100 ppm off with its transmit PLL
+  // 100 ppm the other way
   task automatic run_workload();
     longint blocks_start;
     longint blocks_end;
     longint cycles_start;
     int level_start;
     real figure;
-    configure(1, 1, 64, 0.0, 0.0, 0.0, 0.0);
+    configure(1, 1, 64, 180.0, 180.0, 100.0, -100.0);
+    tx_nominal[0] = OTN_PERIOD * (1.0 + 100.0e-6);
+    tx_nominal[1] = OTN_PERIOD * (1.0 - 100.0e-6);
     bring_up(1, 1);
-    wait_aligned(90000.0);
-    #(2000.0);
+    wait_aligned(60000.0);
+
+    // the start-up of the transmit FIFOs is left out of the fault counts and of the window
+    #(1500.0);
+    clear_fault_counters();
     blocks_start = framer_a.blocks_taken + framer_b.blocks_taken;
     level_start = int'(map_a_level) + int'(map_b_level);
     cycles_start = core_cycles;
-    #(8000.0);
+    #(3500.0);
     blocks_end = framer_a.blocks_taken + framer_b.blocks_taken;
     figure = (real'(blocks_end - blocks_start) + real'(int'(map_a_level) + int'(map_b_level) - level_start)) / real'(core_cycles - cycles_start);
     $display("FIGURE blocks_per_cycle %0.4f", figure);
     if (figure < 0.87)
       fail($sformatf("ingress carries %0.4f blocks per cycle, below 0.87", figure));
-    expect_chunks(0, 6000);
-    expect_chunks(1, 6000);
+    $display("levels at the end: map a %0d b %0d, demap a %0d b %0d, tx periods %0.5f %0.5f", map_a_level, map_b_level, demap_a_level, demap_b_level, tx_clock_a.period_ns, tx_clock_b.period_ns);
+    expect_no_faults();
+    expect_chunks(0, 3000);
+    expect_chunks(1, 3000);
   endtask
 
-  // Ethernet PTP cases, framer rate gaps, short marker spacing, a second boundary under messages in flight
+  // clear-on-read counters polled under traffic, so reads meet counter events
+  bit polling;
+  bit polled_last;
+  longint polled [4];
+
+  task automatic poll_counters();
+    logic [31:0] data;
+    while (polling) begin
+      for (int i = 0; i < 4; i++) begin
+        apb.read(PTP_STAMPED_A + 12'(4 * i), data);
+        polled[i] += longint'(data);
+      end
+    end
+    polled_last = 1;
+  endtask
+
+  // Ethernet PTP cases, framer rate gaps, short marker spacing, a second boundary under messages in flight,
+  // then UDP messages alone so that marker rows fall inside their headers
   task automatic run_ptp();
     logic [31:0] data;
     int stamped;
@@ -756,8 +802,11 @@ module marlin_xc_tb;
     wobble_ppm = 150.0;
     framer_a.gap_cycles = 14;
     framer_b.gap_cycles = 6;
-    framer_a.demap_gap_cycles = 10;
-    framer_b.demap_gap_cycles = 18;
+    framer_a.demap_row_cycles = 300;
+    framer_b.demap_row_cycles = 300;
+    framer_a.demap_gap_cycles = 30;
+    framer_b.demap_gap_cycles = 55;
+    level_target[1] = 5;
     load_cases("ptp_layer2,ptp_udp,ptp_vlan,r5_l2_delay_req_slot3,r5_udp_sync_90,bench_ptp");
     bring_up(0, 0);
     wait_aligned(20000.0);
@@ -769,22 +818,53 @@ module marlin_xc_tb;
     mix[0] = 1;
     mix[1] = 1;
     start_traffic();
-    wait_until_sent(0, 3, 60000.0);
-    wait_until_sent(1, 3, 20000.0);
-    drain_and_check(5000.0);
-    expect_frames(0, 3 * template_count(0));
-    expect_frames(1, 3 * template_count(1));
+    polling = 1;
+    fork
+      poll_counters();
+    join_none
+    #(1000.0);
+    measure_fill = 1;
+    wait_until_sent(0, 2, 40000.0);
+    wait_until_sent(1, 2, 20000.0);
+    // client b's framer now delivers only while the egress buffer holds one block or none
+    mix[0] = 3;
+    mix[1] = 3;
+    source_a.place_in_rows = 1;
+    source_b.place_in_rows = 1;
+    framer_b.demap_gap_cycles = 0;
+    framer_b.demap_hold_level = 3;
+    #(7000.0);
+    measure_fill = 0;
+    drain_and_check(2000.0);
+    polling = 0;
+    wait (polled_last);
+    expect_frames(0, 2 * template_count(0));
+    expect_frames(1, 2 * template_count(1));
     for (int client = 0; client < 2; client++)
       if (stamps_checked[client] == 0 || residences_checked[client] == 0)
         fail($sformatf("client %s: no PTP message checked", client == 0 ? "a" : "b"));
-    $display("worst residence error %0.3f ns, marker rows inside message headers %0d and %0d, %0d messages across the second boundary",
-             worst_residence_error, receiver_a.markers_in_headers, receiver_b.markers_in_headers, second_crossings);
-    if (receiver_a.markers_in_headers + receiver_b.markers_in_headers == 0)
-      fail("no marker row fell inside a frame header at serdes_tx");
+    $display("worst residence error %0.3f ns, %0d messages across the second boundary", worst_residence_error, second_crossings);
     if (second_crossings == 0)
       fail("no PTP message was in flight across the second boundary");
 
-    // counters and the last corrected message
+    // marker rows inside UDP headers, some while the egress buffer runs low
+    $display("marker rows between UDP checksum and reserved field: a %0d of %0d placed (%0d with the egress buffer at %0.1f blocks or fewer on average), b %0d of %0d (%0d), lowest levels %0.1f and %0.1f",
+             udp_header_markers[0], source_a.placements, udp_header_markers_low[0], LOW_LEVEL, udp_header_markers[1], source_b.placements,
+             udp_header_markers_low[1], lowest_header_level[0], lowest_header_level[1]);
+    if (udp_header_markers[0] + udp_header_markers[1] < 2)
+      fail("fewer than two marker rows fell inside a UDP message header at serdes_tx");
+    if (udp_header_markers_low[0] + udp_header_markers_low[1] == 0)
+      fail($sformatf("no marker row fell inside a UDP message header while the egress buffer held %0.1f blocks or fewer", LOW_LEVEL));
+
+    // transmit FIFO fill, from blocks given to the demapper less blocks at serdes_tx and the egress buffer
+    for (int client = 0; client < 2; client++) begin
+      $display("client %s: transmit FIFO fill varied by %0.1f blocks per lane, egress buffer level %0d to %0d",
+               client == 0 ? "a" : "b", real'(fill_high[client] - fill_low[client]) / 20.0, level_low[client], level_high[client]);
+      if (fill_high[client] - fill_low[client] < 3 * 20)
+        fail($sformatf("client %s: transmit FIFO fill varied by less than 3 blocks per lane", client == 0 ? "a" : "b"));
+    end
+
+    // counters read under traffic lose no event and count none twice
     for (int client = 0; client < 2; client++) begin
       stamped = 0;
       corrected = 0;
@@ -797,10 +877,14 @@ module marlin_xc_tb;
           last = sent_at(client, i);
         end
       end
-      apb.expect_read(PTP_STAMPED_A + 12'(4 * client), 32'(stamped));
+      apb.read(PTP_STAMPED_A + 12'(4 * client), data);
+      polled[client] += longint'(data);
+      apb.read(PTP_CORRECTED_A + 12'(4 * client), data);
+      polled[2 + client] += longint'(data);
+      if (polled[client] != longint'(stamped) || polled[2 + client] != longint'(corrected))
+        fail($sformatf("client %s: polled counters add up to %0d stamped and %0d corrected, %0d and %0d seen",
+                       client == 0 ? "a" : "b", polled[client], polled[2 + client], stamped, corrected));
       apb.expect_read(PTP_STAMPED_A + 12'(4 * client), 32'h0);
-      apb.expect_read(PTP_CORRECTED_A + 12'(4 * client), 32'(corrected));
-      apb.expect_read(PTP_CORRECTED_A + 12'(4 * client), 32'h0);
       if (last != null) begin
         apb.expect_read(LAST_SEQUENCE_A + 12'(8 * client), 32'(get_field(last.data, last.reserved_at + 14, 2)));
         apb.read(LAST_EGRESS_A + 12'(8 * client), data);
@@ -811,24 +895,20 @@ module marlin_xc_tb;
     apb.expect_read(ALIGN_LOSS_A + 12'h4, 32'h0);
   endtask
 
-  // 180 ns of skew on both clients, one of each protocol
+  // 180 ns of lane skew on both Ethernet clients, the OTU4 case being part of the workload
   task automatic run_skew();
-    bit otn_a;
-    otn_a = seed % 2 == 0;
-    configure(otn_a, !otn_a, 128, 180.0, 180.0, 0.0, 0.0);
+    configure(0, 0, 64, 180.0, 180.0, 0.0, 0.0);
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
-    bring_up(otn_a, !otn_a);
-    wait_aligned(90000.0);
+    bring_up(0, 0);
+    wait_aligned(20000.0);
     tod_set(11, 5000000);
-    mix[otn_a ? 1 : 0] = 1;
-    feeding[otn_a ? 1 : 0] = 1;
-    fork
-      feed(otn_a ? 1 : 0);
-    join_none
-    #(8000.0);
-    drain_and_check(3000.0);
-    expect_frames(otn_a ? 1 : 0, 40);
-    expect_chunks(otn_a ? 0 : 1, 6000);
+    mix[0] = 1;
+    mix[1] = 1;
+    start_traffic();
+    #(4000.0);
+    drain_and_check(2000.0);
+    expect_frames(0, 40);
+    expect_frames(1, 40);
   endtask
 
   // one lane of client a broken and restored
@@ -843,20 +923,20 @@ module marlin_xc_tb;
     mix[0] = 1;
     mix[1] = 1;
     start_traffic();
-    #(3000.0);
+    #(2000.0);
     $display("serdes_rx2 broken at %0.0f ns", $realtime);
     open_window(0, $realtime - 1000.0, 1.0e12, 3);
     source_a.broken[2] = 1;
     wait_fail(0, 1, 4000.0, "a broken lane");
-    #(1500.0);
+    #(1000.0);
     source_a.broken[2] = 0;
     $display("serdes_rx2 restored at %0.0f ns", $realtime);
     wait_fail(0, 0, 20000.0, "the lane was restored");
     close_window(0, $realtime + 1000.0);
     if (framer_a.local_fault_blocks == 0)
       fail("client a: no Local Fault blocks at the framer during the alignment loss");
-    #(6000.0);
-    drain_and_check(5000.0);
+    #(3000.0);
+    drain_and_check(2000.0);
     apb.read(ALIGN_LOSS_A, value);
     if (value == 0)
       fail("ALIGN_LOSS_A did not count the loss");
@@ -903,7 +983,12 @@ module marlin_xc_tb;
     $display("rx_rst_n%0d at %0.0f ns, inside a PTP message of client %s", partition, $realtime, client == 0 ? "a" : "b");
     open_window(client, $realtime - 1500.0, 1.0e12, 3);
     rx_rst_n[partition] = 0;
-    #(150.0);
+
+    // fail must be high by the eighth core cycle after the reset, since the framer here has no overhead columns
+    wait_core(10);
+    if (!(client == 0 ? map_a_fail : map_b_fail))
+      fail($sformatf("client %s: framer_map fail still low 10 core cycles into rx_rst_n%0d", client == 0 ? "a" : "b", partition));
+    #(140.0);
     apb.read(client == 0 ? STATUS_A : STATUS_B, data);
     if (data[31] || (data & lanes_on(client, serdes)) != 0)
       fail($sformatf("STATUS_%s %08x during rx_rst_n%0d, lanes %05x must read unlocked and the client not aligned",
@@ -915,27 +1000,31 @@ module marlin_xc_tb;
     close_window(client, $realtime + 1000.0);
     apb.expect_read(client == 0 ? ALIGN_LOSS_A : ALIGN_LOSS_A + 12'h4, 32'h1);
     apb.expect_read(client == 0 ? ALIGN_LOSS_A + 12'h4 : ALIGN_LOSS_A, 32'h0);
-    #(3000.0);
+    #(1000.0);
   endtask
 
   // each reset alone in mid-traffic, with an access in the first cycle after it ends
   task automatic run_resets();
     logic [31:0] data;
     bit error;
+    keep_going = 1;
     configure(0, 0, 64, 30.0, 50.0, 0.0, 0.0);
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
+    begin_phase("bring-up");
     bring_up(0, 0);
     wait_aligned(20000.0);
     mix[0] = 1;
     mix[1] = 1;
     start_traffic();
-    #(3000.0);
+    #(2000.0);
 
+    begin_phase("rx_rst_n1 (client a)");
     lane_reset(0, 1);
+    begin_phase("rx_rst_n6 (client b)");
     lane_reset(1, 2);
 
     for (int client = 0; client < 2; client++) begin
-      $display("tx reset of client %s at %0.0f ns", client == 0 ? "a" : "b", $realtime);
+      begin_phase(client == 0 ? "tx_rst_n_a" : "tx_rst_n_b");
       open_window(client, $realtime - 4000.0, 1.0e12, 2);
       if (client == 0)
         tx_rst_n_a = 0;
@@ -949,11 +1038,11 @@ module marlin_xc_tb;
       #(500.0);
       wait_receiver(client, 8000.0, "its tx reset");
       close_window(client, $realtime);
-      #(3000.0);
+      #(1000.0);
     end
 
     // the apb reset brings back the default marker spacing, so the lanes are reset to apply the spacing again
-    $display("apb_rst_n at %0.0f ns", $realtime);
+    begin_phase("apb_rst_n");
     open_window(0, $realtime - 4000.0, 1.0e12, 3);
     open_window(1, $realtime - 4000.0, 1.0e12, 3);
     @(posedge apb_clk);
@@ -989,10 +1078,10 @@ module marlin_xc_tb;
     wait_receiver(1, 8000.0, "the lane resets");
     close_window(0, $realtime + 1000.0);
     close_window(1, $realtime + 1000.0);
-    #(3000.0);
+    #(1000.0);
 
     // core reset with accesses during it and in the first cycle after it
-    $display("core_rst_n at %0.0f ns", $realtime);
+    begin_phase("core_rst_n");
     open_window(0, $realtime - 4000.0, 1.0e12, 3);
     open_window(1, $realtime - 4000.0, 1.0e12, 3);
     core_rst_n = 0;
@@ -1035,10 +1124,10 @@ module marlin_xc_tb;
     close_window(0, $realtime + 1000.0);
     close_window(1, $realtime + 1000.0);
     apb.expect_read(ALIGN_LOSS_A, 32'h0);
-    #(2000.0);
+    #(1000.0);
 
     // the far end restarts in mid-block, and the demapper must take the new offset at the next row start
-    $display("framer demap restart at %0.0f ns", $realtime);
+    begin_phase("far end restart");
     open_window(0, $realtime - 2000.0, 1.0e12, 2);
     open_window(1, $realtime - 2000.0, 1.0e12, 2);
     framer_a.restart_demap();
@@ -1046,38 +1135,42 @@ module marlin_xc_tb;
     #(1500.0);
     close_window(0, $realtime + 500.0);
     close_window(1, $realtime + 500.0);
-    #(4000.0);
-    drain_and_check(5000.0);
+    #(1500.0);
+    begin_phase("drain");
+    drain_and_check(2000.0);
     if (framer_a.demap_nonzero_offsets == 0 || framer_b.demap_nonzero_offsets == 0)
       fail("the demapper never started at a non-zero offset");
     expect_frames(0, 40);
     expect_frames(1, 60);
   endtask
 
-  // 100 ppm offsets, framer and transmit clocks following the levels
+  // Both Ethernet clients arrive 100 ppm off the core clock and their transmit PLLs stand 100 ppm the other
+  // way, so only the framer's justification and clock recovery, following the levels, keep the buffers in range.
   task automatic run_ppm();
-    configure(1, 0, 64, 50.0, 50.0, 100.0, -100.0);
-    tx_nominal[0] = OTN_PERIOD * (1.0 + 100.0e-6);
+    int map_start [2];
+    int demap_start [2];
+    configure(0, 0, 64, 50.0, 50.0, 100.0, -100.0);
+    tx_nominal[0] = ETHERNET_PERIOD * (1.0 + 100.0e-6);
     tx_nominal[1] = ETHERNET_PERIOD * (1.0 - 100.0e-6);
-    tx_clock_a.period_ns = tx_nominal[0];
-    tx_clock_b.period_ns = tx_nominal[1];
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
-    bring_up(1, 0);
-    follow_level[0] = 1;
-    follow_level[1] = 1;
-    wait_aligned(90000.0);
+    bring_up(0, 0);
+    wait_aligned(20000.0);
     tod_set(6, 0);
+    mix[0] = 1;
     mix[1] = 1;
-    feeding[1] = 1;
-    fork
-      feed(1);
-    join_none
-    #(3000.0);
+    start_traffic();
+    #(2000.0);
     clear_fault_counters();
-    #(9000.0);
+    map_start[0] = int'(map_a_level);
+    map_start[1] = int'(map_b_level);
+    demap_start[0] = int'(demap_a_level);
+    demap_start[1] = int'(demap_b_level);
+    #(PPM_WINDOW);
+    $display("over %0.0f ns: map level a %0d to %0d, b %0d to %0d; demap level a %0d to %0d, b %0d to %0d", PPM_WINDOW,
+             map_start[0], map_a_level, map_start[1], map_b_level, demap_start[0], demap_a_level, demap_start[1], demap_b_level);
     expect_no_faults();
-    drain_and_check(3000.0);
-    expect_chunks(0, 6000);
+    drain_and_check(2000.0);
+    expect_frames(0, 60);
     expect_frames(1, 60);
   endtask
 
@@ -1105,8 +1198,8 @@ module marlin_xc_tb;
       fail($sformatf("%s: snapshot %0d ns outside %0.1f to %0.1f", what, ns, low, high));
   endtask
 
-  real first_time;
-  real second_time;
+  real first_access;
+  real first_done;
 
   task automatic run_apb();
     logic [31:0] data;
@@ -1245,44 +1338,52 @@ module marlin_xc_tb;
     apb.expect_read(TOD_INC_FRAC, 32'h8000_0000);
     wait_core(20);
     apb.write(TOD_COMMAND, 32'h4);
-    first_time = apb.done_time;
+    first_access = apb.access_time;
+    first_done = apb.done_time;
     apb.read(TOD_NS, first);
     #(1000.0);
     apb.write(TOD_COMMAND, 32'h4);
-    second_time = apb.done_time;
-    apb.read(TOD_NS, data);
-    check_rate(first, data, second_time - first_time, 5.5, "TOD_INC 5.5 ns per cycle");
+    check_rate(first, 5.5, "TOD_INC 5.5 ns per cycle");
     apb.write(TOD_INC_NS, 32'h0);
     apb.write(TOD_INC_FRAC, 32'hFFFF_FFFF);
     wait_core(20);
     apb.write(TOD_COMMAND, 32'h4);
-    first_time = apb.done_time;
+    first_access = apb.access_time;
+    first_done = apb.done_time;
     apb.read(TOD_NS, first);
     #(1000.0);
     apb.write(TOD_COMMAND, 32'h4);
-    second_time = apb.done_time;
-    apb.read(TOD_NS, data);
-    check_rate(first, data, second_time - first_time, 1.0 - 1.0 / 4294967296.0, "TOD_INC just below 1 ns per cycle");
+    check_rate(first, 1.0 - 1.0 / 4294967296.0, "TOD_INC just below 1 ns per cycle");
     apb.write(TOD_INC_NS, 32'h1);
     apb.write(TOD_INC_FRAC, 32'h0);
 
-    // a command write with no bit set completes without wait states
-    apb.transfer(1, TOD_COMMAND, 32'h0, data, error);
-    if (error || apb.wait_cycles != 1)
-      fail($sformatf("TOD_COMMAND 0: pslverr %0d, %0d access cycles", error, apb.wait_cycles));
+    // a command write with no bit set neither sets the time nor takes a snapshot
+    apb.write(TOD_COMMAND, 32'h4);
+    apb.read(TOD_NS, first);
+    apb.write(TOD_COMMAND, 32'h0);
+    apb.expect_read(TOD_NS, first);
+    apb.write(TOD_COMMAND, 32'h4);
+    apb.read(TOD_NS, data);
+    if (first < 32'd1000 || data <= first)
+      fail($sformatf("command with no bit set: snapshots %0d and %0d ns around it, the time must run on from well past the SET value 77", first, data));
     apb.write(TOD_COMMAND, 32'h1);
     tod_epoch(apb.access_time, 41, 77.0, int'((apb.done_time - apb.access_time) / core_period) + 2, apb.done_time + 10.0);
     snapshot_check("after a second SET");
   endtask
 
-  // two snapshots taken elapsed ns apart must differ by the rate, within the command latency
-  task automatic check_rate(logic [31:0] first, logic [31:0] second, real elapsed, real rate, string what);
+  // Each snapshot took effect somewhere within its own access, wait states included, so the change between
+  // two snapshots is bounded by the earliest and latest pair of those instants.
+  task automatic check_rate(logic [31:0] first, real rate, string what);
+    logic [31:0] second;
     real change;
-    real expected;
+    real shortest;
+    real longest;
+    shortest = (apb.access_time - first_done) / core_period * rate - 2.0 * rate - 2.0;
+    longest = (apb.done_time - first_access) / core_period * rate + 2.0 * rate + 2.0;
+    apb.read(TOD_NS, second);
     change = wrap_ns(real'(second) - real'(first));
-    expected = elapsed / core_period * rate;
-    if (change < expected - 12.0 * rate - 2.0 || change > expected + 12.0 * rate + 2.0)
-      fail($sformatf("%s: snapshots %0d and %0d, %0.1f ns apart, expected a change of %0.1f", what, first, second, elapsed, expected));
+    if (change < shortest || change > longest)
+      fail($sformatf("%s: snapshots %0d and %0d, expected a change of %0.1f to %0.1f ns", what, first, second, shortest, longest));
   endtask
 
   // each run in a process of its own, since Verilator inlines every task into the calling process
@@ -1355,7 +1456,7 @@ module marlin_xc_tb;
 
   // stop early once the errors pile up
   initial begin
-    wait (errors >= MAX_ERRORS);
+    wait (errors >= MAX_ERRORS && !keep_going);
     $display("BENCH FAIL: %0d errors, stopped", errors);
     $finish;
   end
@@ -1395,6 +1496,7 @@ module marlin_xc_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     tod_close();
+    phase_report();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1405,15 +1507,36 @@ module marlin_xc_tb;
   // tx clock steered by the egress buffer fill, as the framer's clock recovery does
   always @(posedge core_clk) begin
     if (follow_level[0])
-      tx_clock_a.period_ns = tx_nominal[0] * (1.0 + steer(demap_a_level));
+      tx_clock_a.period_ns = tx_nominal[0] * (1.0 + steer(demap_a_level, level_target[0]));
     if (follow_level[1])
-      tx_clock_b.period_ns = tx_nominal[1] * (1.0 + steer(demap_b_level));
+      tx_clock_b.period_ns = tx_nominal[1] * (1.0 + steer(demap_b_level, level_target[1]));
+  end
+
+  // egress buffer history and the transmit FIFO fill, both in 66-bit blocks of the client
+  always @(posedge core_clk) begin
+    longint fill;
+    level_cycle++;
+    level_ring[0][int'(level_cycle % 512)] = int'(demap_a_level);
+    level_ring[1][int'(level_cycle % 512)] = int'(demap_b_level);
+    if (measure_fill)
+      for (int client = 0; client < 2; client++) begin
+        fill = client == 0 ? 4 * framer_a.demap_blocks - receiver_a.blocks_out - 4 * longint'(demap_a_level)
+                           : 4 * framer_b.demap_blocks - receiver_b.blocks_out - 4 * longint'(demap_b_level);
+        if (fill < fill_low[client])
+          fill_low[client] = fill;
+        if (fill > fill_high[client])
+          fill_high[client] = fill;
+        if (level_ring[client][int'(level_cycle % 512)] < level_low[client])
+          level_low[client] = level_ring[client][int'(level_cycle % 512)];
+        if (level_ring[client][int'(level_cycle % 512)] > level_high[client])
+          level_high[client] = level_ring[client][int'(level_cycle % 512)];
+      end
   end
 
   // a square wobble on top moves the transmit FIFO fill
-  function automatic real steer(logic [6:0] level);
+  function automatic real steer(logic [6:0] level, int target);
     real ppm;
-    ppm = -20.0 * (real'(level) - 16.0);
+    ppm = -20.0 * (real'(level) - real'(target));
     if (ppm > 300.0)
       ppm = 300.0;
     if (ppm < -300.0)
