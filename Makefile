@@ -1,8 +1,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD_THREADS ?= 4
+SIGNOFF_JOBS ?= 4
 
 BUILD := $(CURDIR)/build/flow
+SIGNOFF_OUT := build/signoff
+
+# DFFHQx4 has no scan twin. The platform sets its own list after reading the
+# level's config.mk, so the list is given on the flow's command line.
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stage keeps the hashes of its inputs in a stamp that is rewritten
@@ -13,7 +19,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE views
+.PHONY: FORCE views ci
 
 # memory views
 views: views/tpram_128x64.lef views/tpram_128x64.lib
@@ -24,6 +30,10 @@ $(BUILD)/views.sha256: FORCE
 views/tpram_128x64.lef views/tpram_128x64.lib &: $(BUILD)/views.sha256
 	$(PYTHON) scripts/tpram_views.py --out views
 
+# A level may name its own script for a stage in its config.mk (for example
+# FLOORPLAN_SCRIPT = top_floorplan.tcl), else the shared one is used.
+stage_script = flow/scripts/$(or $(strip $(shell sed -n 's/^export  *$(2)  *=  *//p' flow/$(1)/config.mk)),$(3))
+
 # flow of one level: ORFS synthesis, then the project's own stages
 # $(1) level, $(2) RTL and other synthesis inputs
 define level_flow
@@ -31,49 +41,61 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$$(BUILD)/$(1)/orfs \
   FLOW_OUT=$$(BUILD)/$(1) \
-  NUM_CORES=$$(OPENROAD_THREADS)
+  NUM_CORES=$$(OPENROAD_THREADS) \
+  DONT_USE_CELLS='$$(ASAP7_DONT_USE)'
 $(1)_NETLIST = $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+$(1)_STAT = $$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
 $(1)_SCRIPTS = flow/scripts/session.tcl flow/$(1)/config.mk constraints/$(1).sdc
+$(1)_FLOORPLAN = $$(call stage_script,$(1),FLOORPLAN_SCRIPT,floorplan.tcl)
+$(1)_PDN = $$(call stage_script,$(1),PDN_SCRIPT,pdn.tcl)
+$(1)_SCAN = $$(call stage_script,$(1),SCAN_SCRIPT,scan_swap.tcl)
+$(1)_PLACE = $$(call stage_script,$(1),PLACE_SCRIPT,place.tcl) flow/scripts/scan_stitch.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) timing-$(1)
 synth-$(1): $$(BUILD)/$(1)/1_synth.done
 floorplan-$(1): $$(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $$(BUILD)/$(1)/3_pdn.odb
 scan-$(1): $$(BUILD)/$(1)/4_scan.odb
 place-$(1): $$(BUILD)/$(1)/5_place.odb
+timing-$(1): $$(BUILD)/$(1)/5_place_timing.rpt
 
-$$(BUILD)/$(1)/1_synth.sha256: FORCE
+$$(BUILD)/$(1)/1_synth.sha256: $(2) FORCE
 	$$(call hash_inputs,$(2) flow/$(1)/config.mk constraints/$(1).sdc)
 
 $$(BUILD)/$(1)/1_synth.done: $$(BUILD)/$(1)/1_synth.sha256
 	$$($(1)_ORFS) clean_synth
 	$$($(1)_ORFS) synth
-	grep -A3 "cells$$$$" $$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt | head -4
+	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$$$" $$($(1)_STAT) | tail -1
 	touch $$@
 
 $$(BUILD)/$(1)/2_floorplan.sha256: $$(BUILD)/$(1)/1_synth.done FORCE
-	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SCRIPTS) flow/scripts/floorplan.tcl)
+	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SCRIPTS) $$($(1)_FLOORPLAN))
 
 $$(BUILD)/$(1)/2_floorplan.odb: $$(BUILD)/$(1)/2_floorplan.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_FLOORPLAN) RUN_LOG_NAME_STEM=2_floorplan
 
 $$(BUILD)/$(1)/3_pdn.sha256: $$(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/2_floorplan.odb $$($(1)_SCRIPTS) flow/scripts/pdn.tcl)
+	$$(call hash_inputs,$$(BUILD)/$(1)/2_floorplan.odb $$($(1)_SCRIPTS) $$($(1)_PDN))
 
 $$(BUILD)/$(1)/3_pdn.odb: $$(BUILD)/$(1)/3_pdn.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_PDN) RUN_LOG_NAME_STEM=3_pdn
 
 $$(BUILD)/$(1)/4_scan.sha256: $$(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/3_pdn.odb $$($(1)_SCRIPTS) flow/scripts/scan_swap.tcl)
+	$$(call hash_inputs,$$(BUILD)/$(1)/3_pdn.odb $$($(1)_SCRIPTS) $$($(1)_SCAN))
 
 $$(BUILD)/$(1)/4_scan.odb: $$(BUILD)/$(1)/4_scan.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=4_scan
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_SCAN) RUN_LOG_NAME_STEM=4_scan
 
 $$(BUILD)/$(1)/5_place.sha256: $$(BUILD)/$(1)/4_scan.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/4_scan.odb $$($(1)_SCRIPTS) flow/scripts/place.tcl)
+	$$(call hash_inputs,$$(BUILD)/$(1)/4_scan.odb $$($(1)_SCRIPTS) $$($(1)_PLACE))
 
 $$(BUILD)/$(1)/5_place.odb: $$(BUILD)/$(1)/5_place.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/place.tcl RUN_LOG_NAME_STEM=5_place
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(firstword $$($(1)_PLACE)) RUN_LOG_NAME_STEM=5_place
+
+# worst paths per clock at placement, mode func at the slow corner
+$$(BUILD)/$(1)/5_place_timing.rpt: $$(BUILD)/$(1)/5_place.odb flow/scripts/timing_report.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_place_timing \
+	  REPORT_MODE=func REPORT_STAGE=5_place REPORT_FILE=$$@
 endef
 
 PARTITION_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv) views/tpram_128x64.lef views/tpram_128x64.lib
@@ -101,12 +123,67 @@ $(PARTITION_VIEWS) &: $(BUILD)/lane_partition/views.sha256
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) || exit 1; \
 	done
 
-# floorplan and scan rules on the placed design
-.PHONY: check-floorplan-lane_partition check-floorplan-marlin_xc
-check-floorplan-%: $(BUILD)/%/5_place.odb
-	LEVEL=$* FLOW_OUT=$(BUILD)/$* openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+# picture of a placed level
+.PHONY: image-lane_partition image-marlin_xc
+image-lane_partition image-marlin_xc: image-%: $(BUILD)/%/5_place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$* FLOW_OUT=$(BUILD)/$* IMAGE=$(BUILD)/$*/5_place.png \
+	  openroad -exit -no_init -no_splash -threads $(OPENROAD_THREADS) flow/scripts/save_image.tcl
 
-# sign-off's early checks on the placed design
+# flow check of the main partition through placement
+# Every mode of the SDC is read on its own, and any unconstrained endpoint,
+# unmatched constraint, illegal macro or unconnected supply fails it.
+.PHONY: flow-check
+flow-check: $(BUILD)/lane_partition/5_place.odb
+	layout=1; for mode in flow func shift; do \
+	  $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check_$$mode \
+	    CHECK_MODE=$$mode CHECK_STAGE=5_place CHECK_LAYOUT=$$layout || exit 1; \
+	  layout=0; \
+	done
+
+# floorplan and scan rules on the placed design
+.PHONY: floorplan-check floorplan-check-selftest
+floorplan-check: check-floorplan-lane_partition
+
+.PHONY: check-floorplan-lane_partition check-floorplan-marlin_xc
+check-floorplan-lane_partition check-floorplan-marlin_xc: check-floorplan-%: $(BUILD)/%/5_place.odb
+	LEVEL=$* FLOW_OUT=$(BUILD)/$* FLOW_CONFIG=flow/$*/config.mk \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed partition that breaks its
+# rules, and name every rule that was broken.
+SELFTEST := $(BUILD)/floorplan_selftest
+floorplan-check-selftest: $(BUILD)/lane_partition/2_floorplan.odb $(BUILD)/lane_partition/5_place.odb
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	sed -e 's/^export CORE_UTILIZATION = .*/export CORE_UTILIZATION = 60/' \
+	    -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M6/' \
+	    flow/lane_partition/config.mk > $(SELFTEST)/config.mk
+	SOURCE=$(BUILD)/lane_partition OUT=$(SELFTEST) \
+	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/break_floorplan.tcl
+	LEVEL=lane_partition FLOW_OUT=$(SELFTEST) FLOW_CONFIG=$(SELFTEST)/config.mk \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl > $(SELFTEST)/check.log 2>&1; \
+	  status=$$?; cat $(SELFTEST)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan-check-selftest: the broken copy passed"; exit 1; fi
+	for rule in utilization_setting utilization routing_layers serdes_rx_pins core_side_pins \
+	    memory_orientation memory_place scan_chains; do \
+	  grep -q "^FAIL $$rule:" $(SELFTEST)/check.log || { echo "floorplan-check-selftest: $$rule not caught"; exit 1; }; \
+	done
+	@echo "floorplan-check-selftest: every broken rule was caught"
+
+# sign-off's early checks on the placed partition and the synthesized top
 .PHONY: early-lane_partition early-marlin_xc
-early-%: $(BUILD)/%/5_place.odb
-	signoff run signoff/$*.toml --early $<
+early-lane_partition: $(BUILD)/lane_partition/5_place.odb
+	signoff run signoff/lane_partition.toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_lane_partition
+
+early-marlin_xc: synth-marlin_xc
+	signoff run signoff/marlin_xc.toml --early $(marlin_xc_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_marlin_xc
+
+# continuous integration
+.PHONY: ci-bench
+ci-bench:
+	signoff run signoff/marlin_xc.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
+
+# Every part runs even when an earlier one fails, and make then fails.
+ci:
+	$(MAKE) --no-print-directory -k ci-bench flow-check floorplan-check floorplan-check-selftest \
+	  early-lane_partition early-marlin_xc

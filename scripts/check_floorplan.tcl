@@ -108,6 +108,22 @@ proc area_of {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# standard cell area without taps and end caps, macro area and core area
+proc cell_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [area_of $master]}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && ![$master isEndCap]} {
+      set cells [expr {$cells + [area_of $master]}]
+    }
+  }
+  set core [$::block getCoreArea]
+  return [list $cells $macros [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+}
+
 # whether a net is the named one or is buffered from it
 proc driven_from {net name} {
   while {$net ne "NULL"} {
@@ -181,9 +197,19 @@ proc port_loads {net} {
   return $found
 }
 
-# the net at the root of a flop's clock tree
+# the net at the root of a flop's clock tree, kept for each clock net
+# because a net before the tree has thousands of pins
 proc clock_root {inst} {
+  global clock_roots
   set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![info exists clock_roots($name)]} {
+    set clock_roots($name) [clock_root_of $net]
+  }
+  return $clock_roots($name)
+}
+
+proc clock_root_of {net} {
   while {1} {
     set driver {}
     foreach iterm [$net getITerms] {
@@ -265,43 +291,42 @@ proc check_supply_pins {layer} {
     "$count supply pin shapes, all on $layer[expr {[llength $bad] ? ", first off: [lindex $bad 0]" : ""}]"
 }
 
-set settings [read_settings flow/$level/config.mk]
+set settings [read_settings $::env(FLOW_CONFIG)]
 
 if {$level eq "lane_partition"} {
 
-  # sizing, on the floorplan before the scan swap and repair
+  # sizing
+  # The outline is sized from the synthesized cells, so it is judged on the
+  # floorplan, before the scan swap and repair. Snapping the core width to
+  # the 0.432 um macro grid and its height up to whole 0.27 um rows moves the
+  # utilization by less than 0.3 points, so 0.5 points are allowed.
   open_db $out/2_floorplan.odb
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  set cells 0.0
-  set macros 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set macros [expr {$macros + [area_of $master]}]
-    } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap]} {
-      set cells [expr {$cells + [area_of $master]}]
-    }
-  }
-  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  lassign [cell_areas] cells macros core_area
   set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
   set target [setting CORE_UTILIZATION]
   rule utilization_setting [expr {$target == 56}] "CORE_UTILIZATION is $target%, the specification's 56%"
   rule utilization [expr {abs($utilization - 56.0) <= 0.5}] \
     [format "synthesized cells over core less memory: %.1f%% (%.0f um2 over %.0f less %.0f)" $utilization $cells $core_area $macros]
 
+  # Each scan flop is a quarter larger than the plain one, and repair adds
+  # buffers. At 65% of the free area legalisation starts to cost timing, so
+  # the placed cells must stay below that.
+  open_db $out/5_place.odb
+  lassign [cell_areas] cells macros core_area
+  set placed [expr {100.0 * $cells / ($core_area - $macros)}]
+  rule placed_utilization [expr {$placed <= 65.0}] \
+    [format "placed cells over core less memory: %.1f%% (%.0f um2), at most 65%%" $placed $cells]
+
   # layers
   rule routing_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M5"}] \
     "routing on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
-  # everything else on the placed design
-  open_db $out/5_place.odb
+  # pin sides
   set die [$block getDieArea]
   set width [microns [$die dx]]
   set height [microns [$die dy]]
   set half [expr {$width / 2.0}]
 
-  # pin sides
   check_side serdes_rx_pins {^serdes_rx_data\[} south {M3 M5} 0 $half
   check_side serdes_tx_pins {^serdes_tx_data\[} south {M3 M5} $half $width
   set rx_east 0
@@ -314,23 +339,34 @@ if {$level eq "lane_partition"} {
   }
   check_side lane_clock_pins {^(rx_clk|tx_clk)$} south {M3 M5} $rx_east $tx_west
   check_side core_side_pins {^(?!serdes_|rx_clk$|tx_clk$)} north {M3 M5}
+  check_side core_clock_pin {^core_clk$} north {M3 M5} [expr {$half - 4}] [expr {$half + 4}]
   check_supply_pins M6
 
   # memory in the north third, unrotated or mirrored, pins facing the logic
-  set memories 0
+  set memories {}
+  set turned {}
+  set astray {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    incr memories
+    lappend memories [$inst getName]
     set orientation [$inst getOrient]
     lassign [box_centre [$inst getBBox]] x y
-    set facing [expr {$orientation eq "R0" ? "west" : ($orientation eq "MY" ? "east" : "none")}]
+    if {$orientation ni {R0 MY}} {
+      lappend turned "[$inst getName] $orientation"
+    }
+    set facing [expr {[dict exists {R0 west MY east} $orientation] ? [dict get {R0 west MY east} $orientation] : "north or south"}]
     set inward [expr {($facing eq "west" && $x > $half) || ($facing eq "east" && $x < $half)}]
-    rule memory_[$inst getName] [expr {$y > $height * 2.0 / 3.0 && $inward}] \
-      [format "%s at (%.1f, %.1f), %s, pins facing %s" [[$inst getMaster] getName] $x $y $orientation $facing]
+    if {$y < $height * 2.0 / 3.0 || !$inward} {
+      lappend astray [format "%s at (%.1f, %.1f) with pins facing %s" [$inst getName] $x $y $facing]
+    }
   }
-  rule memory_count [expr {$memories == 1}] "$memories memory in the partition"
+  rule memory_count [expr {[llength $memories] == 1}] "[llength $memories] memory in the partition"
+  rule memory_orientation [expr {[llength $turned] == 0}] \
+    "[expr {[llength $memories] - [llength $turned]}] of [llength $memories] unrotated or mirrored[expr {[llength $turned] ? ", [lindex $turned 0]" : ""}]"
+  rule memory_place [expr {[llength $memories] > 0 && [llength $astray] == 0}] \
+    "[llength $astray] of [llength $memories] outside the north third or facing away from the logic[expr {[llength $astray] ? ", [lindex $astray 0]" : ""}]"
 
   check_scan
   check_chains

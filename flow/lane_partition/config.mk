@@ -25,25 +25,37 @@ export ADDITIONAL_LIBS = $(PROJECT_ROOT)/views/tpram_128x64.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
-# DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQN,
-# which the scan swap replaces. override keeps the platform from resetting
-# the list.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-export DONT_USE_CELLS
-
 # synthesis
 # The stock adder map and ABC pass inside synth give slow arithmetic at 1 GHz.
+# DFFHQx4 is barred from the Makefile, so every flop maps to DFFHQN.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export NUM_CORES = 4
 
 # floorplan
-# The plan's 70 by 125 um outline gives the aspect ratio. Utilization counts
-# the synthesized cells over the core less the memory.
+# The partition is sized to the specification's 56% utilization, counted
+# over the core less the memory, in the plan's 70 by 125 um shape.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.7857
 export CORE_MARGIN = 1.08
+
+# pins
+# SerDes pins on the south edge, rx west and tx east of the lane clocks, and
+# the core side, scan and test, resets and core_clk on the north edge.
+export PINS_SOUTH_LOW = serdes_rx_data*
+export PINS_SOUTH_CENTRE = rx_clk tx_clk
+export PINS_SOUTH_HIGH = serdes_tx_data*
+export PINS_NORTH_CENTRE = core_clk
+export PINS_NORTH = *
+export PIN_LAYERS_VERTICAL = M3 M5
+export PIN_LAYERS_HORIZONTAL = M4
+export PIN_CORNER_CLEARANCE = 2
+
+# power grid
+# The grid ends on M6, whose straps are the supply pins that the top joins
+# from M7.
+export PDN_TOP_LAYER = M6
+export PDN_PIN_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.70

@@ -22,6 +22,10 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Port buffers and repair buffers come after the grid's global_connect, and
+# their supply pins stay open without a second one.
+global_connect
 save_stage 5_place
 
 # placed timing

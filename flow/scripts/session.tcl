@@ -90,67 +90,67 @@ proc port_names {pattern} {
   return $names
 }
 
-proc place_ports {} {
-  global design
-  set width [microns [[[block] getDieArea] dx]]
-  set half [expr {$width / 2.0}]
-
-  if {$design eq "lane_partition"} {
-
-    # SerDes pins on the south edge, rx west and tx east of the lane clocks
-    set_io_pin_constraint -region bottom:0-[expr {$half - 4}] -pin_names [port_names {^serdes_rx_data}]
-    set_io_pin_constraint -region bottom:[expr {$half - 4}]-[expr {$half + 4}] -pin_names [port_names {^(rx|tx)_clk$}]
-    set_io_pin_constraint -region bottom:[expr {$half + 4}]-$width -pin_names [port_names {^serdes_tx_data}]
-
-    # core side on the north edge, core_clk at its centre
-    set_io_pin_constraint -region top:[expr {$half - 1}]-[expr {$half + 1}] -pin_names {core_clk}
-    set_io_pin_constraint -region top:* -pin_names [port_names {^(?!serdes_|rx_clk$|tx_clk$|core_clk$)}]
-
-    place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
-
-  } else {
-
-    # SerDes pins straight below the partition pins that they feed
-    foreach inst [macro_insts] {
-      if {[[$inst getMaster] getName] ne "lane_partition"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![regexp {^(serdes_rx_data|serdes_tx_data|rx_clk)} $pin]} {
-          continue
-        }
-        set bterms [[$iterm getNet] getBTerms]
-        if {[llength $bterms] != 1} {
-          error "place_ports: [$inst getName]/$pin does not reach exactly one port"
-        }
-        set box [lindex [$iterm getGeometries] 0]
-        set layer [[$box getTechLayer] getName]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        place_pin -pin_name [[lindex $bterms 0] getName] -layer $layer -location [list $x 0] \
-          -pin_size [list [microns [$box getDX]] [microns [$box getDX]]] -force_to_die_boundary
+# Pins go to the edges that the level's config.mk names, as glob lists:
+# PINS_<EDGE>_CENTRE within 4 um of the edge's middle, PINS_<EDGE>_LOW and
+# PINS_<EDGE>_HIGH on the west or south half and the east or north half, and
+# PINS_<EDGE> anywhere on it. A port takes the first group that matches, in
+# that order.
+proc pin_groups {} {
+  set groups {}
+  foreach edge {NORTH SOUTH WEST EAST} {
+    foreach part {_CENTRE _LOW _HIGH {}} {
+      if {[info exists ::env(PINS_$edge$part)]} {
+        lappend groups [list [string tolower $edge] [string trimleft [string tolower $part] _] $::env(PINS_$edge$part)]
       }
     }
-
-    # each transmit clock enters below the middle of its four partitions
-    set north_end [expr {$width - $::env(KEEPOUT_SIZE) - 2}]
-    set quarter [expr {$width / 4.0}]
-    set_io_pin_constraint -region bottom:[expr {$quarter - 4}]-[expr {$quarter + 4}] -pin_names {tx_clk_a}
-    set_io_pin_constraint -region bottom:[expr {3 * $quarter - 4}]-[expr {3 * $quarter + 4}] -pin_names {tx_clk_b}
-
-    # framer pins on the north edge, client A west and B east, the counts
-    # beside the mappers, and none over the keep-out
-    set_io_pin_constraint -region top:[expr {$half - 1}]-[expr {$half + 1}] -pin_names {core_clk}
-    set_io_pin_constraint -region top:[expr {$quarter - 15}]-[expr {$quarter + 15}] \
-      -pin_names [port_names {^framer_(map|demap)_a_(count|row_start)}]
-    set_io_pin_constraint -region top:[expr {3 * $quarter - 15}]-[expr {3 * $quarter + 15}] \
-      -pin_names [port_names {^framer_(map|demap)_b_(count|row_start)}]
-    set_io_pin_constraint -region top:2-[expr {$half - 2}] -pin_names [port_names {^framer_(map|demap)_a_(?!count|row_start)}]
-    set_io_pin_constraint -region top:[expr {$half + 2}]-$north_end -pin_names [port_names {^framer_(map|demap)_b_(?!count|row_start)}]
-
-    # control, resets and test on the west edge
-    set_io_pin_constraint -region left:* -pin_names [port_names {^(apb_|scan_|test_mode$|core_rst_n$|rx_rst_n|tx_rst_n)}]
-
-    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
   }
+  return [lsort -command {apply {{a b} {
+    set rank {centre 0 low 1 high 1 {} 2}
+    expr {[dict get $rank [lindex $a 1]] - [dict get $rank [lindex $b 1]]}
+  }}} $groups]
+}
+
+proc place_ports {} {
+  set die [[block] getDieArea]
+  set edge_side {north top south bottom west left east right}
+  set taken {}
+  foreach group [pin_groups] {
+    lassign $group edge part patterns
+    set length [microns [expr {$edge in {north south} ? [$die dx] : [$die dy]}]]
+    set middle [expr {$length / 2.0}]
+    set span [dict get [list centre [list [expr {$middle - 4}] [expr {$middle + 4}]] \
+      low [list 0 [expr {$middle - 4}]] high [list [expr {$middle + 4}] $length] {} {*}] $part]
+    set names {}
+    foreach name [port_names .] {
+      if {[dict exists $taken $name]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          dict set taken $name 1
+          break
+        }
+      }
+    }
+    if {[llength $names] == 0} {
+      error "place_ports: no port left for PINS_[string toupper $edge][expr {$part ne {} ? "_[string toupper $part]" : ""}]"
+    }
+    set region [dict get $edge_side $edge]:[join $span -]
+    set_io_pin_constraint -region $region -pin_names $names
+  }
+  set free {}
+  foreach name [port_names .] {
+    if {![dict exists $taken $name]} {
+      lappend free $name
+    }
+  }
+  if {[llength $free]} {
+    error "place_ports: [llength $free] ports on no edge, first [lindex $free 0]"
+  }
+
+  # every other track of each pin layer, clear of the corners
+  place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
+    -min_distance 2 -min_distance_in_tracks \
+    -corner_avoidance $::env(PIN_CORNER_CLEARANCE)
 }
