@@ -82,6 +82,10 @@ if {$mode ne "shift"} {
   set core [at_mean_arrival core_clk]
   set_input_delay {*}$core -max 600 $core_inputs
   set_input_delay {*}$core -min 0 $core_inputs
+  # rx_pop leaves the pop register of the lane reorder without logic, so the
+  # top needs only its clock-to-output and the wire across the band, and the
+  # pop gets the rest of the cycle for its fanout into the head registers.
+  set_input_delay {*}$core -max 350 [get_ports {rx_pop[*]}]
   set_output_delay {*}$core -max 600 $core_outputs
   set_output_delay {*}$core -min 0 $core_outputs
 

@@ -362,6 +362,11 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
      - 5
      - 0
      - the lane's head entry is present
+   * - ``rx_head_more``
+     - out
+     - 5
+     - 0
+     - a second entry is waiting behind the head entry
    * - ``rx_head_data``
      - out
      - 330
@@ -387,7 +392,7 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
      - in
      - 5
      -
-     - the top takes the lane's head entry in this cycle
+     - the top takes the lane's head entry in this cycle, driven from a register of the top
    * - ``tx_ready``
      - out
      - 1
@@ -437,11 +442,36 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
 Receive heads
 ~~~~~~~~~~~~~
 
-A lane's head shows its oldest entry whenever ``rx_head_valid`` is high. Pulling ``rx_pop`` in a cycle takes
-that entry, and the next entry, if there is one, is shown from the next cycle. A lane may be popped in
-consecutive cycles as long as it stays valid. A pop of a lane whose head is not valid is ignored. The refill of
-the heads from the memory never reorders entries, so a pop and a refill in one cycle are independent and the
-top sees the lane's blocks in arrival order.
+A lane's head holds up to two entries in flip-flops. Its oldest entry is shown whenever ``rx_head_valid`` is
+high, and ``rx_head_more`` is high while a second entry waits behind it. Pulling ``rx_pop`` in a cycle takes
+the shown entry, and the second entry, if there is one, is shown from the next cycle. The refill of the heads
+from the memory never reorders entries, so a pop and a refill in one cycle are independent and the top sees
+the lane's blocks in arrival order. A head loses an entry only by a pop.
+
+``rx_pop`` is driven from a register of the top and is decided from the head outputs of the previous cycle,
+which are registers of the partition. The top keeps every pop on a present entry by the following rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driven from
+     - Rule
+   * - ``rx_head_valid``
+     - partition register
+     - at least one entry is in the head
+   * - ``rx_head_more``
+     - partition register
+     - two entries are in the head, never high without ``rx_head_valid``
+   * - ``rx_pop``
+     - top register
+     - may be high in cycle n + 1 only if ``rx_head_valid`` was high in cycle n and either ``rx_pop`` was low
+       or ``rx_head_more`` was high in cycle n
+
+A lane can therefore be popped in consecutive cycles while it shows a second entry. The partition applies
+``rx_pop`` to its heads without a register, and its budget for the port is 350 ps of outside delay (the
+clock-to-output of the top's register and the wire across the band). A pop of a lane whose head is not valid
+is ignored.
 
 ``rx_head_stamp`` is the arrival of the entry's first bit at the SerDes pins. For Ethernet, markers are
 presented like other blocks and flagged by ``rx_head_marker``. A block that arrives at a full lane FIFO is

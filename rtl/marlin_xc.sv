@@ -170,6 +170,7 @@ module marlin_xc (
   logic [39:0]       rx_lane_locked;
   logic [40*5-1:0]   rx_lane_id;
   logic [39:0]       rx_head_valid;
+  logic [39:0]       rx_head_more;
   logic [40*66-1:0]  rx_head_data;
   logic [39:0]       rx_head_marker;
   logic [40*18-1:0]  rx_head_stamp;
@@ -211,6 +212,7 @@ module marlin_xc (
       .rx_lane_locked     (rx_lane_locked[5*p +: 5]),
       .rx_lane_id         (rx_lane_id[25*p +: 25]),
       .rx_head_valid      (rx_head_valid[5*p +: 5]),
+      .rx_head_more       (rx_head_more[5*p +: 5]),
       .rx_head_data       (rx_head_data[330*p +: 330]),
       .rx_head_marker     (rx_head_marker[5*p +: 5]),
       .rx_head_stamp      (rx_head_stamp[90*p +: 90]),
@@ -254,6 +256,7 @@ module marlin_xc (
     .slot          (slot),
     .cfg_otn       (cfg_otn_a),
     .head_valid    (rx_head_valid[19:0]),
+    .head_more     (rx_head_more[19:0]),
     .head_data     (rx_head_data[20*66-1:0]),
     .head_marker   (rx_head_marker[19:0]),
     .head_stamp    (rx_head_stamp[20*18-1:0]),
@@ -278,6 +281,7 @@ module marlin_xc (
     .slot          (slot),
     .cfg_otn       (cfg_otn_b),
     .head_valid    (rx_head_valid[39:20]),
+    .head_more     (rx_head_more[39:20]),
     .head_data     (rx_head_data[40*66-1:20*66]),
     .head_marker   (rx_head_marker[39:20]),
     .head_stamp    (rx_head_stamp[40*18-1:20*18]),

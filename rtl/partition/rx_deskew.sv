@@ -7,6 +7,7 @@ module rx_deskew (
   input  logic [4:0]   pop,
   output logic [4:0]   overrun,
   output logic [4:0]   head_valid,
+  output logic [4:0]   head_more,
   output logic [329:0] head_data,
   output logic [4:0]   head_marker,
   output logic [89:0]  head_stamp,
@@ -261,6 +262,7 @@ module rx_deskew (
       .refill       (refill),
       .taken        (taken[l]),
       .head_valid   (head_valid[l]),
+      .head_more    (head_more[l]),
       .head         (head)
     );
 

@@ -6,14 +6,16 @@ module rx_head (
   input  logic [95:0] refill,
   output logic        taken,
   output logic        head_valid,
+  output logic        head_more,
   output logic [95:0] head
 );
 
   logic        next_valid;
   logic [95:0] next;
 
-  // the late pop only selects between entries that are already in flip-flops
+  // the pop only selects between entries that are already in flip-flops
   assign taken = pop && head_valid;
+  assign head_more = next_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

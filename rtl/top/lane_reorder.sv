@@ -6,6 +6,7 @@ module lane_reorder #(
   input  logic          slot,
   input  logic          cfg_otn,
   input  logic [19:0]   head_valid,
+  input  logic [19:0]   head_more,
   input  logic [1319:0] head_data,
   input  logic [19:0]   head_marker,
   input  logic [359:0]  head_stamp,
@@ -81,7 +82,7 @@ module lane_reorder #(
   // follows in the next cycle. A lane therefore waits two cycles after each of its pops, and the
   // head that was judged is still the one popped.
 
-  logic [19:0] pop_held;
+  logic [19:0] pop_next;
   logic [19:0] pop_previous;
   logic [19:0] ready_held;
   logic [19:0] pop_following;
@@ -118,21 +119,25 @@ module lane_reorder #(
 
   always_comb begin
     case (state)
-      STATE_WAIT: pop_following = judged_valid & ~pop_held & ~pop_previous;
-      STATE_ALIGN: pop_following = judged_valid & ~pop_held & ~pop_previous & (otn ? behind : (~judged_marker | {20{marker_timeout}}));
+      STATE_WAIT: pop_following = judged_valid & ~pop & ~pop_previous;
+      STATE_ALIGN: pop_following = judged_valid & ~pop & ~pop_previous & (otn ? behind : (~judged_marker | {20{marker_timeout}}));
       default: pop_following = '0;
     endcase
-    ready_following = judged_valid & ~pop_held & ~pop_previous & (otn ? level : judged_marker);
+    ready_following = judged_valid & ~pop & ~pop_previous & (otn ? level : judged_marker);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_previous <= '0;
+    end else begin
+      pop_previous <= pop;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset | (state == STATE_RUN)) begin
-      pop_held <= '0;
-      pop_previous <= '0;
       ready_held <= '0;
     end else begin
-      pop_held <= pop_following;
-      pop_previous <= pop_held;
       ready_held <= ready_following;
     end
   end
@@ -258,6 +263,7 @@ module lane_reorder #(
   logic [4:0]  plan_second;
   logic [19:0] match_first;
   logic [19:0] match_second;
+  logic [19:0] available;
   logic        phase_ok;
   logic        go;
 
@@ -308,9 +314,24 @@ module lane_reorder #(
     assign match_second[p] = (lane_number[5*p +: 5] == plan_second);
   end
 
-  assign phase_ok = kind ? ~own_slot : own_slot;
-  assign go = (state == STATE_RUN) & primed & phase_ok & (|(select_first & head_valid)) & (|(select_second & head_valid));
-  assign pop = (state == STATE_RUN) ? ((select_first | select_second) & {20{go}}) : pop_held;
+  // pop register
+  // The heads seen here are one cycle old when the registered pop reaches the partition, so a
+  // lane with a pop in flight is taken again only when it shows a second entry (head_more).
+  // The decision is made one cycle ahead, so the first pair of a group still pops in own slots.
+  // An alignment pop decided in the cycle of the release is dropped, because it would take a
+  // head that the read plan expects.
+  assign available = head_valid & (head_more | ~pop);
+  assign phase_ok = kind ? own_slot : ~own_slot;
+  assign go = (state == STATE_RUN) & primed & phase_ok & (|(select_first & available)) & (|(select_second & available));
+  assign pop_next = (state == STATE_RUN) ? ((select_first | select_second) & {20{go}}) : (pop_following & ~{20{run_entry}});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop <= '0;
+    end else begin
+      pop <= pop_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (run_entry) begin
@@ -351,6 +372,11 @@ module lane_reorder #(
   logic [1699:0] lane_fields;
   logic [84:0]   selected_first;
   logic [84:0]   selected_second;
+  logic [19:0]   popped_first;
+  logic [19:0]   popped_second;
+  logic          issue_valid;
+  logic          issue_kind;
+  logic          issue_tag;
   logic          first_valid;
   logic          first_kind;
   logic          first_tag;
@@ -362,10 +388,16 @@ module lane_reorder #(
     assign lane_fields[85*p +: 85] = {head_marker[p], head_stamp[18*p +: 18], head_data[66*p +: 66]};
   end
 
+  // the heads show the popped entries in the cycle of the registered pop
+  always_ff @(posedge clk) begin
+    popped_first <= select_first;
+    popped_second <= select_second;
+  end
+
   reorder_select #(.WIDTH(85)) u_select_first (
     .clk      (clk),
     .advance  (first_valid),
-    .select   (select_first),
+    .select   (popped_first),
     .heads    (lane_fields),
     .selected (selected_first)
   );
@@ -373,25 +405,31 @@ module lane_reorder #(
   reorder_select #(.WIDTH(85)) u_select_second (
     .clk      (clk),
     .advance  (first_valid),
-    .select   (select_second),
+    .select   (popped_second),
     .heads    (lane_fields),
     .selected (selected_second)
   );
 
   always_ff @(posedge clk) begin
     if (reset | lost | (state != STATE_RUN)) begin
+      issue_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid <= go;
+      issue_valid <= go;
+      first_valid <= issue_valid;
       second_valid <= first_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (go) begin
-      first_kind <= kind;
-      first_tag <= tag;
+      issue_kind <= kind;
+      issue_tag <= tag;
+    end
+    if (issue_valid) begin
+      first_kind <= issue_kind;
+      first_tag <= issue_tag;
     end
     if (first_valid) begin
       second_kind <= first_kind;

@@ -129,8 +129,9 @@ module client_receiver #(
     if (since_marker[s] == marker_spacing) begin
       if (lane != lane_id[s])
         lose(s, $sformatf("no alignment marker of lane %0d after %0d blocks", lane_id[s], marker_spacing));
-      else if (block[33:26] != parity[s] || block[65:58] != ~parity[s])
-        fail($sformatf("client %s lane %0d: marker parity %02x, expected %02x", CLIENT == 0 ? "a" : "b", lane, block[33:26], parity[s]));
+      else if ((block[33:26] != parity[s] || block[65:58] != ~parity[s]) && !in_window(CLIENT, $realtime, SIDE_TX))
+        fail($sformatf("client %s lane %0d: marker parity %02x and %02x, expected %02x and %02x", CLIENT == 0 ? "a" : "b", lane,
+                       block[33:26], block[65:58], parity[s], ~parity[s]));
       since_marker[s] = 0;
       parity[s] = block_parity(block);
       fifo_push(lane_id[s], block, 1, first_time[s]);

@@ -60,6 +60,7 @@ module partition_receive_tb #(
   logic [4:0]   rx_lane_locked;
   logic [24:0]  rx_lane_id;
   logic [4:0]   rx_head_valid;
+  logic [4:0]   rx_head_more;
   logic [329:0] rx_head_data;
   logic [4:0]   rx_head_marker;
   logic [89:0]  rx_head_stamp;
@@ -81,6 +82,7 @@ module partition_receive_tb #(
     .rx_lane_locked     (rx_lane_locked),
     .rx_lane_id         (rx_lane_id),
     .rx_head_valid      (rx_head_valid),
+    .rx_head_more       (rx_head_more),
     .rx_head_data       (rx_head_data),
     .rx_head_marker     (rx_head_marker),
     .rx_head_stamp      (rx_head_stamp),
@@ -371,10 +373,43 @@ module partition_receive_tb #(
   int  target;
   bit  stall;
 
+  // heads and pops of the previous cycle, as the pop register of the top sees them
+  logic [4:0] valid_seen = '0;
+  logic [4:0] more_seen = '0;
+  logic [4:0] pop_seen = '0;
+  logic [4:0] available;
+  bit         reset_seen = 1;
+
+  // a head never loses an entry except by a pop, and shows a second entry only behind a first
+  task automatic check_more();
+    for (int l = 0; l < 5; l++) begin
+      if (rx_head_more[l] && !rx_head_valid[l]) begin
+        fail($sformatf("local lane %0d shows a second entry without a first", l));
+      end
+      if (!core_reset && !reset_seen) begin
+        int entries_then;
+        int entries_now;
+        entries_then = int'(valid_seen[l]) + int'(more_seen[l]);
+        entries_now = int'(rx_head_valid[l]) + int'(rx_head_more[l]);
+        if (wrong != "count") begin
+          entries_then -= int'(pop_seen[l] && valid_seen[l]);
+        end
+        if (entries_now < entries_then) begin
+          fail($sformatf("local lane %0d: head holds %0d entries, at least %0d expected", l, entries_now, entries_then));
+        end
+      end
+    end
+  endtask
+
   always @(negedge core_clk) begin
     logic [4:0] pop;
     pop = '0;
     stall = ($urandom_range(7) == 0);
+    check_more();
+    available = valid_seen & (more_seen | ~pop_seen);
+    if (wrong == "credit") begin
+      available = valid_seen;
+    end
     case (phase)
       // discard until every lane is locked
       1: begin
@@ -429,10 +464,14 @@ module partition_receive_tb #(
           end
         end
       end
-      // lockstep: every lane gives the same unit in the same pop
+      // lockstep: every lane gives the same unit in the same pop, decided from the heads of the
+      // previous cycle less the pops then in flight, as in the top
       3: begin
-        if ((&rx_head_valid) && !stall) begin
+        if ((&available) && !stall) begin
           pop = '1;
+          if (!(&rx_head_valid)) begin
+            fail($sformatf("lockstep pop of an empty head: valid %b", rx_head_valid));
+          end
           for (int l = 0; l < 5; l++) begin
             check_entry(l, 1);
           end
@@ -475,6 +514,10 @@ module partition_receive_tb #(
       lane_lock_low = lane_lock_low | ~rx_lane_locked;
     end
     rx_pop = pop;
+    valid_seen = rx_head_valid;
+    more_seen = rx_head_more;
+    pop_seen = pop;
+    reset_seen = core_reset;
   end
 
   // lock status

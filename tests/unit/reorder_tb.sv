@@ -14,6 +14,7 @@ module reorder_tb;
   logic          slot;
   logic          cfg_otn;
   logic [19:0]   head_valid;
+  logic [19:0]   head_more;
   logic [1319:0] head_data;
   logic [19:0]   head_marker;
   logic [359:0]  head_stamp;
@@ -37,6 +38,7 @@ module reorder_tb;
     .slot          (slot),
     .cfg_otn       (cfg_otn),
     .head_valid    (head_valid),
+    .head_more     (head_more),
     .head_data     (head_data),
     .head_marker   (head_marker),
     .head_stamp    (head_stamp),
@@ -260,6 +262,7 @@ module reorder_tb;
         end
         lane_locked[p] = (cycle >= lock_cycle[p]);
         head_valid[p] = (ring_write[p] != ring_read[p]);
+        head_more[p] = (ring_write[p] - ring_read[p] >= 2);
         if (head_valid[p]) begin
           head_data[66*p +: 66] = ring[p][ring_read[p] % RING].data;
           head_marker[p] = ring[p][ring_read[p] % RING].marker;
@@ -280,6 +283,8 @@ module reorder_tb;
         for (int p = 0; p < 20; p++) begin
           if (pop[p] && head_valid[p]) begin
             ring_read[p]++;
+          end else if (pop[p]) begin
+            fail_check($sformatf("cycle %0d: pop of lane %0d, whose head is empty", cycle, p));
           end
         end
         if (aligned && release_cycle < 0) begin

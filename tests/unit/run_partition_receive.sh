@@ -81,5 +81,7 @@ run otn_depth20 PASS 20 +test=otn
 # a wrong expectation must fail the bench
 run wrong_stamp FAIL 16 +test=ethernet +wrong=stamp
 run wrong_data FAIL 16 +test=otn +wrong=data
+run wrong_count FAIL 16 +test=ethernet +wrong=count
+run wrong_credit FAIL 16 +test=ethernet +wrong=credit
 
 exit $failed
