@@ -13,10 +13,18 @@ if {$mode ni {flow func shift}} {
 
 set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 tx_clk_a tx_clk_b}
 set resets [get_ports {core_rst_n rx_rst_n* tx_rst_n_a tx_rst_n_b apb_rst_n}]
-set framer_inputs [get_ports {framer_map_*_count[*] framer_map_*_row_start framer_demap_*}]
-set framer_outputs [get_ports {framer_map_*_data[*] framer_map_*_offset[*] framer_map_*_level[*] framer_map_*_fail framer_demap_*_level[*]}]
+set framer_inputs [get_ports {framer_map_*_count[*] framer_map_*_row_start framer_demap_*_data[*]
+  framer_demap_*_count[*] framer_demap_*_row_start framer_demap_*_offset[*]}]
+set framer_outputs [get_ports {framer_map_*_data[*] framer_map_*_offset[*] framer_map_*_level[*]
+  framer_map_*_fail framer_demap_*_level[*]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set west_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+
+# partition pins that leave the top's own timing
+set partitions [get_cells -hierarchical -filter "ref_name == lane_partition"]
+set partition_time [get_pins -of_objects $partitions -filter "name =~ time_gray*"]
+set partition_resets [get_pins -of_objects $partitions -filter "name =~ *rst_n"]
 
 if {$mode ne "shift"} {
 
@@ -52,7 +60,11 @@ if {$mode eq "func"} {
 
 } else {
 
-  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  # The partition views are written in func, where their lane registers hang
+  # on rx_clk and tx_clk. In shift the partitions' own test clock muxes give
+  # those registers scan_clk, so the same clock is declared on the lane
+  # clock ports.
+  create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk* tx_clk_a tx_clk_b}]
   set_clock_uncertainty -setup 300 [get_clocks scan_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -65,7 +77,7 @@ if {$mode eq "func"} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_load 10 $west_outputs
 
 # derates
 set_timing_derate -early -cell_delay 0.95
@@ -95,17 +107,28 @@ if {$mode ne "shift"} {
   set_output_delay {*}$apb -max 4000 $apb_outputs
   set_output_delay {*}$apb -min 0 $apb_outputs
 
-  # scan ports, idle in functional mode
-  set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+  # scan ports
+  # The flow times them as in shift, so that the chains get their repair.
+  if {$mode eq "func"} {
 
-  # the test controls change only with scan_clk, as in shift
-  if {$mode eq "flow"} {
+    # scan_en is held low in func, so scan_in carries nothing. It is bounded
+    # like an asynchronous input, because the partition views give some of
+    # its bits setup arcs to the lane clocks.
+    set_max_delay 1500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+
+    # scan_out carries nothing in func either, and its partition bits come
+    # from lane clock registers, so it is not timed against core_clk
+    set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+
+  } else {
     set scan [at_mean_arrival scan_clk]
-    set_input_delay {*}$scan -max 4000 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$scan -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$scan -max 4000 [get_ports {scan_in[*] scan_en test_mode}]
+    set_input_delay {*}$scan -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+    set_output_delay {*}$scan -max 4000 [get_ports {scan_out[*]}]
+    set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
   }
 
   # serdes interface, against each lane's clock pin
@@ -117,25 +140,32 @@ if {$mode ne "shift"} {
     set_output_delay -clock $transmit -min 0 [get_ports serdes_tx_data$lane*]
   }
 
-  # clock domain crossings
-  # Every path between core_clk and apb_clk or a lane clock is a crossing:
-  # Gray pointers, the time_gray buses, buffer words under a synchronised
-  # pointer, register fields under a synchronised request, and static
-  # configuration. The specification bounds each one to 1500 ps of data
-  # path, and no crossing has a hold relation because its clocks are
-  # asynchronous.
-  foreach other [concat apb_clk $lane_clocks] {
-    set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
-    set_max_delay 1500 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
-  }
+  # apb_clk and core_clk crossings
+  # Every path between the two clocks inside the control unit is a crossing:
+  # a request or acknowledge into its synchroniser, the fields held stable
+  # under it, and the static configuration. The clocks are asynchronous, so
+  # the path gets the specification's 1500 ps bound and no hold check.
+  set_max_delay 1500 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+  # time_gray buses
+  # Each partition samples its Gray copy of time_count in rx_clk and tx_clk.
+  # Of the 1500 ps that the specification allows a crossing, the partition
+  # keeps 900 ps for its synchroniser and takes 600 ps as outside delay, so
+  # the top's register and wire are bounded to 600 ps at the partition pin,
+  # with no hold check.
+  set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $partition_time
+  set_false_path -hold -from [get_clocks core_clk] -to $partition_time
 
 } else {
 
   # scan shift at the specification's 4000 ps on every port
   set scan [at_mean_arrival scan_clk]
-  set shift_inputs [get_ports {scan_in[*] serdes_rx_data* framer_map_*_count[*] framer_map_*_row_start framer_demap_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+  set shift_inputs [get_ports {scan_in[*] serdes_rx_data* framer_map_*_count[*] framer_map_*_row_start
+    framer_demap_*_data[*] framer_demap_*_count[*] framer_demap_*_row_start framer_demap_*_offset[*]
+    apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
   set_input_delay {*}$scan -max 4000 $shift_inputs
   set_input_delay {*}$scan -min 0 $shift_inputs
   set_output_delay {*}$scan -max 4000 [all_outputs]
@@ -144,8 +174,9 @@ if {$mode ne "shift"} {
 }
 
 # asynchronous resets
-# The resets only reach reset synchronisers, which release synchronously.
-# The specification allows 1500 ps from the pins, the partitions' timing
-# models included.
+# The resets reach only reset synchronisers, which release synchronously, so
+# they get the specification's 1500 ps and no hold check. A partition keeps
+# 500 ps of it for its own wire, so its pins are bounded to 1000 ps here.
 set_max_delay 1500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets -to $partition_resets

@@ -15,6 +15,13 @@ sdc = ["constraints/marlin_xc.sdc"]
 name = "shift"
 sdc = ["constraints/marlin_xc.sdc"]
 
+# scan_out is idle in func and given the framer budget there, so that every
+# output of the mode has a delay.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "lane_partition"
 lef = "build/flow/lane_partition/views/lane_partition.lef"

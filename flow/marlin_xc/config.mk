@@ -15,7 +15,14 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/marlin_xc.sdc
 
 # macros: partition views from its own flow, the kit's fakeram and the
 # project's two-port memory
+# Until the partition flow has written views, a placeholder abstract made
+# from the partition's port list stands in for them, and every timing figure
+# that crosses a partition pin is then an estimate.
 export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/lane_partition/views
+ifeq ($(wildcard $(PARTITION_VIEWS)/lane_partition.lef),)
+PARTITION_VIEWS := $(PROJECT_ROOT)/build/flow/marlin_xc/placeholder
+$(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_partition_placeholder.tcl $(PARTITION_VIEWS) >/dev/null)
+endif
 export ADDITIONAL_LEFS = $(PROJECT_ROOT)/views/tpram_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PARTITION_VIEWS)/lane_partition.lef
@@ -39,8 +46,18 @@ export DONT_USE_CELLS
 # The stock adder map and ABC pass inside synth give slow arithmetic at 1 GHz.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export NUM_CORES = 4
+export NUM_CORES = 6
+
+# Every unit keeps its own module, so that cells and paths can be traced to
+# it. Without the zero threshold small modules on ASAP7 are flattened.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the top's own stage scripts
+export FLOORPLAN_SCRIPT = top_floorplan.tcl
+export PLACE_SCRIPT = top_place.tcl
 
 # floorplan
 # The die is as wide as the row of partitions with 10 um channels and as
@@ -49,8 +66,17 @@ export DIE_HEIGHT = 205
 export KEEPOUT_SIZE = 40
 export CORE_MARGIN = 1.08
 
+# power grid
+# Straps reach M9, whose straps are the macro's supply pins under the chip's
+# bumps. The partitions carry their supply pins on M6 and are joined from
+# the top's M7 straps.
+export PDN_TOP_LAYER = M9
+export PDN_PIN_LAYER = M9
+
 # placement
-export PLACE_DENSITY = 0.60
+# After the scan swap the cells fill 53% of the free core. At a target
+# density of 0.60 global placement stalled at 45% overflow.
+export PLACE_DENSITY = 0.70
 
 # routing
 export MIN_ROUTING_LAYER = M2
