@@ -30,6 +30,13 @@ modes = ["func"]
 output_ns = [0.0, 1.0]
 against = "pin"
 
+# rx_pop comes from a register of the top, which needs only its
+# clock-to-output and the wire across the band
+[[timing.port]]
+name = "rx_pop*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
