@@ -697,6 +697,7 @@ package bench_pkg;
     real marker_level;
     longint index;
     longint start_index;
+    int error_run;
 
     function new(int side_index, int client_index);
       side = side_index;
@@ -708,6 +709,7 @@ package bench_pkg;
       in_frame = 0;
       want_time = 0;
       marker_at = -1;
+      error_run = 0;
       bytes.delete();
     endfunction
 
@@ -734,6 +736,16 @@ package bench_pkg;
       logic [7:0] block_type;
       int count;
       p = block[65:2];
+
+      // A fill inside a frame closes it, so the next fill is idle. One fill of four error blocks and
+      // the source's own error block are the longest run that may pass.
+      if (block[1:0] == 2'b01 && p[7:0] == 8'h1E && p[63:8] != '0) begin
+        error_run++;
+        if (error_run == 6 && side == SIDE_TX)
+          fail($sformatf("client %s at serdes_tx: more than five error blocks in a row", client == 0 ? "a" : "b"));
+      end else
+        error_run = 0;
+
       if (block[1:0] == 2'b10) begin
         if (in_frame) begin
           if (want_time) begin

@@ -63,10 +63,18 @@ class Cases:
     def __init__(self):
         self.frames = []
         self.expect = []
+        self.blocks = {"a": 0, "b": 0}
 
     def add(self, client, gap, data, kind, reserved=-1, correction=-1, checksum=-1, fcs_good=True):
         self.frames.append("%s %d %s" % (client, gap, data.hex()))
         self.expect.append("%d %d %d %d %d" % (kind, reserved, correction, checksum, 1 if fcs_good else 0))
+        self.blocks[client] += gap + 2 + len(data) // 8
+
+    # four copies whose start blocks take each position in the 257-bit block once
+    def add_at_every_position(self, client, data, kind, reserved=-1, correction=-1, checksum=-1):
+        for position in range(4):
+            gap = 1 + (position - self.blocks[client] - 1) % 4
+            self.add(client, gap, data, kind, reserved, correction, checksum)
 
     def layer2(self, client, gap, kind=0, sequence=1, vlan=False, expect_kind=1, pad_to=60, bad_fcs=False, **ptp):
         start = 18 if vlan else 14
@@ -160,6 +168,31 @@ for client in "ab":
     errors.udp(client, 3, kind=1, sequence=sequence, vlan=True, bad_fcs=True)
     sequence += 1
     errors.udp(client, 1, sequence=sequence, expect_kind=0, bad_fcs=True, ip={"port": 320})
+    # one bit off the PTP and IPv4 Ethertypes, so neither may be stamped
+    for vlan in (False, True):
+        sequence += 1
+        tag = bytes.fromhex("81006005") if vlan else b""
+        data = frame(PTP_MULTICAST, tag + bytes.fromhex("88f3") + ptp_message(0, sequence))
+        errors.add_at_every_position(client, data, 0)
+        sequence += 1
+        ip_header, udp = udp_ipv4(ptp_message(0, sequence))
+        data = frame(IP_MULTICAST, tag + bytes.fromhex("0804") + ip_header + udp)
+        errors.add_at_every_position(client, data, 0)
+
+    # Runt messages that end in the block holding the fourth byte past the reserved field. Every field
+    # still lies before the FCS, so each is stamped and corrected.
+    for vlan, extra in ((False, 0), (False, 1), (True, 0)):
+        sequence += 1
+        start = 18 if vlan else 14
+        data = frame(PTP_MULTICAST, bytes.fromhex("88f7") + ptp_message(0, sequence), vlan, cut=start + 20 + extra)
+        errors.add_at_every_position(client, data, 1, start + 16, start + 8)
+    for vlan in (False, True):
+        sequence += 1
+        start = (18 if vlan else 14) + 28
+        ip_header, udp = udp_ipv4(ptp_message(0, sequence), zero_checksum=True)
+        data = frame(IP_MULTICAST, bytes.fromhex("0800") + ip_header + udp, vlan, cut=start + 20)
+        errors.add_at_every_position(client, data, 1, start + 16, start + 8)
+
     for length in (20, 33, 47, 59):
         data = bytes((length * 13 + i) & 0xFF for i in range(length))
         data += struct.pack("<I", zlib.crc32(data) & 0xFFFFFFFF)

@@ -455,11 +455,13 @@ module marlin_xc_tb;
     return copy_item(template, client);
   endfunction
 
+  // The backlog covers the 20 ns between top-ups even for runt frames, so the frames of a case file
+  // follow each other with only their own gaps, as the file assumes.
   task automatic feed(int client);
     while (feeding[client]) begin
-      if (client == 0 && source_a.backlog() < 2)
+      while (client == 0 && source_a.backlog() < 8)
         source_a.send(next_frame(0));
-      if (client == 1 && source_b.backlog() < 2)
+      while (client == 1 && source_b.backlog() < 8)
         source_b.send(next_frame(1));
       #(20.0);
     end
@@ -895,23 +897,25 @@ module marlin_xc_tb;
     apb.expect_read(ALIGN_LOSS_A + 12'h4, 32'h0);
   endtask
 
-  // 180 ns of lane skew on both Ethernet clients, the OTU4 case being part of the workload
+  // 180 ns of lane skew on an Ethernet client beside an OTU4 client, so that the shared pipelines
+  // carry both protocols in alternate slots. Client b is not waited for, because its replacement
+  // blocks already fill its slots on both sides, and its OTU4 alignment is part of the workload.
   task automatic run_skew();
-    configure(0, 0, 64, 180.0, 180.0, 0.0, 0.0);
+    configure(0, 1, 64, 180.0, 180.0, 0.0, 0.0);
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
-    bring_up(0, 0);
-    wait_aligned(20000.0);
+    bring_up(0, 1);
+    wait_fail(0, 0, 20000.0, "bring-up");
+    receiver_a.listening = 1;
+    close_window(0, $realtime);
     tod_set(11, 5000000);
     mix[0] = 1;
-    mix[1] = 1;
     start_traffic();
     #(4000.0);
     drain_and_check(2000.0);
     expect_frames(0, 40);
-    expect_frames(1, 40);
   endtask
 
-  // one lane of client a broken and restored
+  // one lane of client a broken and restored, then another slipped by one bit per logical lane
   task automatic run_lockloss();
     configure(0, 0, 64, 40.0, 40.0, 0.0, 0.0);
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
@@ -935,18 +939,28 @@ module marlin_xc_tb;
     close_window(0, $realtime + 1000.0);
     if (framer_a.local_fault_blocks == 0)
       fail("client a: no Local Fault blocks at the framer during the alignment loss");
+    #(2000.0);
+
+    // A slip of five bits on serdes_rx1 moves every block boundary of its logical lanes by one bit, so
+    // those lanes must lose block lock and hunt for the new boundary.
+    $display("serdes_rx1 slips at %0.0f ns", $realtime);
+    open_window(0, $realtime - 1000.0, 1.0e12, 3);
+    source_a.skew_bits[1] += 5;
+    wait_fail(0, 1, 4000.0, "a bit slip");
+    wait_fail(0, 0, 20000.0, "a bit slip");
+    close_window(0, $realtime + 1000.0);
     #(3000.0);
     drain_and_check(2000.0);
     apb.read(ALIGN_LOSS_A, value);
-    if (value == 0)
-      fail("ALIGN_LOSS_A did not count the loss");
+    if (value < 2)
+      fail($sformatf("ALIGN_LOSS_A reads %0d after two losses", value));
     apb.expect_read(ALIGN_LOSS_A, 0);
     apb.expect_read(ALIGN_LOSS_A + 12'h4, 0);
     expect_frames(0, 20);
     expect_frames(1, 40);
   endtask
 
-  // short, truncated, errored and bad-FCS frames
+  // short, truncated, errored and bad-FCS frames, then fill blocks inside frames
   task automatic run_errors();
     configure(0, 0, 64, 20.0, 70.0, 0.0, 0.0);
     load_cases("non_ptp,bad_fcs,r8_short,bench_errors");
@@ -958,6 +972,13 @@ module marlin_xc_tb;
     start_traffic();
     wait_until_sent(0, 2, 60000.0);
     wait_until_sent(1, 2, 20000.0);
+
+    // Client b's framer delivers half its rate for a while, so fill blocks cut its frames. The catch-up
+    // that follows can overflow the egress buffer, so client b is not compared at serdes_tx after this.
+    open_window(1, $realtime - 2000.0, 1.0e12, 2);
+    framer_b.demap_gap_cycles = 44;
+    #(3000.0);
+    framer_b.demap_gap_cycles = 0;
     drain_and_check(5000.0);
     expect_frames(0, 2 * template_count(0));
     expect_frames(1, 2 * template_count(1));
