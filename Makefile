@@ -46,10 +46,10 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
 $(1)_NETLIST = $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
 $(1)_STAT = $$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
 $(1)_SCRIPTS = flow/scripts/session.tcl flow/$(1)/config.mk constraints/$(1).sdc
-$(1)_FLOORPLAN = $$(call stage_script,$(1),FLOORPLAN_SCRIPT,floorplan.tcl)
+$(1)_FLOORPLAN = $$(call stage_script,$(1),FLOORPLAN_SCRIPT,floorplan.tcl) $$($(1)_FLOORPLAN_EXTRA)
 $(1)_PDN = $$(call stage_script,$(1),PDN_SCRIPT,pdn.tcl)
 $(1)_SCAN = $$(call stage_script,$(1),SCAN_SCRIPT,scan_swap.tcl)
-$(1)_PLACE = $$(call stage_script,$(1),PLACE_SCRIPT,place.tcl) flow/scripts/scan_stitch.tcl
+$(1)_PLACE = $$(call stage_script,$(1),PLACE_SCRIPT,place.tcl) flow/scripts/scan_stitch.tcl $$($(1)_PLACE_EXTRA)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) timing-$(1)
 synth-$(1): $$(BUILD)/$(1)/1_synth.done
@@ -64,15 +64,15 @@ $$(BUILD)/$(1)/1_synth.sha256: $(2) FORCE
 
 $$(BUILD)/$(1)/1_synth.done: $$(BUILD)/$(1)/1_synth.sha256
 	$$($(1)_ORFS) clean_synth
-	$$($(1)_ORFS) synth
+	$$($(1)_ORFS) synth $$($(1)_SYNTH_FLAGS)
 	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$$$" $$($(1)_STAT) | tail -1
 	touch $$@
 
-$$(BUILD)/$(1)/2_floorplan.sha256: $$(BUILD)/$(1)/1_synth.done FORCE
-	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SCRIPTS) $$($(1)_FLOORPLAN))
+$$(BUILD)/$(1)/2_floorplan.sha256: $$(BUILD)/$(1)/1_synth.done $$($(1)_LAYOUT_VIEWS) FORCE
+	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_LAYOUT_VIEWS) $$($(1)_SCRIPTS) $$($(1)_FLOORPLAN))
 
 $$(BUILD)/$(1)/2_floorplan.odb: $$(BUILD)/$(1)/2_floorplan.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_FLOORPLAN) RUN_LOG_NAME_STEM=2_floorplan
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(firstword $$($(1)_FLOORPLAN)) RUN_LOG_NAME_STEM=2_floorplan
 
 $$(BUILD)/$(1)/3_pdn.sha256: $$(BUILD)/$(1)/2_floorplan.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/2_floorplan.odb $$($(1)_SCRIPTS) $$($(1)_PDN))
@@ -101,8 +101,24 @@ endef
 PARTITION_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv) views/tpram_128x64.lef views/tpram_128x64.lib
 PARTITION_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/lane_partition/views/lane_partition_$(corner).lib) \
   $(BUILD)/lane_partition/views/lane_partition.lef
+
+# The partition is a black box in the top's netlist, so the top is
+# synthesized against a stand-in abstract made from the partition's ports and
+# never waits for the partition flow. Its layout stages use the real views.
+PARTITION_PLACEHOLDER = $(BUILD)/marlin_xc/placeholder
+PLACEHOLDER_VIEWS = $(PARTITION_PLACEHOLDER)/lane_partition.lef $(PARTITION_PLACEHOLDER)/lane_partition_slow.lib
 TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc.sv \
-  views/tpram_128x64.lef views/tpram_128x64.lib $(PARTITION_VIEWS)
+  views/tpram_128x64.lef views/tpram_128x64.lib $(PLACEHOLDER_VIEWS)
+marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER)
+marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
+marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
+marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl
+
+$(BUILD)/marlin_xc/placeholder.sha256: FORCE
+	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)
+
+$(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
+	tclsh flow/scripts/top_partition_placeholder.tcl $(PARTITION_PLACEHOLDER)
 
 $(eval $(call level_flow,lane_partition,$(PARTITION_SOURCES)))
 $(eval $(call level_flow,marlin_xc,$(TOP_SOURCES)))
@@ -181,9 +197,13 @@ early-marlin_xc: synth-marlin_xc
 # continuous integration
 .PHONY: ci-bench
 ci-bench:
-	signoff run signoff/marlin_xc.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
+	signoff run signoff/marlin_xc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
 
-# Every part runs even when an earlier one fails, and make then fails.
+# Every part runs even when an earlier one fails, and make then fails. The
+# bench and mutants, the partition flow and the top's synthesis run side by
+# side.
 ci:
-	$(MAKE) --no-print-directory -k ci-bench flow-check floorplan-check floorplan-check-selftest \
-	  early-lane_partition early-marlin_xc
+	$(MAKE) --no-print-directory -k -j 3 ci-bench flow-check floorplan-check floorplan-check-selftest \
+	  early-lane_partition early-marlin_xc units formal
+
+include tests/checks.mk

@@ -159,6 +159,15 @@ if {$mode ne "shift"} {
   set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $partition_time
   set_false_path -hold -from [get_clocks core_clk] -to $partition_time
 
+  # configuration into the partitions
+  # cfg_otn and cfg_marker_spacing are static, and each partition passes them
+  # through two-flop synchronisers in rx_clk and tx_clk, so the path from the
+  # top's configuration register is a crossing. It gets the same 600 ps share
+  # of the 1500 ps bound as the time_gray buses, and no hold check.
+  set partition_configuration [get_pins -of_objects $partitions -filter "name =~ cfg_*"]
+  set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $partition_configuration
+  set_false_path -hold -from [get_clocks core_clk] -to $partition_configuration
+
 } else {
 
   # scan shift at the specification's 4000 ps on every port

@@ -65,3 +65,23 @@ reason = "test_mode holds every reset synchroniser released during scan shift"
 scheme = "static"
 from = ["test_mode"]
 reason = "held by case analysis in each mode and set by the tester before a test starts"
+
+# Yosys writes a store into a variable part-select (x[64*i +: 64] <= ...) as a
+# shifted select with a negative start, and Verilator reads that start as 0, so
+# the mutant baseline of these modules fails on the RTL as Yosys reads it. They
+# are simulated as written; their unit benches cover them.
+[[mutants.keep]]
+module = "rx_lane_demux"
+reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"
+
+[[mutants.keep]]
+module = "egress_departure"
+reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"
+
+[[mutants.keep]]
+module = "egress_distributor"
+reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"
+
+[[mutants.keep]]
+module = "egress_fcs_update"
+reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"

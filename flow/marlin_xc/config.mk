@@ -15,14 +15,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/marlin_xc.sdc
 
 # macros: partition views from its own flow, the kit's fakeram and the
 # project's two-port memory
-# Until the partition flow has written views, a placeholder abstract made
-# from the partition's port list stands in for them, and every timing figure
-# that crosses a partition pin is then an estimate.
+# Synthesis is pointed at a stand-in abstract made from the partition's port
+# list (PARTITION_VIEWS on the command line), since the netlist only needs its
+# ports. Every later stage reads the partition flow's own views.
 export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/lane_partition/views
-ifeq ($(wildcard $(PARTITION_VIEWS)/lane_partition.lef),)
-PARTITION_VIEWS := $(PROJECT_ROOT)/build/flow/marlin_xc/placeholder
-$(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_partition_placeholder.tcl $(PARTITION_VIEWS) >/dev/null)
-endif
 export ADDITIONAL_LEFS = $(PROJECT_ROOT)/views/tpram_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PARTITION_VIEWS)/lane_partition.lef
@@ -60,9 +56,10 @@ export FLOORPLAN_SCRIPT = top_floorplan.tcl
 export PLACE_SCRIPT = top_place.tcl
 
 # floorplan
-# The die is as wide as the row of partitions with 10 um channels and as
-# tall as the plan's 205 um. The keep-out is the specification's 40 um square.
-export DIE_HEIGHT = 205
+# The die is as wide as the row of partitions with 10 um channels. Its
+# height holds the partition row and a band sized for the top's own cells.
+# The keep-out is the specification's 40 um square.
+export DIE_HEIGHT = 250
 export KEEPOUT_SIZE = 40
 export CORE_MARGIN = 1.08
 
@@ -74,9 +71,10 @@ export PDN_TOP_LAYER = M9
 export PDN_PIN_LAYER = M9
 
 # placement
-# After the scan swap the cells fill 53% of the free core. At a target
-# density of 0.60 global placement stalled at 45% overflow.
+# At a target density of 0.60 global placement stalled at 45% overflow.
+# Setup repair aims 20 ps above zero to leave room for routed wires.
 export PLACE_DENSITY = 0.70
+export SETUP_SLACK_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -5,8 +5,8 @@ set root [file normalize [file dirname [info script]]/../..]
 set out [lindex $argv 0]
 file mkdir $out
 
-set width 70.0
-set height 125.0
+set width 95.472
+set height 168.75
 
 # ports
 set ports {}
@@ -125,7 +125,7 @@ close $lef
 
 # Liberty at the slow corner
 set core_inputs {rx_pop tx_valid tx_marker tx_block}
-set core_outputs {rx_block_lock rx_lane_locked rx_lane_id rx_head_valid rx_head_data rx_head_marker
+set core_outputs {rx_block_lock rx_lane_locked rx_lane_id rx_head_valid rx_head_more rx_head_data rx_head_marker
   rx_head_stamp rx_head_position tx_ready tx_fill tx_depart_strobe tx_depart_lane tx_depart_index tx_depart_time}
 
 proc arc_table {value} {
