@@ -92,6 +92,26 @@ $$(BUILD)/$(1)/5_place.sha256: $$(BUILD)/$(1)/4_scan.odb FORCE
 $$(BUILD)/$(1)/5_place.odb: $$(BUILD)/$(1)/5_place.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(firstword $$($(1)_PLACE)) RUN_LOG_NAME_STEM=5_place
 
+# clock tree and global route
+$(1)_CTS = $$(call stage_script,$(1),CTS_SCRIPT,cts.tcl)
+$(1)_GRT = $$(call stage_script,$(1),GRT_SCRIPT,global_route.tcl)
+
+.PHONY: cts-$(1) grt-$(1)
+cts-$(1): $$(BUILD)/$(1)/6_cts.odb
+grt-$(1): $$(BUILD)/$(1)/7_grt.odb
+
+$$(BUILD)/$(1)/6_cts.sha256: $$(BUILD)/$(1)/5_place.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/5_place.odb $$($(1)_SCRIPTS) $$($(1)_CTS))
+
+$$(BUILD)/$(1)/6_cts.odb: $$(BUILD)/$(1)/6_cts.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_CTS) RUN_LOG_NAME_STEM=6_cts
+
+$$(BUILD)/$(1)/7_grt.sha256: $$(BUILD)/$(1)/6_cts.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT))
+
+$$(BUILD)/$(1)/7_grt.odb: $$(BUILD)/$(1)/7_grt.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_GRT) RUN_LOG_NAME_STEM=7_grt
+
 # worst paths per clock at placement, mode func at the slow corner
 $$(BUILD)/$(1)/5_place_timing.rpt: $$(BUILD)/$(1)/5_place.odb flow/scripts/timing_report.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_place_timing \

@@ -1,3 +1,6 @@
 run,level,commit,stage,setup_wns_ps_core,setup_wns_ps_lane,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct,note
 lane_partition_place,lane_partition,4fb7dec,5_place,-67.3,749.1,-2787.5,11.8,,,62225,9476,63.2,rx_pop with 600 ps outside delay fails into the lane heads
 lane_partition_place,lane_partition,e97df92,5_place,90.2,885.8,0.0,12.0,,,62392,9489,63.2,rx_pop from a top register with 350 ps; views written with ideal clocks
+lane_partition_cts,lane_partition,00ed43a,6_cts,75.0,709.5,0.0,7.5,,,64842,9784,65.2,core_clk root at its pin and memory clock pins on own leaf buffers; core_clk 163 to 216 ps at SS with 34 ps spread without derates; 2128 hold buffers
+lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,4653,,,,,global route at 0.25 on M2 to M5 overflowed within 25 um of the memory; tree with clusters of 30
+lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,490,,,,,0.2 on M2 and M3 and 0.1 on M4 and M5; overflow still around the memory

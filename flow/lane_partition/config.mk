@@ -60,6 +60,40 @@ export PDN_PIN_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.70
 
+# corners
+# The stages from the clock tree on time the slow and fast corners in one
+# session. The memory has only a typical view and is read into both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+# The core_clk root buffer is moved to its pin, and clusters of up to 50
+# flip-flops keep core_clk at four buffers from the pin.
+export CTS_CLOCK_LAYER = M5
+export CTS_PIN_ROOT_PORTS = core_clk
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 50
+export CTS_CLUSTER_DIAMETER = 50
+
+# timing repair, in ps
+# The block keeps 10 ps of hold margin, because hold inside a block reads
+# worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+
+# global route
+# At the platform's 0.25 on every layer, global routing overflowed only
+# around the memory, with M2 and M3 at 60% and 76% of their tracks and M4 and
+# M5 near 30%, so M4 and M5 keep more of their tracks. Around the memory every
+# track is given to the router.
+export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.2 M4 0.1 M5 0.1
+export GRT_MACRO_MARGIN = 20
+export GRT_MACRO_ADJUSTMENT = 0
+

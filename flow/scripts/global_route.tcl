@@ -1,0 +1,106 @@
+source [file dirname [info script]]/session.tcl
+
+# slow and fast corners
+define_corners {*}$::env(CORNERS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The flow's own mode leaves test_mode free, so the test clock muxes get a
+# gating check against scan_clk that no sign-off mode has.
+sta::set_gated_clk_checks_enabled 0
+
+# layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Macros block M2 to M4, so the nets around them crowd into the few tracks
+# beside them. Those tracks get their full capacity.
+set margin $::env(GRT_MACRO_MARGIN)
+set core [[block] getCoreArea]
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set region [list [expr {max([microns [$box xMin]] - $margin, [microns [$core xMin]])}] \
+    [expr {max([microns [$box yMin]] - $margin, [microns [$core yMin]])}] \
+    [expr {min([microns [$box xMax]] + $margin, [microns [$core xMax]])}] \
+    [expr {min([microns [$box yMax]] + $margin, [microns [$core yMax]])}]]
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(GRT_MACRO_ADJUSTMENT)
+  }
+  puts "[$inst getName]: adjustment $::env(GRT_MACRO_ADJUSTMENT) in $region"
+}
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $out/7_grt_congestion.rpt -verbose
+save_stage 7_grt
+
+# timing with global-route parasitics
+estimate_parasitics -global_routing
+
+proc clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}
+
+foreach corner $::env(CORNERS) {
+  foreach clock [clock_names] {
+    puts "global_route $corner $clock"
+    report_clock_latency -clocks $clock -scenes $corner -digits 1
+  }
+  report_clock_skew -setup -scenes $corner -digits 1
+}
+
+foreach corner $::env(CORNERS) {
+  foreach clock [clock_names] {
+    foreach delay {max min} {
+      set worst {}
+      set total 0.0
+      set failing 0
+      set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq {} || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      if {$worst eq {}} {
+        set worst -
+      } else {
+        set worst [format %.1f $worst]
+      }
+      puts [format "global_route %-5s %-9s %s WNS %8s TNS %10.1f failing %6d endpoints %6d" \
+        $corner $clock [dict get {max setup min hold} $delay] $worst $total $failing [llength $paths]]
+    }
+  }
+}
+
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+report_design_area
+
+# tree spread without the 5% derates
+unset_timing_derate
+foreach corner $::env(CORNERS) {
+  foreach clock [clock_names] {
+    puts "nominal $corner $clock"
+    report_clock_latency -clocks $clock -scenes $corner -digits 1
+  }
+}
