@@ -4,3 +4,5 @@ lane_partition_place,lane_partition,e97df92,5_place,90.2,885.8,0.0,12.0,,,62392,
 lane_partition_cts,lane_partition,00ed43a,6_cts,75.0,709.5,0.0,7.5,,,64842,9784,65.2,core_clk root at its pin and memory clock pins on own leaf buffers; core_clk 163 to 216 ps at SS with 34 ps spread without derates; 2128 hold buffers
 lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,4653,,,,,global route at 0.25 on M2 to M5 overflowed within 25 um of the memory; tree with clusters of 30
 lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,490,,,,,0.2 on M2 and M3 and 0.1 on M4 and M5; overflow still around the memory
+marlin_xc_place_650x205,marlin_xc,,5_place,-632.1,,,,,,164139,23163,53.1,70 x 125 um partition stand-in on a 650 x 205 um die; no timing repair; no scan chains
+marlin_xc_place,marlin_xc,e97df92,5_place,-69.8,927.8,-6078.4,11.7,,,163944,23237,31.8,853.8 x 250 um die with the partition views; setup repair and Vt recovery (SLVT 3.8%); rx_rst_n7 to partition 7 -525.5 ps

@@ -38,9 +38,10 @@ repair_design
 detailed_placement -max_displacement {2000 700}
 
 # setup repair
+# The margin leaves room for routed wires.
 set margin $::env(SETUP_SLACK_MARGIN)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin -skip_last_gasp
+repair_timing -setup -setup_margin $margin -skip_last_gasp -max_iterations 200
 report_worst_slack -max -digits 1
 
 # Vt recovery
@@ -81,9 +82,6 @@ proc recover_vt {spare} {
 }
 
 recover_vt [expr {$margin + 60}]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin -skip_last_gasp
-recover_vt [expr {$margin + 30}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -skip_last_gasp
 
