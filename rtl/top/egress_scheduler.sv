@@ -111,8 +111,22 @@ module egress_scheduler (
     assign usable[p] = ready_held[p] && (flush[p] == 4'd0);
   end
 
+  // The time base's slot starts at zero after reset and toggles every cycle. The scheduler keeps
+  // its own copy, loaded from the inverse one cycle early, so that the wire from the time base at
+  // the west end ends in one flop instead of the decision logic. The copy equals slot in every
+  // cycle, since both take the same reset; keep stops synthesis from merging the two equal flops.
+  (* keep *) logic slot_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_copy <= 1'b0;
+    end else begin
+      slot_copy <= ~slot;
+    end
+  end
+
   // decision for the client whose slot is next
-  assign client = ~slot;
+  assign client = ~slot_copy;
   assign otn = client ? cfg_otn_b : cfg_otn_a;
   assign level = (client ? b_wr_ptr : a_wr_ptr) - read_pointer[client];
   assign client_ready = client ? &usable[7:4] : &usable[3:0];

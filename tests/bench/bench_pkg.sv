@@ -698,6 +698,9 @@ package bench_pkg;
     longint index;
     longint start_index;
     int error_run;
+    bit run_in_frame;
+    int fill_cuts;
+    int idle_cuts;
 
     function new(int side_index, int client_index);
       side = side_index;
@@ -741,10 +744,22 @@ package bench_pkg;
       // the source's own error block are the longest run that may pass.
       if (block[1:0] == 2'b01 && p[7:0] == 8'h1E && p[63:8] != '0) begin
         error_run++;
+        if (error_run == 1)
+          run_in_frame = in_frame;
+        if (error_run == 4 && run_in_frame)
+          fill_cuts++;
         if (error_run == 6 && side == SIDE_TX)
           fail($sformatf("client %s at serdes_tx: more than five error blocks in a row", client == 0 ? "a" : "b"));
       end else
         error_run = 0;
+
+      // The source sends no idle inside a frame, and a fill inside one is error blocks, so outside a
+      // disruption no idle cuts a frame.
+      if (block[1:0] == 2'b01 && p == 64'h1E && in_frame && side == SIDE_TX) begin
+        idle_cuts++;
+        if (!in_window(client, $realtime, SIDE_TX))
+          fail($sformatf("client %s at serdes_tx: idle block inside a frame", client == 0 ? "a" : "b"));
+      end
 
       if (block[1:0] == 2'b10) begin
         if (in_frame) begin

@@ -980,6 +980,12 @@ module marlin_xc_tb;
     #(3000.0);
     framer_b.demap_gap_cycles = 0;
     drain_and_check(5000.0);
+
+    // fill inside a frame is four error blocks, which close the frame
+    $display("client b at serdes_tx: %0d frames cut by a fill of four error blocks, %0d by an idle block",
+             receiver_b.decoder.fill_cuts, receiver_b.decoder.idle_cuts);
+    if (receiver_b.decoder.fill_cuts == 0)
+      fail("client b: no frame at serdes_tx was cut by a fill of four error blocks at half the framer rate");
     expect_frames(0, 2 * template_count(0));
     expect_frames(1, 2 * template_count(1));
   endtask
