@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD_THREADS ?= 4
+# detailed routing repeats exactly only at a fixed thread count
+ROUTE_THREADS ?= 8
 SIGNOFF_JOBS ?= 4
 
 BUILD := $(CURDIR)/build/flow
@@ -9,6 +11,10 @@ SIGNOFF_OUT := build/signoff
 # DFFHQx4 has no scan twin. The platform sets its own list after reading the
 # level's config.mk, so the list is given on the flow's command line.
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# The two-port memory has only the estimate views of its generator and no
+# layout, so it stays an empty cell in the GDS, like the kit's fakeram.
+GDS_ALLOW_EMPTY := tpram_128x64|fakeram.*|DFFHQN[VH][24].*
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stage keeps the hashes of its inputs in a stamp that is rewritten
@@ -91,6 +97,7 @@ $$(BUILD)/$(1)/5_place.sha256: $$(BUILD)/$(1)/4_scan.odb FORCE
 
 $$(BUILD)/$(1)/5_place.odb: $$(BUILD)/$(1)/5_place.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(firstword $$($(1)_PLACE)) RUN_LOG_NAME_STEM=5_place
+	$$(foreach step,$$($(1)_PLACE_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=5_$$(step) &&) true
 
 # clock tree and global route
 $(1)_CTS = $$(call stage_script,$(1),CTS_SCRIPT,cts.tcl)
@@ -112,6 +119,28 @@ $$(BUILD)/$(1)/7_grt.sha256: $$(BUILD)/$(1)/6_cts.odb FORCE
 $$(BUILD)/$(1)/7_grt.odb: $$(BUILD)/$(1)/7_grt.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_GRT) RUN_LOG_NAME_STEM=7_grt
 
+# detailed route and the final database with its GDS
+$(1)_ROUTE = $$(call stage_script,$(1),ROUTE_SCRIPT,detail_route.tcl)
+
+.PHONY: route-$(1) final-$(1)
+route-$(1): $$(BUILD)/$(1)/8_route.odb
+final-$(1): $$(BUILD)/$(1)/9_final.gds
+
+$$(BUILD)/$(1)/8_route.sha256: $$(BUILD)/$(1)/7_grt.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/7_grt.odb $$($(1)_SCRIPTS) $$($(1)_ROUTE))
+
+$$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
+	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
+
+$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl)
+
+$$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
+	rm -f $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_1_merged.gds $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
+	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)'
+	cp $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+
 # worst paths per clock at placement, mode func at the slow corner
 $$(BUILD)/$(1)/5_place_timing.rpt: $$(BUILD)/$(1)/5_place.odb flow/scripts/timing_report.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_place_timing \
@@ -132,7 +161,8 @@ TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc
 marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER)
 marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
-marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl
+marlin_xc_PLACE_STEPS = top_repair top_timing
+marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)
@@ -176,6 +206,44 @@ flow-check: $(BUILD)/lane_partition/5_place.odb
 	  layout=0; \
 	done
 
+# the partition's clock trees at SS and FF, each corner in a session of its
+# own, from its latest database with a tree
+PARTITION_CLOCK_STAGE ?= 6_cts
+.PHONY: clocks-lane_partition clocks-lane_partition-selftest
+clocks-lane_partition: $(BUILD)/lane_partition/$(PARTITION_CLOCK_STAGE).odb
+	for corner in slow fast; do \
+	  $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_partition_clocks.tcl \
+	    RUN_LOG_NAME_STEM=clocks_$$corner CHECK_CORNER=$$corner CHECK_STAGE=$(PARTITION_CLOCK_STAGE) || exit 1; \
+	done
+
+# every other leaf of the trees loaded, which the check must fail
+clocks-lane_partition-selftest: $(BUILD)/lane_partition/$(PARTITION_CLOCK_STAGE).odb
+	if $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_partition_clocks.tcl \
+	    RUN_LOG_NAME_STEM=clocks_selftest CHECK_CORNER=slow CHECK_STAGE=$(PARTITION_CLOCK_STAGE) CHECK_BREAK=1 \
+	    > $(BUILD)/lane_partition/clocks_selftest.log 2>&1; then \
+	  echo "clocks-lane_partition-selftest: the loaded trees passed"; exit 1; fi
+	grep -q "^FAIL rx_clk_skew:" $(BUILD)/lane_partition/clocks_selftest.log
+	grep -q "^FAIL tx_clk_skew:" $(BUILD)/lane_partition/clocks_selftest.log
+	@echo "clocks-lane_partition-selftest: the loaded trees failed"
+
+# SLVT share per level and over the chip (eight partitions and the top),
+# from each level's latest database
+VT_PARTITION_STAGE ?= 9_final
+VT_TOP_STAGE ?= 5_place
+VT_LEVELS = lane_partition:$(BUILD)/lane_partition/$(VT_PARTITION_STAGE).odb:8 \
+  marlin_xc:$(BUILD)/marlin_xc/$(VT_TOP_STAGE).odb:1
+.PHONY: vt-share vt-share-selftest
+vt-share: $(BUILD)/lane_partition/$(VT_PARTITION_STAGE).odb $(BUILD)/marlin_xc/$(VT_TOP_STAGE).odb
+	VT_LEVELS="$(VT_LEVELS)" openroad -exit -no_init -no_splash -threads 1 scripts/check_vt_share.tcl
+
+# half the LVT cells counted as SLVT, which the check must fail
+vt-share-selftest: $(BUILD)/lane_partition/$(VT_PARTITION_STAGE).odb
+	if VT_BREAK=1 VT_LEVELS="lane_partition:$(BUILD)/lane_partition/$(VT_PARTITION_STAGE).odb:8" \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/check_vt_share.tcl > $(BUILD)/vt_selftest.log 2>&1; then \
+	  echo "vt-share-selftest: the broken count passed"; exit 1; fi
+	grep -q "^FAIL slvt_lane_partition:" $(BUILD)/vt_selftest.log
+	@echo "vt-share-selftest: the broken count failed"
+
 # floorplan and scan rules on the placed design
 .PHONY: floorplan-check floorplan-check-selftest
 floorplan-check: check-floorplan-lane_partition
@@ -211,7 +279,7 @@ floorplan-check-selftest: $(BUILD)/lane_partition/2_floorplan.odb $(BUILD)/lane_
 early-lane_partition: $(BUILD)/lane_partition/5_place.odb
 	signoff run signoff/lane_partition.toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_lane_partition
 
-early-marlin_xc: synth-marlin_xc
+early-marlin_xc: synth-marlin_xc $(PARTITION_VIEWS)
 	signoff run signoff/marlin_xc.toml --early $(marlin_xc_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_marlin_xc
 
 # continuous integration
@@ -221,9 +289,17 @@ ci-bench:
 
 # Every part runs even when an earlier one fails, and make then fails. The
 # bench and mutants, the partition flow and the top's synthesis run side by
-# side.
+# side, each target's output kept together. The end of the output repeats
+# each failed target with the lines that it printed last.
+CI_LOG := build/ci.log
 ci:
-	$(MAKE) --no-print-directory -k -j 3 ci-bench flow-check floorplan-check floorplan-check-selftest \
-	  early-lane_partition early-marlin_xc units formal
+	mkdir -p build
+	{ $(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-bench flow-check floorplan-check \
+	    floorplan-check-selftest early-lane_partition early-marlin_xc units formal 2>&1; \
+	  echo $$? > $(CI_LOG).status; } | tee $(CI_LOG); \
+	status=$$(cat $(CI_LOG).status); \
+	echo "ci: make ended with status $$status"; \
+	grep -n -B 30 -E '^make(\[[0-9]+\])?: \*\*\*' $(CI_LOG) | tail -n 120 || true; \
+	exit $$status
 
 include tests/checks.mk

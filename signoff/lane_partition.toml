@@ -3,8 +3,8 @@ design = "designs/lane_partition.json"
 
 [files]
 synth = "build/flow/lane_partition/orfs/results/asap7/lane_partition/base/1_2_yosys.v"
-odb = "build/flow/lane_partition/6_final.odb"
-gds = "build/flow/lane_partition/6_final.gds"
+odb = "build/flow/lane_partition/9_final.odb"
+gds = "build/flow/lane_partition/9_final.gds"
 
 [[mode]]
 name = "func"

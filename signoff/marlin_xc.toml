@@ -25,7 +25,7 @@ output_ns = [0.0, 0.5]
 [[macro]]
 name = "lane_partition"
 lef = "build/flow/lane_partition/views/lane_partition.lef"
-gds = "build/flow/lane_partition/6_final.gds"
+gds = "build/flow/lane_partition/9_final.gds"
 lib = { slow = "build/flow/lane_partition/views/lane_partition_slow.lib", typical = "build/flow/lane_partition/views/lane_partition_typical.lib", fast = "build/flow/lane_partition/views/lane_partition_fast.lib" }
 report = "build/signoff/lane_partition/report.json"
 

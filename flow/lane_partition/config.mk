@@ -89,11 +89,11 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
 
 # global route
-# At the platform's 0.25 on every layer, global routing overflowed only
-# around the memory, with M2 and M3 at 60% and 76% of their tracks and M4 and
-# M5 near 30%, so M4 and M5 keep more of their tracks. Around the memory every
-# track is given to the router.
-export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.2 M4 0.1 M5 0.1
+# M2 and M3 carry most of the signal wiring (about half and two thirds of
+# their tracks) and M4 and M5 a tenth to a fifth. At 0.2 on M2 and M3 the
+# router overflowed, at 0.15 it routed without overflow in one pass, and M4
+# and M5 keep every track.
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0 M5 0
 export GRT_MACRO_MARGIN = 20
 export GRT_MACRO_ADJUSTMENT = 0
 

@@ -74,6 +74,11 @@ export PDN_PIN_LAYER = M9
 # At a target density of 0.60 global placement stalled at 45% overflow.
 # Setup repair aims 20 ps above zero to leave room for routed wires.
 export PLACE_DENSITY = 0.70
+# Placement runs in three sessions: global placement (top_place.tcl), then
+# electrical repair (top_repair.tcl), then setup repair with Vt recovery
+# (top_timing.tcl). Nets longer than 150 um get buffers, since the
+# partitions' input pins carry no transition limit.
+export MAX_WIRE_LENGTH = 150
 export SETUP_SLACK_MARGIN = 20
 
 # routing

@@ -39,18 +39,21 @@ puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%%" $die_width $die
   [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # memories
-# They stand in one stack at the east edge of the north third, centred on
-# its middle, unrotated so that their west-facing pins look at the logic.
+# They stand in one stack in the north-east corner of the core, flush with
+# its north and east edges, unrotated so that their west-facing pins look at
+# the logic. The macros block M1 to M4, so a band of cells left above or
+# beside them could reach the rest only over M5 and the narrow band itself;
+# flush, they leave no such pocket, and the north pins keep clear of them
+# (place_ports).
 set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]]
-set stack 0.0
+set x_east [expr {$margin + $core_width}]
+set y [expr {$margin + $core_height}]
 foreach inst $memories {
-  set stack [expr {$stack + [microns [[$inst getMaster] getHeight]] + 2 * $macro_halo}]
-}
-set x_east [expr {$margin + $core_width - $macro_halo}]
-set y [expr {$margin + $core_height * 5.0 / 6.0 + $stack / 2.0 - $macro_halo}]
-foreach inst $memories {
-  set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
-  place_macro_on_grid $inst [expr {$x_east - [microns [[$inst getMaster] getWidth]]}] $y R0
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  set x [expr {floor(($x_east - $width) / $macro_grid_x + 1e-6) * $macro_grid_x}]
+  set y [expr {floor(($y - $height) / $macro_grid_y + 1e-6) * $macro_grid_y}]
+  place_macro_on_grid $inst $x $y R0
   set y [expr {$y - 2 * $macro_halo}]
 }
 

@@ -24,24 +24,19 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Macros block M2 to M4, so the nets around them crowd into the few tracks
-# beside them. Those tracks get their full capacity.
-set margin $::env(GRT_MACRO_MARGIN)
-set core [[block] getCoreArea]
-foreach inst [macro_insts] {
-  set box [$inst getBBox]
-  set region [list [expr {max([microns [$box xMin]] - $margin, [microns [$core xMin]])}] \
-    [expr {max([microns [$box yMin]] - $margin, [microns [$core yMin]])}] \
-    [expr {min([microns [$box xMax]] + $margin, [microns [$core xMax]])}] \
-    [expr {min([microns [$box yMax]] + $margin, [microns [$core yMax]])}]]
-  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(GRT_MACRO_ADJUSTMENT)
-  }
-  puts "[$inst getName]: adjustment $::env(GRT_MACRO_ADJUSTMENT) in $region"
-}
-
 # global route
 global_route -congestion_iterations 50 -congestion_report_file $out/7_grt_congestion.rpt -verbose
+
+# hold repair with global-route parasitics
+# The routed wires leave a few fast-corner hold misses that the estimate
+# after the tree did not show. Their buffers are routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out/7_grt_congestion.rpt
+check_placement -verbose
 save_stage 7_grt
 
 # timing with global-route parasitics

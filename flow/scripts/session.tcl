@@ -149,8 +149,33 @@ proc place_ports {} {
     error "place_ports: [llength $free] ports on no edge, first [lindex $free 0]"
   }
 
+  # No pin stands where a macro lies against the core's edge, since the
+  # macro blocks the layers below M5 between the pin and the logic.
+  set core [[block] getCoreArea]
+  set exclude {}
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    set reach [um [expr {2 * $::macro_halo}]]
+    set x1 [microns [expr {max(0, [$box xMin] - $reach)}]]
+    set x2 [microns [expr {min([$die xMax], [$box xMax] + $reach)}]]
+    set y1 [microns [expr {max(0, [$box yMin] - $reach)}]]
+    set y2 [microns [expr {min([$die yMax], [$box yMax] + $reach)}]]
+    if {[$core yMax] - [$box yMax] <= $reach} {
+      lappend exclude -exclude top:$x1-$x2
+    }
+    if {[$box yMin] - [$core yMin] <= $reach} {
+      lappend exclude -exclude bottom:$x1-$x2
+    }
+    if {[$core xMax] - [$box xMax] <= $reach} {
+      lappend exclude -exclude right:$y1-$y2
+    }
+    if {[$box xMin] - [$core xMin] <= $reach} {
+      lappend exclude -exclude left:$y1-$y2
+    }
+  }
+
   # every other track of each pin layer, clear of the corners
   place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
     -min_distance 2 -min_distance_in_tracks \
-    -corner_avoidance $::env(PIN_CORNER_CLEARANCE)
+    -corner_avoidance $::env(PIN_CORNER_CLEARANCE) {*}$exclude
 }
