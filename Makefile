@@ -47,7 +47,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$$(BUILD)/$(1)/orfs \
   FLOW_OUT=$$(BUILD)/$(1) \
-  NUM_CORES=$$(OPENROAD_THREADS) \
+  NUM_CORES=$$(or $$($(1)_THREADS),$$(OPENROAD_THREADS)) \
   DONT_USE_CELLS='$$(ASAP7_DONT_USE)'
 $(1)_NETLIST = $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
 $(1)_STAT = $$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
@@ -159,6 +159,8 @@ PLACEHOLDER_VIEWS = $(PARTITION_PLACEHOLDER)/lane_partition.lef $(PARTITION_PLAC
 TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc.sv \
   views/tpram_128x64.lef views/tpram_128x64.lib $(PLACEHOLDER_VIEWS)
 marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER)
+# the top's stages run at six threads, the partition's at OPENROAD_THREADS
+marlin_xc_THREADS = 6
 marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing

@@ -186,6 +186,22 @@ module marlin_xc (
   logic [8*16-1:0]   tx_depart_index;
   logic [8*18-1:0]   tx_depart_time;
 
+  // configuration copies
+  // Each partition takes its static configuration from a register of its own, placed beside it, so that
+  // the crossing into the partition's lane clocks starts there and not at the control unit. keep stops
+  // synthesis from merging the equal copies.
+  logic [7:0]        partition_otn;
+  logic [8*15-1:0]   partition_spacing;
+
+  genvar c;
+  for (c = 0; c < 8; c++) begin : g_configuration
+    (* keep *)
+    always_ff @(posedge clk) begin
+      partition_otn[c] <= (c < 4) ? cfg_otn_a : cfg_otn_b;
+      partition_spacing[15*c +: 15] <= cfg_marker_spacing;
+    end
+  end
+
   // lane partitions
   // the genvar is declared apart, because Icarus rejects part selects on an inline genvar here
   genvar p;
@@ -205,8 +221,8 @@ module marlin_xc (
       .serdes_rx_data     (serdes_rx_lane[p]),
       .serdes_tx_data     (serdes_tx_lane[p]),
       .time_gray          (time_gray[16*p +: 16]),
-      .cfg_otn            ((p < 4) ? cfg_otn_a : cfg_otn_b),
-      .cfg_marker_spacing (cfg_marker_spacing),
+      .cfg_otn            (partition_otn[p]),
+      .cfg_marker_spacing (partition_spacing[15*p +: 15]),
       .lane_base          (5'(5 * (p % 4))),
       .rx_block_lock      (rx_block_lock[5*p +: 5]),
       .rx_lane_locked     (rx_lane_locked[5*p +: 5]),
