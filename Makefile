@@ -284,6 +284,15 @@ early-lane_partition: $(BUILD)/lane_partition/5_place.odb
 early-marlin_xc: synth-marlin_xc $(PARTITION_VIEWS)
 	signoff run signoff/marlin_xc.toml --early $(marlin_xc_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_marlin_xc
 
+# whole sign-off of the partition on its final database, with the project's
+# own checks that need it
+.PHONY: signoff-lane_partition
+signoff-lane_partition: $(BUILD)/lane_partition/9_final.odb $(BUILD)/lane_partition/9_final.gds
+	signoff run signoff/lane_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_partition; \
+	status=$$?; \
+	$(MAKE) --no-print-directory clocks-lane_partition PARTITION_CLOCK_STAGE=9_final || status=1; \
+	exit $$status
+
 # continuous integration
 .PHONY: ci-bench
 ci-bench:

@@ -75,6 +75,10 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
+# The partition views carry no transition limit on their pins, so the
+# library's 320 ps is set for the whole design. Without it a reset reached
+# partition 7 over one unbuffered 700 um wire.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 $west_outputs

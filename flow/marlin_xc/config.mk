@@ -76,9 +76,7 @@ export PDN_PIN_LAYER = M9
 export PLACE_DENSITY = 0.70
 # Placement runs in three sessions: global placement (top_place.tcl), then
 # electrical repair (top_repair.tcl), then setup repair with Vt recovery
-# (top_timing.tcl). Nets longer than 150 um get buffers, since the
-# partitions' input pins carry no transition limit.
-export MAX_WIRE_LENGTH = 150
+# (top_timing.tcl).
 export SETUP_SLACK_MARGIN = 20
 
 # routing

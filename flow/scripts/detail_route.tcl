@@ -12,9 +12,9 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-set arguments [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $out/8_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set arguments [list -output_drc $out/8_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$arguments
 
 # antennas

@@ -13,9 +13,7 @@ set_dont_touch $serdes_nets
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
-# The partition views give their input pins no transition limit, so a long
-# wire into a partition is buffered only by length.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 
 # Long-wire buffers from repair can land over a partition, more than the
 # default 100 rows from the nearest free row, so the search is widened.

@@ -58,6 +58,9 @@ check_placement -verbose
 global_connect
 save_stage 5_place
 
+# netlist with the stitched chains, for the scan shift simulation
+write_verilog $out/5_place.v
+
 # placed timing and Vt share
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
