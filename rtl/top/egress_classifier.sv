@@ -7,6 +7,7 @@ module egress_classifier (
   input  logic         decode_valid,
   input  logic [1:0]   decode_kind,
   input  logic         decode_client,
+  input  logic [2:0]   decode_client_copy,
   input  logic         decode_otn,
   input  logic [4:0]   decode_lane,
   input  logic         decode_read,
@@ -120,6 +121,9 @@ module egress_classifier (
   logic [31:0]  state_power [2];
 
   logic         client;
+  logic         client_ok;
+  logic         client_state;
+  logic         client_power;
   logic         ptp;
   logic         commit;
   logic [3:0]   member;
@@ -149,6 +153,9 @@ module egress_classifier (
   logic [1:0]   stamp_position;
 
   assign client = decode_client;
+  assign client_ok = decode_client_copy[0];
+  assign client_state = decode_client_copy[1];
+  assign client_power = decode_client_copy[2];
   assign ptp = client ? cfg_ptp_b : cfg_ptp_a;
   assign commit = decode_valid && (decode_kind == KIND_DATA) && !decode_otn;
   assign member = decode_member;
@@ -179,7 +186,7 @@ module egress_classifier (
           end
         end
       end
-      ok[f] = (f == 1 ? 4'hF : state_ok[client]) & ~fail[f];
+      ok[f] = (f == 1 ? 4'hF : state_ok[client_ok]) & ~fail[f];
     end
 
     // the frame must reach four bytes past the reserved field to hold every field before its FCS
@@ -200,7 +207,7 @@ module egress_classifier (
           end
         end
       end
-      long_enough[f] = (f == 1 ? 4'h0 : state_long[client]) | reach[f];
+      long_enough[f] = (f == 1 ? 4'h0 : state_long[client_state]) | reach[f];
     end
 
     // field capture, as a sum of one-hot terms so that the late ok bits pass only the last gates
@@ -230,9 +237,9 @@ module egress_classifier (
           hit[j] = hit[j] | (ok[f][v] && seen[v][j]);
         end
       end
-      checksum[f] = (f == 1) ? '0 : state_checksum[client];
-      correction[f] = (f == 1) ? '0 : state_correction[client];
-      reserved[f] = (f == 1) ? '0 : state_reserved[client];
+      checksum[f] = (f == 1) ? '0 : state_checksum[client_state];
+      correction[f] = (f == 1) ? '0 : state_correction[client_state];
+      reserved[f] = (f == 1) ? '0 : state_reserved[client_state];
       for (int j = 0; j < 14; j++) begin
         if (hit[j] && j < 2) begin
           checksum[f][15-8*j -: 8] = taken[j];
@@ -267,7 +274,7 @@ module egress_classifier (
   always_comb begin
     advanced = '0;
     for (int i = 0; i < 32; i++) begin
-      advanced = advanced ^ (state_power[client][i] ? BLOCK_ADVANCE[32*i +: 32] : 32'h0);
+      advanced = advanced ^ (state_power[client_power][i] ? BLOCK_ADVANCE[32*i +: 32] : 32'h0);
     end
   end
 
@@ -276,7 +283,7 @@ module egress_classifier (
       power_base = POWER_ONE;
       power_bytes = finish_position - region_end_position[0];
     end else begin
-      power_base = state_power[client];
+      power_base = state_power[client_power];
       power_bytes = finish_position;
     end
   end
@@ -314,15 +321,15 @@ module egress_classifier (
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      state_ok[client] <= started ? ok[1] : ok[0];
-      state_long[client] <= started ? long_enough[1] : long_enough[0];
-      state_checksum[client] <= started ? checksum[1] : checksum[0];
-      state_correction[client] <= started ? correction[1] : correction[0];
-      state_reserved[client] <= started ? reserved[1] : reserved[0];
+      state_ok[client_ok] <= started ? ok[1] : ok[0];
+      state_long[client_state] <= started ? long_enough[1] : long_enough[0];
+      state_checksum[client_state] <= started ? checksum[1] : checksum[0];
+      state_correction[client_state] <= started ? correction[1] : correction[0];
+      state_reserved[client_state] <= started ? reserved[1] : reserved[0];
       if (started ? region_end_seen[1] : region_end_seen[0]) begin
-        state_power[client] <= next_power_value;
+        state_power[client_power] <= next_power_value;
       end else begin
-        state_power[client] <= advanced;
+        state_power[client_power] <= advanced;
       end
     end
   end

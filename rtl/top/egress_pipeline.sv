@@ -96,6 +96,7 @@ module egress_pipeline (
   logic         decode_valid;
   logic [1:0]   decode_kind;
   logic         decode_client;
+  logic [2:0]   decode_client_copy;
   logic         decode_otn;
   logic [4:0]   decode_lane;
   logic         decode_read;
@@ -132,6 +133,7 @@ module egress_pipeline (
     .decode_valid     (decode_valid),
     .decode_kind      (decode_kind),
     .decode_client    (decode_client),
+    .decode_client_copy (decode_client_copy),
     .decode_otn       (decode_otn),
     .decode_lane      (decode_lane),
     .decode_read      (decode_read),
@@ -186,6 +188,7 @@ module egress_pipeline (
     .decode_valid          (decode_valid),
     .decode_kind           (decode_kind),
     .decode_client         (decode_client),
+    .decode_client_copy    (decode_client_copy),
     .decode_otn            (decode_otn),
     .decode_lane           (decode_lane),
     .decode_read           (decode_read),

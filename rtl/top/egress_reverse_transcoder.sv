@@ -14,6 +14,7 @@ module egress_reverse_transcoder (
   output logic         decode_valid,
   output logic [1:0]   decode_kind,
   output logic         decode_client,
+  output logic [2:0]   decode_client_copy,
   output logic         decode_otn,
   output logic [4:0]   decode_lane,
   output logic         decode_read,
@@ -358,6 +359,13 @@ module egress_reverse_transcoder (
       decode_valid <= valid;
       decode_read <= read;
     end
+  end
+
+  // The classifier's client selects fan out to about a thousand cells, so it takes three more copies
+  // of the client, each for one group of its state. keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    decode_client_copy <= {3{client}};
   end
 
   always_ff @(posedge clk) begin

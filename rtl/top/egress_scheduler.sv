@@ -75,13 +75,25 @@ module egress_scheduler (
   logic [23:0]  group_index;
   logic [1:0]   client_present;
 
+  // static configuration, registered beside its use
+  // The configuration register feeds units across the die, so the scheduler keeps its own copy.
+  // keep stops synthesis from merging it with the equal copies beside the partitions.
+  logic [1:0]   otn_held;
+  logic [14:0]  spacing_held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    otn_held <= {cfg_otn_b, cfg_otn_a};
+    spacing_held <= cfg_marker_spacing;
+  end
+
   // transmit status
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       pace_held[c] <= 1'b1;
       low_held[c] <= 1'b0;
       for (int n = 0; n < 20; n++) begin
-        if (tx_fill[100*c+5*n +: 5] > ((c == 0 ? cfg_otn_a : cfg_otn_b) ? OTN_MARK : ETHERNET_MARK)) begin
+        if (tx_fill[100*c+5*n +: 5] > (otn_held[c] ? OTN_MARK : ETHERNET_MARK)) begin
           pace_held[c] <= 1'b0;
         end
         if (tx_fill[100*c+5*n +: 5] <= LOW_MARK) begin
@@ -127,7 +139,7 @@ module egress_scheduler (
 
   // decision for the client whose slot is next
   assign client = ~slot_copy;
-  assign otn = client ? cfg_otn_b : cfg_otn_a;
+  assign otn = otn_held[client];
   assign level = (client ? b_wr_ptr : a_wr_ptr) - read_pointer[client];
   assign client_ready = client ? &usable[7:4] : &usable[3:0];
   assign marker_slot = !otn && (round[client] == 15'd0);
@@ -195,7 +207,7 @@ module egress_scheduler (
       end else if (send && !otn) begin
         if (group[client] == 3'd4) begin
           group[client] <= '0;
-          round[client] <= (round[client] + 15'd1 >= cfg_marker_spacing) ? 15'd0 : round[client] + 15'd1;
+          round[client] <= (round[client] + 15'd1 >= spacing_held) ? 15'd0 : round[client] + 15'd1;
         end else begin
           group[client] <= group[client] + 3'd1;
         end
