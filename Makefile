@@ -213,10 +213,12 @@ flow-check: $(BUILD)/lane_partition/5_place.odb
 PARTITION_CLOCK_STAGE ?= 6_cts
 .PHONY: clocks-lane_partition clocks-lane_partition-selftest
 clocks-lane_partition: $(BUILD)/lane_partition/$(PARTITION_CLOCK_STAGE).odb
+	status=0; \
 	for corner in slow fast; do \
 	  $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_partition_clocks.tcl \
-	    RUN_LOG_NAME_STEM=clocks_$$corner CHECK_CORNER=$$corner CHECK_STAGE=$(PARTITION_CLOCK_STAGE) || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=clocks_$$corner CHECK_CORNER=$$corner CHECK_STAGE=$(PARTITION_CLOCK_STAGE) || status=1; \
+	done; \
+	exit $$status
 
 # every other leaf of the trees loaded, which the check must fail
 clocks-lane_partition-selftest: $(BUILD)/lane_partition/$(PARTITION_CLOCK_STAGE).odb

@@ -17,10 +17,13 @@ set ::env(SIGNOFF_MODE) func
 read_constraints
 set_propagated_clock [all_clocks]
 
-# parasitics: extracted once routed, else estimated as the flow does
+# parasitics: extracted once routed, from the global route after it, else
+# estimated as the flow does
 if {[string match 8_* $stage] || [string match 9_* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
   estimate_parasitics -placement
