@@ -111,7 +111,8 @@ lockloss, errors, resets, ppm, apb).
      - medium
      - Insertion aims at 450 ps and the skew is split as 35 ps OCV, 20 ps partition tree, 30 ps top matching
        and 15 ps margin. The top's tree is given each partition's measured pin-to-flip-flop latency.
-     - the skew script on flat timing at SS with OCV, reporting each share, in a later run (not yet run)
+     - the skew script on flat timing at SS with OCV, reporting each share (not yet run, no tree at the top);
+       the partition's share is checked by ``make clocks-lane_partition``, which fails it at 43.7 ps
    * - S1
      - The demapper took its block alignment once, after its own reset. After a reset of the far end's mapper,
        or of the framer, the payload stream restarts at an arbitrary block position, and every block the

@@ -6,3 +6,11 @@ lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,4653,,,,,global route at 0.2
 lane_partition_grt,lane_partition,00ed43a,7_grt,,,,,490,,,,,0.2 on M2 and M3 and 0.1 on M4 and M5; overflow still around the memory
 marlin_xc_place_650x205,marlin_xc,,5_place,-632.1,,,,,,164139,23163,53.1,70 x 125 um partition stand-in on a 650 x 205 um die; no timing repair; no scan chains
 marlin_xc_place,marlin_xc,e97df92,5_place,-69.8,927.8,-6078.4,11.7,,,163944,23237,31.8,853.8 x 250 um die with the partition views; setup repair and Vt recovery (SLVT 3.8%); rx_rst_n7 to partition 7 -525.5 ps
+lane_partition_place,lane_partition,4099de5,5_place,69.5,784.2,0.0,7.5,,,,9477,63.2,memory flush in the north-east corner with no pins above it; routability-driven global placement
+lane_partition_cts,lane_partition,4099de5,6_cts,44.5,658.6,0.0,7.8,,,,10305,66,1937 hold buffers; hold at FF after repair
+lane_partition_grt,lane_partition,4099de5,7_grt,48.1,649.7,0.0,1.7,0,,,10333,66,0.15 on M2 and M3 and no region adjustment over the memory; 375 hold buffers with global-route parasitics
+lane_partition_route,lane_partition,4099de5,8_route,,,,,,6660,,,,stopped in the fourth pass; 32428 9774 8250 violations after passes one to three
+marlin_xc_place,marlin_xc,4099de5,5_place,-160.1,,,,,,,,,slot copy and a 150 um wire limit; stopped in the second setup repair at partition 0 cfg_marker_spacing
+marlin_xc_place,marlin_xc,309852f,5_place,-255.6,,,,,,,,,configuration copies and a 150 um wire limit; stopped in the second setup repair at the classifier
+marlin_xc_place,marlin_xc,feabc6c,5_place,-227.1,928.0,-12781.3,11.5,,,179822,,,320 ps transition limit for the whole top; every bound across the partition edge met
+marlin_xc_place,marlin_xc,9d3671f,5_place,23.0,928.0,0.0,11.7,,,179412,,,scheduler configuration copy and three client copies for the classifier; SLVT 2.4%; every bound across the partition edge met
