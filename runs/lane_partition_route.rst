@@ -211,5 +211,15 @@ Global-route trials on the clock-tree database with higher adjustments moved wir
      - 227,841
      - 111
 
-The next detailed route is to start from 0.5 and 0.3, which takes a quarter of the signal wire off M2, on a
-machine otherwise idle. The partition has no routed database, GDS or sign-off run yet.
+A trial with 0.5 and 0.3, from the same clock-tree database with the committed global route and detailed
+route scripts (the adjustment given on the command line, six threads), also routed globally with no overflow
+and ended its first detailed pass with 21% fewer violations, 12,713 of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 25684.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   1855     80    893     37    732     34    219
+    eolKeepOut           0   5283      0   1346      0   1485      0    203
+    Recheck              4   4259      0   2639      0    639      0     67
+
+The next detailed route is to start from 0.5 and 0.3 on a machine otherwise idle. The partition has no routed
+database, GDS or sign-off run yet.

@@ -69,7 +69,7 @@ the baseline still fails, and their unit testbenches stand in.
 The sign-off tool is the installed `signoff` command, which the project needs and does not contain. The flow
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
-`make ci` takes about 35 minutes on this machine's kind. The partition's stages run at four threads, the
+`make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at six and detailed routing at eight; a run repeats exactly only at the same count.
 
 | Command | What it does |
