@@ -43,6 +43,7 @@ Figures that rest on the memory views are estimates.
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | time bus copies reach the partitions with +155.3 ps or more against their 600 ps share at placement; skew not measured | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; early sign-off passes both levels | `make ci` | constrained, not signed off |
 | SLVT at most 25% of cells | partition 2.0%, top 2.6%, chip 2.4% | `scripts/check_vt_share.tcl` on the globally routed partition and the placed top | met before routing |
+| line and branch coverage 90% (partition, by the top-level bench) | 97.7% lines, 96.4% branches | unplanned whole `signoff` run of the partition on 9b0f51a | met for the partition; top not measured |
 | partition utilization 56% | 56.0% synthesized, 63.2% placed, 66% after the tree and hold repair | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | not analysed | | open |
