@@ -102,6 +102,7 @@ module ingress_pipeline (
     .valid     (take),
     .client    (take_client),
     .otn       (take_otn),
+    .client_clear (client_clear),
     .scrambled (take_data),
     .plain     (take_plain)
   );

@@ -26,7 +26,9 @@ module client_source #(
   frame_item current;
   int gap_left;
   int position;
-  logic [57:0] scrambler;
+  // Start from a fixed non-zero state, as a running link would have, so that the stream and the stale
+  // history that the first block after an alignment meets do not depend on the simulator's fill.
+  logic [57:0] scrambler = CLIENT == 0 ? 58'h2d5_19c3_7a0e_64b1 : 58'h1b7_e820_5c93_f04d;
   longint rows;
   logic [7:0] parity [LANES];
   int frame_number;

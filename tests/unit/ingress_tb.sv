@@ -28,6 +28,8 @@ module ingress_tb;
   logic [256:0] b_wr_block;
   logic         a_stamped;
   logic         b_stamped;
+  logic         a_aligned;
+  logic         b_aligned;
 
   ingress_pipeline u_ingress (
     .clk           (clk),
@@ -45,13 +47,13 @@ module ingress_tb;
     .a_group_frame (1'b0),
     .a_group_stamp (a_group_stamp),
     .a_group_take  (a_group_take),
-    .a_aligned     (1'b1),
+    .a_aligned     (a_aligned),
     .b_group_valid (b_group_valid),
     .b_group_data  (b_group_data),
     .b_group_frame (1'b0),
     .b_group_stamp (b_group_stamp),
     .b_group_take  (b_group_take),
-    .b_aligned     (1'b1),
+    .b_aligned     (b_aligned),
     .a_wr_valid    (a_wr_valid),
     .a_wr_block    (a_wr_block),
     .b_wr_valid    (b_wr_valid),
@@ -71,6 +73,8 @@ module ingress_tb;
   int           expect_next [2];
   int           stamp_expect [2];
   int           stamp_seen [2];
+  int           loss_from [2];
+  int           loss_to [2];
   longint       tod_start;
   int           errors = 0;
   int           cycle = 0;
@@ -121,6 +125,9 @@ module ingress_tb;
         expect_count[c]++;
       end else if (tag == "S") begin
         stamp_expect[c] = int'(number);
+      end else if (tag == "A") begin
+        loss_from[c] = int'(number);
+        loss_to[c] = int'(data);
       end
     end
     $fclose(file);
@@ -149,6 +156,8 @@ module ingress_tb;
       expect_next[c] = 0;
       stamp_expect[c] = -1;
       stamp_seen[c] = 0;
+      loss_from[c] = -1;
+      loss_to[c] = -1;
     end
     tod_fraction = '0;
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -168,6 +177,8 @@ module ingress_tb;
     b_group_data = '0;
     a_group_stamp = '0;
     b_group_stamp = '0;
+    a_aligned = 1'b1;
+    b_aligned = 1'b1;
     idle = 0;
     converted = 1'b0;
 
@@ -183,6 +194,10 @@ module ingress_tb;
         reset = 1'b0;
         slot = 1'b0;
       end
+
+      // alignment loss windows
+      a_aligned = !(cycle >= loss_from[0] && cycle < loss_to[0]);
+      b_aligned = !(cycle >= loss_from[1] && cycle < loss_to[1]);
 
       // offer each client's next group once its time has come
       if (group_next[0] < group_count[0] && group_offer[0][group_next[0]] <= cycle && !reset) begin

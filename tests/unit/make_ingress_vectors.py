@@ -20,6 +20,15 @@ QUARTERS_PER_BLOCK = 2.56
 PIPE_DELAY_CYCLES = 24
 FLUSH_GROUPS = 6
 
+# a loss starts once the groups before it have left, and alignment returns before the next group is offered
+LOSS_DELAY_CYCLES = 30
+REALIGN_LEAD_CYCLES = 4
+LOST_GROUPS = 24
+
+# source scrambler states at the first block, non-zero as on a running link, so that the history that the
+# descrambler holds after reset is wrong for each client's first block
+SCRAMBLER_START = {"a": 0x2D519C37A0E64B1, "b": 0x1B7E8205C93F04D}
+
 
 def read_frames(name):
     frames = []
@@ -52,35 +61,74 @@ class Client:
     def add(self, gap, frame):
         self.entries.append((gap, frame))
 
+    def realign(self, lost_groups):
+        self.entries.append((None, lost_groups))
+
+    def offer(self, group):
+        last = self.first_quarter + int((4 * group + 3) * QUARTERS_PER_BLOCK)
+        return last // 4 + PIPE_DELAY_CYCLES
+
 
 def build(clients, tod_start, tod_fraction):
-    """Return (groups, expected, frames) for both clients."""
+    """Return (groups, expected, frames, windows) for both clients."""
     groups = []
     expected = []
     frames = []
+    windows = []
     for client in clients:
-        # one idle group ahead, so the descrambler history is settled before the first frame
-        blocks = [model.idle_block()] * 4
-        out_blocks = [model.idle_block()] * 4
-        for gap, frame in client.entries:
+        blocks = []
+        out_blocks = []
+        lost = set()
+
+        # each alignment opens with an idle group, whose first block leaves as an error block
+        def align():
+            blocks.extend([model.idle_block()] * 4)
+            out_blocks.extend([model.error_block()] + [model.idle_block()] * 3)
+
+        # the newest group stays in the hold stage and is cleared at a loss, so the last flush group never leaves
+        def flush():
+            tail = (-len(blocks)) % 4 + 4 * FLUSH_GROUPS
+            blocks.extend([model.idle_block()] * tail)
+            out_blocks.extend([model.idle_block()] * tail)
+            for g in range(len(out_blocks) // 4 - 1):
+                expected.append((client.name, model.transcode(out_blocks[4 * g:4 * g + 4])))
+            out_blocks.clear()
+
+        align()
+        for gap, entry in client.entries:
+            if gap is None:
+                flush()
+                last = len(blocks) // 4 - 1
+                for g in range(entry):
+                    lost.add(last + 1 + g)
+                blocks.extend([model.idle_block()] * (4 * entry))
+                loss = (client.name, client.offer(last) + LOSS_DELAY_CYCLES,
+                        client.offer(last + entry + 1) - REALIGN_LEAD_CYCLES)
+                assert loss[1] < loss[2], "too few lost groups for a loss window"
+                windows.append(loss)
+                align()
+                continue
+            frame = entry
             start = len(blocks) + gap
             stamp_block = start + 1
             arrival = client.first_quarter + int(stamp_block * QUARTERS_PER_BLOCK)
             reserved = reserved_of(arrival, tod_start, tod_fraction)
             stamped = model.ingress_stamp(frame, reserved)
             offsets = model.classify(frame)
-            blocks += model.encode_stream([(gap, frame)])
-            out_blocks += model.encode_stream([(gap, stamped)])
+            blocks.extend(model.encode_stream([(gap, frame)]))
+            out_blocks.extend(model.encode_stream([(gap, stamped)]))
             frames.append({
                 "client": client.name, "input": frame.hex(), "expected": stamped.hex(),
                 "kind": int(offsets is not None), "reserved": reserved, "arrival": arrival,
                 "offsets": offsets,
             })
-        tail = (-len(blocks)) % 4 + 4 * FLUSH_GROUPS
-        blocks += [model.idle_block()] * tail
-        out_blocks += [model.idle_block()] * tail
-        scrambled = model.scramble_blocks(blocks)
+        flush()
+
+        # lost groups go through the source scrambler but are never offered, as before a marker row
+        scrambled = model.scramble_blocks(blocks, SCRAMBLER_START[client.name])
         for g in range(len(blocks) // 4):
+            if g in lost:
+                continue
             data = 0
             stamps = 0
             for i in range(4):
@@ -88,19 +136,16 @@ def build(clients, tod_start, tod_fraction):
                 data |= scrambled[k] << (66 * i)
                 quarter = client.first_quarter + int(k * QUARTERS_PER_BLOCK)
                 stamps |= (quarter % (1 << 18)) << (18 * i)
-            last = client.first_quarter + int((4 * g + 3) * QUARTERS_PER_BLOCK)
-            offer = last // 4 + PIPE_DELAY_CYCLES
-            groups.append((offer, client.name, data, stamps))
-        # the newest group stays in the hold stage, so the last flush group never leaves
-        for g in range(len(out_blocks) // 4 - 1):
-            expected.append((client.name, model.transcode(out_blocks[4 * g:4 * g + 4])))
+            groups.append((client.offer(g), client.name, data, stamps))
     groups.sort(key=lambda entry: (entry[0], entry[1]))
-    return groups, expected, frames
+    return groups, expected, frames, windows
 
 
-def write(path, groups, expected, frames, tod_start, tod_fraction):
+def write(path, groups, expected, frames, windows, tod_start, tod_fraction):
     with open(path, "w") as out:
         out.write(f"T x {tod_start} {tod_fraction:08x} 0\n")
+        for client, first, last in windows:
+            out.write(f"A {client} {first} {last:x} 0\n")
         for client in ("a", "b"):
             stamped = sum(frame["kind"] for frame in frames if frame["client"] == client)
             out.write(f"S {client} {stamped} 0 0\n")
@@ -178,7 +223,23 @@ def second_set(shift):
     return [a, b], tod_start, fraction
 
 
-SETS = {"cases": cases_set, "checksum": checksum_set}
+def realign_set():
+    """An alignment loss of each client between frames, while the other client sends frames."""
+    a = Client("a", 4 * 300)
+    b = Client("b", 4 * 300 + 1)
+    a.add(1, make_cases.udp(make_cases.sync(97)))
+    a.realign(LOST_GROUPS)
+    for gap in (2, 1, 4, 3, 1):
+        a.add(gap, make_cases.udp(make_cases.sync(98), vlan=0x0321))
+    for gap in (1, 3, 2, 2, 1, 3, 4, 1, 2, 3, 1, 2):
+        b.add(gap, make_cases.layer2(make_cases.delay_req(99)))
+    b.realign(LOST_GROUPS + 7)
+    for gap in (2, 4):
+        b.add(gap, make_cases.udp(make_cases.delay_req(100)))
+    return [a, b], 250_000_000, 0
+
+
+SETS = {"cases": cases_set, "checksum": checksum_set, "realign": realign_set}
 for _shift in range(8):
     SETS[f"second{_shift}"] = (lambda shift: lambda: second_set(shift))(_shift)
 
@@ -190,8 +251,9 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     for name, make in SETS.items():
         clients, tod_start, fraction = make()
-        groups, expected, frames = build(clients, tod_start, fraction)
-        write(os.path.join(arguments.out, name + ".vec"), groups, expected, frames, tod_start, fraction)
+        groups, expected, frames, windows = build(clients, tod_start, fraction)
+        write(os.path.join(arguments.out, name + ".vec"), groups, expected, frames, windows, tod_start,
+              fraction)
         with open(os.path.join(arguments.out, name + ".json"), "w") as out:
             json.dump({"tod_start": tod_start, "fraction": fraction, "frames": frames}, out)
 

@@ -1,18 +1,19 @@
 #!/bin/sh
-# usage: tests/unit/run_ingress.sh
+# usage: tests/unit/run_ingress.sh [WORK [RTL]]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work="$root/build/units/ingress"
-rtl="$root/rtl/top"
+work=${1:-$root/build/units/ingress}
+rtl_root=${2:-$root/rtl}
+rtl="$rtl_root/top"
 
 mkdir -p "$work"
 python3 "$here/make_ingress_vectors.py" --out "$work" || { echo "BENCH FAIL: vectors"; exit 1; }
 
 verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 4 --top-module ingress_tb -Mdir "$work/obj" \
-  "$root/rtl/common/marlin_pkg.sv" \
+  "$rtl_root/common/marlin_pkg.sv" \
   "$root/models/tpram_128x64.sv" \
-  "$root/rtl/common/two_port_ram.sv" \
+  "$rtl_root/common/two_port_ram.sv" \
   "$rtl/timestamp_fifo.sv" \
   "$rtl/ingress_descrambler.sv" \
   "$rtl/ingress_block_decode.sv" \
@@ -26,7 +27,7 @@ verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 4 --top-module ingress_tb -
   "$here/ingress_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; echo "BENCH FAIL: build"; exit 1; }
 
 status=0
-for set in cases checksum second0 second1 second2 second3 second4 second5 second6 second7; do
+for set in cases checksum realign second0 second1 second2 second3 second4 second5 second6 second7; do
   echo "run $set"
   timeout 300 "$work/obj/Vingress_tb" +vectors="$work/$set.vec" > "$work/$set.log" 2>&1
   grep -v '^OUT ' "$work/$set.log"
