@@ -84,6 +84,67 @@ package bench_pkg;
   // lanes at serdes_tx.
   int otn_first_frame[CLIENTS] = '{-1, -1};
 
+  // OTN transmit pacing, seen as the wait of each chunk between the partition port and serdes_tx once the
+  // demap side stops. The reads after the last write are told apart by the falls of the demap level, and the
+  // last of them took the last block that the framer gave.
+  localparam int PACE_RING = 256;
+  localparam int PACE_BLOCKS = 20;
+  bit pace_measure;
+  longint pace_reads[CLIENTS];
+  real pace_port_time[CLIENTS][PACE_RING];
+  real pace_last_write[CLIENTS];
+  int pace_last_frame[CLIENTS];
+  int pace_last_block[CLIENTS];
+  int pace_record_client[$];
+  int pace_record_frame[$];
+  int pace_record_chunk[$];
+  real pace_record_time[$];
+  real pace_record_word[$];
+
+  function automatic void pace_read(int client, real port_time);
+    pace_port_time[client][int'(pace_reads[client] % PACE_RING)] = port_time;
+    pace_reads[client]++;
+  endfunction
+
+  function automatic void pace_chunk(int client, int frame, int chunk, real first_bit, real word_time);
+    if (!pace_measure)
+      return;
+    pace_record_client.push_back(client);
+    pace_record_frame.push_back(frame);
+    pace_record_chunk.push_back(chunk);
+    pace_record_time.push_back(first_bit);
+    pace_record_word.push_back(word_time);
+  endfunction
+
+  // the most words of its own lane that a chunk of the last blocks waited behind
+  function automatic int pace_words(int client, output int chunks, output real mean);
+    longint back;
+    longint read;
+    int words;
+    int most;
+    most = -1;
+    chunks = 0;
+    mean = 0.0;
+    for (int i = 0; i < pace_record_client.size(); i++) begin
+      if (pace_record_client[i] != client)
+        continue;
+      back = longint'((pace_last_frame[client] - pace_record_frame[i] + 65536) % 65536) * 510 + pace_last_block[client] - pace_record_chunk[i] / 2;
+      if (back < 0 || back >= PACE_BLOCKS)
+        continue;
+      read = pace_reads[client] - 1 - back;
+      if (read < 0 || pace_port_time[client][int'(read % PACE_RING)] < pace_last_write[client] + 9.0 * core_period_ns)
+        continue;
+      words = int'($floor((pace_record_time[i] - pace_port_time[client][int'(read % PACE_RING)]) / pace_record_word[i]));
+      mean += (pace_record_time[i] - pace_port_time[client][int'(read % PACE_RING)]) / pace_record_word[i];
+      chunks++;
+      if (words > most)
+        most = words;
+    end
+    if (chunks > 0)
+      mean /= real'(chunks);
+    return most;
+  endfunction
+
   // one flat list of windows, because arrays of queues lose entries in the Verilator release in use
   int window_client[$];
   real window_low[$];

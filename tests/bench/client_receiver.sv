@@ -27,6 +27,7 @@ module client_receiver #(
   logic [7:0] parity [STREAMS];
   int next_frame [STREAMS];
   int next_chunk [STREAMS];
+  real chunk_time [STREAMS];
 
   // per logical lane, Ethernet
   // lane FIFOs are plain circular buffers, because arrays of queues lose entries in the Verilator release in use
@@ -210,7 +211,7 @@ module client_receiver #(
   endfunction
 
   // every OTN chunk names its frame and number, so each is checked where it stands
-  function automatic void otn_bit(int s, bit value);
+  function automatic void otn_bit(int s, bit value, real t);
     int frame;
     int chunk;
     if (!locked[s]) begin
@@ -227,6 +228,8 @@ module client_receiver #(
       end
       return;
     end
+    if (count[s] == 0)
+      chunk_time[s] = t;
     gather[s][count[s]] = value;
     count[s]++;
     if (count[s] < 128)
@@ -237,6 +240,7 @@ module client_receiver #(
       return;
     end
     otn_chunks_checked[CLIENT][SIDE_TX]++;
+    pace_chunk(CLIENT, next_frame[s], next_chunk[s], chunk_time[s], 5.0 * period);
     next_on_lane(s);
   endfunction
 
@@ -259,7 +263,7 @@ module client_receiver #(
         for (int i = 0; i < 64; i++) begin
           s = 5 * j + slot;
           if (otn)
-            otn_bit(s, word[i]);
+            otn_bit(s, word[i], $realtime - period + real'(i) * period / 64.0);
           else
             ethernet_bit(s, word[i], $realtime - period + real'(i) * period / 64.0);
           slot = slot == 4 ? 0 : slot + 1;

@@ -58,6 +58,7 @@ module framer_model #(
   int demap_restarts;
   int demap_hold_level = -1;
   longint demap_blocks;
+  bit demap_stopped;
 
   // hold_rows stops the row starts until force_row gives one at the edge that ends a core reset
   bit hold_rows;
@@ -119,6 +120,15 @@ module framer_model #(
     if (otn_next == 1020) begin
       otn_next = 0;
       otn_frame = (otn_frame + 1) % 65536;
+    end
+  endfunction
+
+  function automatic void pace_last(logic [256:0] block);
+    int frame;
+    int chunk;
+    if (otn_identify(block[256:129], frame, chunk)) begin
+      pace_last_frame[CLIENT] = frame;
+      pace_last_block[CLIENT] = chunk / 2;
     end
   endfunction
 
@@ -253,6 +263,8 @@ module framer_model #(
         count = 0;
       if (demap_hold_level >= 0 && demap_level > 7'(demap_hold_level))
         count = 0;
+      if (demap_stopped)
+        count = 0;
       if (count > 257 - demap_previous)
         count = 257 - demap_previous;
       available = 257 * loop.size() - loop_position;
@@ -275,6 +287,8 @@ module framer_model #(
       word[i] = loop[0][loop_position];
       loop_position++;
       if (loop_position == 257) begin
+        if (otn)
+          pace_last(loop[0]);
         loop.delete(0);
         loop_position = 0;
         demap_blocks++;

@@ -775,6 +775,33 @@ module marlin_xc_tb;
     expect_no_faults();
     expect_chunks(0, 3000);
     expect_chunks(1, 3000);
+    check_pace();
+  endtask
+
+  // The egress sends an OTN block only while no lane of the client holds more than ten words. The block
+  // reaches the FIFOs 12 cycles later, after each lane has passed at least one word on, and no other block in
+  // flight shares its lanes. So at most nine words wait ahead of it in the FIFO and one in the gearbox.
+  task automatic check_pace();
+    int chunks;
+    int words;
+    real mean;
+    open_window(0, $realtime, 1.0e12, 2);
+    open_window(1, $realtime, 1.0e12, 2);
+    pace_measure = 1;
+    framer_a.demap_stopped = 1;
+    framer_b.demap_stopped = 1;
+    #(400.0);
+    pace_measure = 0;
+    for (int client = 0; client < 2; client++) begin
+      words = pace_words(client, chunks, mean);
+      $display("client %s: %0d chunks of the last blocks before a demap stop waited behind %0.2f words on average, %0d at most",
+               client == 0 ? "a" : "b", chunks, mean, words);
+      if (chunks < 10)
+        fail($sformatf("client %s: only %0d chunks timed after the demap stop", client == 0 ? "a" : "b", chunks));
+      if (words > 10)
+        fail($sformatf("client %s: an OTN chunk waited behind %0d words of its lane between the partition port and serdes_tx, at most 10 with the pace mark",
+                       client == 0 ? "a" : "b", words));
+    end
   endtask
 
   // clear-on-read counters polled under traffic, so reads meet counter events
@@ -1558,6 +1585,21 @@ module marlin_xc_tb;
         if (level_ring[client][int'(level_cycle % 512)] > level_high[client])
           level_high[client] = level_ring[client][int'(level_cycle % 512)];
       end
+  end
+
+  // Reads of the egress buffer show as falls of the demap level and writes as rises, since the two take
+  // alternate cycles. The level trails the fill by one cycle, and a block read in cycle n reaches the
+  // partition port in cycle n + 11.
+  logic [6:0] level_seen [2];
+
+  always @(posedge core_clk) begin
+    for (int client = 0; client < 2; client++) begin
+      if ((client == 0 ? demap_a_level : demap_b_level) < level_seen[client])
+        pace_read(client, $realtime + 9.0 * core_period);
+      if ((client == 0 ? demap_a_level : demap_b_level) > level_seen[client])
+        pace_last_write[client] = $realtime;
+      level_seen[client] = client == 0 ? demap_a_level : demap_b_level;
+    end
   end
 
   // a square wobble on top moves the transmit FIFO fill
