@@ -135,7 +135,7 @@ $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
 $$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl)
 
-$$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
+$$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.spef $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
 	rm -f $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_1_merged.gds $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
 	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)'
@@ -158,7 +158,8 @@ PARTITION_PLACEHOLDER = $(BUILD)/marlin_xc/placeholder
 PLACEHOLDER_VIEWS = $(PARTITION_PLACEHOLDER)/lane_partition.lef $(PARTITION_PLACEHOLDER)/lane_partition_slow.lib
 TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc.sv \
   views/tpram_128x64.lef views/tpram_128x64.lib $(PLACEHOLDER_VIEWS)
-marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER)
+# The stand-in abstract has a slow view only, so synthesis reads one corner.
+marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER) CORNERS=
 # the top's stages run at six threads, the partition's at OPENROAD_THREADS
 marlin_xc_THREADS = 6
 marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
@@ -175,11 +176,14 @@ $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 $(eval $(call level_flow,lane_partition,$(PARTITION_SOURCES)))
 $(eval $(call level_flow,marlin_xc,$(TOP_SOURCES)))
 
-# partition views for the top, from its latest database
-# Until the partition is routed they come from placement, with ideal clocks.
-PARTITION_VIEW_SOURCE ?= 5_place
+# partition views for the top's layout, from the globally routed partition
+# The top is placed, clocked and routed against the clock latency that the
+# partition has after global route, and signed off against the views of the
+# final partition (views_final), so that a new final partition does not
+# restart the top's layout.
+PARTITION_VIEW_SOURCE ?= 7_grt
 
-.PHONY: views-lane_partition
+.PHONY: views-lane_partition views-final-lane_partition
 views-lane_partition: $(PARTITION_VIEWS)
 
 $(BUILD)/lane_partition/views.sha256: $(BUILD)/lane_partition/$(PARTITION_VIEW_SOURCE).odb FORCE
@@ -188,7 +192,22 @@ $(BUILD)/lane_partition/views.sha256: $(BUILD)/lane_partition/$(PARTITION_VIEW_S
 $(PARTITION_VIEWS) &: $(BUILD)/lane_partition/views.sha256
 	for corner in slow typical fast; do \
 	  $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_DIR=views || exit 1; \
+	done
+
+# views of the final partition, each corner in a session of its own
+PARTITION_FINAL_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/lane_partition/views_final/lane_partition_$(corner).lib) \
+  $(BUILD)/lane_partition/views_final/lane_partition.lef
+
+views-final-lane_partition: $(PARTITION_FINAL_VIEWS)
+
+$(BUILD)/lane_partition/views_final.sha256: $(BUILD)/lane_partition/9_final.odb FORCE
+	$(call hash_inputs,$< $(BUILD)/lane_partition/9_final.spef $(lane_partition_SCRIPTS) flow/scripts/abstract.tcl)
+
+$(PARTITION_FINAL_VIEWS) &: $(BUILD)/lane_partition/views_final.sha256
+	for corner in slow typical fast; do \
+	  $(lane_partition_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=9_final VIEW_DIR=views_final || exit 1; \
 	done
 
 # picture of a placed level

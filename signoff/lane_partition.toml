@@ -99,3 +99,11 @@ reason = "static configuration from core_clk, changed only while the lane is in 
 scheme = "static"
 from = ["test_mode"]
 reason = "held by case analysis in each mode and set by the tester before a test starts"
+
+# Yosys writes a store into a variable part-select (x[64*i +: 64] <= ...) as a
+# shifted select with a negative start, and Verilator reads that start as 0, so
+# the mutant baseline of this module fails on the RTL as Yosys reads it. It is
+# simulated as written, and its unit bench covers it.
+[[mutants.keep]]
+module = "rx_lane_demux"
+reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"

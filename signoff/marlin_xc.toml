@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/marlin_xc/orfs/results/asap7/marlin_xc/base/1_2_yosys.v"
-odb = "build/flow/marlin_xc/6_final.odb"
-gds = "build/flow/marlin_xc/6_final.gds"
+odb = "build/flow/marlin_xc/9_final.odb"
+gds = "build/flow/marlin_xc/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +24,9 @@ output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "lane_partition"
-lef = "build/flow/lane_partition/views/lane_partition.lef"
+lef = "build/flow/lane_partition/views_final/lane_partition.lef"
 gds = "build/flow/lane_partition/9_final.gds"
-lib = { slow = "build/flow/lane_partition/views/lane_partition_slow.lib", typical = "build/flow/lane_partition/views/lane_partition_typical.lib", fast = "build/flow/lane_partition/views/lane_partition_fast.lib" }
+lib = { slow = "build/flow/lane_partition/views_final/lane_partition_slow.lib", typical = "build/flow/lane_partition/views_final/lane_partition_typical.lib", fast = "build/flow/lane_partition/views_final/lane_partition_fast.lib" }
 report = "build/signoff/lane_partition/report.json"
 
 [[macro]]

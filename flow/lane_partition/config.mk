@@ -89,11 +89,9 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
 
 # global route
-# M2 and M3 carry most of the signal wiring (about half and two thirds of
-# their tracks) and M4 and M5 a tenth to a fifth. At 0.2 on M2 and M3 the
-# router overflowed, at 0.15 it routed without overflow in one pass, and M4
-# and M5 keep every track.
-export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0 M5 0
-export GRT_MACRO_MARGIN = 20
-export GRT_MACRO_ADJUSTMENT = 0
-
+# M2 and M3 carry most of the signal wiring and M4 and M5 a tenth to a fifth.
+# At 0.15 on M2 and M3 the global route had no overflow, but the detailed
+# router left thousands of M2 violations after three passes. At 0.5 and 0.3
+# a quarter of the M2 wire moves up to M4 and M5, still without overflow,
+# and the first detailed pass ends with a fifth fewer violations.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0

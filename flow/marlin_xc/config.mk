@@ -79,6 +79,33 @@ export PLACE_DENSITY = 0.70
 # (top_timing.tcl).
 export SETUP_SLACK_MARGIN = 20
 
+# corners
+# The stages from the clock tree on time the slow and fast corners in one
+# session. The memories have one view each, read into both.
+MEMORY_LIBS = $(PROJECT_ROOT)/views/tpram_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/lane_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/lane_partition_fast.lib
+
+# clock tree
+# The partitions' core_clk pins form the macro tree, balanced against the
+# latency in their views, and the memories' clock pins hang on the register
+# tree. SLVT buffers and clusters of up to 50 flops within 100 um keep the
+# register tree of about 22,000 flops near 450 ps from the pin.
+export CTS_SCRIPT = top_cts.tcl
+export CTS_CLOCK_LAYER = M5
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 50
+export CTS_CLUSTER_DIAMETER = 100
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+
+# global route
+# As in the partition, M2 and M3 give up part of their tracks to the
+# cells' pin access.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0 M6 0 M7 0

@@ -8,3 +8,9 @@ read_db $out/8_route.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $out/9_final.v
 save_stage 9_final
+
+# parasitics for the views and flat timing
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/9_final.spef

@@ -10,9 +10,8 @@ unset_dont_use [get_lib_cells */SDFH*]
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source [file dirname [info script]]/scan_stitch.tcl
 place_ports
-# At 65% after the clock tree, with M2 to M5 for signals, global routing
-# overflowed on a placement driven by timing alone, so the placer also
-# spreads cells where it expects congestion.
+# The partition routes on M2 to M5 only at about 65% after the clock tree,
+# so the placer also spreads cells where it expects congestion.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 save_stage 5_1_global_place
 

@@ -10,6 +10,16 @@ if {[llength $serdes_nets] != 1024} {
 }
 set_dont_touch $serdes_nets
 
+# constant inputs
+# Synthesis shares one tie cell between the constant lane_base pins of
+# several partitions, which strings a long wire along the band. Each pin gets
+# a tie cell of its own beside it.
+foreach tie {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($tie) cell_name port_name
+  set library [get_name [get_property [lindex [get_lib_cells $cell_name] 0] library]]
+  repair_tie_fanout -separation 1 -max_fanout 1 $library/$cell_name/$port_name
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports

@@ -51,6 +51,11 @@ recover_vt [expr {$margin + 60}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -skip_last_gasp
 
+# Setup repair leaves some pins just over the transition limit, so the
+# electrical repair runs once more, and setup repair after it.
+repair_design
+repair_timing -setup -setup_margin $margin -skip_last_gasp
+
 # The buffers from repair have no supply connection until global_connect.
 detailed_placement -max_displacement {2000 700}
 optimize_mirroring

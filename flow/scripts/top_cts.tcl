@@ -1,0 +1,451 @@
+source [file dirname [info script]]/session.tcl
+
+# slow and fast corners
+define_corners {*}$::env(CORNERS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out/5_place.odb
+read_constraints
+unset_dont_use [get_lib_cells */SDFH*]
+set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
+
+# The flow's own mode leaves test_mode free, so the test clock muxes get a
+# gating check against scan_clk that no sign-off mode has.
+sta::set_gated_clk_checks_enabled 0
+
+proc partition_inst {inst} {
+  return [expr {[[$inst getMaster] getName] eq "lane_partition"}]
+}
+
+# memory clock pins off the tree
+# The tree builder puts memories and partitions on one macro tree, which
+# clocks the memories apart from the flip-flops beside them. The memories'
+# clock pins are taken off until the register tree is built. The partitions
+# stay on the macro tree, which is balanced against their clock latency.
+set memory_clock_pins {}
+foreach inst [macro_insts] {
+  if {[partition_inst $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set lib_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    if {$lib_pin ne {} && [get_property $lib_pin is_clock]} {
+      lappend memory_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
+
+# partition core_clk pins off the tree
+# The tree builder's macro tree spread the eight partition pins over 186 ps,
+# so the partitions get a symmetric tree of their own after the register
+# tree is built, delayed to match it.
+set partition_clock_pins {}
+foreach inst [macro_insts] {
+  if {[partition_inst $inst]} {
+    set iterm [$inst findITerm core_clk]
+    lappend partition_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# core_clk root at the die centre
+# The gate that drives the core clock after the test mux is the root of the
+# tree, so it is moved to the middle of the die's width, in the band.
+set core_root [get_cells u_core_clock_mux/*]
+set root_driver {}
+foreach cell $core_root {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {$net ne {} && [get_full_name $net] eq "clk"} {
+      set root_driver [[block] findInst [get_full_name $cell]]
+    }
+  }
+}
+if {$root_driver eq {}} {
+  error "top_cts: no driver of the core clock net clk in u_core_clock_mux"
+}
+set die [[block] getDieArea]
+set band_bottom 0
+foreach inst [macro_insts] {
+  if {[partition_inst $inst]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {($band_bottom + [[[block] getCoreArea] yMax]) / 2}]
+$root_driver setLocation $centre_x $centre_y
+$root_driver setPlacementStatus PLACED
+puts "[$root_driver getName] moved to ([microns $centre_x], [microns $centre_y])"
+
+# Clock wires are estimated on the layer that they will be routed on, since
+# the platform's clock estimate is at 51 ohm/um.
+set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+estimate_parasitics -placement
+
+# clock trees
+set inst_count [llength [[block] getInsts]]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+set tree_buffers [expr {[llength [[block] getInsts]] - $inst_count}]
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+proc reaches {net name} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $name} {
+      return 1
+    }
+    set inst [driver $net]
+    if {$inst eq {}} {
+      return 0
+    }
+    set net [input_net $inst]
+    if {$net eq {}} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# memory clock pins on the register tree
+# Each memory clock pin gets a leaf buffer of its own, driven from the net
+# above the leaf buffer of the nearest flip-flop on the same root.
+set register_clock_pins [all_registers -edge_triggered -clock_pins]
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root_name
+  lassign [centre $iterm] x y
+  set best {}
+  set best_distance {}
+  foreach pin $register_clock_pins {
+    set register_iterm [[block] findITerm [get_full_name $pin]]
+    if {$register_iterm eq "NULL" || [$register_iterm getNet] eq "NULL" || [[[$register_iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [centre $register_iterm] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best_distance ne {} && $distance >= $best_distance} {
+      continue
+    }
+    if {![reaches [$register_iterm getNet] $root_name]} {
+      continue
+    }
+    set best $register_iterm
+    set best_distance $distance
+  }
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$best eq {}} {
+    error "top_cts: no register on $root_name for $pin_name"
+  }
+  set leaf_buffer [driver [$best getNet]]
+  set parent_net [input_net $leaf_buffer]
+  set index [llength [[block] getInsts]]
+  set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set leaf_net [odb::dbNet_create [block] clknet_memory_$index]
+  $leaf_net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $parent_net
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $leaf_net
+    }
+  }
+  $iterm connect $leaf_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "$pin_name on [$parent_net getName], beside the leaf of [[$best getInst] getName]"
+}
+
+# partition tree
+# The pins stand in a row at the partitions' north edges, at equal pitch, so
+# a binary tree with its branch points halfway between them has equal wire
+# to every pin: one buffer at the root, a repeater and a buffer over each
+# half of the row, one over each pair, and each of those drives two pins.
+proc add_buffer {name master x y input_net} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_x {iterm} {
+  return [microns [lindex [centre $iterm] 0]]
+}
+
+set partition_clock_pins [lsort -command {apply {{a b} {
+  expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
+}}} $partition_clock_pins]
+set core_net [[$root_driver findITerm Y] getNet]
+set tree_y [expr {[microns $band_bottom] + 8.0}]
+set trunk_x [microns $centre_x]
+set trunk_y [expr {[microns $centre_y] - 8.0}]
+set trunk_net [add_buffer clkbuf_partition_root $::env(CTS_ROOT_BUF) $trunk_x $trunk_y $core_net]
+foreach half {0 1} {
+  set half_pins [lrange $partition_clock_pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_x [expr {([pin_x [lindex $half_pins 0]] + [pin_x [lindex $half_pins 3]]) / 2.0}]
+  set repeater_x [expr {($trunk_x + $half_x) / 2.0}]
+  set repeater_net [add_buffer clkbuf_partition_repeater_$half $::env(CTS_ROOT_BUF) $repeater_x $tree_y $trunk_net]
+  set half_net [add_buffer clkbuf_partition_$half $::env(CTS_ROOT_BUF) $half_x $tree_y $repeater_net]
+  foreach pair {0 1} {
+    set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set pair_x [expr {([pin_x [lindex $pair_pins 0]] + [pin_x [lindex $pair_pins 1]]) / 2.0}]
+    set pair_net [add_buffer clkbuf_partition_${half}_$pair [lindex $::env(CTS_BUF_LIST) 0] $pair_x $tree_y $half_net]
+    foreach iterm $pair_pins {
+      $iterm connect $pair_net
+    }
+  }
+}
+
+# legalize the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement -max_displacement {2000 700}
+save_stage 6_1_cts_tree
+
+# Port budgets count from the mean arrival at the registers once the tree is
+# built, so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# partition tree delay
+# The partitions' registers are matched to the top's: the partition pins
+# should see the middle of the top registers' arrivals less the middle of the
+# partition's own latency from its slow view. Buffers are added in front of
+# the partition tree's root until the pins reach that, with test_mode held at
+# 0 so that only core_clk arrives.
+proc view_latency {} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match *lane_partition_slow.lib $lib]} {
+      set channel [open $lib r]
+      set text [read $channel]
+      close $channel
+      set start [string first {pin("core_clk")} $text]
+      set end [string first {pin(} $text [expr {$start + 1}]]
+      set pin_text [string range $text $start $end]
+      set latency {}
+      foreach type {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $type]
+        if {$start < 0 || ![regexp $pattern $pin_text -> value]} {
+          error "top_cts: no $type clock tree path arc on core_clk in $lib"
+        }
+        lappend latency $value
+      }
+      return $latency
+    }
+  }
+  error "top_cts: no slow partition view in SLOW_LIB_FILES"
+}
+
+proc arrival_spread {pins} {
+  set low {}
+  set high {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$low eq {} || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq {} || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [list $low $high]
+}
+
+proc core_clock_arrivals {} {
+  set registers {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![string match g_partition* [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set partitions {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lane_partition" *]] {
+    if {[string match */core_clk [get_full_name $pin]]} {
+      lappend partitions $pin
+    }
+  }
+  if {[llength $partitions] != 8} {
+    error "top_cts: [llength $partitions] partition core_clk pins found, not 8"
+  }
+  return [list [arrival_spread $registers] [arrival_spread $partitions]]
+}
+
+proc add_delay {root count} {
+  set location [$root getLocation]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$root findITerm A]
+    set source [$input getNet]
+    set index [llength [[block] getInsts]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clkbuf_partition_delay_$index]
+    set net [odb::dbNet_create [block] clkbuf_partition_delay_${index}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc partition_shortfall {view_middle} {
+  estimate_parasitics -placement
+  lassign [core_clock_arrivals] top_spread partition_spread
+  set top_middle [expr {([lindex $top_spread 0] + [lindex $top_spread 1]) / 2.0}]
+  set partition_middle [expr {([lindex $partition_spread 0] + [lindex $partition_spread 1]) / 2.0}]
+  set short [expr {$top_middle - $view_middle - $partition_middle}]
+  puts [format "partition tree: top registers %.1f to %.1f, partition pins %.1f to %.1f, short by %.1f ps" \
+    {*}$top_spread {*}$partition_spread $short]
+  return $short
+}
+
+lassign [view_latency] view_early view_late
+puts [format "partition tree: partition latency %.1f to %.1f ps in its slow view" $view_early $view_late]
+set view_middle [expr {($view_early + $view_late) / 2.0}]
+set_case_analysis 0 [get_ports test_mode]
+set padding 0
+set short [partition_shortfall $view_middle]
+
+# The delay goes in front of the partition tree when the partitions are
+# early, and in front of the register tree when they are late.
+set register_root {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [$inst getName] ne "clkbuf_partition_root" && [string match clkbuf_* [$inst getName]]} {
+    set register_root $inst
+  }
+}
+if {$register_root eq {}} {
+  error "top_cts: no register tree root on [$core_net getName]"
+}
+if {abs($short) > 10.0} {
+  set root [expr {$short > 0 ? [[block] findInst clkbuf_partition_root] : $register_root}]
+  puts "partition tree: delay in front of [$root getName]"
+  add_delay $root 1
+  set padding 1
+  set after [partition_shortfall $view_middle]
+  set step [expr {abs($short - $after)}]
+  if {$step < 1.0} {
+    error "top_cts: a delay buffer in front of [$root getName] moved the shortfall by $step ps"
+  }
+  set count [expr {int(round(abs($after) / $step))}]
+  if {$count > 0} {
+    add_delay $root $count
+    incr padding $count
+    partition_shortfall $view_middle
+  }
+}
+unset_case_analysis [get_ports test_mode]
+puts "partition tree: $padding delay buffers"
+
+proc clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}
+
+proc clock_summary {label} {
+  foreach corner $::env(CORNERS) {
+    foreach clock [clock_names] {
+      puts "$label $corner $clock"
+      report_clock_latency -clocks $clock -scenes $corner -include_internal_latency -digits 1
+    }
+    report_clock_skew -setup -scenes $corner -digits 1
+  }
+}
+
+proc slack_summary {label} {
+  foreach corner $::env(CORNERS) {
+    foreach clock [clock_names] {
+      foreach delay {max min} {
+        set worst {}
+        set total 0.0
+        set failing 0
+        set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+          -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        if {$worst eq {}} {
+          set worst -
+        } else {
+          set worst [format %.1f $worst]
+        }
+        puts [format "%s %-5s %-9s %s WNS %8s TNS %10.1f failing %6d endpoints %6d" \
+          $label $corner $clock [dict get {max setup min hold} $delay] $worst $total $failing [llength $paths]]
+      }
+    }
+  }
+}
+
+clock_summary tree
+slack_summary tree
+
+# timing repair, both corners
+set inst_count [llength [[block] getInsts]]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_iterations 200
+set setup_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+set inst_count [llength [[block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+set hold_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+
+# legalize and connect
+detailed_placement -max_displacement {2000 700}
+optimize_mirroring
+check_placement -verbose
+global_connect
+save_stage 6_cts
+
+# reports
+estimate_parasitics -placement
+puts "tree buffers $tree_buffers, setup repair cells $setup_cells, hold repair cells $hold_cells"
+clock_summary repaired
+slack_summary repaired
+report_design_area
