@@ -335,3 +335,4 @@ ci:
 	exit $$status
 
 include tests/checks.mk
+include scripts/flat.mk

@@ -1,0 +1,88 @@
+# flat timing across the hierarchy, one sta session per corner and mode
+TOP_NETLIST ?= build/flow/marlin_xc/9_final.v
+TOP_SPEF ?= build/flow/marlin_xc/9_final.spef
+PARTITION_NETLIST ?= build/flow/lane_partition/9_final.v
+PARTITION_SPEF ?= build/flow/lane_partition/9_final.spef
+FLAT_OUT ?= build/flat
+
+# Development runs may go without SPEF (FLAT_DEVELOPMENT=1) and with ideal
+# clocks (FLAT_IDEAL_CLOCKS=1, for a top without a tree). Their results say
+# DEVELOPMENT and exit non-zero, so they never count as sign-off.
+FLAT_DEVELOPMENT ?=
+FLAT_IDEAL_CLOCKS ?=
+
+# libraries
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_VT = L R SL
+flat_kit_libs = $(foreach vt,$(FLAT_VT), \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+# the memories have a typical view only, which both corners read
+FLAT_MEMORY_LIBS = views/tpram_128x64.lib $(FLAT_LIB_DIR)/fakeram7_64x256.lib
+FLAT_slow_LIBS = $(call flat_kit_libs,SS) $(FLAT_MEMORY_LIBS)
+FLAT_fast_LIBS = $(call flat_kit_libs,FF) $(FLAT_MEMORY_LIBS)
+
+# $(1) script, $(2) corner, $(3) mode, $(4) log, $(5) further settings
+flat_sta = mkdir -p $(FLAT_OUT) && \
+  $(5) FLAT_LIB_FILES="$(FLAT_$(2)_LIBS)" FLAT_CORNER=$(2) FLAT_MODE=$(3) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+  PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
+  FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+  sta -no_init -no_splash -exit scripts/$(1) > $(FLAT_OUT)/$(4).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|DEVELOPMENT)|rules failed|every rule passed' $(FLAT_OUT)/$(4).log; \
+  test $$status -eq 0 && grep -q "every rule passed" $(FLAT_OUT)/$(4).log
+
+.PHONY: flat-timing flat-clocks flat-gray flat-checks
+.PHONY: flat-timing-selftest flat-clocks-selftest flat-gray-selftest flat-selftest
+
+# setup and hold in both modes at both corners, one session each
+flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory flat-timing-$$mode-$$corner || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+flat-timing-%:
+	@$(call flat_sta,flat_timing.tcl,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),timing_$*)
+
+# core_clk, rx and tx clock trees at the slow corner with OCV
+flat-clocks:
+	@$(call flat_sta,check_hierarchy_clocks.tcl,slow,func,clocks)
+
+# Gray buses of every partition copy at the slow corner
+flat-gray:
+	@$(call flat_sta,check_gray_skew.tcl,slow,func,gray)
+
+flat-checks: flat-timing flat-clocks flat-gray
+
+# Each self-test breaks one input and must see its check fail on it.
+# a slow wire on one time_gray bit of partition 3
+flat-timing-selftest:
+	@if $(call flat_sta,flat_timing.tcl,slow,func,timing_selftest,FLAT_BREAK=1); then \
+	  echo "flat-timing-selftest: the slowed crossing passed"; exit 1; fi
+	@grep -q "^FAIL setup_path_delay_func_slow:" $(FLAT_OUT)/timing_selftest.log
+	@grep -q "^Endpoint: g_partition\[3\].u_partition/receive.time_sync.stage1\[5\]" $(FLAT_OUT)/timing_selftest.log
+	@echo "flat-timing-selftest: the slowed crossing failed"
+
+# a 100 ps wire on every other clock net of partition 2
+flat-clocks-selftest:
+	@if $(call flat_sta,check_hierarchy_clocks.tcl,slow,func,clocks_selftest,FLAT_BREAK=1); then \
+	  echo "flat-clocks-selftest: the slowed trees passed"; exit 1; fi
+	@grep -q "^FAIL core_clk_tree_p2:" $(FLAT_OUT)/clocks_selftest.log
+	@grep -q "^FAIL rx_clk2_skew:" $(FLAT_OUT)/clocks_selftest.log
+	@echo "flat-clocks-selftest: the slowed trees failed"
+
+# a 300 ps wire into one time_gray bit of partition 5 at its receive synchronizer
+flat-gray-selftest:
+	@if $(call flat_sta,check_gray_skew.tcl,slow,func,gray_selftest,FLAT_BREAK=1); then \
+	  echo "flat-gray-selftest: the delayed bit passed"; exit 1; fi
+	@grep -q "^FAIL gray_skew_time_rx_p5:" $(FLAT_OUT)/gray_selftest.log
+	@echo "flat-gray-selftest: the delayed bit failed"
+
+flat-selftest: flat-timing-selftest flat-clocks-selftest flat-gray-selftest
