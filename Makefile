@@ -108,7 +108,7 @@ cts-$(1): $$(BUILD)/$(1)/6_cts.odb
 grt-$(1): $$(BUILD)/$(1)/7_grt.odb
 
 $$(BUILD)/$(1)/6_cts.sha256: $$(BUILD)/$(1)/5_place.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/5_place.odb $$($(1)_SCRIPTS) $$($(1)_CTS))
+	$$(call hash_inputs,$$(BUILD)/$(1)/5_place.odb $$($(1)_SCRIPTS) $$($(1)_CTS) $$($(1)_CTS_EXTRA))
 
 $$(BUILD)/$(1)/6_cts.odb: $$(BUILD)/$(1)/6_cts.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_CTS) RUN_LOG_NAME_STEM=6_cts
@@ -165,7 +165,8 @@ marlin_xc_THREADS = 6
 marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
-marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
+marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
+marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)

@@ -221,5 +221,32 @@ and ended its first detailed pass with 21% fewer violations, 12,713 of them on M
     eolKeepOut           0   5283      0   1346      0   1485      0    203
     Recheck              4   4259      0   2639      0    639      0     67
 
-The next detailed route is to start from 0.5 and 0.3 on a machine otherwise idle. The partition has no routed
-database, GDS or sign-off run yet.
+Second detailed route and the partition's size
+----------------------------------------------
+
+The partition was built again with 0.5 and 0.3 on M2 and M3 in its configuration (93b08b0, four threads to
+global route, eight for detailed routing). Placement came out identical to the earlier one, and global route
+again ended with no overflow, with setup at +50.2 ps at SS and hold at -1.0 ps on one FF endpoint::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              231822        146805           63.33%             0 /  0 /  0
+    M3              475967        326227           68.54%             0 /  0 /  0
+    M4              541749        114568           21.15%             0 /  0 /  0
+    M5              505916        163663           32.35%             0 /  0 /  0
+
+The first detailed pass took 32 minutes and ended exactly as the trial did, at 25,684 violations, and the second
+pass stood at 16,055 after 60% of its work and about 40 minutes. The run was stopped there. The first pass
+drew 780,966 vias, of which 202,601 were pin accesses from M1 and 444,968 went from M2 up to M3, and M3 carried
+194,548 um of the 451,824 um of wire. The violations sit where the cells' pins are densest (end-of-line and
+spacing on M2, spacing on M3), and moving wire to M4 and M5 left them nearly unchanged.
+
+The cause is the cell density. The outline had been sized so that the synthesized cells took the
+specification's 56% of the core less the memory, and scan flops, repair, the clock trees and hold buffers then
+brought it to 66% after global route (10,336 um2 of cells), too dense for the detailed router on four layers.
+The outline is now sized so that the cells keep to 56% through routing: the synthesized cells take 45.5%, and
+the aspect ratio grows by the same factor, so that the width stays at 95 um and the height grows from 168.8 to
+206.8 um. The global placement density goes down from 0.70 to 0.60 with it, so that the cells spread over the
+added area. The top's die grows by the same 38 um in height, to 288 um. ``scripts/check_floorplan.tcl`` now
+requires CORE_UTILIZATION at or below 56% and the placed cells at or below 56% of the core less the memory (the
+limit was 65%).
+

@@ -14,3 +14,5 @@ marlin_xc_place,marlin_xc,4099de5,5_place,-160.1,,,,,,,,,slot copy and a 150 um 
 marlin_xc_place,marlin_xc,309852f,5_place,-255.6,,,,,,,,,configuration copies and a 150 um wire limit; stopped in the second setup repair at the classifier
 marlin_xc_place,marlin_xc,feabc6c,5_place,-227.1,928.0,-12781.3,11.5,,,179822,,,320 ps transition limit for the whole top; every bound across the partition edge met
 marlin_xc_place,marlin_xc,9d3671f,5_place,23.0,928.0,0.0,11.7,,,179412,,,scheduler configuration copy and three client copies for the classifier; SLVT 2.4%; every bound across the partition edge met
+lane_partition_grt,lane_partition,93b08b0,7_grt,50.2,649.7,0.0,-1.0,0,,,10336,66,0.5 on M2 and 0.3 on M3; M2 63% and M3 69% of their derated tracks
+lane_partition_route,lane_partition,93b08b0,8_route,,,,,,16055,,,,stopped in the second pass; 25684 after the first; 780966 vias

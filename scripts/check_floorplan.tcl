@@ -296,26 +296,28 @@ set settings [read_settings $::env(FLOW_CONFIG)]
 if {$level eq "lane_partition"} {
 
   # sizing
-  # The outline is sized from the synthesized cells, so it is judged on the
-  # floorplan, before the scan swap and repair. Snapping the core width to
-  # the 0.432 um macro grid and its height up to whole 0.27 um rows moves the
-  # utilization by less than 0.3 points, so 0.5 points are allowed.
+  # The outline is sized from the synthesized cells at CORE_UTILIZATION, so
+  # that is judged on the floorplan, before the scan swap and repair.
+  # Snapping the core width to the 0.432 um macro grid and its height up to
+  # whole 0.27 um rows moves the utilization by less than 0.3 points, so 0.5
+  # points are allowed.
   open_db $out/2_floorplan.odb
   lassign [cell_areas] cells macros core_area
   set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
   set target [setting CORE_UTILIZATION]
-  rule utilization_setting [expr {$target == 56}] "CORE_UTILIZATION is $target%, the specification's 56%"
-  rule utilization [expr {abs($utilization - 56.0) <= 0.5}] \
+  rule utilization_setting [expr {$target <= 56}] "CORE_UTILIZATION is $target%, at most the specification's 56%"
+  rule utilization [expr {abs($utilization - $target) <= 0.5}] \
     [format "synthesized cells over core less memory: %.1f%% (%.0f um2 over %.0f less %.0f)" $utilization $cells $core_area $macros]
 
-  # Each scan flop is a quarter larger than the plain one, and repair adds
-  # buffers. At 65% of the free area legalisation starts to cost timing, so
-  # the placed cells must stay below that.
+  # Scan flops, repair, the clock trees and hold buffers add about a fifth
+  # to the synthesized area. At 66% after global route the detailed router
+  # could not finish M2 to M5, so the placed cells are held to the
+  # specification's 56%.
   open_db $out/5_place.odb
   lassign [cell_areas] cells macros core_area
   set placed [expr {100.0 * $cells / ($core_area - $macros)}]
-  rule placed_utilization [expr {$placed <= 65.0}] \
-    [format "placed cells over core less memory: %.1f%% (%.0f um2), at most 65%%" $placed $cells]
+  rule placed_utilization [expr {$placed <= 56.0}] \
+    [format "placed cells over core less memory: %.1f%% (%.0f um2), at most 56%%" $placed $cells]
 
   # layers
   rule routing_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M5"}] \

@@ -33,10 +33,15 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
-# The partition is sized to the specification's 56% utilization, counted
-# over the core less the memory, in the plan's 70 by 125 um shape.
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 1.7857
+# Utilization is counted over the core less the memory. Scan, repair, the
+# clock trees and hold buffers add about a fifth to the synthesized cells,
+# which took the partition from 56% at the floorplan to 66% after global
+# route, and the detailed router could not finish that on M2 to M5. The
+# synthesized cells therefore take 45.5%, so that the placed and routed
+# cells stay within the specification's 56%. The aspect ratio grows by the
+# same factor, which keeps the width of the plan's shape and adds height.
+export CORE_UTILIZATION = 45.5
+export CORE_ASPECT_RATIO = 2.198
 export CORE_MARGIN = 1.08
 
 # pins
@@ -58,7 +63,9 @@ export PDN_TOP_LAYER = M6
 export PDN_PIN_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.70
+# The target density stays a little above the placed utilization, so that
+# the cells spread over the whole core.
+export PLACE_DENSITY = 0.60
 
 # corners
 # The stages from the clock tree on time the slow and fast corners in one

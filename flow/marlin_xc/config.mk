@@ -59,7 +59,7 @@ export PLACE_SCRIPT = top_place.tcl
 # The die is as wide as the row of partitions with 10 um channels. Its
 # height holds the partition row and a band sized for the top's own cells.
 # The keep-out is the specification's 40 um square.
-export DIE_HEIGHT = 250
+export DIE_HEIGHT = 288
 export KEEPOUT_SIZE = 40
 export CORE_MARGIN = 1.08
 

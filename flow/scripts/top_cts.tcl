@@ -1,4 +1,5 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/top_latency.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -49,11 +50,11 @@ puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 # The tree builder's macro tree spread the eight partition pins over 186 ps,
 # so the partitions get a symmetric tree of their own after the register
 # tree is built, delayed to match it.
-set partition_clock_pins {}
+set partition_pin_iterms {}
 foreach inst [macro_insts] {
   if {[partition_inst $inst]} {
     set iterm [$inst findITerm core_clk]
-    lappend partition_clock_pins $iterm
+    lappend partition_pin_iterms $iterm
     $iterm disconnect
   }
 }
@@ -207,16 +208,16 @@ proc pin_x {iterm} {
   return [microns [lindex [centre $iterm] 0]]
 }
 
-set partition_clock_pins [lsort -command {apply {{a b} {
+set partition_pin_iterms [lsort -command {apply {{a b} {
   expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
-}}} $partition_clock_pins]
+}}} $partition_pin_iterms]
 set core_net [[$root_driver findITerm Y] getNet]
 set tree_y [expr {[microns $band_bottom] + 8.0}]
 set trunk_x [microns $centre_x]
 set trunk_y [expr {[microns $centre_y] - 8.0}]
 set trunk_net [add_buffer clkbuf_partition_root $::env(CTS_ROOT_BUF) $trunk_x $trunk_y $core_net]
 foreach half {0 1} {
-  set half_pins [lrange $partition_clock_pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_pins [lrange $partition_pin_iterms [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [expr {([pin_x [lindex $half_pins 0]] + [pin_x [lindex $half_pins 3]]) / 2.0}]
   set repeater_x [expr {($trunk_x + $half_x) / 2.0}]
   set repeater_net [add_buffer clkbuf_partition_repeater_$half $::env(CTS_ROOT_BUF) $repeater_x $tree_y $trunk_net]
@@ -251,29 +252,6 @@ estimate_parasitics -placement
 # partition's own latency from its slow view. Buffers are added in front of
 # the partition tree's root until the pins reach that, with test_mode held at
 # 0 so that only core_clk arrives.
-proc view_latency {} {
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {[string match *lane_partition_slow.lib $lib]} {
-      set channel [open $lib r]
-      set text [read $channel]
-      close $channel
-      set start [string first {pin("core_clk")} $text]
-      set end [string first {pin(} $text [expr {$start + 1}]]
-      set pin_text [string range $text $start $end]
-      set latency {}
-      foreach type {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $type]
-        if {$start < 0 || ![regexp $pattern $pin_text -> value]} {
-          error "top_cts: no $type clock tree path arc on core_clk in $lib"
-        }
-        lappend latency $value
-      }
-      return $latency
-    }
-  }
-  error "top_cts: no slow partition view in SLOW_LIB_FILES"
-}
-
 proc arrival_spread {pins} {
   set low {}
   set high {}
@@ -296,15 +274,7 @@ proc core_clock_arrivals {} {
       lappend registers $pin
     }
   }
-  set partitions {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lane_partition" *]] {
-    if {[string match */core_clk [get_full_name $pin]]} {
-      lappend partitions $pin
-    }
-  }
-  if {[llength $partitions] != 8} {
-    error "top_cts: [llength $partitions] partition core_clk pins found, not 8"
-  }
+  set partitions [partition_clock_pins]
   return [list [arrival_spread $registers] [arrival_spread $partitions]]
 }
 
@@ -337,7 +307,7 @@ proc partition_shortfall {view_middle} {
   return $short
 }
 
-lassign [view_latency] view_early view_late
+lassign [partition_view_latency] view_early view_late
 puts [format "partition tree: partition latency %.1f to %.1f ps in its slow view" $view_early $view_late]
 set view_middle [expr {($view_early + $view_late) / 2.0}]
 set_case_analysis 0 [get_ports test_mode]

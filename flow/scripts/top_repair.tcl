@@ -1,6 +1,8 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/top_latency.tcl
 
 open_stage 5_1_global_place
+set_partition_latency
 
 # The SerDes ports stay wired straight to the partition pins below them, so
 # buffer_ports and repair leave those nets alone.

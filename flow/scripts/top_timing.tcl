@@ -1,6 +1,8 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/top_latency.tcl
 
 open_stage 5_2_repair
+set_partition_latency
 set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
 
 # setup repair
