@@ -5,9 +5,15 @@ PARTITION_NETLIST ?= build/flow/lane_partition/9_final.v
 PARTITION_SPEF ?= build/flow/lane_partition/9_final.spef
 FLAT_OUT ?= build/flat
 
-# Development runs may go without SPEF (FLAT_DEVELOPMENT=1) and with ideal
-# clocks (FLAT_IDEAL_CLOCKS=1, for a top without a tree). Their results say
-# DEVELOPMENT and exit non-zero, so they never count as sign-off.
+# One SPEF for the whole chip, in which every net across a partition pin is
+# joined into one net. An empty FLAT_SPEF reads the two files apart, and the
+# parasitics_boundary rule then fails.
+FLAT_SPEF ?= $(FLAT_OUT)/marlin_xc_flat.spef
+
+# Development runs may go without SPEF (FLAT_DEVELOPMENT=1, with FLAT_SPEF
+# empty) and with ideal clocks (FLAT_IDEAL_CLOCKS=1, for a top without a
+# tree). Their results say DEVELOPMENT and exit non-zero, so they never count
+# as sign-off.
 FLAT_DEVELOPMENT ?=
 FLAT_IDEAL_CLOCKS ?=
 
@@ -30,13 +36,19 @@ flat_sta = mkdir -p $(FLAT_OUT) && \
   $(5) FLAT_LIB_FILES="$(FLAT_$(2)_LIBS)" FLAT_CORNER=$(2) FLAT_MODE=$(3) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
   PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
-  FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+  FLAT_SPEF=$(FLAT_SPEF) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
   sta -no_init -no_splash -exit scripts/$(1) > $(FLAT_OUT)/$(4).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|DEVELOPMENT)|rules failed|every rule passed' $(FLAT_OUT)/$(4).log; \
   test $$status -eq 0 && grep -q "every rule passed" $(FLAT_OUT)/$(4).log
 
 .PHONY: flat-timing flat-clocks flat-gray flat-checks
-.PHONY: flat-timing-selftest flat-clocks-selftest flat-gray-selftest flat-selftest
+.PHONY: flat-timing-selftest flat-clocks-selftest flat-gray-selftest flat-stitch-selftest flat-selftest
+
+ifneq ($(FLAT_SPEF),)
+$(FLAT_SPEF): $(TOP_SPEF) $(PARTITION_SPEF) scripts/stitch_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/stitch_spef.py --top $(TOP_SPEF) --partition $(PARTITION_SPEF) --output $@
+endif
 
 # setup and hold in both modes at both corners, one session each
 flat-timing:
@@ -48,22 +60,22 @@ flat-timing:
 	done; \
 	exit $$status
 
-flat-timing-%:
+flat-timing-%: $(FLAT_SPEF)
 	@$(call flat_sta,flat_timing.tcl,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),timing_$*)
 
 # core_clk, rx and tx clock trees at the slow corner with OCV
-flat-clocks:
+flat-clocks: $(FLAT_SPEF)
 	@$(call flat_sta,check_hierarchy_clocks.tcl,slow,func,clocks)
 
 # Gray buses of every partition copy at the slow corner
-flat-gray:
+flat-gray: $(FLAT_SPEF)
 	@$(call flat_sta,check_gray_skew.tcl,slow,func,gray)
 
 flat-checks: flat-timing flat-clocks flat-gray
 
 # Each self-test breaks one input and must see its check fail on it.
 # a slow wire on one time_gray bit of partition 3
-flat-timing-selftest:
+flat-timing-selftest: $(FLAT_SPEF)
 	@if $(call flat_sta,flat_timing.tcl,slow,func,timing_selftest,FLAT_BREAK=1); then \
 	  echo "flat-timing-selftest: the slowed crossing passed"; exit 1; fi
 	@grep -q "^FAIL setup_path_delay_func_slow:" $(FLAT_OUT)/timing_selftest.log
@@ -71,7 +83,7 @@ flat-timing-selftest:
 	@echo "flat-timing-selftest: the slowed crossing failed"
 
 # a 100 ps wire on every other clock net of partition 2
-flat-clocks-selftest:
+flat-clocks-selftest: $(FLAT_SPEF)
 	@if $(call flat_sta,check_hierarchy_clocks.tcl,slow,func,clocks_selftest,FLAT_BREAK=1); then \
 	  echo "flat-clocks-selftest: the slowed trees passed"; exit 1; fi
 	@grep -q "^FAIL core_clk_tree_p2:" $(FLAT_OUT)/clocks_selftest.log
@@ -79,10 +91,30 @@ flat-clocks-selftest:
 	@echo "flat-clocks-selftest: the slowed trees failed"
 
 # a 300 ps wire into one time_gray bit of partition 5 at its receive synchronizer
-flat-gray-selftest:
+flat-gray-selftest: $(FLAT_SPEF)
 	@if $(call flat_sta,check_gray_skew.tcl,slow,func,gray_selftest,FLAT_BREAK=1); then \
 	  echo "flat-gray-selftest: the delayed bit passed"; exit 1; fi
 	@grep -q "^FAIL gray_skew_time_rx_p5:" $(FLAT_OUT)/gray_selftest.log
 	@echo "flat-gray-selftest: the delayed bit failed"
 
-flat-selftest: flat-timing-selftest flat-clocks-selftest flat-gray-selftest
+# the partition SPEF without the port net of core_clk
+STITCH_SELFTEST = $(FLAT_OUT)/stitch_selftest
+flat-stitch-selftest:
+	@mkdir -p $(STITCH_SELFTEST)
+	@awk '/^\*NAME_MAP/ {names = 1} \
+	  /^\*PORTS/ {names = 0} \
+	  names && $$2 == "core_clk" {alias = $$1} \
+	  /^\*D_NET/ {held = $$0; holding = 1; port = 0; next} \
+	  holding {held = held "\n" $$0; \
+	    if ($$1 == "*P" && ($$2 == "core_clk" || $$2 == alias)) port = 1; \
+	    if ($$1 == "*END") {holding = 0; if (!port) print held}; next} \
+	  {print}' $(PARTITION_SPEF) > $(STITCH_SELFTEST)/partition.spef
+	@if python3 scripts/stitch_spef.py --top $(TOP_SPEF) --partition $(STITCH_SELFTEST)/partition.spef \
+	    --output $(STITCH_SELFTEST)/flat.spef 2> $(STITCH_SELFTEST)/stitch.log; then \
+	  echo "flat-stitch-selftest: the missing port net passed"; exit 1; fi
+	@cat $(STITCH_SELFTEST)/stitch.log
+	@grep -q "core_clk of net .* has no port net in" $(STITCH_SELFTEST)/stitch.log
+	@test ! -e $(STITCH_SELFTEST)/flat.spef
+	@echo "flat-stitch-selftest: the missing port net failed"
+
+flat-selftest: flat-stitch-selftest flat-timing-selftest flat-clocks-selftest flat-gray-selftest

@@ -66,13 +66,15 @@ set partition_netlist $::env(PARTITION_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
 set partition_spef $::env(PARTITION_SPEF)
 set top_spef $::env(TOP_SPEF)
+set flat_spef [expr {[info exists ::env(FLAT_SPEF)] ? $::env(FLAT_SPEF) : ""}]
 foreach file [concat $::env(FLAT_LIB_FILES) $partition_netlist $top_netlist] {
   if {![file readable $file]} {
     stop $check "$file is missing"
   }
 }
+set spef_files [expr {$flat_spef ne "" ? [list $flat_spef] : [list $partition_spef $top_spef]}]
 set with_parasitics 1
-foreach file [list $partition_spef $top_spef] {
+foreach file $spef_files {
   if {![file readable $file]} {
     if {!$development} {
       stop $check "$file is missing"
@@ -106,10 +108,15 @@ puts "$corner $mode: partitions [join $partition_paths {, }]"
 
 # parasitics
 if {$with_parasitics} {
-  foreach partition $partition_paths {
-    read_spef -path $partition $partition_spef
+  if {$flat_spef ne ""} {
+    puts "$corner parasitics: $flat_spef"
+    read_spef $flat_spef
+  } else {
+    foreach partition $partition_paths {
+      read_spef -path $partition $partition_spef
+    }
+    read_spef $top_spef
   }
-  read_spef $top_spef
   set text [captured {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $text -> unannotated listed partial]} {
     stop $check "report_parasitic_annotation gave no figures"
@@ -126,10 +133,9 @@ if {$with_parasitics} {
 
   # A net across a partition pin has its top part in the top's SPEF and its
   # partition part in the partition's. sta does not join the two at the pin,
-  # so it times such a net from the driver's file alone, and the loads on
-  # the far side of the pin see no wire delay. The figures then miss the
-  # wire between the driver and the pin, and the rule below fails until the
-  # two files are joined.
+  # so read separately it times such a net from the driver's file alone, and
+  # the loads on the far side of the pin see no wire delay. The rule below
+  # then fails. stitch_spef.py joins both parts into one net of a flat SPEF.
   set boundary [expr {[llength $partition_paths] * [llength [get_pins [lindex $partition_paths 0]/*]]}]
   puts "$corner parasitics: $unannotated drivers unannotated, $loaded of them with loads, $partial partly annotated against $boundary partition pins"
   if {$loaded} {
