@@ -132,8 +132,18 @@ $$(BUILD)/$(1)/8_route.sha256: $$(BUILD)/$(1)/7_grt.odb FORCE
 $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
 
-$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl)
+# hold repair on the routed database
+.PHONY: eco-$(1)
+eco-$(1): $$(BUILD)/$(1)/8_eco.odb
+
+$$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl)
+
+$$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
+	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
+
+$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl)
 
 $$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.spef $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
@@ -315,6 +325,24 @@ signoff-lane_partition: $(BUILD)/lane_partition/9_final.odb $(BUILD)/lane_partit
 	$(MAKE) --no-print-directory clocks-lane_partition PARTITION_CLOCK_STAGE=9_final || status=1; \
 	exit $$status
 
+# the top's whole run reads the partition's report and its final views
+signoff-marlin_xc: $(BUILD)/marlin_xc/9_final.odb $(BUILD)/marlin_xc/9_final.gds $(PARTITION_FINAL_VIEWS) \
+  $(BUILD)/lane_partition/9_final.gds
+	signoff run signoff/marlin_xc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/marlin_xc
+
+# every level from the committed files to GDS, the command on each, and the
+# project's own checks on the final databases
+.PHONY: signoff signoff-marlin_xc
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-lane_partition || status=1; \
+	$(MAKE) --no-print-directory signoff-marlin_xc || status=1; \
+	for target in flat-checks vt-share floorplan-check; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f tests/checks.mk scan-shift-final || status=1; \
+	exit $$status
+
 # continuous integration
 .PHONY: ci-bench
 ci-bench:
@@ -325,9 +353,12 @@ ci-bench:
 # side, each target's output kept together. The end of the output repeats
 # each failed target with the lines that it printed last.
 CI_LOG := build/ci.log
+# CI places the top against the views of the placed partition, with ideal
+# clocks, so that it does not wait for the partition's tree and global route.
 ci:
 	mkdir -p build
-	{ $(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-bench flow-check floorplan-check \
+	{ $(MAKE) --no-print-directory -k -j 3 --output-sync=target PARTITION_VIEW_SOURCE=5_place \
+	    ci-bench flow-check floorplan-check \
 	    floorplan-check-selftest early-lane_partition early-marlin_xc units formal 2>&1; \
 	  echo $$? > $(CI_LOG).status; } | tee $(CI_LOG); \
 	status=$$(cat $(CI_LOG).status); \

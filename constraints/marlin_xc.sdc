@@ -58,6 +58,13 @@ if {$mode eq "func"} {
   set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
     -group [get_clocks [concat core_clk apb_clk $lane_clocks]]
 
+  # With scan_clk only the shift paths into the scan inputs are real, since
+  # no mode captures with it. Through the functional data pins it would time
+  # the apb_clk and core_clk crossings as one clock, whose trees stand up to
+  # 450 ps apart, and hold repair would pad thousands of them.
+  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+  set_false_path -from [get_clocks scan_clk] -to [get_clocks scan_clk] -through $functional_data
+
 } else {
 
   # The partition views are written in func, where their lane registers hang

@@ -49,3 +49,13 @@ units:
 	echo "UNITS PASS"
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# scan shift on the final netlists of both levels
+# The partition's core_clk comes from the top's test clock mux, so alone it
+# is named as a scan clock.
+.PHONY: scan-shift-final
+scan-shift-final:
+	$(MAKE) -f tests/checks.mk scan-shift NETLIST=build/flow/lane_partition/9_final.v CHAINS=8 \
+	  SCAN_TOP=lane_partition SCAN_CLOCKS=core_clk CHECKS_BUILD=$(CHECKS_BUILD)/partition
+	$(MAKE) -f tests/checks.mk scan-shift NETLIST="build/flow/marlin_xc/9_final.v build/flow/lane_partition/9_final.v" \
+	  CHAINS=80 SCAN_TOP=marlin_xc CHECKS_BUILD=$(CHECKS_BUILD)/top

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/session.tcl
 
 read_libraries
-read_db $out/8_route.odb
+read_db $out/8_eco.odb
 
 # The GDS is streamed by the flow's KLayout step from this DEF, whose folder
 # its technology file counts the LEF paths from.

@@ -27,15 +27,11 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # global route
 global_route -congestion_iterations 50 -congestion_report_file $out/7_grt_congestion.rpt -verbose
 
-# hold repair with global-route parasitics
-# The routed wires leave a few fast-corner hold misses that the estimate
-# after the tree did not show. Their buffers are routed incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $out/7_grt_congestion.rpt
+# The wires leave a few fast-corner hold misses of a few ps that the estimate
+# after the tree did not show. Repaired here, their buffers pushed the global
+# route of the resized partition into overflow (50 extra passes in full, over
+# half an hour without a message incrementally), so they are left to the
+# repair on the routed database.
 check_placement -verbose
 save_stage 7_grt
 
