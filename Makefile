@@ -346,7 +346,7 @@ signoff:
 # continuous integration
 .PHONY: ci-bench
 ci-bench:
-	signoff run signoff/marlin_xc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
+	signoff run signoff/marlin_xc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
 
 # Every part runs even when an earlier one fails, and make then fails. The
 # bench and mutants, the partition flow and the top's synthesis run side by

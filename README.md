@@ -43,7 +43,7 @@ Figures that rest on the memory views are estimates.
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | time bus copies reach the partitions with +155.3 ps or more against their 600 ps share at placement; skew not measured | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; early sign-off passes both levels | `make ci` | constrained, not signed off |
 | SLVT at most 25% of cells | partition 2.0%, top 2.6%, chip 2.4% | `scripts/check_vt_share.tcl` on the globally routed partition and the placed top | met before routing |
-| line and branch coverage 90% (partition, by the top-level bench) | 97.7% lines, 96.4% branches | unplanned whole `signoff` run of the partition on 9b0f51a | met for the partition; top not measured |
+| line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
 | partition utilization 56% | 56.0% synthesized, 63.2% placed, 66% after the tree and hold repair | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | not analysed | | open |
@@ -65,6 +65,9 @@ they are kept as locked. The mutant check keeps four modules out of its draw bec
 their variable part-select stores after Yosys writes them; tried again on signoff 1.6d without the exclusions,
 the baseline still fails, and their unit testbenches stand in.
 
+The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
+after the freeze states in its commit the report, run or failing test that calls for it.
+
 ## Building and testing
 
 The sign-off tool is the installed `signoff` command, which the project needs and does not contain. The flow
@@ -76,7 +79,7 @@ top's at six and detailed routing at eight; a run repeats exactly only at the sa
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration: installs what is missing, then `make ci` |
-| `make ci` | the bench and mutants under `signoff`, the unit testbenches, the Gray pointer proof, the partition flow through placement with the flow check, the floorplan check and its self-test, and `signoff run --early` on both levels; at the end it repeats each failed target with its last lines |
+| `make ci` | the bench, mutants and coverage under `signoff`, the unit testbenches, the Gray pointer proof, the partition flow through placement with the flow check, the floorplan check and its self-test, and `signoff run --early` on both levels; at the end it repeats each failed target with its last lines |
 | `make place-lane_partition`, `make place-marlin_xc` | a level through synthesis, floorplan, power grid, scan and placement; each stage reruns when the content of its inputs changes |
 | `make cts-lane_partition`, `make grt-lane_partition`, `make route-lane_partition`, `make final-lane_partition` | the partition's clock trees, global route with hold repair, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
