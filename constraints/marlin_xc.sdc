@@ -58,13 +58,6 @@ if {$mode eq "func"} {
   set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
     -group [get_clocks [concat core_clk apb_clk $lane_clocks]]
 
-  # With scan_clk only the shift paths into the scan inputs are real, since
-  # no mode captures with it. Through the functional data pins it would time
-  # the apb_clk and core_clk crossings as one clock, whose trees stand up to
-  # 450 ps apart, and hold repair would pad thousands of them.
-  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
-  set_false_path -from [get_clocks scan_clk] -to [get_clocks scan_clk] -through $functional_data
-
 } else {
 
   # The partition views are written in func, where their lane registers hang
@@ -200,3 +193,18 @@ if {$mode ne "shift"} {
 set_max_delay 1500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets -to $partition_resets
+
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+
+  # With scan_clk only the shift paths into the scan inputs are real, since
+  # no mode captures with it. Into the functional data pins it would time
+  # the apb_clk and core_clk crossings as one clock, whose trees stand up to
+  # 450 ps apart, and hold repair after the tree would pad thousands of
+  # them. It is set only with the tree and after the port budgets, because
+  # their arrival measurement prints every path tag, and each scan_clk tag
+  # then names the 22,000 pins, which stalled the first timing after the
+  # tree for over half an hour.
+  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+  set_false_path -from [get_clocks scan_clk] -to $functional_data
+
+}
