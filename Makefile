@@ -112,6 +112,7 @@ $$(BUILD)/$(1)/6_cts.sha256: $$(BUILD)/$(1)/5_place.odb FORCE
 
 $$(BUILD)/$(1)/6_cts.odb: $$(BUILD)/$(1)/6_cts.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_CTS) RUN_LOG_NAME_STEM=6_cts
+	$$(foreach step,$$($(1)_CTS_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=6_$$(step) &&) true
 
 $$(BUILD)/$(1)/7_grt.sha256: $$(BUILD)/$(1)/6_cts.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT))
@@ -176,7 +177,8 @@ marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
-marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl
+marlin_xc_CTS_STEPS = top_cts_repair
+marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)

@@ -250,3 +250,69 @@ added area. The top's die grows by the same 38 um in height, to 288 um. ``script
 requires CORE_UTILIZATION at or below 56% and the placed cells at or below 56% of the core less the memory (the
 limit was 65%).
 
+
+Detailed route of the resized partition
+---------------------------------------
+
+The resized partition was built from a clean checkout on commit 2cdf1c3 (four threads to global route, eight
+for detailed routing). Placement took the cells to 53% of the core less the memory, and the tree and hold
+repair to 54%. Global route again ended with no overflow, on fewer tracks per layer than before because the
+core is taller::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              295137        172792           58.55%             0 /  0 /  0
+    M3              582553        310713           53.34%             0 /  0 /  0
+    M4              664141        117708           17.72%             0 /  0 /  0
+    M5              619146        120948           19.53%             0 /  0 /  0
+
+After global route, setup was met at SS by +29.8 ps on core_clk, +882.8 ps on rx_clk and +668.7 ps on tx_clk.
+Hold missed by up to 6.1 ps at FF on 42 core_clk endpoints, which the repair on the routed database takes.
+
+The detailed route converged in 14 passes and 1 h 47 min, with no violation at the end. The first pass left
+19,897 violations against 25,684 at 66%, and the second 3,545 against 9,774, so the lower density removed
+most of the second-pass residue that had stopped the earlier runs::
+
+    [INFO DRT-0199]   Number of violations = 19897.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0    750      0    254      0    110      0     11
+    Metal Spacing       91      0    430      0   2000      0    120      0     24
+    Short                0      1   1351     43    535     22    230      8     68
+    eolKeepOut           0      0   5250      0    777      0    593      0     51
+
+.. list-table:: Violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 to 13
+     - 14
+   * - 66% (93b08b0)
+     - 25,684
+     - 16,055 at 60%, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 54% (2cdf1c3)
+     - 19,897
+     - 3,545
+     - 2,696
+     - 466
+     - 129
+     - 86
+     - 41
+     - 13 to 3
+     - 0
+
+The route draws 422,303 um of wire (M2 87,781, M3 185,119, M4 80,019, M5 69,384 um) and 715,107 vias, and
+nothing above M5. With extracted parasitics, both corners in one session, the routed partition had a worst
+setup slack of +9.0 ps and a worst hold slack of -11.6 ps, before the repair on the routed database.
