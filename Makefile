@@ -150,7 +150,7 @@ $$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.spef $$(BUILD)/$(1)/9_final.gd
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
 	rm -f $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_1_merged.gds $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
 	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)'
-	cp $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+	cp $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$(BUILD)/$(1)/9_final.gds
 
 # worst paths per clock at placement, mode func at the slow corner
 $$(BUILD)/$(1)/5_place_timing.rpt: $$(BUILD)/$(1)/5_place.odb flow/scripts/timing_report.tcl

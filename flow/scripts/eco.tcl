@@ -27,7 +27,7 @@ foreach corner $::env(CORNERS) {
 }
 
 proc hold_worst {} {
-  return [sta::worst_slack_cmd min]
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
 report_worst_slack -min -digits 1
@@ -35,63 +35,79 @@ report_worst_slack -max -digits 1
 set hold_before [hold_worst]
 
 # hold repair on the routed database
-# The global route leaves a few fast-corner hold misses of a few ps. Their
-# buffers are placed with every other cell locked, and only the nets whose
-# pins changed are routed again.
-set moved {}
-if {$hold_before < $::env(HOLD_SLACK_MARGIN)} {
-  set before {}
-  foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
+# The wires leave a few hundred fast-corner hold misses of up to a dozen ps,
+# mostly on scan shift paths. Buffers inserted here and routed incrementally
+# made the detailed router take up every net again (1.8 million violations
+# in its first pass), so the cells on the failing paths are swapped to a
+# slower threshold voltage instead. The kit's flavours of a cell have the
+# same outline and pins, so no wire changes. A cell is swapped only where its
+# output keeps at least ECO_SETUP_KEEP ps of setup slack.
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set setup_keep [expr {[info exists ::env(ECO_SETUP_KEEP)] ? $::env(ECO_SETUP_KEEP) : 30.0}]
+set swapped {}
 
-  # new cells legalised around the old ones
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc slower_master {master} {
+  global slower
+  foreach {from to} $slower {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [[ord::get_db] findMaster $name]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  return NULL
+}
 
-  # nets of the new and moved cells
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-      lappend moved $inst
-    }
-  }
-  set nets {}
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
+for {set round 0} {$round < 8 && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+
+  # The drivers on each failing path are listed before any cell changes,
+  # because a swap frees the timing paths that are still being read.
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN)]
+  set path_drivers {}
+  foreach path $paths {
+    set drivers {}
+    foreach point [lrange [lreverse [get_property $path points]] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers $pin
       }
     }
+    lappend path_drivers $drivers
   }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set path_count [llength $paths]
+
+  # one swap on each path, nearest the endpoint
+  set changes {}
+  foreach drivers $path_drivers {
+    foreach pin $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $changes [$inst getName]]} {
+        break
+      }
+      set master [slower_master [[$inst getMaster] getName]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup < $setup_keep} {
+        continue
+      }
+      dict set changes [$inst getName] [list $inst $master]
+      break
     }
   }
-  puts "eco: [llength $moved] new or moved cells, [dict size $nets] nets routed again"
-  global_connect
-  global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $out/8_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  dict for {name change} $changes {
+    lassign $change inst master
+    $inst swapMaster $master
+    dict set swapped $name [$master getName]
+  }
+  puts [format "eco: round %d, %d paths under the margin, %d cells swapped, hold %.1f ps" \
+    $round $path_count [dict size $changes] [hold_worst]]
+  if {[dict size $changes] == 0} {
+    break
+  }
 }
+puts "eco: [dict size $swapped] cells swapped to a slower threshold voltage"
 check_placement -verbose
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
@@ -99,13 +115,6 @@ if {![design_is_routed]} {
 save_stage 8_eco
 
 # timing after the repair
-if {[llength $moved] > 0} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 puts [format "eco: hold %.1f ps before, %.1f ps after" $hold_before [hold_worst]]
