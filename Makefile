@@ -229,6 +229,13 @@ image-lane_partition image-marlin_xc: image-%: $(BUILD)/%/5_place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$* FLOW_OUT=$(BUILD)/$* IMAGE=$(BUILD)/$*/5_place.png \
 	  openroad -exit -no_init -no_splash -threads $(OPENROAD_THREADS) flow/scripts/save_image.tcl
 
+# picture of a level's latest database from the clock tree on
+IMAGE_STAGE ?= 9_final
+.PHONY: image-stage-lane_partition image-stage-marlin_xc
+image-stage-lane_partition image-stage-marlin_xc: image-stage-%: $(BUILD)/%/$(IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$* FLOW_OUT=$(BUILD)/$* IMAGE=$(BUILD)/$*/$(IMAGE_STAGE).png IMAGE_STAGE=$(IMAGE_STAGE) \
+	  openroad -exit -no_init -no_splash -threads $(OPENROAD_THREADS) flow/scripts/save_image.tcl
+
 # flow check of the main partition through placement
 # Every mode of the SDC is read on its own, and any unconstrained endpoint,
 # unmatched constraint, illegal macro or unconnected supply fails it.

@@ -16,3 +16,8 @@ marlin_xc_place,marlin_xc,feabc6c,5_place,-227.1,928.0,-12781.3,11.5,,,179822,,,
 marlin_xc_place,marlin_xc,9d3671f,5_place,23.0,928.0,0.0,11.7,,,179412,,,scheduler configuration copy and three client copies for the classifier; SLVT 2.4%; every bound across the partition edge met
 lane_partition_grt,lane_partition,93b08b0,7_grt,50.2,649.7,0.0,-1.0,0,,,10336,66,0.5 on M2 and 0.3 on M3; M2 63% and M3 69% of their derated tracks
 lane_partition_route,lane_partition,93b08b0,8_route,,,,,,16055,,,,stopped in the second pass; 25684 after the first; 780966 vias
+lane_partition_grt,lane_partition,2cdf1c3,7_grt,29.8,668.7,0.0,-6.1,0,,,10316,54,resized core at 45.5% synthesized; hold left to the routed database (42 FF endpoints)
+lane_partition_route,lane_partition,2cdf1c3,8_route,9.0,,,-11.6,,0,,10316,54,14 passes in 1 h 47 min at eight threads (19897 3545 2696 466 129 ... 0); extracted parasitics
+lane_partition_eco,lane_partition,d4ad637,8_eco,9.0,,,-8.4,,0,,,,524 threshold-voltage swaps; 21 FF hold endpoints left on tx_block inputs against min input delay 0 at the mean arrival
+marlin_xc_place,marlin_xc,2cdf1c3,5_place,-135.3,,-1849.3,,,,154819,,,taller 288 um die and resized partition views; egress departure stamp path through five long-wire repeaters
+marlin_xc_cts,marlin_xc,020a7d1,6_cts,-141.1,474.1,-4810.9,1.7,,,,189304,78,register tree 447 to 601 ps (3102 sinks behind 27 repair_clock_nets buffers); two delay buffers on the register tree; 8914 hold buffers; scan_clk setup -166.0

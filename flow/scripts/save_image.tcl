@@ -1,4 +1,8 @@
-read_db $::env(FLOW_OUT)/5_place.odb
+set stage 5_place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_db $::env(FLOW_OUT)/$stage.odb
 
 # The straps and the M6 supply pins cover the cells, so the straps are removed
 # from this session's copy of the database, which is never written, and M6 is
