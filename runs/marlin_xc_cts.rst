@@ -160,3 +160,28 @@ slack was -176.0 ps, mostly shift paths behind the spread tree, and the cells ta
 The scan_clk setup misses were not analysed. The top goes on to global route from this database with
 core_clk setup open by 141.1 ps, its tree spread open, and 8,914 hold buffers that a balanced tree would not
 need.
+
+Global route
+------------
+
+The global route of this database (``flow/scripts/global_route.tcl``, six threads) was still in its overflow
+passes after 50 minutes, at about six minutes a pass, and was stopped in the eighth of its 50. A probe with
+the same layers and adjustments, ``-allow_congestion`` and two congestion passes, ended after 36 minutes
+with overflow on every layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1458268        804311           55.16%            63 /  2 / 186252
+    M3             2532458       1031675           40.74%             2 / 38 / 98944
+    M4             2894204       1503493           51.95%            50 /  1 / 208877
+    M5             2795826        888662           31.79%             2 / 17 / 48118
+    M6             2187193       1108003           50.66%            33 /  1 / 120535
+    M7             2154529        398984           18.52%             2 / 11 / 11579
+    Total         14022478       5735128           40.90%            152 / 70 / 674305
+
+The overflow is mostly horizontal (M2, M4 and M6). Of the first 20,000 congested tiles in the report, most lie
+between x = 200 and 500 um and y = 160 and 260 um, that is in the lower half of the logic band above the
+partitions and along the partitions' north edges, where the egress scrambler, classifier, correction and
+departure units and the map buffer's read data cross. The band is about 75 um high and holds all 173,000
+cells of the top after repair, at 78% of its area, and over the partitions only M7 is free for the top's
+wires. The top's floorplan cannot route as it stands. It needs a taller band or fewer cells (the top is
+154,819 cells against the plan's 40,000), and the tree's 8,914 hold buffers add to the crowding.

@@ -21,3 +21,4 @@ lane_partition_route,lane_partition,2cdf1c3,8_route,9.0,,,-11.6,,0,,10316,54,14 
 lane_partition_eco,lane_partition,d4ad637,8_eco,9.0,,,-8.4,,0,,,,524 threshold-voltage swaps; 21 FF hold endpoints left on tx_block inputs against min input delay 0 at the mean arrival
 marlin_xc_place,marlin_xc,2cdf1c3,5_place,-135.3,,-1849.3,,,,154819,,,taller 288 um die and resized partition views; egress departure stamp path through five long-wire repeaters
 marlin_xc_cts,marlin_xc,020a7d1,6_cts,-141.1,474.1,-4810.9,1.7,,,,189304,78,register tree 447 to 601 ps (3102 sinks behind 27 repair_clock_nets buffers); two delay buffers on the register tree; 8914 hold buffers; scan_clk setup -166.0
+marlin_xc_grt,marlin_xc,020a7d1,7_grt,,,,,674305,,,,,probe with two congestion passes; mostly horizontal on M2 M4 M6 in the logic band; the flow's run stopped in its eighth overflow pass

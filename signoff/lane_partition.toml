@@ -100,6 +100,41 @@ scheme = "static"
 from = ["test_mode"]
 reason = "held by case analysis in each mode and set by the tester before a test starts"
 
+# lane clock and core_clk crossings inside the partition
+[[crossing]]
+scheme = "other"
+from = ["transmit.depart_return.mailbox_time", "receive.elastic.entries"]
+to = ["scan_out"]
+reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["receive.elastic.read_pointer.code", "receive.elastic.write_pointer.code", "receive.lock.id", "receive.lock.lane_locked", "receive.lock.lock_state", "transmit.depart_return.toggle", "transmit.lanes[*].fifo.read_count", "transmit.lanes[*].fifo.read_gray", "transmit.lanes[*].fifo.write_gray", "transmit.lanes[*].fifo.write_pointer"]
+reason = "Gray pointers of the elastic buffer and the transmit FIFOs, the lane lock status and the departure toggle, each into a two-flop synchroniser; synthesis merges the top bit of a Gray pointer with the binary pointer or count, so those names carry it"
+
+[[crossing]]
+scheme = "reset"
+from = ["transmit.running"]
+reason = "rises once the transmit side leaves reset and reaches core_clk only through a two-flop synchroniser, as a reset release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transmit.lanes[*].fifo.entry"]
+to = ["transmit.gearbox.block", "transmit.gearbox.is_marker"]
+reason = "FIFO words, read in tx_clk only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transmit.depart_return.mailbox_lane", "transmit.depart_return.mailbox_valid", "transmit.depart_return.mailbox_index", "transmit.depart_return.mailbox_time"]
+to = ["transmit.depart_return.depart_index", "transmit.depart_return.depart_lane", "transmit.depart_return.depart_strobe", "transmit.depart_return.depart_time"]
+reason = "departure mailbox, held for four tx_clk cycles after its toggle and taken in core_clk when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["receive.elastic.entries"]
+to = ["receive.elastic.read_data"]
+reason = "elastic buffer words, read in core_clk only below the synchronised write pointer"
+
 # Yosys writes a store into a variable part-select (x[64*i +: 64] <= ...) as a
 # shifted select with a negative start, and Verilator reads that start as 0, so
 # the mutant baseline of this module fails on the RTL as Yosys reads it. It is

@@ -17,53 +17,66 @@ that decided something.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and the top-level testbench passes. The partition is
-placed, has its clock trees and is routed globally without overflow; its first detailed route did not
-converge in the time it had. The top is placed and meets setup there. Clock trees at the top, routing of the
-top, GDS and the full `signoff` runs have not been reached.
+The design is **not signed off**. The RTL is frozen and the top-level testbench passes on the RTL and on the
+partition's final netlist. The partition is routed with no router violation, has its GDS and hand-off views,
+and has had a whole `signoff` run, whose open items stand in [signoff/pending](signoff/pending). The top is
+placed and has its clock trees, with core_clk open by 141.1 ps at SS and its tree spread over 154 ps. Its
+global route did not end in the session's time (more than 50 minutes in overflow passes), so the top has no
+routed database, no GDS and no `signoff` run, and flat timing and the Gray-bus skew across the hierarchy were
+not run.
 
-Each figure names the run record that gives it. The partition figures come from commit 4099de5 and the top's
-from 9d3671f, where the RTL last changed. Timing is at SS (0.63 V, 100 C) with 5% OCV, the
-uncertainties of the specification and scan flip-flops in place, with placement or global-route parasitics.
-Figures that rest on the memory views are estimates.
+Each figure names the run that gave it. The partition's figures come from its database of commit d4ad637
+(synthesis to detailed route on 2cdf1c3, whose partition inputs are unchanged), the top's from 020a7d1.
+Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that
+rest on the memory views are estimates.
+
+![routed partition](runs/lane_partition_route.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.876 | bench run `workload` | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +48.1 ps setup after global route | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met at global route |
-| rx_clk and tx_clk 2.289 ns at SS, partition | +878.6 ps and +649.7 ps | same | met at global route |
-| hold at FF, partition | +1.7 ps (tx_clk), +2.8 ps (core_clk) | same | met at global route, under the 10 ps margin kept for flat timing |
-| partition routing | global route 0 overflow; detailed route stopped in its fourth pass at 6,660 violations | same | open |
-| core_clk 1.0 ns at SS, top | +23.0 ps setup at placement (lane clocks +928.0 ps, bounded crossings +128.3 ps) | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | met at placement |
-| reset inputs 1.5 ns, configuration and time-bus crossings into the partitions | every bound met at the top's placement (worst the core reset into partition 7, +128.3 ps against 1,000 ps) | same | met at placement |
-| hold at FF, top | not timed at FF | | open |
-| skew 80 ps per lane clock, 100 ps core_clk; insertion 595 ps and 350 ps | partition lane clocks 209 to 290 ps, spread 56 to 60 ps with derates; partition core_clk spread 43.7 ps without derates against its 20 ps share; no tree at the top | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | lane clocks met in the partition; core_clk open |
-| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | time bus copies reach the partitions with +155.3 ps or more against their 600 ps share at placement; skew not measured | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | open |
-| I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; early sign-off passes both levels | `make ci` | constrained, not signed off |
-| SLVT at most 25% of cells | partition 2.0%, top 2.6%, chip 2.4% | `scripts/check_vt_share.tcl` on the globally routed partition and the placed top | met before routing |
+| core_clk 1.0 ns at SS, partition | +17.1 ps setup, extracted | whole `signoff` run of the partition, [runs/lane_partition_signoff.rst](runs/lane_partition_signoff.rst) | met |
+| rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
+| hold, partition | -2.8 ps at FF in func on 4 tx_block inputs; -140.9 ps at SS in shift on 86 input-port endpoints | same | open |
+| partition routing | detailed route 0 violations in 14 passes; the sign-off rule deck finds Min_Area and corner spacing markers (19,057 on M2) | same, [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | open |
+| partition DRC and LVS | 4 rules beyond a stock block's, 11 M2 shapes missing from the GDS | same | open |
+| core_clk 1.0 ns at SS, top | -141.1 ps after the tree and repair (143 endpoints) | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | open |
+| reset inputs 1.5 ns, configuration and time-bus crossings into the partitions | met at the earlier top placement (+128.3 ps against 1,000 ps) | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | not timed after the tree |
+| hold at FF, top | +1.7 ps after hold repair (8,914 buffers), placement parasitics | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | met before routing |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.6 ps and 168.7 ps, tx_clk 31.6 ps and 145.9 ps | `make clocks-lane_partition` on the final partition | met |
+| partition core_clk tree within its 20 ps share of the skew budget | 13.6 ps without derates | same | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | top registers 447 to 601 ps at SS, partitions' pins 356 to 359 ps plus their own 196 to 232 ps | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | not measured (needs the routed top) | | open |
+| partition clock slew 60 ps at TT | 68.4 ps on 61 of 12,713 clock pins | whole `signoff` run of the partition | open |
+| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | not measured (the scripts need the routed top) | | open |
+| I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
+| SLVT at most 25% of cells | partition 2.0%, top 2.9%, chip 2.2% | `make vt-share VT_TOP_STAGE=6_cts` on the final partition and the top's tree | met before the top's routing |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| partition utilization 56% | 56.0% synthesized, 63.2% placed, 66% after the tree and hold repair | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
+| mutants 26 of 30 | top 24 of 30, partition 23 of 30; control draws met | [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | open |
+| partition utilization 56% | 45.5% synthesized, 53% placed, 54% routed | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | not analysed | | open |
-| partition about 26,000 cells | 63,597 at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
-| top about 20,000 cells of its own | about 154,000 | same | estimate corrected; over sign-off's size bar |
+| static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check with ideal supplies at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, pass; top not reached | `make -f tests/checks.mk scan-shift` on the final partition | open for the top |
+| partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
+| top about 20,000 cells of its own | 154,819 synthesized | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | estimate corrected; over sign-off's size bar |
 
-Closed: the specification and interface manual, the reference model, the complete RTL of both levels, the
-top-level testbench (eight runs pass, 23 of 23 bench items), six unit testbenches, the Gray pointer proof at
-every depth from 12 to 20, the four-state reset simulation (passed on 9d3671f), the scan shift script, the
-constraints of both modes, the partition's floorplan, placement, clock trees and global route with their
-checks, and the top's placement, which meets setup with every bound across the partition edge met.
+Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
+top-level testbench (eight runs pass, 23 of 23 bench items, 98.6% line coverage), six unit testbenches, the
+Gray pointer proof at every depth from 12 to 20, the four-state reset simulation (passed on 9d3671f), the
+constraints of both modes, and the partition from synthesis to GDS with its views, clock check, scan shift
+and whole sign-off run.
 
-Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's detailed route, the mutant bar (24 of 30 caught on the final RTL, 26 needed; the
-survivors are listed with the reason each was not caught in signoff/pending), the top's size against the locked planned
-cells, the top's clock tree, routing, GDS and every sign-off check that needs them, the partition core_clk
-tree's spread against its share of the skew budget, and the Gray-bus and flat-timing scripts, which need
-routed databases. The locked planned sizes (52,000 and 40,000 cells) are twice the requirements' estimates;
-they are kept as locked. The mutant check keeps four modules out of its draw because its baseline misreads
-their variable part-select stores after Yosys writes them; tried again on signoff 1.6d without the exclusions,
-the baseline still fails, and their unit testbenches stand in.
+Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's hold in
+shift and at four func inputs, its clock slew at TT, the routing and DRC markers that the sign-off decks find
+and the router does not, the 11 shapes missing from its GDS, its rtl comparison in rx_deskew, and both
+mutant bars; at the top, core_clk setup and the tree's spread, the global route, and everything after it
+(routing, GDS, the top's sign-off run, flat timing, the Gray-bus and tx clock checks, the top's scan shift).
+The locked planned sizes (52,000 and 40,000 cells) are twice the requirements' estimates; they are kept as
+locked. The mutant checks keep four modules at the top and rx_lane_demux in the partition out of their
+draws, because the tool's baseline misreads their variable part-select stores after Yosys writes them;
+their unit testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
 after the freeze states in its commit the report, run or failing test that calls for it.
@@ -74,15 +87,21 @@ The sign-off tool is the installed `signoff` command, which the project needs an
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
-top's at six and detailed routing at eight; a run repeats exactly only at the same count.
+top's at six and detailed routing at eight; a run repeats exactly only at the same count. From a clean checkout the
+partition reaches its GDS in about three hours, 1 h 47 min of it in detailed routing, and a whole `signoff` run of
+it takes about 55 minutes.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration: installs what is missing, then `make ci` |
 | `make ci` | the bench, mutants and coverage under `signoff`, the unit testbenches, the Gray pointer proof, the partition flow through placement with the flow check, the floorplan check and its self-test, and `signoff run --early` on both levels; at the end it repeats each failed target with its last lines |
 | `make place-lane_partition`, `make place-marlin_xc` | a level through synthesis, floorplan, power grid, scan and placement; each stage reruns when the content of its inputs changes |
-| `make cts-lane_partition`, `make grt-lane_partition`, `make route-lane_partition`, `make final-lane_partition` | the partition's clock trees, global route with hold repair, detailed route, and final database with its GDS |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
+| `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, with no wire changed |
+| `make signoff` | every level from the committed files to GDS, `signoff` on each, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, floorplan, scan shift) |
+| `make flat-checks`, `make flat-selftest` | flat timing of the top with its partitions in sta, the clock and Gray-bus checks across the hierarchy, and their self-tests, on the final databases |
+| `make image-stage-lane_partition` | a picture of a level's final database (`IMAGE_STAGE` names another stage) |
 | `make timing-lane_partition`, `make timing-marlin_xc` | worst paths per clock at placement |
 | `make clocks-lane_partition`, `make clocks-lane_partition-selftest` | the partition's clock trees at SS and FF against the lane clock limits and the core_clk share; the self-test loads every other leaf and must fail |
 | `make vt-share`, `make vt-share-selftest` | the SLVT share per level and over the chip; the self-test counts half the LVT cells as SLVT and must fail |
