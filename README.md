@@ -21,9 +21,9 @@ The design is **not signed off**. The RTL is frozen and the top-level testbench 
 partition's final netlist. The partition is routed with no router violation, has its GDS and hand-off views,
 and has had a whole `signoff` run, whose open items stand in [signoff/pending](signoff/pending). The top is
 placed and has its clock trees, with core_clk open by 141.1 ps at SS and its tree spread over 154 ps. Its
-global route did not end in the session's time (more than 50 minutes in overflow passes), so the top has no
-routed database, no GDS and no `signoff` run, and flat timing and the Gray-bus skew across the hierarchy were
-not run.
+global route overflows (674,305 in a probe, mostly horizontal in the logic band above the partitions), so the
+top has no routed database, no GDS and no `signoff` run, and flat timing and the Gray-bus skew across the
+hierarchy were not run. The top's floorplan needs a taller band or fewer cells before it can route.
 
 Each figure names the run that gave it. The partition's figures come from its database of commit d4ad637
 (synthesis to detailed route on 2cdf1c3, whose partition inputs are unchanged), the top's from 020a7d1.
