@@ -144,3 +144,115 @@ entries at 71 of the 2,376 sends of client A in the workload run. The rule shoul
 The ptp run reaches a residence error of 1.58 ns at seed 5, above the 1.46 ns that the error budget leaves
 without its Gray-bus term, probably because the run steers the transmit clock by up to about 450 ppm against
 the budget's 200 ppm. It stays inside the 2.6 ns limit.
+
+Partition survivors
+-------------------
+
+The mutant check of the partition (``signoff/lane_partition.toml``) runs the top-level bench through the top.
+It catches 23 of the 30 mutants drawn over all modules, against a bar of 26. The tool flattens
+``lane_partition`` into one mutated module and compiles it in place of the partition's RTL, so every one of the
+eight instances in ``marlin_xc`` carries the mutant that ``+signoff_mutant`` selects (the build command in
+``mutants/bench0/build.log.cmd`` lists ``mutated.v`` and no partition source, and the renamed copy in
+``rtl19.sv`` is not instantiated). Within a partition, a mutant in a module that is placed several times
+changes one instance only, for example lane FIFO 2 of five.
+
+Mutant 14 inverts bit 10 of the synchronized ``cfg_marker_spacing`` on the receive side. Every bench run
+sets a spacing of 64, which the mutant turns into 1,088. That is 17 spacings, so a lane still finds its own
+marker where it looks and keeps marker lock, but it gains it 1,024 blocks (13.1 us) late. The Ethernet
+bring-ups allowed 20 us for alignment and passed. The bench now requires the first alignment of an Ethernet
+client after bring-up within 12.8 ns times (400 + 3 ``MARKER_SPACING``) of the receive reset release, 7,578 ns
+at a spacing of 64. Marker lock follows block lock within two spacings and the first marker row within one
+more, and the 400 blocks leave room for the block lock hunt over 66 offsets and the latency to the framer.
+The check fails in every Ethernet run on a copy of the RTL with the bit inverted by hand in partition 0 alone.
+The skew run of that copy gives::
+
+    client a: aligned 17535 ns after the receive reset, limit 7578 ns
+    BENCH ERROR 17665.611 ns: client a: aligned more than 7578 ns after the receive reset
+
+.. list-table:: First alignment after the receive reset, limit 7,578 ns
+   :header-rows: 1
+
+   * - Run
+     - Without mutant, clients a and b (ns)
+     - Mutant 14 in partition 0, client a (ns)
+   * - skew (a only)
+     - 4,427
+     - 17,535, fail
+   * - errors
+     - 4,279 and 4,333
+     - 17,389, fail
+   * - lockloss
+     - 4,294 and 4,289
+     - 17,402, fail
+   * - ptp
+     - 4,317 and 5,103
+     - 17,427, fail
+   * - resets
+     - 5,103 and 5,127
+     - 17,395, fail
+   * - ppm
+     - 4,310 and 5,127
+     - 17,413, fail
+
+Partition 0 serves client A, and client B aligns in time with the mutant. The tool's mutated module, compiled
+with the bench as the check does it, puts the mutant in all eight partitions. It fails the skew run at
+17,535 ns and the errors run at 17,389 and 17,441 ns. ``signoff run signoff/marlin_xc.toml --only bench -j 2`` passes all eight runs with the
+check in (23 of 23 items, 276 s). The workload and apb runs have no Ethernet bring-up and are not affected.
+The partition's mutant check was not run again. It should now catch 24 of 30, still short of the bar.
+
+The other six change nothing that the specification fixes at the ports, so no check was added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the chip's ports do not show it
+   * - 0, ``rx_window:80``
+     - the FAS search misses a FAS that starts at window bit 24 or 32, so an OTN lane whose word boundary
+       falls there never gains frame lock
+     - The offset is set by the bit skew of the SerDes lane and by the group phase, which is free after the
+       receive reset, and the five logical lanes of a SerDes lane take offsets within one bit of each other.
+       The workload and skew runs give 12 OTN SerDes lanes, and since they pass, none of them lands on the
+       two offsets. A run that is sure to hit them would need the group phase, which no port shows.
+   * - 2, ``tx_gearbox:130``
+     - an OTN block with ``tx_marker`` set would restart the lane's BIP
+     - The interface manual requires ``tx_marker`` low for OTN, and the egress distributor sets it only for
+       marker slots of an Ethernet client. The BIP is used only in Ethernet markers, and a transmit reset
+       restarts it before the protocol can change.
+   * - 3, ``tx_fifo:51``
+     - lane FIFO 2 takes a block while full, which overwrites its oldest entry
+     - The interface manual says that the egress never offers a block to a full FIFO in normal operation. A
+       slot sends nothing while a lane holds more than 11 blocks (10 for OTN), and a lane takes about one
+       block in ten core cycles, so the few blocks in flight leave the 16-entry FIFO short of full. The pacing
+       analysis above saw 11 entries in an OTN lane FIFO.
+   * - 17, ``two_port_ram:14``
+     - the deskew memory writes in every cycle without a store and in no cycle with one
+     - The write address and data registers load in every cycle, and the elastic buffer's read register
+       already shows the next entry in the cycle before it is popped. So each block is written one cycle
+       early, into its own lane's next free word, and the other writes go to free words. Two pops in a row
+       would lose the second block, but the elastic buffer takes at most one entry per rx_clk cycle, more
+       than two core cycles. A full lane would lose its oldest word, but its lane is then unlocked and its
+       entries are discarded.
+   * - 22, ``tx_gearbox:182``
+     - the transmit reset does not clear ring entry 3, so one lane's first Ethernet word after the reset
+       carries the bits left from before it
+     - The word leaves a few tx_clk cycles after the reset, before the egress has written any block. The
+       interface manual gives what the lanes carry from the egress's first block after the reset and not
+       before it, and the block boundaries and departure times are unchanged. The bench's receiver locks
+       after the reset and reads only the blocks that follow.
+   * - 27, ``rx_deskew:247``
+     - the lane-cycle position of an OTN entry read after its lane's newest entry has wrapped past 2,039 is
+       64 low (1,952 to 1,975 instead of 2,016 to 2,039)
+     - ``rx_head_position`` is used only by the lane reorder in its align state. A head shown 64 low is
+       judged behind and popped until the lane's entries are past the wrap, which then sets the target, and
+       the client aligns at a common position after the wrap. The alignment can only come later, by up to
+       about 25 words, and the specification does not give its latency to the word.
+
+Not checked
+~~~~~~~~~~~
+
+The control survivors of this check (96, 97, 102 and 104) were not analysed. No other draw was run. The
+statements on mutants 0, 17, 22 and 27 rest on the RTL and on the tool's passing runs, and no diagnostic run
+read the lane offsets, the elastic buffer's pops or the reorder's target. The new alignment check covers only
+the first alignment of each Ethernet client after bring-up, and none after a mid-traffic receive reset.

@@ -236,6 +236,9 @@ module marlin_xc_tb;
     return client == 0 ? templates_a[index] : templates_b[index];
   endfunction
   real aligned_time [2];
+  real rx_release_time;
+  real first_aligned [2] = '{-1.0, -1.0};
+  bit lock_timed [2];
   real stop_time;
   real wobble_ppm;
   int level_target [2] = '{16, 16};
@@ -598,9 +601,34 @@ module marlin_xc_tb;
     source_b.running = 1;
     wait_core(10);
     rx_rst_n = 8'hFF;
+    rx_release_time = $realtime;
+    first_aligned = '{-1.0, -1.0};
+    lock_timed = '{0, 0};
     for (int client = 0; client < 2; client++)
       open_window(client, 0.0, 1.0e12, 3);
   endtask
+
+  // bring-up of an ethernet client
+  // A hunt over the 66 offsets with scrambled idles and 64 good headers fit in 400 blocks. Marker lock
+  // then takes at most two spacings and the first marker row one more, so a lane that looks for its
+  // marker at a longer spacing than MARKER_SPACING fails here.
+  always @(posedge core_clk) begin
+    if (!map_a_fail && first_aligned[0] < 0.0)
+      first_aligned[0] = $realtime;
+    if (!map_b_fail && first_aligned[1] < 0.0)
+      first_aligned[1] = $realtime;
+  end
+
+  function automatic void check_lock_time(int client);
+    real limit;
+    if (otn_mode[client] || lock_timed[client])
+      return;
+    lock_timed[client] = 1;
+    limit = 12.8 * real'(400 + 3 * marker_spacing);
+    $display("client %s: aligned %0.0f ns after the receive reset, limit %0.0f ns", client == 0 ? "a" : "b", first_aligned[client] - rx_release_time, limit);
+    if (first_aligned[client] - rx_release_time > limit)
+      fail($sformatf("client %s: aligned more than %0.0f ns after the receive reset", client == 0 ? "a" : "b", limit));
+  endfunction
 
   task automatic wait_aligned(real limit_ns);
     real start;
@@ -609,6 +637,8 @@ module marlin_xc_tb;
       wait_core(50);
     if (map_a_fail || map_b_fail)
       fail($sformatf("clients not aligned within %0.0f ns (fail a %0d, b %0d)", limit_ns, map_a_fail, map_b_fail));
+    check_lock_time(0);
+    check_lock_time(1);
     aligned_time[0] = $realtime;
     aligned_time[1] = $realtime;
     receiver_a.listening = 1;
@@ -932,6 +962,7 @@ module marlin_xc_tb;
     load_cases("ptp_layer2,ptp_udp,ptp_vlan");
     bring_up(0, 1);
     wait_fail(0, 0, 20000.0, "bring-up");
+    check_lock_time(0);
     receiver_a.listening = 1;
     close_window(0, $realtime);
     tod_set(11, 5000000);
