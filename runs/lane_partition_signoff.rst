@@ -47,4 +47,62 @@ The gate-level bench now passes on the final netlist, which confirms the fix of 
 Second run
 ----------
 
-The second run was made with ``--record``, which wrote ``runs/signoff.csv``.
+The second run was made with ``--record``, which wrote the main figures to ``runs/signoff.csv``. It ends
+open, with every miss on the pending list::
+
+    SIGNOFF OPEN lane_partition (not signed off): 20 passed; open: mutants, rtl, routing, drc, lvs, slack,
+    clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Open items of the second run
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup met (+17.1 ps); hold in shift -140.9 ps at SS, -91.0 ps at TT and -67.6 ps at FF on 84 to 86
+       input-port endpoints; hold in func -2.8 ps at FF on 4 ``tx_block`` inputs
+   * - clocks
+     - clock slew 68.4 ps at TT against 60 ps on 61 of 12,713 clock pins
+   * - routing
+     - Min_Area on M2 (19,057), Corner_Spacing on M3 (4,432), M4 (1,120) and M2 (564), 20 more
+   * - drc
+     - V1.M2.EN.2 (11,095), M3.S.6 (800), M2.S.6 (123), V1.S.3 (4) on 42 of 210 windows
+   * - lvs
+     - 11 M2 shapes of the database missing from the GDS
+   * - rtl
+     - 1,439 of 12,556 registers' next states differ, the first named in ``rx_deskew``
+   * - mutants
+     - 23 of 30 over all modules (bar 26); control met
+
+The shift hold misses are on input ports. Their minimum input delay of 0 counts from scan_clk's mean
+arrival, which in shift is taken over the core and lane trees together, while the flow's own mode times the
+same ports against core_clk alone, so hold repair never saw them. The flow mode should time the ports as
+shift does. The routing markers were not reported by the detailed router, which ended with none, and were
+not analysed. Most DRC markers lie along the memory's west edge near (61, 200) um.
+
+The alignment-time check that was added to the bench afterwards (82dece0) catches survivor 14 by hand and
+with the tool's own mutated netlist, but this run's mutant check did not include it, so the figure stays at
+23 of 30.
+
+The project's clock check on the final database (``make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final``)
+passes. The scan shift simulation on the final netlist passes with 8 chains and 12,705 flip-flops.
+
+.. list-table:: Partition clock trees on the final database, SS with derates (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from the pin, at most
+     - Skew
+     - Limit
+   * - rx_clk
+     - 168.7
+     - 35.6
+     - 350 and 80
+   * - tx_clk
+     - 145.9
+     - 31.6
+     - 350 and 80
+   * - core_clk
+     - 
+     - 13.6 without derates
+     - 20 (share of the skew budget)
