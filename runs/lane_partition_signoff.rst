@@ -103,6 +103,6 @@ passes. The scan shift simulation on the final netlist passes with 8 chains and 
      - 31.6
      - 350 and 80
    * - core_clk
-     - 
+     - not checked
      - 13.6 without derates
      - 20 (share of the skew budget)

@@ -19,7 +19,8 @@ that decided something.
 
 The design is **not signed off**. The RTL is frozen and the top-level testbench passes on the RTL and on the
 partition's final netlist. The partition is routed with no router violation, has its GDS and hand-off views,
-and has had a whole `signoff` run, whose open items stand in [signoff/pending](signoff/pending). The top is
+and its whole `signoff` run ends SIGNOFF OPEN with 20 checks passed and seven open, each in
+[signoff/pending](signoff/pending). The top is
 placed and has its clock trees, with core_clk open by 141.1 ps at SS and its tree spread over 154 ps. Its
 global route overflows (674,305 in a probe, mostly horizontal in the logic band above the partitions), so the
 top has no routed database, no GDS and no `signoff` run, and flat timing and the Gray-bus skew across the
@@ -54,7 +55,7 @@ rest on the memory views are estimates.
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 2.9%, chip 2.2% | `make vt-share VT_TOP_STAGE=6_cts` on the final partition and the top's tree | met before the top's routing |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| mutants 26 of 30 | top 24 of 30, partition 23 of 30; control draws met | [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | open |
+| mutants 26 of 30 | top 24 of 30, partition 23 of 30 (a later bench check catches one more by hand); control draws met | [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | open |
 | partition utilization 56% | 45.5% synthesized, 53% placed, 54% routed | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check with ideal supplies at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
