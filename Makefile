@@ -171,8 +171,8 @@ TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc
   views/tpram_128x64.lef views/tpram_128x64.lib $(PLACEHOLDER_VIEWS)
 # The stand-in abstract has a slow view only, so synthesis reads one corner.
 marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER) CORNERS=
-# the top's stages run at six threads, the partition's at OPENROAD_THREADS
-marlin_xc_THREADS = 6
+# the top's stages run at eight threads, the partition's at OPENROAD_THREADS
+marlin_xc_THREADS = 8
 marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
@@ -185,6 +185,10 @@ $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 
 $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 	tclsh flow/scripts/top_partition_placeholder.tcl $(PARTITION_PLACEHOLDER)
+
+# shift-mode hold at the partition's ports after the flow mode's repair
+lane_partition_CTS_STEPS = cts_shift_hold
+lane_partition_CTS_EXTRA = flow/scripts/cts_shift_hold.tcl
 
 $(eval $(call level_flow,lane_partition,$(PARTITION_SOURCES)))
 $(eval $(call level_flow,marlin_xc,$(TOP_SOURCES)))

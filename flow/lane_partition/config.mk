@@ -75,13 +75,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # clock tree
-# The core_clk root buffer is moved to its pin, and clusters of up to 50
-# flip-flops keep core_clk at four buffers from the pin.
+# The core_clk root buffer is moved to its pin. A leaf buffer that drove 50
+# flip-flops passed 68 ps of slew at TT against the 60 ps limit, so the
+# clusters hold up to 30.
 export CTS_CLOCK_LAYER = M5
 export CTS_PIN_ROOT_PORTS = core_clk
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 50
+export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 50
 
 # timing repair, in ps

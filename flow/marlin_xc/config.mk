@@ -57,9 +57,11 @@ export PLACE_SCRIPT = top_place.tcl
 
 # floorplan
 # The die is as wide as the row of partitions with 10 um channels. Its
-# height holds the partition row and a band sized for the top's own cells.
+# height holds the partition row and a band of about 145 um for the top's
+# own cells. A 75 um band held them at 55 to 70% locally and its global
+# route overflowed horizontally on M2, M4 and M6.
 # The keep-out is the specification's 40 um square.
-export DIE_HEIGHT = 288
+export DIE_HEIGHT = 360
 export KEEPOUT_SIZE = 40
 export CORE_MARGIN = 1.08
 
@@ -71,9 +73,10 @@ export PDN_TOP_LAYER = M9
 export PDN_PIN_LAYER = M9
 
 # placement
-# At a target density of 0.60 global placement stalled at 45% overflow.
+# A target density of 0.50 keeps the top's own cells at about half of
+# any region, which leaves tracks for the buses that cross the band.
 # Setup repair aims 20 ps above zero to leave room for routed wires.
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.50
 # Placement runs in three sessions: global placement (top_place.tcl), then
 # electrical repair (top_repair.tcl), then setup repair with Vt recovery
 # (top_timing.tcl).
@@ -90,14 +93,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/l
 # clock tree
 # The partitions' core_clk pins form the macro tree, balanced against the
 # latency in their views, and the memories' clock pins hang on the register
-# tree. SLVT buffers and clusters of up to 50 flops within 100 um keep the
-# register tree of about 22,000 flops near 450 ps from the pin.
+# tree. SLVT buffers and clusters of up to 30 flops within 60 um keep the
+# leaf nets short enough that the tree needs no repair after balancing.
 export CTS_SCRIPT = top_cts.tcl
 export CTS_CLOCK_LAYER = M5
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 50
-export CTS_CLUSTER_DIAMETER = 100
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 export HOLD_SLACK_MARGIN = 10
 
 # routing
