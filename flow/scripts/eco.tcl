@@ -112,7 +112,17 @@ check_placement -verbose
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
-save_stage 8_eco
+
+# Extraction rebuilt the wires in this session without the detailed router's
+# patches, which left M2 ends short of their vias in the GDS. The swaps are
+# saved on a fresh copy of the routed database instead.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $out/8_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+dict for {name master} $swapped {
+  [$routed_block findInst $name] swapMaster [$routed_db findMaster $master]
+}
+odb::write_db $routed_db $out/8_eco.odb
 
 # timing after the repair
 report_worst_slack -min -digits 1
