@@ -131,7 +131,7 @@ $$(BUILD)/$(1)/8_route.sha256: $$(BUILD)/$(1)/7_grt.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/7_grt.odb $$($(1)_SCRIPTS) $$($(1)_ROUTE))
 
 $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
-	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
+	$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
 
 # hold repair on the routed database
 .PHONY: eco-$(1)
@@ -185,6 +185,9 @@ $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 
 $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 	tclsh flow/scripts/top_partition_placeholder.tcl $(PARTITION_PLACEHOLDER)
+
+# The partition routes at seven threads beside the top's eight.
+lane_partition_ROUTE_THREADS = 7
 
 # shift-mode hold at the partition's ports after the flow mode's repair
 lane_partition_CTS_STEPS = cts_shift_hold
