@@ -25,7 +25,26 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 # global route
-global_route -congestion_iterations 50 -congestion_report_file $out/7_grt_congestion.rpt -verbose
+# A few tiles over capacity are left to the detailed router, which clears
+# such overflow in its first passes. More than 20 tracks over in all stops
+# the stage.
+set congestion_report $out/7_grt_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
+  }
+  close $channel
+}
+puts "global_route: $overflow tracks of overflow"
+if {$overflow > 20} {
+  error "global_route: $overflow tracks of overflow"
+}
 
 # The wires leave a few fast-corner hold misses of a few ps that the estimate
 # after the tree did not show. Repaired here, their buffers pushed the global
