@@ -117,7 +117,7 @@ stalls the framer.
 Floorplan and keep-out
 ----------------------
 
-The macro is 853.8 by 250 um. The SerDes pins lie on the south edge under their partitions, the framer buses and
+The macro is 850.3 by 360 um. The SerDes pins lie on the south edge under their partitions, the framer buses and
 core_clk on the north edge (client A west, client B east) and APB, resets and test on the west edge. The east
 edge has no pins.
 
