@@ -200,7 +200,97 @@ with the bench as the check does it, puts the mutant in all eight partitions. It
 check in (23 of 23 items, 276 s). The workload and apb runs have no Ethernet bring-up and are not affected.
 The partition's mutant check was not run again. It should now catch 24 of 30, still short of the bar.
 
-The other six change nothing that the specification fixes at the ports, so no check was added for them.
+A later run of the check with the alignment-time check in caught 24 of 30. Two more survivors of that draw
+change what the interface manual fixes at the ports, and the bench now catches both. With these checks
+``signoff run signoff/lane_partition.toml --only mutants -j 2`` catches 26 of 30 over all modules (86.7%,
+bar 85%) and 16 of 20 in control logic (bar 70%), and its baseline passes every run from zeros and from all
+ones. The other four survivors change nothing that the ports show beyond what the specification allows::
+
+    pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The run still ends in FAIL, only because the row ``lane_partition:mutants`` in ``signoff/pending`` now covers
+nothing that fails.
+
+.. list-table:: Survivors of the partition's draw
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+     - Run that fails
+   * - 0, ``rx_window:80``
+     - survived
+     - caught
+     - workload
+   * - 2, ``tx_gearbox:130``
+     - survived
+     - survived
+     -
+   * - 3, ``tx_fifo:51``
+     - survived
+     - survived
+     -
+   * - 17, ``two_port_ram:14``
+     - survived
+     - survived
+     -
+   * - 22, ``tx_gearbox:182``
+     - survived
+     - caught
+     - skew from an all-ones start, as the check runs it, and resets from zeros
+   * - 27, ``rx_deskew:247``
+     - survived
+     - survived
+     -
+
+Transmit restart
+~~~~~~~~~~~~~~~~
+
+Mutant 22 sends the reset's clear of ring entry 3 of the transmit gearbox to entry 7, which does not exist.
+The entry keeps the bits that it held when the reset came, and the lane that takes it after the reset ORs
+them into its second 64-bit word, over the end of its first idle block and the start of its second. The
+interface manual says that after the transmit reset a lane whose FIFO has no block to give sends an
+unscrambled idle control block, and the egress starts every restart with a marker row. Every block that a
+lane sends between the reset and its first marker must therefore be that idle block. The earlier reason,
+that the manual fixes nothing before the egress's first block, was wrong.
+
+The bench's receiver now checks this after every transmit reset, the core reset included. It starts with the
+second word launched after the reset ends (one word is left out because the bench may release the reset on a
+clock edge), takes the block boundary from the lane's first marker, and requires every whole block before it
+to be the idle block. Without the mutant every lane passes after every reset: 20 per client at bring-up and 80
+per client in the resets run. From an all-ones start the mutant's entry holds ones at bring-up, and the skew
+run fails at once::
+
+    BENCH ERROR 187.492 ns: client a serdes_tx0 slot 0: block 0 after the transmit reset is not an unscrambled idle block, and the first alignment marker is 3 blocks later
+
+From a start of zeros the bring-up passes, and the resets run fails at the transmit resets of both clients
+in mid-traffic, first at 18,126 ns.
+
+Frame alignment offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 0 inverts the compare of OA2 at window bit 56, so the FAS search misses a FAS that starts at window
+bit 24 or 32, which is 23 or 31 bits into the lane word. A lane whose FAS lies there never gains frame lock.
+The specification rules that out, since the search covers every bit offset of each new word. The random
+skews of the workload run had never put a lane there.
+
+Every FAS starts a 128-bit chunk of its logical lane. A SerDes lane skew of 5a + 64w bits (mod 320), with w
+the source's word count when the receive reset is released, therefore puts the FAS of all five logical lanes
+of that SerDes lane a bits into the lane word at group phase 0, and each word of group phase moves it 13 bits
+back. The group phase is the partition's choice, so the workload run now trims each skew by less than 320
+bits to a = 23 + 13n on SerDes lanes 0 to 4 and a = 31 + 13(n - 5) on lanes 5 to 7. Whatever the phase, one
+lane then has its FAS 23 bits into the word, and for three of the five phases another lane has it 31 bits in.
+The release of the receive resets is moved by a few tenths of a nanosecond where needed to keep it clear of
+every rx_clk edge, so that w is exact. The skews stay within 180 ns. With the mutant neither client aligns, at
+seeds 1, 2 and 3::
+
+    BENCH ERROR 60125.611 ns: clients not aligned within 60000 ns (fail a 1, b 1)
+
+Without it the run aligns at 47,226 ns (47,276 ns before) and gives 0.874 blocks per cycle.
+
+Survivors that the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -208,51 +298,43 @@ The other six change nothing that the specification fixes at the ports, so no ch
    * - Mutant
      - Change
      - Why the chip's ports do not show it
-   * - 0, ``rx_window:80``
-     - the FAS search misses a FAS that starts at window bit 24 or 32, so an OTN lane whose word boundary
-       falls there never gains frame lock
-     - The offset is set by the bit skew of the SerDes lane and by the group phase, which is free after the
-       receive reset, and the five logical lanes of a SerDes lane take offsets within one bit of each other.
-       The workload and skew runs give 12 OTN SerDes lanes, and since they pass, none of them lands on the
-       two offsets. A run that is sure to hit them would need the group phase, which no port shows.
    * - 2, ``tx_gearbox:130``
-     - an OTN block with ``tx_marker`` set would restart the lane's BIP
-     - The interface manual requires ``tx_marker`` low for OTN, and the egress distributor sets it only for
-       marker slots of an Ethernet client. The BIP is used only in Ethernet markers, and a transmit reset
-       restarts it before the protocol can change.
+     - an OTN block with ``tx_marker`` set would be sent as an Ethernet marker and restart the lane's BIP
+     - The interface manual requires ``tx_marker`` low for OTN, and the egress scheduler opens a marker slot
+       only for an Ethernet client. The partition's protocol changes only while its transmit side is in
+       reset, so the two never disagree while blocks are written.
    * - 3, ``tx_fifo:51``
      - lane FIFO 2 takes a block while full, which overwrites its oldest entry
-     - The interface manual says that the egress never offers a block to a full FIFO in normal operation. A
-       slot sends nothing while a lane holds more than 11 blocks (10 for OTN), and a lane takes about one
-       block in ten core cycles, so the few blocks in flight leave the 16-entry FIFO short of full. The pacing
-       analysis above saw 11 entries in an OTN lane FIFO.
+     - The partition port rules this out, but no input at the chip's ports reaches it. Every egress slot,
+       fill and marker slots included, waits while a lane's ``tx_fill`` is above 11 (10 for OTN). A lane
+       takes one block in ten core cycles at most, so the 11-cycle latency and the synchronizer's lag leave
+       at most two blocks in flight beyond the mark, short of the 16 entries. A stopped or slow tx_clk only
+       holds ``tx_fill`` up.
    * - 17, ``two_port_ram:14``
      - the deskew memory writes in every cycle without a store and in no cycle with one
-     - The write address and data registers load in every cycle, and the elastic buffer's read register
-       already shows the next entry in the cycle before it is popped. So each block is written one cycle
-       early, into its own lane's next free word, and the other writes go to free words. Two pops in a row
-       would lose the second block, but the elastic buffer takes at most one entry per rx_clk cycle, more
-       than two core cycles. A full lane would lose its oldest word, but its lane is then unlocked and its
-       entries are discarded.
-   * - 22, ``tx_gearbox:182``
-     - the transmit reset does not clear ring entry 3, so one lane's first Ethernet word after the reset
-       carries the bits left from before it
-     - The word leaves a few tx_clk cycles after the reset, before the egress has written any block. The
-       interface manual gives what the lanes carry from the egress's first block after the reset and not
-       before it, and the block boundaries and departure times are unchanged. The bench's receiver locks
-       after the reset and reads only the blocks that follow.
+     - The write address and data registers load in every cycle, and the elastic buffer's read register shows
+       the next entry at least two cycles before it is taken. Each block is therefore written one cycle early
+       into its own lane's next free word, and the other writes go to free words. A block is lost only when
+       two are stored in consecutive cycles, which needs two elastic buffer entries within one core cycle,
+       while they are at least one rx_clk cycle (2.29 ns) apart. A stray write overwrites a waiting word only
+       in a lane that holds all 25, and 180 ns of skew needs at most 16, while the Ethernet reorder stops
+       waiting for a marker after 240 ns.
    * - 27, ``rx_deskew:247``
      - the lane-cycle position of an OTN entry read after its lane's newest entry has wrapped past 2,039 is
        64 low (1,952 to 1,975 instead of 2,016 to 2,039)
-     - ``rx_head_position`` is used only by the lane reorder in its align state. A head shown 64 low is
-       judged behind and popped until the lane's entries are past the wrap, which then sets the target, and
-       the client aligns at a common position after the wrap. The alignment can only come later, by up to
-       about 25 words, and the specification does not give its latency to the word.
+     - ``rx_head_position`` is used only by the lane reorder in its align state, whose target is the most
+       advanced head. A head shown 64 low is judged behind and popped, and once a lane passes the wrap the
+       target follows it, so the client aligns at a common position after the wrap with every lane in
+       order. Only the time of alignment moves, by up to the 25 words of a lane FIFO, and the specification
+       does not give it to the word.
 
 Not checked
 ~~~~~~~~~~~
 
 The control survivors of this check (96, 97, 102 and 104) were not analysed. No other draw was run. The
-statements on mutants 0, 17, 22 and 27 rest on the RTL and on the tool's passing runs, and no diagnostic run
-read the lane offsets, the elastic buffer's pops or the reorder's target. The new alignment check covers only
-the first alignment of each Ethernet client after bring-up, and none after a mid-traffic receive reset.
+statements on mutants 17 and 27 rest on the RTL and on the passing runs, and no diagnostic run read the
+elastic buffer's pops or the reorder's target. The restart check covers Ethernet lanes only, and the words of
+zeros that an OTN lane sends after a reset are not checked. The workload tries eight FAS offsets for each
+group phase, and the other offsets only where other runs' skews happen to put them. The alignment time check
+covers only the first alignment of each Ethernet client after bring-up, and none after a mid-traffic receive
+reset.

@@ -3,6 +3,7 @@ module client_receiver #(
   parameter int CLIENT = 0
 ) (
   input logic tx_clk,
+  input logic tx_rst_n,
   input logic [255:0] serdes
 );
   import bench_pkg::*;
@@ -50,6 +51,18 @@ module client_receiver #(
   descrambler unscramble;
   frame_decoder decoder;
   logic [23:0] chunk_mark;
+
+  // per stream, from a transmit reset to the first alignment marker
+  localparam logic [65:0] IDLE = {56'h0, 8'h1E, 2'b01};
+  int edges_high;
+  int idle_streams;
+  int fresh_count;
+  bit fresh [STREAMS];
+  longint fresh_bits [STREAMS];
+  logic [65:0] fresh_window [STREAMS];
+  logic [65:0] idle_expect [STREAMS];
+  logic [65:0] idle_whole [STREAMS];
+  longint first_wrong [STREAMS][66];
 
   initial begin
     logic [127:0] sample;
@@ -145,6 +158,47 @@ module client_receiver #(
     parity[s] = parity[s] ^ block_parity(block);
     blocks_out++;
     fifo_push(lane_id[s], block, 0, first_time[s]);
+  endfunction
+
+  // After a transmit reset the egress starts with a marker row, so until then each lane has nothing to
+  // send and must give unscrambled idle blocks. The block boundary is not known before the marker, so
+  // bit i of a phase mask stays set while every whole block starting i bits from the boundary is idle.
+  function automatic void fresh_start(int s);
+    fresh[s] = 1;
+    fresh_count++;
+    fresh_bits[s] = 0;
+    idle_whole[s] = '1;
+    for (int phase = 0; phase < 66; phase++)
+      idle_expect[s][phase] = IDLE[(66 - phase) % 66];
+  endfunction
+
+  function automatic void fresh_bit(int s, bit value);
+    longint at;
+    logic [65:0] whole;
+    logic [65:0] wrong;
+    int phase;
+    if (fresh_bits[s] >= 66) begin
+      at = fresh_bits[s] - 66;
+      whole = at >= 65 ? '1 : 66'((67'(1) << (at + 1)) - 1);
+      wrong = idle_whole[s] & whole & (idle_expect[s] ^ {66{fresh_window[s][0]}});
+      for (int p = 0; p < 66; p++)
+        if (wrong[p])
+          first_wrong[s][p] = (at - longint'(p)) / 66;
+      idle_whole[s] &= ~wrong;
+      idle_expect[s] = {idle_expect[s][64:0], idle_expect[s][65]};
+    end
+    fresh_window[s] = {value, fresh_window[s][65:1]};
+    fresh_bits[s]++;
+    if (fresh_bits[s] < 66 || marker_lane(fresh_window[s]) < 0)
+      return;
+    fresh[s] = 0;
+    fresh_count--;
+    phase = int'((fresh_bits[s] - 66) % 66);
+    if (fresh_bits[s] - 66 - longint'(phase) >= 66)
+      idle_streams++;
+    if (!idle_whole[s][phase])
+      fail($sformatf("client %s serdes_tx%0d slot %0d: block %0d after the transmit reset is not an unscrambled idle block, and the first alignment marker is %0d blocks later",
+                     CLIENT == 0 ? "a" : "b", 4 * CLIENT + s / 5, s % 5, first_wrong[s][phase], (fresh_bits[s] - 66 - longint'(phase)) / 66 - first_wrong[s][phase]));
   endfunction
 
   // lanes to client stream, dropping the marker rows
@@ -251,6 +305,31 @@ module client_receiver #(
     if (last_edge > 0.0)
       period = $realtime - last_edge;
     last_edge = $realtime;
+
+    // The word launched at the first working edge, the third with tx_rst_n high, is seen at the fourth.
+    // One more word is left out, because the bench may release the reset on a clock edge.
+    if (!tx_rst_n) begin
+      edges_high = 0;
+      fresh_count = 0;
+      for (int stream = 0; stream < STREAMS; stream++)
+        fresh[stream] = 0;
+    end else if (edges_high < 5) begin
+      edges_high++;
+      if (edges_high == 5 && enabled && !otn)
+        for (int stream = 0; stream < STREAMS; stream++)
+          fresh_start(stream);
+    end
+    if (enabled && period > 0.0 && fresh_count > 0)
+      for (int j = 0; j < 4; j++) begin
+        word = serdes[64 * j +: 64];
+        slot = int'(serial[j] % 5);
+        for (int i = 0; i < 64; i++) begin
+          if (fresh[5 * j + slot])
+            fresh_bit(5 * j + slot, word[i]);
+          slot = slot == 4 ? 0 : slot + 1;
+        end
+      end
+
     // OTN words are counted from the transmit reset, so that the bit slots keep their phase, and decoded only
     // once the client has aligned, which roughly halves the time taken to simulate an OTU4 bring-up
     if (enabled && period > 0.0 && !listening)

@@ -57,8 +57,8 @@ module marlin_xc_tb;
 
   client_source #(.CLIENT(0)) source_a (.rx_clk(rx_clk[3:0]), .serdes(rx_a));
   client_source #(.CLIENT(1)) source_b (.rx_clk(rx_clk[7:4]), .serdes(rx_b));
-  client_receiver #(.CLIENT(0)) receiver_a (.tx_clk(tx_clk_a), .serdes({serdes_tx[3], serdes_tx[2], serdes_tx[1], serdes_tx[0]}));
-  client_receiver #(.CLIENT(1)) receiver_b (.tx_clk(tx_clk_b), .serdes({serdes_tx[7], serdes_tx[6], serdes_tx[5], serdes_tx[4]}));
+  client_receiver #(.CLIENT(0)) receiver_a (.tx_clk(tx_clk_a), .tx_rst_n(tx_rst_n_a && core_rst_n), .serdes({serdes_tx[3], serdes_tx[2], serdes_tx[1], serdes_tx[0]}));
+  client_receiver #(.CLIENT(1)) receiver_b (.tx_clk(tx_clk_b), .tx_rst_n(tx_rst_n_b && core_rst_n), .serdes({serdes_tx[7], serdes_tx[6], serdes_tx[5], serdes_tx[4]}));
 
   // framer
   wire [8:0] map_a_count;
@@ -575,6 +575,51 @@ module marlin_xc_tb;
     $display("time of day adjusted by %0d ns, second boundary expected at %0.0f ns", longint'(offset), $realtime + ahead_ns);
   endtask
 
+  // The release of the receive resets keeps clear of every rx_clk edge, so that the source word that
+  // each partition takes at its first working edge follows from the source's word count.
+  bit place_fas;
+
+  function automatic bit rx_edge_near();
+    real since;
+    for (int j = 0; j < 4; j++) begin
+      since = $realtime - source_a.last_edge[j];
+      if (since < 0.1 || since > source_a.period[j] - 0.1)
+        return 1;
+      since = $realtime - source_b.last_edge[j];
+      if (since < 0.1 || since > source_b.period[j] - 0.1)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // An OTN lane without lock must find the FAS at any bit offset of its lane word, and random skews try
+  // only a few offsets. Every FAS starts a 128-bit chunk of its logical lane, so a SerDes lane skew of
+  // 5 a + 64 w bits (mod 320), with w the source word count at the release, puts the FAS of all five
+  // logical lanes a bits into the lane word, less 13 bits for each word of group phase, which the
+  // partition chooses freely. SerDes lane n takes a = 23 + 13 n (n < 5), so that one of them has the FAS
+  // 23 bits into the lane word whatever the phase, and lanes 5 to 7 do the same for 31 bits. Each skew
+  // moves by less than 320 bits and stays within the run's skew.
+  function automatic void trim_fas_offsets();
+    longint word;
+    longint target;
+    longint skew;
+    int bits;
+    for (int n = 0; n < 8; n++) begin
+      bits = n < 5 ? 23 + 13 * n : 31 + 13 * (n - 5);
+      word = n < 4 ? source_a.serial[n] / 64 : source_b.serial[n - 4] / 64;
+      target = (5 * longint'(bits) + 64 * word) % 320;
+      skew = n < 4 ? source_a.skew_bits[n] : source_b.skew_bits[n - 4];
+      skew -= ((skew - target) % 320 + 320) % 320;
+      if (skew < 0)
+        skew += 320;
+      if (n < 4)
+        source_a.skew_bits[n] = skew;
+      else
+        source_b.skew_bits[n - 4] = skew;
+      $display("serdes_rx%0d: skew %0d bits, FAS %0d bits into the lane word at group phase 0", n, skew, bits % 64);
+    end
+  endfunction
+
   // reset release order: apb, configuration, core, transmit, receive
   task automatic bring_up(bit otn_a, bit otn_b);
     real release_time;
@@ -600,6 +645,11 @@ module marlin_xc_tb;
     source_a.running = 1;
     source_b.running = 1;
     wait_core(10);
+    if (place_fas) begin
+      while (rx_edge_near())
+        #(0.1);
+      trim_fas_offsets();
+    end
     rx_rst_n = 8'hFF;
     rx_release_time = $realtime;
     first_aligned = '{-1.0, -1.0};
@@ -669,9 +719,9 @@ module marlin_xc_tb;
   function automatic void drain_report();
     frame_item item;
     int missing;
-    $display("serdes_tx a: %0d slots locked, %0d alignments, %0d losses, %0d marker rows; b: %0d, %0d, %0d, %0d",
-             receiver_a.streams_locked, receiver_a.alignments, receiver_a.losses, receiver_a.marker_rows,
-             receiver_b.streams_locked, receiver_b.alignments, receiver_b.losses, receiver_b.marker_rows);
+    $display("serdes_tx a: %0d slots locked, %0d alignments, %0d losses, %0d marker rows, %0d slots idle up to a first marker; b: %0d, %0d, %0d, %0d, %0d",
+             receiver_a.streams_locked, receiver_a.alignments, receiver_a.losses, receiver_a.marker_rows, receiver_a.idle_streams,
+             receiver_b.streams_locked, receiver_b.alignments, receiver_b.losses, receiver_b.marker_rows, receiver_b.idle_streams);
     $display("framer a: %0d blocks taken, %0d offsets checked, %0d demap rows; b: %0d, %0d, %0d; longest frame start to framer %0.0f ns, framer to serdes_tx %0.0f ns",
              framer_a.blocks_taken, framer_a.offset_checks, framer_a.demap_rows, framer_b.blocks_taken, framer_b.offset_checks, framer_b.demap_rows,
              longest_ingress, longest_egress);
@@ -786,6 +836,7 @@ module marlin_xc_tb;
     configure(1, 1, 64, 180.0, 180.0, 100.0, -100.0);
     tx_nominal[0] = OTN_PERIOD * (1.0 + 100.0e-6);
     tx_nominal[1] = OTN_PERIOD * (1.0 - 100.0e-6);
+    place_fas = 1;
     bring_up(1, 1);
     wait_aligned(60000.0);
 
