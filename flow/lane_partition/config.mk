@@ -103,3 +103,5 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # a quarter of the M2 wire moves up to M4 and M5, still without overflow,
 # and the first detailed pass ends with a fifth fewer violations.
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0
+export GRT_CONGESTION_ITERATIONS = 50
+export GRT_OVERFLOW_LIMIT = 20

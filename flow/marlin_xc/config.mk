@@ -112,3 +112,8 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # As in the partition, M2 and M3 give up part of their tracks to the
 # cells' pin access.
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0 M6 0 M7 0
+# Each congestion pass of the top takes three to four minutes, so the
+# passes are capped and the overflow that they leave goes to the detailed
+# router, which has M6 and M7 free over the partitions.
+export GRT_CONGESTION_ITERATIONS = 5
+export GRT_OVERFLOW_LIMIT = 2000

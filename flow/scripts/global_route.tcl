@@ -26,11 +26,12 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # global route
 # A few tiles over capacity are left to the detailed router, which clears
-# such overflow in its first passes. More than 20 tracks over in all stops
-# the stage.
+# such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
+# over in all stops the stage.
 set congestion_report $out/7_grt_congestion.rpt
 file delete $congestion_report
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
+  -allow_congestion -verbose
 set overflow 0
 if {[file exists $congestion_report]} {
   set channel [open $congestion_report]
@@ -42,7 +43,7 @@ if {[file exists $congestion_report]} {
   close $channel
 }
 puts "global_route: $overflow tracks of overflow"
-if {$overflow > 20} {
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global_route: $overflow tracks of overflow"
 }
 
