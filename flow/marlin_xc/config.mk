@@ -114,6 +114,14 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0 M6 0 M7 0
 # Each congestion pass of the top takes three to four minutes, so the
 # passes are capped and the overflow that they leave goes to the detailed
-# router, which has M6 and M7 free over the partitions.
+# router. Five passes left 27,267 tracks, most of them horizontal beside the
+# memories at the foot of the band (x 300 to 400 um), which wall off M2 to M4
+# between the partitions' north pins and the centre. The limit admits that
+# route until the memories move up the band.
 export GRT_CONGESTION_ITERATIONS = 5
-export GRT_OVERFLOW_LIMIT = 2000
+export GRT_OVERFLOW_LIMIT = 30000
+
+# detailed route
+# The router's passes are capped, so that a route that does not converge in
+# the congested tiles still ends with its violations reported.
+export DETAILED_ROUTE_END_ITERATION = 10

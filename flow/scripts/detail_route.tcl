@@ -15,6 +15,9 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set arguments [list -output_drc $out/8_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$arguments
 
 # antennas
