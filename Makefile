@@ -143,13 +143,13 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
 
-$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl)
+$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb $$($(1)_FINAL_EXTRA) FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl $$($(1)_FINAL_EXTRA))
 
 $$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.spef $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
 	rm -f $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_1_merged.gds $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
-	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)'
+	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' $$(if $$($(1)_FINAL_EXTRA),ADDITIONAL_GDS='$$($(1)_FINAL_EXTRA)')
 	cp $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$(BUILD)/$(1)/9_final.gds
 
 # worst paths per clock at placement, mode func at the slow corner
@@ -178,6 +178,8 @@ marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
 marlin_xc_CTS_STEPS = top_cts_repair
+# the final partition's layout goes into the top's GDS
+marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
