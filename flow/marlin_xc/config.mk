@@ -122,6 +122,7 @@ export GRT_CONGESTION_ITERATIONS = 5
 export GRT_OVERFLOW_LIMIT = 30000
 
 # detailed route
-# The router's passes are capped, so that a route that does not converge in
-# the congested tiles still ends with its violations reported.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The router's first pass over the whole top takes about 85 minutes at eight
+# threads, and the later passes about as long while violations are many, so
+# the first full pass stops after it and reports what is left.
+export DETAILED_ROUTE_END_ITERATION = 1
