@@ -138,10 +138,11 @@ $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
 eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl)
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl)
 
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply
 
 $$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb $$($(1)_FINAL_EXTRA) FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl $$($(1)_FINAL_EXTRA))

@@ -115,14 +115,13 @@ if {![design_is_routed]} {
 
 # Extraction rebuilt the wires in this session without the detailed router's
 # patches, which left M2 ends short of their vias in the GDS. The swaps are
-# saved on a fresh copy of the routed database instead.
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $out/8_route.odb
-set routed_block [[$routed_db getChip] getBlock]
+# written out here and applied to the routed database in a session of its
+# own (eco_apply.tcl).
+set channel [open $out/8_eco_swaps.tcl w]
 dict for {name master} $swapped {
-  [$routed_block findInst $name] swapMaster [$routed_db findMaster $master]
+  puts $channel [list swap_master $name $master]
 }
-odb::write_db $routed_db $out/8_eco.odb
+close $channel
 
 # timing after the repair
 report_worst_slack -min -digits 1
