@@ -126,3 +126,7 @@ export GRT_OVERFLOW_LIMIT = 30000
 # threads, and the later passes about as long while violations are many, so
 # the first full pass stops after it and reports what is left.
 export DETAILED_ROUTE_END_ITERATION = 1
+
+# hold swaps on the routed database
+# Each round times the whole top again, so the first pass takes one.
+export ECO_ROUNDS = 1

@@ -57,7 +57,8 @@ proc slower_master {master} {
   return NULL
 }
 
-for {set round 0} {$round < 8 && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 8}]
+for {set round 0} {$round < $rounds && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
 
   # The drivers on each failing path are listed before any cell changes,
   # because a swap frees the timing paths that are still being read.
