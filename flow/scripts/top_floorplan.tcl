@@ -64,12 +64,17 @@ foreach inst $partitions {
 # and the mappers sit, and the egress buffers face outwards to the
 # demappers of their own client. Client A is west of the centre. The
 # memories stay unrotated because their M4 pins need horizontal access, and
-# MY turns the pins to the east.
+# MY turns the pins to the east. They stand at the top of the band, 20 um
+# below the framer pins that they serve. At its foot they walled off M2 to
+# M4 between the west partitions' north pins and the centre, and the global
+# route overflowed there.
 set centre [expr {$die_width / 2.0}]
 set band_bottom [expr {$partition_y + $partition_height + $channel}]
+set memory_top [expr {$die_height - $margin - 20.0}]
 set buffer_master [[memory_inst {^u_map_buffer_a/}] getMaster]
 set buffer_width [microns [$buffer_master getWidth]]
-if {$band_bottom + [microns [$buffer_master getHeight]] > $die_height - $margin} {
+set buffer_y [expr {$memory_top - [microns [$buffer_master getHeight]]}]
+if {$buffer_y < $band_bottom} {
   error "top_floorplan: the band above the partitions is too low for the superblock buffers"
 }
 set channel_half 30.0
@@ -79,17 +84,18 @@ foreach {pattern offset orientation} [list \
   {^u_map_buffer_a/} [expr {-$channel_half - $buffer_width}] MY \
   {^u_map_buffer_b/} $channel_half R0 \
   {^u_demap_buffer_b/} [expr {$channel_half + $buffer_width + $pair_gap}] MY] {
-  place_macro_on_grid [memory_inst $pattern] [expr {$centre + $offset}] $band_bottom $orientation
+  place_macro_on_grid [memory_inst $pattern] [expr {$centre + $offset}] $buffer_y $orientation
 }
 
 # timestamp memories
 # Both serve the ingress pipeline and stand one above the other in the
 # centre channel, client A's pins facing west and client B's east.
-set y $band_bottom
+set y $memory_top
 foreach pattern {{^u_ingress/u_fifo_a/} {^u_ingress/u_fifo_b/}} orientation {R0 MY} {
   set inst [memory_inst $pattern]
+  set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
   place_macro_on_grid $inst [expr {$centre - [microns [[$inst getMaster] getWidth]] / 2.0}] $y $orientation
-  set y [expr {$y + [microns [[$inst getMaster] getHeight]] + 4 * $macro_halo}]
+  set y [expr {$y - 4 * $macro_halo}]
 }
 
 # keep-out
