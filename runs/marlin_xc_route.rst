@@ -4,10 +4,13 @@ Top on the 360 um die
 The top's global route on the 288 um die overflowed by 674,305 (``marlin_xc_cts.rst``). Its band above the
 partitions was 76 um high and held the top's cells at 55 to 70% locally, and the x range 100 to 300 um held
 most of client A's logic while the west and east ends stayed empty. This run rebuilt the top from its
-floorplan at eight threads on commits 0a137b5 (floorplan to clock tree) and e6de194 (global and detailed
-route), against the partition views of the globally routed partition of the previous build.
+floorplan at eight threads on commits 0a137b5 (floorplan to clock tree) and e6de194 (global route), against
+the partition views of the globally routed partition of the previous build. Its detailed route was stopped,
+and the memories were then moved to the top of the band.
 
-.. image:: marlin_xc_place.png
+.. image:: marlin_xc_place_360.png
+
+The picture shows the placement of the moved floorplan (668e1d0), with the memories at the top of the band.
 
 Floorplan and placement
 -----------------------
@@ -34,6 +37,11 @@ within 100 um. Synthesis is unchanged, and its stamp was rewritten by hand rathe
      - 23,313 at global placement
      - -61.4 (one endpoint)
      - 1.6%
+   * - 850.3 x 360 um, memories at the top of the band (668e1d0)
+     - 185,871
+     -
+     - -15.5 (one endpoint)
+     - 1.0%
 
 The cells gather in one block between x = 230 and 600 um under the north pins of the framer buses, at about
 45% of its area, and the west and east ends of the band stay nearly empty.
@@ -101,5 +109,89 @@ partitions 2 and 3, where only M6 runs horizontally. The four ``fakeram7_64x256`
 memories stand at the foot of the band from x = 325 to 526 um and block M1 to M4 there, so the partition
 buses of the west partitions (``rx_head_data``, ``tx_block``) have only the 10 um channel below them, the
 band above them, or M6 over the partitions to reach the centre. The memories belong higher in the band,
-next to the framer pins that they serve. That change was not made in this run, and the top's limit of
-overflow left to the detailed router was set to 30,000 tracks to admit this route.
+next to the framer pins that they serve. The top's limit of overflow left to the detailed router was first
+set to 30,000 tracks to admit this route.
+
+With global-route parasitics the wires' detours showed in the timing, and core_clk now reached one of the
+top's registers 818 ps after the pin, against 631 ps at most after the tree::
+
+    global_route slow  core_clk  setup WNS   -272.9 TNS   -98596.4 failing   1200 endpoints  48823
+    global_route fast  core_clk  hold WNS   -194.1 TNS   -30089.5 failing    862 endpoints  48823
+
+Detailed route
+--------------
+
+The detailed route was started from this global route, against the rule of starting it only without
+overflow, to give the top a first routed database. Its first pass was first capped at ten passes, then at one,
+when the first pass reached 10% in 8.5 minutes with the partition's route beside it. Alone, it reached::
+
+    Completing 10% with 4187 violations.
+    elapsed time = 00:11:19, memory = 21864.59 (MB).
+    Completing 20% with 86713 violations.
+    elapsed time = 00:27:59, memory = 23371.41 (MB).
+
+At that rate the first pass alone would have taken over two hours and left several hundred thousand
+violations, and later passes could not have run in the session. The route was stopped, so the top has no
+routed database, and the congestion's cause was mended at the floorplan instead.
+
+Memories at the top of the band
+-------------------------------
+
+``top_floorplan.tcl`` now places the four ``fakeram7_64x256`` and the two timestamp memories at the top of the
+band, 20 um below the north edge, where the framer pins of the mappers and demappers are. The band between
+the partitions' north edges and the memories is then free on every layer across the centre.
+
+The change is judged at global route without the clock tree. ``flow/scripts/grt_probe.tcl`` routes a placed
+database with the flow's layers and adjustments and five congestion passes, saves nothing, and sums the
+overflow of the congestion report by 50 by 20 um tile. On the placed database of the first floorplan it gave
+26,378 tracks, close to the 27,267 of the flow's own global route after the tree, with the same tiles first::
+
+    grt_probe: 26378 tracks of overflow
+    grt_probe: tile 300 260 3224
+    grt_probe: tile 350 160 2585
+    grt_probe: tile 350 260 2501
+    grt_probe: tile 300 240 2439
+
+The same probe on the global placement of the moved floorplan (668e1d0, before electrical and timing
+repair) left 741 tracks, spread along the partitions' north edges::
+
+    grt_probe: 741 tracks of overflow
+    grt_probe: tile 200 200 151
+    grt_probe: tile 550 200 150
+    grt_probe: tile 100 200 69
+    grt_probe: tile 650 200 62
+
+.. list-table:: Global route probe, five congestion passes, no clock tree
+   :header-rows: 1
+
+   * - Memories
+     - Placed database
+     - Overflow (tracks, report)
+     - M2 / M3 / M4 / M6 overflow (table)
+   * - at the foot of the band (0a137b5)
+     - ``5_place.odb``
+     - 26,378
+     - 5,414 / 2,334 / 13,823 / 12,519
+   * - at the top of the band (668e1d0)
+     - ``5_1_global_place.odb``
+     - 741
+     - 116 / 388 / 412 / 113
+   * - at the top of the band (668e1d0)
+     - ``5_place.odb``
+     - 241
+     - 45 / 16 / 127 / 26
+
+On the repaired placement the overflow is 241 tracks, a hundredth of the first floorplan's, and its largest
+tiles (117 tracks at x = 300 um, y = 240 um) lie beside the west superblock buffers. The top's limit of
+overflow left to the detailed router is now 500 tracks, and its detailed route and eco have no cap on their
+passes.
+
+Not run
+-------
+
+The moved floorplan has no clock tree, global route or detailed route yet, so the top still has no routed
+database, GDS, ``signoff`` run, flat timing, Gray-bus or tx clock figures, or scan shift on its final netlist.
+Its stamps for synthesis to placement were rewritten by hand after the settings of later stages changed. The
+core_clk insertion over 595 ps comes from the partition tree's 400 ps from the root at the middle of the band
+to the partition pins, and was not addressed. The probes route without the tree's buffers and the hold
+buffers, which added 889 tracks of overflow on the first floorplan (26,378 against 27,267).

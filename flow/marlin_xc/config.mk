@@ -114,19 +114,8 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0 M6 0 M7 0
 # Each congestion pass of the top takes three to four minutes, so the
 # passes are capped and the overflow that they leave goes to the detailed
-# router. Five passes left 27,267 tracks, most of them horizontal beside the
-# memories at the foot of the band (x 300 to 400 um), which wall off M2 to M4
-# between the partitions' north pins and the centre. The limit admits that
-# route until the memories move up the band.
+# router. With the memories at the foot of the band five passes left 27,267
+# tracks beside them. At the top of the band a probe of the placed top
+# without its tree left 241.
 export GRT_CONGESTION_ITERATIONS = 5
-export GRT_OVERFLOW_LIMIT = 30000
-
-# detailed route
-# The router's first pass over the whole top takes about 85 minutes at eight
-# threads, and the later passes about as long while violations are many, so
-# the first full pass stops after it and reports what is left.
-export DETAILED_ROUTE_END_ITERATION = 1
-
-# hold swaps on the routed database
-# Each round times the whole top again, so the first pass takes one.
-export ECO_ROUNDS = 1
+export GRT_OVERFLOW_LIMIT = 500
