@@ -140,7 +140,54 @@ Final database
 --------------
 
 The partition's final database is the earlier converged route (``8_route.odb`` of 2cdf1c3) with the eco run
-again on the commit that applies the swaps in a session of their own (``make eco-lane_partition`` with the
+again on 9d0ce37, which applies the swaps in a session of their own (``make eco-lane_partition`` with the
 routed database held by ``-o``). Its final stage, GDS and views
 followed. A clean build from the committed files gives the rebuilt partition instead, with the tree and
 shift hold settings above, which has not been routed.
+
+Sign-off of the final partition
+-------------------------------
+
+``signoff run signoff/lane_partition.toml --record -j 6`` on that database (working tree of 152767a) ended
+open, with 24 checks passed against 20 before::
+
+    SIGNOFF OPEN lane_partition (not signed off): 24 passed; open: rtl, slack, clocks; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Whole sign-off runs of the partition
+   :header-rows: 1
+
+   * - Check
+     - d4ad637
+     - 9d0ce37
+   * - drc
+     - V1.M2.EN.2 11,095, M3.S.6 800, M2.S.6 123, V1.S.3 4
+     - pass
+   * - routing
+     - Min_Area M2 19,057, Corner_Spacing 6,116
+     - pass
+   * - lvs
+     - 11 M2 shapes missing from the GDS
+     - pass (no "short-edged" warning in the GDS merge)
+   * - mutants
+     - 23 of 30
+     - 26 of 30, control 16 of 20 (bench checks of d22519e)
+   * - rtl
+     - 1,298 of 12,577 next states differ
+     - the same, listed as a fault of the check (``signoff/pending``)
+   * - slack
+     - shift hold -140.9 ps SS, func hold -2.8 ps FF, setup +17.1 ps
+     - the same
+   * - clocks
+     - slew 68.4 ps at TT on 61 pins
+     - the same
+
+The rtl check pairs no RTL register with the registers that Yosys merged or renamed (``pending[5]`` of
+``rx_deskew`` widened into one word, the top bits of the Gray codes merged into the binary counts, two bits of
+``check_block`` merged into ``check_llm_lane``, ``write_address`` kept under its child's name), and every
+next state that reads one of them then fails. Every output is proved equal to the RTL, the final netlist is
+proved equal to the synthesized one, and the gate-level bench passes, so the miss is listed as a fault of the
+check. The same trace of the netlist found about 129 flip-flops in words 5 to 7 of two five-entry arrays in
+``rx_lock`` and ``rx_window``, which synthesis builds with eight words for their three-bit lane index. The
+index counts 0 to 4, so those words are not written or read in operation. This was read from the netlist and
+not checked in simulation. The flip-flops were left in, since the RTL is frozen, and are listed in the README.

@@ -22,3 +22,15 @@ lane_partition_eco,lane_partition,d4ad637,8_eco,9.0,,,-8.4,,0,,,,524 threshold-v
 marlin_xc_place,marlin_xc,2cdf1c3,5_place,-135.3,,-1849.3,,,,154819,,,taller 288 um die and resized partition views; egress departure stamp path through five long-wire repeaters
 marlin_xc_cts,marlin_xc,020a7d1,6_cts,-141.1,474.1,-4810.9,1.7,,,,189304,78,register tree 447 to 601 ps (3102 sinks behind 27 repair_clock_nets buffers); two delay buffers on the register tree; 8914 hold buffers; scan_clk setup -166.0
 marlin_xc_grt,marlin_xc,020a7d1,7_grt,,,,,674305,,,,,probe with two congestion passes; mostly horizontal on M2 M4 M6 in the logic band; the flow's run stopped in its eighth overflow pass
+lane_partition_rebuild_cts,lane_partition,b3b313d,6_cts,29.4,670.8,0.0,7.7,,,,,,clusters of 30 (427 leaf buffers); 1950 hold cells in flow mode and 1189 in the shift-mode session; no shift hold miss left
+lane_partition_rebuild_grt,lane_partition,b3b313d,7_grt,20.5,661.3,0.0,6.7,1,,,,,50 congestion passes end one M3 track over at the north edge; left to the detailed router
+lane_partition_rebuild_route,lane_partition,b3b313d,8_route,,,,,,883,,,,stopped after pass 8 (23372 5683 4973 2193 1708 1543 1224 1011 883) for the top's memory
+lane_partition_eco,lane_partition,9d0ce37,8_eco,,,,-8.4,,0,,,,524 threshold-voltage swaps applied to the routed database as read; the router's 110819 patches kept
+lane_partition_signoff,lane_partition,152767a,signoff,17.1,,,-140.9,,0,63596,9698,,SIGNOFF OPEN 24 passed; open rtl (tool fault) slack (shift hold) clocks (slew 68.4 ps at TT); drc lvs routing mutants pass
+marlin_xc_place,marlin_xc,0a137b5,5_place,-61.4,,-61.4,,,,186144,,,360 um die at density 0.50; 1.6% SLVT
+marlin_xc_cts,marlin_xc,0a137b5,6_cts,-85.3,474.4,-444.4,5.9,,,,188933,62,clusters of 30 within 60 um; top registers 571 to 631 ps after six delay buffers; 6545 hold buffers
+marlin_xc_grt,marlin_xc,e6de194,7_grt,-272.9,,-98596.4,-194.1,27267,,,,,five congestion passes; overflow horizontal beside the memories at the foot of the band (x 300 to 400 um)
+marlin_xc_route,marlin_xc,9eb5565,8_route,,,,,,86713,,,,first pass stopped at 20% after 28 min (86713 violations so far)
+marlin_xc_grt_probe,marlin_xc,0a137b5,5_place,,,,,26378,,,,,grt_probe.tcl without the tree; memories at the foot of the band
+marlin_xc_grt_probe,marlin_xc,668e1d0,5_1_global_place,,,,,741,,,,,grt_probe.tcl without the tree; memories at the top of the band
+marlin_xc_place,marlin_xc,668e1d0,5_place,-15.5,,-15.5,,,,185871,188120,62,memories at the top of the band; 1.0% SLVT

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![placed top](runs/marlin_xc_place.png)
+![placed top](runs/marlin_xc_place_360.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -17,67 +17,70 @@ that decided something.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen and the top-level testbench passes on the RTL and on the
-partition's final netlist. The partition is routed with no router violation, has its GDS and hand-off views,
-and its whole `signoff` run ends SIGNOFF OPEN with 20 checks passed and seven open, each in
-[signoff/pending](signoff/pending). The top is
-placed and has its clock trees, with core_clk open by 141.1 ps at SS and its tree spread over 154 ps. Its
-global route overflows (674,305 in a probe, mostly horizontal in the logic band above the partitions), so the
-top has no routed database, no GDS and no `signoff` run, and flat timing and the Gray-bus skew across the
-hierarchy were not run. The top's floorplan needs a taller band or fewer cells before it can route.
+The design is **not signed off**. The RTL is frozen, and the top-level testbench passes on the RTL and on the
+partition's final netlist. The partition is routed with no router violation and has its GDS and hand-off views.
+Its whole `signoff` run ends SIGNOFF OPEN with 24 checks passed and three open (rtl, slack, clocks), each in
+[signoff/pending](signoff/pending); DRC, LVS, routing and mutants now pass. The top now has a 360 um die. Its
+first floorplan on that die went through the clock tree and global route, which overflowed beside the
+memories at the foot of the band, and the detailed route started from it was stopped. The memories now stand
+at the top of the band, and a probe global route of that placement leaves 241 tracks of overflow, against
+26,378 before. The moved floorplan is placed but has no clock tree or route yet, so the top has no routed
+database, no GDS and no `signoff` run, and flat timing, the Gray-bus skew and the top's scan shift were not
+run.
 
-Each figure names the run that gave it. The partition's figures come from its database of commit d4ad637
-(synthesis to detailed route on 2cdf1c3, whose partition inputs are unchanged), the top's from 020a7d1.
-Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that
-rest on the memory views are estimates.
+Each figure names the run that gave it. The partition's come from its final database of 9d0ce37 (the route
+of 2cdf1c3 with the hold swaps applied again) and its sign-off run on 152767a, the top's from
+[runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) (the first floorplan on 0a137b5 and e6de194, the
+moved one on 668e1d0). Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views are
+estimates. The committed partition scripts differ from the ones that built its final database in the clock
+tree stage (30-flop clusters and a shift-mode hold repair), and that rebuild was stopped in its detailed
+route ([runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst)).
 
 ![routed partition](runs/lane_partition_route.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
-| pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.876 | bench run `workload` | met |
+| pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
-| 180 ns of lane skew absorbed, both protocols | passes with permuted lanes | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +17.1 ps setup, extracted | whole `signoff` run of the partition, [runs/lane_partition_signoff.rst](runs/lane_partition_signoff.rst) | met |
+| 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
+| core_clk 1.0 ns at SS, partition | +17.1 ps setup, extracted | whole `signoff` run of the partition, [runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | -2.8 ps at FF in func on 4 tx_block inputs; -140.9 ps at SS in shift on 86 input-port endpoints | same | open |
-| partition routing | detailed route 0 violations in 14 passes; the sign-off rule deck finds Min_Area and corner spacing markers (19,057 on M2) | same, [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | open |
-| partition DRC and LVS | 4 rules beyond a stock block's, 11 M2 shapes missing from the GDS | same | open |
-| core_clk 1.0 ns at SS, top | -141.1 ps after the tree and repair (143 endpoints) | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | open |
-| reset inputs 1.5 ns, configuration and time-bus crossings into the partitions | met at the earlier top placement (+128.3 ps against 1,000 ps) | [runs/marlin_xc_place_fixes.rst](runs/marlin_xc_place_fixes.rst) | not timed after the tree |
-| hold at FF, top | +1.7 ps after hold repair (8,914 buffers), placement parasitics | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | met before routing |
-| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.6 ps and 168.7 ps, tx_clk 31.6 ps and 145.9 ps | `make clocks-lane_partition` on the final partition | met |
-| partition core_clk tree within its 20 ps share of the skew budget | 13.6 ps without derates | same | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | top registers 447 to 601 ps at SS, partitions' pins 356 to 359 ps plus their own 196 to 232 ps | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | open |
+| partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (no class beyond a stock block's) and LVS pass | same | met |
+| core_clk 1.0 ns at SS, top | moved floorplan: -15.5 ps after placement (one endpoint); first floorplan: -85.3 ps after the tree and repair (21 endpoints), -272.9 ps with global-route parasitics | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | open |
+| hold at FF, top | first floorplan: +5.9 ps after hold repair (6,545 buffers), placement parasitics; -194.1 ps with global-route parasitics | same | open |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.6 ps and 168.7 ps, tx_clk 31.6 ps and 145.9 ps at SS; the partition's core_clk spreads 13.6 ps without derates, within its 20 ps share | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | first floorplan after the tree: top registers 571 to 631 ps at SS, partitions' flip-flops 596 to 635 ps (pins 400 to 403 ps plus their own 196 to 232 ps) | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | insertion open; skew not measured on a routed top |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | not measured (needs the routed top) | | open |
 | partition clock slew 60 ps at TT | 68.4 ps on 61 of 12,713 clock pins | whole `signoff` run of the partition | open |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | not measured (the scripts need the routed top) | | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | partition 2.0%, top 2.9%, chip 2.2% | `make vt-share VT_TOP_STAGE=6_cts` on the final partition and the top's tree | met before the top's routing |
+| SLVT at most 25% of cells | partition 2.0%; top 1.0% after placement of the moved floorplan | `make vt-share` (partition), top placement log | met before the top's routing |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| mutants 26 of 30 | top 24 of 30, partition 23 of 30 (a later bench check catches one more by hand); control draws met | [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | open |
+| mutants 26 of 30 | partition 26 of 30 (control 16 of 20); top 24 of 30 | sign-off run of the partition; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 53% placed, 54% routed | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check with ideal supplies at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
+| static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
 | scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, pass; top not reached | `make -f tests/checks.mk scan-shift` on the final partition | open for the top |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
-| top about 20,000 cells of its own | 154,819 synthesized | [runs/marlin_xc_cts.rst](runs/marlin_xc_cts.rst) | estimate corrected; over sign-off's size bar |
+| top about 20,000 cells of its own | 154,819 synthesized, 186,144 placed | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | estimate corrected; over sign-off's size bar |
 
 Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
-top-level testbench (eight runs pass, 23 of 23 bench items, 98.6% line coverage), six unit testbenches, the
-Gray pointer proof at every depth from 12 to 20, the four-state reset simulation (passed on 9d3671f), the
-constraints of both modes, and the partition from synthesis to GDS with its views, clock check, scan shift
-and whole sign-off run.
+top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
+20, the four-state reset simulation (passed on 9d3671f), the constraints of both modes, and the partition from
+synthesis to GDS with its views, clock check, scan shift and whole sign-off run, in which DRC, LVS, routing
+and mutants now pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's hold in
-shift and at four func inputs, its clock slew at TT, the routing and DRC markers that the sign-off decks find
-and the router does not, the 11 shapes missing from its GDS, its rtl comparison in rx_deskew, and both
-mutant bars; at the top, core_clk setup and the tree's spread, the global route, and everything after it
-(routing, GDS, the top's sign-off run, flat timing, the Gray-bus and tx clock checks, the top's scan shift).
-The locked planned sizes (52,000 and 40,000 cells) are twice the requirements' estimates; they are kept as
-locked. The mutant checks keep four modules at the top and rx_lane_demux in the partition out of their
-draws, because the tool's baseline misreads their variable part-select stores after Yosys writes them;
-their unit testbenches stand in.
+shift and at four func inputs and its clock slew at TT (both mended in the committed tree stage, whose route
+was not finished), its rtl comparison (a fault of the check); at the top, the routing of the moved floorplan,
+core_clk setup and insertion, and everything after the route (GDS, the top's sign-off run, flat timing, the
+Gray-bus and tx clock checks, the top's scan shift, the top's mutant bar). About 129 flip-flops in words 5 to
+7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
+netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
+requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
+rx_lane_demux in the partition out of their draws, because the tool's baseline misreads their variable
+part-select stores after Yosys writes them; their unit testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
 after the freeze states in its commit the report, run or failing test that calls for it.
@@ -88,7 +91,7 @@ The sign-off tool is the installed `signoff` command, which the project needs an
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
-top's at six and detailed routing at eight; a run repeats exactly only at the same count. From a clean checkout the
+top's at eight and detailed routing at eight (seven for the partition); a run repeats exactly only at the same count. From a clean checkout the
 partition reaches its GDS in about three hours, 1 h 47 min of it in detailed routing, and a whole `signoff` run of
 it takes about 55 minutes.
 
