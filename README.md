@@ -61,7 +61,7 @@ route ([runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst)).
 | partition utilization 56% | 45.5% synthesized, 53% placed, 54% routed | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, pass; top not reached | `make -f tests/checks.mk scan-shift` on the final partition | open for the top |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top not reached | `make -f tests/checks.mk scan-shift` on the final partition of 9d0ce37 | open for the top |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 186,144 placed | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | estimate corrected; over sign-off's size bar |
 
