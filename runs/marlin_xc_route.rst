@@ -131,7 +131,7 @@ when the first pass reached 10% in 8.5 minutes with the partition's route beside
     elapsed time = 00:27:59, memory = 23371.41 (MB).
 
 At that rate the first pass alone would have taken over two hours and left several hundred thousand
-violations, and later passes could not have run in the session. The route was stopped, so the top has no
+violations, with no time left for later passes. The route was stopped, so the top has no
 routed database, and the congestion's cause was mended at the floorplan instead.
 
 Memories at the top of the band
