@@ -138,11 +138,20 @@ $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
 eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl)
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
+	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl))
 
+# Levels that name ECO_BUFFER_MODES then get delay cells and clock-buffer
+# swaps decided mode by mode (eco_buffers.tcl) and routed incrementally
+# (eco_buffers_apply.tcl).
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply
+	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \
+	  RUN_LOG_NAME_STEM=8_eco_buffers_$$(mode) ECO_MODE=$$(mode) ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)' &&) true
+	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
+	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers_apply.tcl RUN_LOG_NAME_STEM=8_eco_buffers_apply \
+	  ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)')
 
 $$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb $$($(1)_FINAL_EXTRA) FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl $$($(1)_FINAL_EXTRA))
@@ -191,6 +200,9 @@ $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 
 # The partition routes at seven threads beside the top's eight.
 lane_partition_ROUTE_THREADS = 7
+
+# hold at the ports and clock slew on the routed partition, shift mode first
+lane_partition_ECO_BUFFER_MODES = shift func
 
 # shift-mode hold at the partition's ports after the flow mode's repair
 lane_partition_CTS_STEPS = cts_shift_hold
