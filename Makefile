@@ -131,7 +131,8 @@ $$(BUILD)/$(1)/8_route.sha256: $$(BUILD)/$(1)/7_grt.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/7_grt.odb $$($(1)_SCRIPTS) $$($(1)_ROUTE))
 
 $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
-	$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
+	$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ROUTE_FLAGS) \
+	  run RUN_SCRIPT=$$(CURDIR)/$$($(1)_ROUTE) RUN_LOG_NAME_STEM=8_route
 
 # hold repair on the routed database
 .PHONY: eco-$(1)
@@ -141,9 +142,10 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
 	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl))
 
-# Levels that name ECO_BUFFER_MODES then get delay cells and clock-buffer
-# swaps decided mode by mode (eco_buffers.tcl) and routed incrementally
-# (eco_buffers_apply.tcl).
+# Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
+# copies decided mode by mode (eco_buffers.tcl) and routed incrementally
+# (eco_buffers_apply.tcl), and a last round of threshold-voltage swaps for
+# the hold that the new wires take away.
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply
@@ -152,6 +154,10 @@ $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers_apply.tcl RUN_LOG_NAME_STEM=8_eco_buffers_apply \
 	  ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)')
+	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=8_eco_after ECO_SOURCE=8_eco ECO_SWAPS=8_eco_swaps_after)
+	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=8_eco_apply_after ECO_SOURCE=8_eco ECO_SWAPS=8_eco_swaps_after)
 
 $$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb $$($(1)_FINAL_EXTRA) FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl $$($(1)_FINAL_EXTRA))
@@ -188,6 +194,11 @@ marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
 marlin_xc_CTS_STEPS = top_cts_repair
+# The top's first detailed route stops after its second pass and goes on
+# to the GDS with the violations that are left: a pass takes about an hour
+# at eleven threads. It runs beside the partition's sign-off run.
+marlin_xc_ROUTE_THREADS = 11
+marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=1
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl

@@ -8,7 +8,11 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/8_route.odb
+# ECO_SOURCE names the routed database (8_route, or 8_eco for a round after
+# the delay cells) and ECO_SWAPS the file that the swaps are written to.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
+set swaps [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "8_eco_swaps"}]
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -20,7 +24,7 @@ if {[llength [get_nets -quiet {serdes_rx_data* serdes_tx_data*}]] > 0 && [[block
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $out/8_eco_before.spef
+set spef $out/${swaps}_before.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -118,7 +122,7 @@ if {![design_is_routed]} {
 # patches, which left M2 ends short of their vias in the GDS. The swaps are
 # written out here and applied to the routed database in a session of its
 # own (eco_apply.tcl).
-set channel [open $out/8_eco_swaps.tcl w]
+set channel [open $out/$swaps.tcl w]
 dict for {name master} $swapped {
   puts $channel [list swap_master $name $master]
 }

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/session.tcl
 
-read_db $out/8_route.odb
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
+set swaps [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "8_eco_swaps"}]
+read_db $out/$source.odb
 
 proc swap_master {name master} {
   set inst [[block] findInst $name]
@@ -10,6 +12,6 @@ proc swap_master {name master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-source $out/8_eco_swaps.tcl
+source $out/$swaps.tcl
 check_placement -verbose
 save_stage 8_eco

@@ -25,7 +25,7 @@ foreach mode $::env(ECO_BUFFER_MODES) {
   }
   source $file
 }
-puts "eco_buffers_apply: [llength $::eco_new_insts] delay cells, [llength $::eco_touched_insts] cells swapped"
+puts "eco_buffers_apply: [llength $::eco_new_insts] new or moved cells, [llength $::eco_touched_insts] cells swapped"
 
 # Only the new cells move: every other placed cell is locked for the
 # legalization and set back afterwards.
