@@ -147,8 +147,9 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 # (eco_buffers_apply.tcl), and a last round of threshold-voltage swaps for
 # the hold that the new wires take away.
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
-	$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply
+	$$(if $$($(1)_ECO_SKIP),cp $$(BUILD)/$(1)/8_route.odb $$@)
+	$$(if $$($(1)_ECO_SKIP),,$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco)
+	$$(if $$($(1)_ECO_SKIP),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \
 	  RUN_LOG_NAME_STEM=8_eco_buffers_$$(mode) ECO_MODE=$$(mode) ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)' &&) true
 	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
@@ -194,11 +195,14 @@ marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
 marlin_xc_CTS_STEPS = top_cts_repair
-# The top's first detailed route stops after its second pass and goes on
-# to the GDS with the violations that are left: a pass takes about an hour
-# at eleven threads. It runs beside the partition's sign-off run.
+# The top's first detailed route stops after its first pass and goes on
+# to the GDS with the violations that are left: a pass takes more than an
+# hour at eleven threads. It runs beside the partition's sign-off run.
 marlin_xc_ROUTE_THREADS = 11
-marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=1
+marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=0
+# Its threshold-voltage swaps wait for a route that converges: the final
+# database is the routed one as it stands.
+marlin_xc_ECO_SKIP = yes
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl
