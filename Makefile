@@ -309,7 +309,7 @@ clocks-lane_partition-selftest: $(BUILD)/lane_partition/$(PARTITION_CLOCK_STAGE)
 # SLVT share per level and over the chip (eight partitions and the top),
 # from each level's latest database
 VT_PARTITION_STAGE ?= 9_final
-VT_TOP_STAGE ?= 5_place
+VT_TOP_STAGE ?= 9_final
 VT_LEVELS = lane_partition:$(BUILD)/lane_partition/$(VT_PARTITION_STAGE).odb:8 \
   marlin_xc:$(BUILD)/marlin_xc/$(VT_TOP_STAGE).odb:1
 .PHONY: vt-share vt-share-selftest

@@ -18,64 +18,68 @@ that decided something.
 ## Status
 
 The design is **not signed off**. The RTL is frozen, and the top-level testbench passes on the RTL and on the
-partition's final netlist. The partition is routed with no router violation and has its GDS and hand-off views.
-Its whole `signoff` run ends SIGNOFF OPEN with 24 checks passed and three open (rtl, slack, clocks), each in
-[signoff/pending](signoff/pending); DRC, LVS, routing and mutants now pass. The top now has a 360 um die. Its
-first floorplan on that die went through the clock tree and global route, which overflowed beside the
-memories at the foot of the band, and the detailed route started from it was stopped. The memories now stand
-at the top of the band, and a probe global route of that placement leaves 241 tracks of overflow, against
-26,378 before. The moved floorplan is placed but has no clock tree or route yet, so the top has no routed
-database, no GDS and no `signoff` run, and flat timing, the Gray-bus skew and the top's scan shift were not
-run.
+partition's final netlist.
 
-Each figure names the run that gave it. The partition's come from its final database of 9d0ce37 (the route
-of 2cdf1c3 with the hold swaps applied again) and its sign-off run on 152767a, the top's from
-[runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) (the first floorplan on 0a137b5 and e6de194, the
-moved one on 668e1d0). Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views are
-estimates. The committed partition scripts differ from the ones that built its final database in the clock
-tree stage (30-flop clusters and a shift-mode hold repair), and that rebuild was stopped in its detailed
-route ([runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst)).
+The partition is routed, mended by a routed-database ECO (delay cells at the shift-mode port misses and
+copies of the clock leaf buffers over the slew limit, [runs/lane_partition_eco.rst](runs/lane_partition_eco.rst)),
+and has its GDS and hand-off views. Its whole `signoff` run on 5d9b112 passes every check but rtl, which is a
+fault of the check (a `tool:` row in [signoff/pending](signoff/pending)). That run ended SIGNOFF FAIL only on a
+pending row for slack that no longer failed; the row is removed, and `signoff run --only slack` on the same
+database passes. Its own core_clk spread check now misses its 20 ps share by 0.4 ps.
 
-![routed partition](runs/lane_partition_route.png)
+The top has its clock tree, a global route with 362 tracks of overflow, one detailed-route pass, a final
+database and a GDS, and a whole `signoff` run: @@TOPSTATE@@ ([runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)).
+Its timing is far from met, core_clk reaches its flip-flops later than the 595 ps insertion, and the route
+was stopped after its first pass with its violations left in.
+
+Each figure names the run that gave it. The partition's come from its final database after the ECO (5d9b112)
+and its sign-off run, the top's from [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)
+(clock tree and global route on c5dbf31, detailed route and final database on 28225d2). Timing is at SS
+(0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views
+are estimates. The committed partition scripts differ from the ones that built its final database in the
+clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild was not routed
+([runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst)).
+
+![routed partition](runs/lane_partition_eco.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +17.1 ps setup, extracted | whole `signoff` run of the partition, [runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst) | met |
+| core_clk 1.0 ns at SS, partition | +27.0 ps setup, extracted | whole `signoff` run of the partition on 5d9b112, [runs/lane_partition_eco.rst](runs/lane_partition_eco.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
-| hold, partition | -2.8 ps at FF in func on 4 tx_block inputs; -140.9 ps at SS in shift on 86 input-port endpoints | same | open |
-| partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (no class beyond a stock block's) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | moved floorplan: -15.5 ps after placement (one endpoint); first floorplan: -85.3 ps after the tree and repair (21 endpoints), -272.9 ps with global-route parasitics | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | open |
-| hold at FF, top | first floorplan: +5.9 ps after hold repair (6,545 buffers), placement parasitics; -194.1 ps with global-route parasitics | same | open |
-| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.6 ps and 168.7 ps, tx_clk 31.6 ps and 145.9 ps at SS; the partition's core_clk spreads 13.6 ps without derates, within its 20 ps share | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | first floorplan after the tree: top registers 571 to 631 ps at SS, partitions' flip-flops 596 to 635 ps (pins 400 to 403 ps plus their own 196 to 232 ps) | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | insertion open; skew not measured on a routed top |
-| tx_clk_a and tx_clk_b within 80 ps over their four partitions | not measured (needs the routed top) | | open |
-| partition clock slew 60 ps at TT | 68.4 ps on 61 of 12,713 clock pins | whole `signoff` run of the partition | open |
-| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | not measured (the scripts need the routed top) | | open |
+| hold, partition | +3.4 ps at FF in func, +8.4 ps at FF and +25.9 ps at SS in shift | same, and `signoff run --only slack` | met |
+| partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (0 violations) and LVS pass | same | met |
+| core_clk 1.0 ns at SS, top | @@TOPSETUP@@ | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
+| hold at FF, top | @@TOPHOLD@@ | same | open |
+| top routing, DRC and LVS | @@TOPROUTE@@ | same | open |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.5 ps and 169.0 ps, tx_clk 32.3 ps and 146.6 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 28225d2 | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | partition tree 20.4 ps of spread without derates, over its 20 ps share; at the top after the tree core_clk reaches the top's registers at 502.5 to 638.5 ps at SS and the partition pins at 402 to 404 ps, plus the partitions' own 176 to 211 ps | same; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | @@TXCLK@@ | | open |
+| partition clock slew 60 ps at TT | 46.4 ps | whole `signoff` run of the partition on 5d9b112 | met |
+| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | @@GRAY@@ | | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | partition 2.0%; top 1.0% after placement of the moved floorplan | `make vt-share` (partition), top placement log | met before the top's routing |
-| line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| mutants 26 of 30 | partition 26 of 30 (control 16 of 20); top 24 of 30 | sign-off run of the partition; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
-| partition utilization 56% | 45.5% synthesized, 53% placed, 54% routed | [runs/lane_partition_route.rst](runs/lane_partition_route.rst) | met |
+| SLVT at most 25% of cells | @@SLVT@@ | `make vt-share` | @@SLVTSTATE@@ |
+| line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
+| mutants 26 of 30 | partition 26 of 30 (control 80%); top 24 of 30 | sign-off run of the partition on 5d9b112; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| partition utilization 56% | 45.5% synthesized, 53% placed, 54.5% final | whole `signoff` run of the partition on 5d9b112 | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition passes sign-off's drop check at its M6 pins; top not analysed | whole `signoff` run of the partition | open for the top |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top not reached | `make -f tests/checks.mk scan-shift` on the final partition of 9d0ce37 | open for the top |
+| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); @@TOPIR@@ | sign-off runs | @@IRSTATE@@ |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist; @@TOPSCAN@@ | `make -f tests/checks.mk scan-shift` | @@SCANSTATE@@ |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
-| top about 20,000 cells of its own | 154,819 synthesized, 186,144 placed | [runs/marlin_xc_route.rst](runs/marlin_xc_route.rst) | estimate corrected; over sign-off's size bar |
+| top about 20,000 cells of its own | 154,819 synthesized, @@TOPCELLS@@ | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
 Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
 top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
 20, the four-state reset simulation (passed on 9d3671f), the constraints of both modes, and the partition from
-synthesis to GDS with its views, clock check, scan shift and whole sign-off run, in which DRC, LVS, routing
-and mutants now pass.
+synthesis to GDS with its views, lane clock check, scan shift and whole sign-off run, in which every check
+but rtl passes.
 
-Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's hold in
-shift and at four func inputs and its clock slew at TT (both mended in the committed tree stage, whose route
-was not finished), its rtl comparison (a fault of the check); at the top, the routing of the moved floorplan,
-core_clk setup and insertion, and everything after the route (GDS, the top's sign-off run, flat timing, the
-Gray-bus and tx clock checks, the top's scan shift, the top's mutant bar). About 129 flip-flops in words 5 to
+Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
+comparison (a fault of the check) and its core_clk spread (20.4 ps against its 20 ps share); at the top,
+core_clk setup, hold and insertion, the route's violations and every sign-off item that they fail, flat timing
+@@FLATSTATE@@, the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
@@ -102,7 +106,7 @@ it takes about 55 minutes.
 | `make place-lane_partition`, `make place-marlin_xc` | a level through synthesis, floorplan, power grid, scan and placement; each stage reruns when the content of its inputs changes |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
-| `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, with no wire changed |
+| `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, then the partition's delay cells and clock leaf copies routed incrementally, then a last swap round |
 | `make signoff` | every level from the committed files to GDS, `signoff` on each, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, floorplan, scan shift) |
 | `make flat-checks`, `make flat-selftest` | flat timing of the top with its partitions in sta, the clock and Gray-bus checks across the hierarchy, and their self-tests, on the final databases |
 | `make image-stage-lane_partition` | a picture of a level's final database (`IMAGE_STAGE` names another stage) |
