@@ -128,3 +128,53 @@ partition. ``make vt-share`` on these final databases::
     PASS slvt_lane_partition: 1315 of 64877 cells SLVT (2.0%), limit 25%
     PASS slvt_marlin_xc: 4253 of 169473 cells SLVT (2.5%), limit 25%
     PASS slvt_chip: 14773 of 688489 cells SLVT (2.1%), limit 25%
+
+Checks on the first routed top
+------------------------------
+
+Flat, in sta, with the top's and the partition's final netlists and one stitched SPEF (``make flat-clocks``
+and ``make flat-gray`` on 28225d2, slow corner, func)::
+
+    FAIL core_clk_insertion: 912.3 ps at most from the core_clk pin (g_partition[3].u_partition/receive.elastic.read_select[10]$_SDFFE_PP0P_/CLK), earliest 487.5 ps, 86548 registers, limit 595 ps
+    FAIL tx_clk_a_skew: 101.6 ps over 6040 registers in 4 partitions (latest 372.9 ps, earliest 264.9 ps, shared path 6.5 ps), limit 80 ps
+    FAIL tx_clk_b_skew: 95.1 ps over 6040 registers in 4 partitions (latest 369.1 ps, earliest 267.4 ps, shared path 6.5 ps), limit 80 ps
+    FAIL core_clk_tree_p3: 27.1 ps of spread from the partition pin (pin at 612.9 ps, registers at 228.9 to 256.0 ps), share 20 ps
+    FAIL core_clk_top_matching: 328.9 ps over the eight partition tree centres and 22212 top registers (partition pins spread 145.4 ps, top registers 230.7 ps), share 30 ps
+    FAIL core_clk_skew: 411.7 ps with derates across partitions and top (latest 912.3 ps, earliest 487.5 ps), -311.7 ps left of 100 ps
+    check_gray_skew slow func: 60 rules failed
+
+Every lane clock meets its 80 ps of skew and 350 ps of insertion from its partition pin (rx 38.3 and 215.8 ps,
+tx 39.6 and 206.7 ps). Of the 112 Gray buses, 60 are over 250 ps of bit-to-bit skew (worst 638.4 ps) and every
+data path is within 1.5 ns (longest 878.3 ps). The routed clock nets reach the partition pins at 467.5 to
+612.9 ps, 65 to 210 ps later than the tree's estimate of 402 to 404 ps, which is where most of the skew comes
+from. Flat setup and hold (``make flat-timing``) were started and stopped unfinished.
+
+The scan shift on both final netlists passes::
+
+    SCAN PASS: 80 chains, 1640 shifts, longest chain 1608
+
+with 124,144 flip-flops on the chains.
+
+Sign-off, two ``--only`` runs on 28225d2, both stopped unfinished after 50 minutes to land this pass:
+
+- ``--only lock,design,size,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 3``::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  design       14 of 14 items passed, 8 s
+      OPEN  size         1 of 2 items passed, 94 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  structure    6 of 6 items passed, 187 s
+      PASS  grid         7 of 7 items passed, 2061 s
+      FAIL  crossings    3 of 5 items passed, 2295 s
+              fail unlisted/func: 5380 crossings with no [[crossing]] entry: g_partition[7].u_partition.scan_out[7] (tx_clk_b) to scan_out[63] (core_clk), partition_otn[0] (core_clk) to g_partition[0].u_partition.cfg_otn (core_clk+rx_clk0+tx_clk_a), ...
+              fail reset/core_rst_n: core_rst_n reaches g_partition[0].u_partition.core_rst_n, which is no flip-flop, ...
+
+  Its timing sessions had written their worst paths before the stop, without a verdict: func SS -177.7 ps
+  of setup (``u_control/u_time_base/time_gray[27]`` into partition 1, a bounded Gray-bus path) and +35.2 ps of
+  hold; func FF +155.6 ps and +10.4 ps. The routed, extracted top is thus about 200 ps better than the
+  global-route estimate.
+- ``--only drc,lvs -j 1``: stopped inside DRC, no result.
+
+Bench, coverage and mutants were left out of these runs: they judge the RTL, which is unchanged, and their
+last runs are recorded (``mutant_survivors.rst``, ``rtl_freeze.rst``). Gatesim, equiv, rtl, power and ir were
+left out for time. The top therefore has no complete ``signoff`` verdict yet.

@@ -195,3 +195,6 @@ Its stamps for synthesis to placement were rewritten by hand after the settings 
 core_clk insertion over 595 ps comes from the partition tree's 400 ps from the root at the middle of the band
 to the partition pins, and was not addressed. The probes route without the tree's buffers and the hold
 buffers, which added 889 tracks of overflow on the first floorplan (26,378 against 27,267).
+
+The clock tree, global route and first detailed-route pass of the moved floorplan are recorded in
+``marlin_xc_first_route.rst``.

@@ -34,3 +34,7 @@ marlin_xc_route,marlin_xc,9eb5565,8_route,,,,,,86713,,,,first pass stopped at 20
 marlin_xc_grt_probe,marlin_xc,0a137b5,5_place,,,,,26378,,,,,grt_probe.tcl without the tree; memories at the foot of the band
 marlin_xc_grt_probe,marlin_xc,668e1d0,5_1_global_place,,,,,741,,,,,grt_probe.tcl without the tree; memories at the top of the band
 marlin_xc_place,marlin_xc,668e1d0,5_place,-15.5,,-15.5,,,,185871,188120,62,memories at the top of the band; 1.0% SLVT
+lane_partition_eco,lane_partition,5d9b112,9_final,27.0,,0.0,3.4,,0,64877,9751,54.5,20 clock leaf copies and 472 HB4 delay cells routed incrementally (0 violations after 8 passes); shift hold +25.9 ps SS; clock slew 46.4 ps TT; whole sign-off run FAIL only on the stale slack row
+marlin_xc_cts,marlin_xc,c5dbf31,6_cts,-49.4,,-57.8,1.6,,,,188886,62,moved floorplan; 920 clock buffers; 7080 hold buffers; top registers 502.5 to 638.5 ps at SS
+marlin_xc_grt,marlin_xc,c5dbf31,7_grt,-383.2,,-148780.3,-140.4,362,,,,,five congestion passes; global-route parasitics
+marlin_xc_route,marlin_xc,28225d2,8_route,-177.7,,,10.4,,186321,169473,188886,62,one detailed-route pass at eleven threads (1 h 48 min); slack from sign-off's unfinished func run

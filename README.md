@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![placed top](runs/marlin_xc_place_360.png)
+![routed top, first pass](runs/marlin_xc_route_pass0.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -28,7 +28,7 @@ pending row for slack that no longer failed; the row is removed, and `signoff ru
 database passes. Its own core_clk spread check now misses its 20 ps share by 0.4 ps.
 
 The top has its clock tree, a global route with 362 tracks of overflow, one detailed-route pass, a final
-database and a GDS, and a whole `signoff` run: @@TOPSTATE@@ ([runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)).
+database and a GDS, and a whole `signoff` run: two `--only` runs of it on 28225d2 (the layout and timing checks, and DRC with LVS) were stopped unfinished for time, after lock, design, structure and grid passed, size stayed open and crossings failed ([runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)).
 Its timing is far from met, core_clk reaches its flip-flops later than the 595 ps insertion, and the route
 was stopped after its first pass with its violations left in.
 
@@ -51,24 +51,24 @@ clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild 
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +3.4 ps at FF in func, +8.4 ps at FF and +25.9 ps at SS in shift | same, and `signoff run --only slack` | met |
 | partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (0 violations) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | @@TOPSETUP@@ | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
-| hold at FF, top | @@TOPHOLD@@ | same | open |
-| top routing, DRC and LVS | @@TOPROUTE@@ | same | open |
+| core_clk 1.0 ns at SS, top | after the tree -49.4 ps (placement parasitics); on the routed database sign-off's func run at SS, stopped before its verdict, had written -177.7 ps (a Gray-bus bounded path into partition 1); the flat Gray check puts 60 of 112 buses over their skew limit | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
+| hold at FF, top | sign-off's unfinished func run: +10.4 ps at FF, +35.2 ps at SS on the routed database; shift mode not reached | same | open |
+| top routing, DRC and LVS | global route 362 tracks of overflow; detailed route stopped after one pass with 186,321 violations; DRC and LVS not judged (run stopped) | same | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.5 ps and 169.0 ps, tx_clk 32.3 ps and 146.6 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 28225d2 | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | partition tree 20.4 ps of spread without derates, over its 20 ps share; at the top after the tree core_clk reaches the top's registers at 502.5 to 638.5 ps at SS and the partition pins at 402 to 404 ps, plus the partitions' own 176 to 211 ps | same; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
-| tx_clk_a and tx_clk_b within 80 ps over their four partitions | @@TXCLK@@ | | open |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread (20.4 ps for the partition alone), over its 20 ps share | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top) | `make flat-clocks` on 28225d2 | open |
 | partition clock slew 60 ps at TT | 46.4 ps | whole `signoff` run of the partition on 5d9b112 | met |
-| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | @@GRAY@@ | | open |
+| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 60 of 112 buses over 250 ps of bit-to-bit skew (worst 638.4 ps); every data path within 1.5 ns (longest 878.3 ps); flat, first routed top | `make flat-gray` on 28225d2 | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | @@SLVT@@ | `make vt-share` | @@SLVTSTATE@@ |
+| SLVT at most 25% of cells | partition 2.0%, top 2.5%, chip 2.1% on the final databases | `make vt-share` | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
 | mutants 26 of 30 | partition 26 of 30 (control 80%); top 24 of 30 | sign-off run of the partition on 5d9b112; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 53% placed, 54.5% final | whole `signoff` run of the partition on 5d9b112 | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); @@TOPIR@@ | sign-off runs | @@IRSTATE@@ |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist; @@TOPSCAN@@ | `make -f tests/checks.mk scan-shift` | @@SCANSTATE@@ |
+| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top not judged (power and IR were left out of the stopped run) | sign-off runs | met at the partition, open for the top |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` | met on the first routed top (28225d2) |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
-| top about 20,000 cells of its own | 154,819 synthesized, @@TOPCELLS@@ | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
+| top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
 Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
 top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
@@ -79,7 +79,7 @@ but rtl passes.
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
 comparison (a fault of the check) and its core_clk spread (20.4 ps against its 20 ps share); at the top,
 core_clk setup, hold and insertion, the route's violations and every sign-off item that they fail, flat timing
-@@FLATSTATE@@, the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
+(the clock and Gray checks ran on the first routed top and fail; flat setup and hold were stopped unfinished), the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
