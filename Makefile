@@ -68,9 +68,12 @@ timing-$(1): $$(BUILD)/$(1)/5_place_timing.rpt
 $$(BUILD)/$(1)/1_synth.sha256: $(2) FORCE
 	$$(call hash_inputs,$(2) flow/$(1)/config.mk constraints/$(1).sdc)
 
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so
+# under a parallel make (make ci) it starts Yosys twice in one folder and one
+# run reads the other's half-written mem.json. Synthesis runs as one job.
 $$(BUILD)/$(1)/1_synth.done: $$(BUILD)/$(1)/1_synth.sha256
 	$$($(1)_ORFS) clean_synth
-	$$($(1)_ORFS) synth $$($(1)_SYNTH_FLAGS)
+	$$($(1)_ORFS) -j 1 synth $$($(1)_SYNTH_FLAGS)
 	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$$$" $$($(1)_STAT) | tail -1
 	touch $$@
 
