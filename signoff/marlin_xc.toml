@@ -49,6 +49,74 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after placement"
 
+# Crossings into the partitions end at their pins here, since the partition
+# is a hardened block; its own synchronisers stand behind those pins and the
+# partition's sign-off proves them (signoff/lane_partition.toml).
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n_a", "tx_rst_n_b"]
+to = ["g_partition[*].u_partition.core_rst_n", "g_partition[*].u_partition.rx_rst_n", "g_partition[*].u_partition.tx_rst_n"]
+modes = ["func"]
+reason = "reset pins of the hardened partitions, each released through the partition's own reset synchronisers, which the partition's crossings check proves"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_time_base.time_gray"]
+to = ["g_partition[*].u_partition.time_gray"]
+reason = "Gray count of core_clk cycles into each partition, sampled there by two-flop synchronisers in rx_clk and tx_clk, which the partition's crossings check proves; its bit-to-bit skew is the project's Gray-bus check"
+
+[[crossing]]
+scheme = "other"
+from = ["partition_otn", "partition_spacing"]
+to = ["g_partition[*].u_partition.cfg_otn", "g_partition[*].u_partition.cfg_marker_spacing"]
+reason = "static lane configuration from core_clk, changed only while the lane is in reset and synchronised inside each partition, which the partition's crossings check proves"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_partition[*].u_partition.scan_in"]
+modes = ["func"]
+reason = "chain inputs, read only in shift mode; in func scan_en is held low and the scan muxes inside the partition take the functional data"
+
+[[crossing]]
+scheme = "other"
+from = ["g_partition[*].u_partition.scan_out", "u_control.u_apb_regs.set_sec"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low"
+
+# APB registers and the core_clk control: one request at a time by a
+# four-phase handshake, the fields held while the request is raised
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.request", "u_control.u_access.acknowledge"]
+reason = "four-phase request and acknowledge between apb_clk and core_clk, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.marker_spacing", "u_control.u_apb_regs.protocol", "u_control.u_apb_regs.ptp_enable"]
+reason = "static configuration registers (the protocol is static in functional mode), synchronised bit by bit into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.inc_frac", "u_control.u_apb_regs.inc_ns"]
+reason = "time-of-day increment, synchronised bit by bit into core_clk; a write may give a mix of old and new bits for one core_clk cycle, and the time of day then takes that one mixed step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.request_write", "u_control.u_apb_regs.request_index", "u_control.u_apb_regs.request_data"]
+reason = "request fields, held in apb_clk while the request is raised and taken in core_clk only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.set_sec", "u_control.u_apb_regs.set_ns", "u_control.u_apb_regs.adjust_ns"]
+reason = "time-of-day operands, held in apb_clk while a command's request is raised and taken in core_clk only on the command start that follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_access.read_data", "u_control.u_time_of_day.snapshot_sec", "u_control.u_time_of_day.snapshot_ns"]
+reason = "read data and the time-of-day snapshot, held in core_clk until the request drops and taken in apb_clk only once the synchronised acknowledge is seen"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n*", "tx_rst_n_a", "tx_rst_n_b", "apb_rst_n"]
