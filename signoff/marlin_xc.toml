@@ -119,9 +119,9 @@ reason = "read data and the time-of-day snapshot, held in core_clk until the req
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n*", "tx_rst_n_a", "tx_rst_n_b", "apb_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own domain's reset synchroniser"
+reason = "asynchronous reset pins of the top's own domains, each released through its domain's reset synchroniser; the lane resets reach only the partitions (entry above)"
 
 [[crossing]]
 scheme = "other"
