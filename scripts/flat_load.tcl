@@ -153,6 +153,16 @@ if {$with_parasitics} {
 # mode), so the checks keep their names apart from those. The top's bounds on the partition pins (time_gray, configuration) name
 # hierarchical pins, which are no endpoints once the hierarchy is flat, so
 # they drop out with a warning each and the whole crossing is bounded below.
+# A placed top has no clock tree, and a clock propagated over its unbuffered
+# nets reads tens of nanoseconds. Development runs time such clocks ideal.
+set ideal_clocks [expr {$development && [info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) ni {"" 0}}]
+
+# With the tree built, the SDC's port budgets count from the mean clock
+# arrival at the registers (at_mean_arrival gives each a -reference_pin), as
+# in sign-off. Read without it, they counted from the clock's source while
+# the registers took the propagated tree, which put the whole insertion into
+# every port path.
+set ::clock_tree_built [expr {!$ideal_clocks}]
 set ::env(SIGNOFF_MODE) $mode
 suppress_msg 1551
 read_sdc [file dirname [info script]]/../constraints/marlin_xc.sdc
@@ -173,9 +183,6 @@ if {$mode eq "func"} {
   }
 }
 
-# A placed top has no clock tree, and a clock propagated over its unbuffered
-# nets reads tens of nanoseconds. Development runs time such clocks ideal.
-set ideal_clocks [expr {$development && [info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) ni {"" 0}}]
 if {$ideal_clocks} {
   puts "DEVELOPMENT: clocks are ideal"
 } else {
