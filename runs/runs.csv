@@ -38,3 +38,5 @@ lane_partition_eco,lane_partition,5d9b112,9_final,27.0,,0.0,3.4,,0,64877,9751,54
 marlin_xc_cts,marlin_xc,c5dbf31,6_cts,-49.4,,-57.8,1.6,,,,188886,62,moved floorplan; 920 clock buffers; 7080 hold buffers; top registers 502.5 to 638.5 ps at SS
 marlin_xc_grt,marlin_xc,c5dbf31,7_grt,-383.2,,-148780.3,-140.4,362,,,,,five congestion passes; global-route parasitics
 marlin_xc_route,marlin_xc,28225d2,8_route,-177.7,,,10.4,,186321,169473,188886,62,one detailed-route pass at eleven threads (1 h 48 min); slack from sign-off's unfinished func run
+marlin_xc_signoff,marlin_xc,1595a70,signoff,-553.9,,,-123.2,,186321,139560,,,whole signoff run on the 28225d2 databases cut off in its DRC by a machine shutdown: 15 checks passed; slack 29 of 42; electrical 0 of 13; lvs 4794 shorts; rtl out of memory beside other runs
+lane_partition_signoff,lane_partition,1595a70,signoff,27.0,,,3.4,,0,,,54.5,whole signoff run on the 5d9b112 databases: SIGNOFF OPEN 26 passed; open rtl (tool row)

@@ -22,13 +22,16 @@ partition's final netlist.
 
 The partition is routed, mended by a routed-database ECO (delay cells at the shift-mode port misses and
 copies of the clock leaf buffers over the slew limit, [runs/lane_partition_eco.rst](runs/lane_partition_eco.rst)),
-and has its GDS and hand-off views. Its whole `signoff` run on 5d9b112 passes every check but rtl, which is a
-fault of the check (a `tool:` row in [signoff/pending](signoff/pending)). That run ended SIGNOFF FAIL only on a
-pending row for slack that no longer failed; the row is removed, and `signoff run --only slack` on the same
-database passes. Its own core_clk spread check now misses its 20 ps share by 0.4 ps.
+and has its GDS and hand-off views. Its whole `signoff` run on the 5d9b112 databases, made again with the
+pending file of 1595a70, ended `SIGNOFF OPEN lane_partition: 26 passed; open: rtl`; rtl is a fault of the
+check (a `tool:` row in [signoff/pending](signoff/pending)). Its own core_clk spread check now misses its 20 ps share by 0.4 ps.
 
 The top has its clock tree, a global route with 362 tracks of overflow, one detailed-route pass, a final
-database and a GDS, and a whole `signoff` run: two `--only` runs of it on 28225d2 (the layout and timing checks, and DRC with LVS) were stopped unfinished for time, after lock, design, structure and grid passed, size stayed open and crossings failed ([runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)).
+database and a GDS, and a whole `signoff` run on 1595a70 that was cut off in its DRC by a machine shutdown, with no verdict: 15
+checks had passed (bench 23 of 23, gatesim 16 of 16, equiv, coverage, power, IR among them), size, mutants and
+LVS (4,794 shorts) stood open, slack failed 13 of 42 items and electrical all 13, and rtl ran out of memory
+beside other runs ([runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst)). Flat timing in sta ran in both
+modes at SS and FF (`make flat-timing` on bd54d66).
 Its timing is far from met, core_clk reaches its flip-flops later than the 595 ps insertion, and the route
 was stopped after its first pass with its violations left in.
 
@@ -51,9 +54,10 @@ clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild 
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +3.4 ps at FF in func, +8.4 ps at FF and +25.9 ps at SS in shift | same, and `signoff run --only slack` | met |
 | partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (0 violations) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | after the tree -49.4 ps (placement parasitics); on the routed database sign-off's func run at SS, stopped before its verdict, had written -177.7 ps (a Gray-bus bounded path into partition 1); the flat Gray check puts 60 of 112 buses over their skew limit | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
-| hold at FF, top | sign-off's unfinished func run: +10.4 ps at FF, +35.2 ps at SS on the routed database; shift mode not reached | same | open |
-| top routing, DRC and LVS | global route 362 tracks of overflow; detailed route stopped after one pass with 186,321 violations; DRC and LVS not judged (run stopped) | same | open |
+| core_clk 1.0 ns at SS, top | -553.9 ps setup in func at SS (3,896 endpoints), -164.0 ps at FF, on the one-pass route; flat timing the same | whole `signoff` run on 1595a70 (stopped before its verdict) and `make flat-timing` on bd54d66, 28225d2 databases, [runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst) | open |
+| hold, top | func -123.2 ps at SS, -163.0 ps at FF; shift -177.3 ps at SS, output hold -650.3 ps; flat shift -528.6 ps at SS inside the partitions (tx to core_clk branch) | same | open |
+| top routing, DRC and LVS | global route 362 tracks of overflow; detailed route stopped after one pass with 186,321 violations; LVS 4,794 shorts; DRC not reached | same | open |
+| electrical limits, top | slew over 0.32 ns on 5,854 pins at SS, capacitance over 46.08 fF on 26 pins | same | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.5 ps and 169.0 ps, tx_clk 32.3 ps and 146.6 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 28225d2 | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread (20.4 ps for the partition alone), over its 20 ps share | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top) | `make flat-clocks` on 28225d2 | open |
@@ -65,7 +69,7 @@ clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild 
 | mutants 26 of 30 | partition 26 of 30 (control 80%); top 24 of 30 | sign-off run of the partition on 5d9b112; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 53% placed, 54.5% final | whole `signoff` run of the partition on 5d9b112 | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top not judged (power and IR were left out of the stopped run) | sign-off runs | met at the partition, open for the top |
+| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
 | scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` | met on the first routed top (28225d2) |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
@@ -79,7 +83,8 @@ but rtl passes.
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
 comparison (a fault of the check) and its core_clk spread (20.4 ps against its 20 ps share); at the top,
 core_clk setup, hold and insertion, the route's violations and every sign-off item that they fail, flat timing
-(the clock and Gray checks ran on the first routed top and fail; flat setup and hold were stopped unfinished), the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
+(every flat check ran on the first routed top; setup, hold, clocks and Gray buses fail), the top's electrical
+limits and a complete top verdict, the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
