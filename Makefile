@@ -118,10 +118,11 @@ $$(BUILD)/$(1)/6_cts.odb: $$(BUILD)/$(1)/6_cts.sha256
 	$$(foreach step,$$($(1)_CTS_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=6_$$(step) &&) true
 
 $$(BUILD)/$(1)/7_grt.sha256: $$(BUILD)/$(1)/6_cts.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT))
+	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT) $$($(1)_GRT_EXTRA))
 
 $$(BUILD)/$(1)/7_grt.odb: $$(BUILD)/$(1)/7_grt.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_GRT) RUN_LOG_NAME_STEM=7_grt
+	$$(foreach step,$$($(1)_GRT_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=7_$$(step) &&) true
 
 # detailed route and the final database with its GDS
 $(1)_ROUTE = $$(call stage_script,$(1),ROUTE_SCRIPT,detail_route.tcl)
@@ -198,6 +199,10 @@ marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
 marlin_xc_CTS_STEPS = top_cts_repair
+# The top's global route repairs with its parasitics and is routed again
+# from scratch in a second session.
+marlin_xc_GRT_STEPS = top_global_route_final
+marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
 # The top's first detailed route stops after its first pass and goes on
 # to the GDS with the violations that are left: a pass takes more than an
 # hour at eleven threads. It runs beside the partition's sign-off run.

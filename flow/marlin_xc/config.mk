@@ -73,10 +73,13 @@ export PDN_TOP_LAYER = M9
 export PDN_PIN_LAYER = M9
 
 # placement
-# A target density of 0.50 keeps the top's own cells at about half of
-# any region, which leaves tracks for the buses that cross the band.
+# The top's 154,800 cells take 23,300 um2, 19% of the band's free area. At
+# a target density of 0.50 they filled a third of the band and left its
+# east and west ends empty, and the first detailed route left 186,321
+# violations in the crowded part. At 0.35 they spread over about half of it,
+# which leaves more tracks for the buses that cross the band.
 # Setup repair aims 20 ps above zero to leave room for routed wires.
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.35
 # Placement runs in three sessions: global placement (top_place.tcl), then
 # electrical repair (top_repair.tcl), then setup repair with Vt recovery
 # (top_timing.tcl).
@@ -95,8 +98,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/l
 # latency in their views, and the memories' clock pins hang on the register
 # tree. SLVT buffers and clusters of up to 30 flops within 60 um keep the
 # leaf nets short enough that the tree needs no repair after balancing.
+# The tree's wires are estimated on M6, where global route puts every clock
+# net above the leaves (MIN_CLOCK_ROUTING_LAYER). On M5 the partition trunk
+# cost about 45 ps of wire a stage at SS and took the partition pins to
+# 405 ps; M6 has 0.61 times M5's resistance for about the same capacitance.
 export CTS_SCRIPT = top_cts.tcl
-export CTS_CLOCK_LAYER = M5
+export CTS_CLOCK_LAYER = M6
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
@@ -106,9 +113,16 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLOCK_ROUTING_LAYER = M4
+# Clock nets above the leaves route on M6 and M7, the layers of the tree's
+# wire estimate; the leaf nets route with the signals.
+export MIN_CLOCK_ROUTING_LAYER = M6
 
 # global route
+# The top's global route repairs slew, setup and hold with the routed
+# parasitics and routes the changes incrementally (top_global_route.tcl):
+# with only the tree's repair on placement parasitics, setup went from
+# -49.4 ps after the tree to -383.2 ps at global route.
+export GRT_SCRIPT = top_global_route.tcl
 # As in the partition, M2 and M3 give up part of their tracks to the
 # cells' pin access.
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0 M5 0 M6 0 M7 0

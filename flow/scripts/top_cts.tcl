@@ -59,6 +59,24 @@ foreach inst [macro_insts] {
   }
 }
 
+# partition tx_clk pins off the tree
+# The tree builder gave the four pins of each transmit clock 145 to 228 ps
+# of wire and buffers from the port, 83 ps apart against the 80 ps that the
+# specification allows across the four. They get a symmetric tree of their
+# own after the register tree is built.
+set transmit_pin_iterms {}
+foreach inst [macro_insts] {
+  if {[partition_inst $inst]} {
+    set iterm [$inst findITerm tx_clk]
+    set net [$iterm getNet]
+    dict lappend transmit_pin_iterms [$net getName] $iterm
+    $iterm disconnect
+  }
+}
+if {[lsort [dict keys $transmit_pin_iterms]] ne {tx_clk_a tx_clk_b}} {
+  error "top_cts: partition tx_clk pins on [dict keys $transmit_pin_iterms], not tx_clk_a and tx_clk_b"
+}
+
 # core_clk root at the die centre
 # The gate that drives the core clock after the test mux is the root of the
 # tree, so it is moved to the middle of the die's width, in the band.
@@ -190,7 +208,8 @@ foreach entry $memory_clock_pins {
 # The pins stand in a row at the partitions' north edges, at equal pitch, so
 # a binary tree with its branch points halfway between them has equal wire
 # to every pin: one buffer at the root, a repeater and a buffer over each
-# half of the row, one over each pair, and each of those drives two pins.
+# half of the row, one over each pair, and each of those drives the buffers
+# of two pins.
 proc add_buffer {name master x y input_net} {
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create [block] ${name}_net]
@@ -211,6 +230,11 @@ set partition_pin_iterms [lsort -command {apply {{a b} {
 }}} $partition_pin_iterms]
 set core_net [[$root_driver findITerm Y] getNet]
 set tree_y [expr {[microns $band_bottom] + 8.0}]
+# Each pin has a buffer of its own just north of it, so that the pin's
+# short net carries no wire of the row, the partition tree's nets above the
+# pins drive only buffers, and the slew at the pin stays near the one that
+# the partition's views were written with.
+set pin_buffer_y [expr {[microns $band_bottom] + 2.0}]
 set trunk_x [microns $centre_x]
 set trunk_y [expr {[microns $centre_y] - 8.0}]
 set trunk_net [add_buffer clkbuf_partition_root $::env(CTS_ROOT_BUF) $trunk_x $trunk_y $core_net]
@@ -224,10 +248,51 @@ foreach half {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [expr {([pin_x [lindex $pair_pins 0]] + [pin_x [lindex $pair_pins 1]]) / 2.0}]
     set pair_net [add_buffer clkbuf_partition_${half}_$pair [lindex $::env(CTS_BUF_LIST) 0] $pair_x $tree_y $half_net]
-    foreach iterm $pair_pins {
-      $iterm connect $pair_net
+    foreach iterm $pair_pins side {0 1} {
+      set pin_net [add_buffer clkbuf_partition_${half}_${pair}_$side [lindex $::env(CTS_BUF_LIST) 0] \
+        [pin_x $iterm] $pin_buffer_y $pair_net]
+      $iterm connect $pin_net
     }
   }
+}
+
+# transmit clock trees
+# The four tx_clk pins of each client stand at the partitions' south edges at
+# equal pitch, and the port enters the channel between the middle two. The
+# tree runs in the rows between the die's south edge and the partitions:
+# one buffer at the middle of the four pins, one over each pair, and a
+# buffer under each pin, so that every pin sees the same wire and cells.
+set partition_bottom {}
+foreach inst [macro_insts] {
+  if {[partition_inst $inst]} {
+    set bottom [microns [[$inst getBBox] yMin]]
+    if {$partition_bottom eq {} || $bottom < $partition_bottom} {
+      set partition_bottom $bottom
+    }
+  }
+}
+set transmit_y [expr {([microns [[[block] getCoreArea] yMin]] + $partition_bottom) / 2.0}]
+dict for {clock_name pins} $transmit_pin_iterms {
+  if {[llength $pins] != 4} {
+    error "top_cts: $clock_name reaches [llength $pins] partition pins, not 4"
+  }
+  set pins [lsort -command {apply {{a b} {
+    expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
+  }}} $pins]
+  set port_net [[block] findNet $clock_name]
+  set middle_x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 3]]) / 2.0}]
+  set middle_net [add_buffer clkbuf_${clock_name}_root $::env(CTS_ROOT_BUF) $middle_x $transmit_y $port_net]
+  foreach pair {0 1} {
+    set pair_pins [lrange $pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set pair_x [expr {([pin_x [lindex $pair_pins 0]] + [pin_x [lindex $pair_pins 1]]) / 2.0}]
+    set pair_net [add_buffer clkbuf_${clock_name}_$pair [lindex $::env(CTS_BUF_LIST) 0] $pair_x $transmit_y $middle_net]
+    foreach iterm $pair_pins side {0 1} {
+      set pin_net [add_buffer clkbuf_${clock_name}_${pair}_$side [lindex $::env(CTS_BUF_LIST) 0] \
+        [pin_x $iterm] $transmit_y $pair_net]
+      $iterm connect $pin_net
+    }
+  }
+  puts [format "transmit tree: %s from x %.2f um at y %.2f um" $clock_name $middle_x $transmit_y]
 }
 
 # legalize the tree

@@ -1,0 +1,134 @@
+source [file dirname [info script]]/session.tcl
+
+# slow and fast corners
+define_corners {*}$::env(CORNERS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The flow's own mode leaves test_mode free, so the test clock muxes get a
+# gating check against scan_clk that no sign-off mode has.
+sta::set_gated_clk_checks_enabled 0
+
+# As in the tree's repair: scan flops may be resized, and the SerDes nets
+# stay wired straight from the ports to the partition pins.
+unset_dont_use [get_lib_cells */SDFH*]
+set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
+
+# layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# A few tiles over capacity are left to the detailed router, which clears
+# such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
+# over in all stops the stage.
+proc overflow_tracks {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
+        incr overflow $tracks
+      }
+    }
+    close $channel
+  }
+  return $overflow
+}
+
+proc check_overflow {label report} {
+  set overflow [overflow_tracks $report]
+  puts "$label: $overflow tracks of overflow"
+  if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+    error "$label: $overflow tracks of overflow"
+  }
+}
+
+set congestion_report $out/7_grt_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
+  -allow_congestion -verbose
+check_overflow global_route $congestion_report
+
+proc clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}
+
+proc slack_summary {label} {
+  foreach corner $::env(CORNERS) {
+    foreach clock [clock_names] {
+      foreach delay {max min} {
+        set worst {}
+        set total 0.0
+        set failing 0
+        set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+          -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        if {$worst eq {}} {
+          set worst -
+        } else {
+          set worst [format %.1f $worst]
+        }
+        puts [format "%s %-5s %-9s %s WNS %8s TNS %10.1f failing %6d endpoints %6d" \
+          $label $corner $clock [dict get {max setup min hold} $delay] $worst $total $failing [llength $paths]]
+      }
+    }
+  }
+}
+
+estimate_parasitics -global_routing
+slack_summary global_route
+puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+
+# repair with global-route parasitics
+# The tree's repair judged the top with placement parasitics, against which
+# the routed wires of the long buses across the band are much slower, and
+# the clock tree's leaves moved with them. Electrical repair goes first, then
+# setup and hold. The resizer routes the nets that it changes itself. The
+# legalized result is routed again from scratch in a session of its own
+# (top_global_route_final.tcl): an incremental route of the cells that
+# legalization moved stopped with GRT-0232 (congestion too high) even with
+# -allow_congestion.
+set inst_count [llength [[block] getInsts]]
+repair_design
+set design_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit after repair_design"
+
+set inst_count [llength [[block] getInsts]]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_iterations 200
+set setup_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+set inst_count [llength [[block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+set hold_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+puts "global_route repair: electrical cells $design_cells, setup cells $setup_cells, hold cells $hold_cells"
+slack_summary repaired
+
+detailed_placement -max_displacement {2000 700}
+optimize_mirroring
+check_placement -verbose
+global_connect
+save_stage 7_1_grt_repair
