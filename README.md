@@ -35,6 +35,18 @@ modes at SS and FF (`make flat-timing` on bd54d66).
 Its timing is far from met, core_clk reaches its flip-flops later than the 595 ps insertion, and the route
 was stopped after its first pass with its violations left in.
 
+On a new machine with an empty build folder, both levels were rebuilt from the committed files on f5ff91d.
+The top now spreads its cells at a placement density of 0.35, routes and estimates its clock nets above the
+leaves on M6 and M7, buffers each partition's core_clk pin, has a symmetric tree for each transmit clock and
+repairs slew, setup and hold with global-route parasitics. Before that repair its global route overflows 236
+tracks (369 before) with core_clk setup at -315.1 ps at SS (-383.2 before) and hold at -51.9 ps at FF (-140.4
+before); tx_clk_a spreads 51.2 ps over its four partitions after the tree (116.1 ps from the tree builder).
+The top was not routed in detail on f5ff91d ([runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst)). The
+partition's detailed route of the same build stalled at 8 violations under its crowded north pins and was
+stopped, so a clean build does not yet reach the partition's final database
+([runs/lane_partition_route_stall.rst](runs/lane_partition_route_stall.rst)); the partition's figures below
+come from the earlier database.
+
 Each figure names the run that gave it. The partition's come from its final database after the ECO (5d9b112)
 and its sign-off run, the top's from [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)
 (clock tree and global route on c5dbf31, detailed route and final database on 28225d2). Timing is at SS
@@ -60,7 +72,7 @@ clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild 
 | electrical limits, top | slew over 0.32 ns on 5,854 pins at SS, capacitance over 46.08 fF on 26 pins | same | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.5 ps and 169.0 ps, tx_clk 32.3 ps and 146.6 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 28225d2 | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread (20.4 ps for the partition alone), over its 20 ps share | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
-| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top) | `make flat-clocks` on 28225d2 | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top); with the transmit trees of f5ff91d, 51.2 ps for tx_clk_a after the tree, placement parasitics, an estimate | `make flat-clocks` on 28225d2; the tree's repair session on f5ff91d, [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
 | partition clock slew 60 ps at TT | 46.4 ps | whole `signoff` run of the partition on 5d9b112 | met |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 60 of 112 buses over 250 ps of bit-to-bit skew (worst 638.4 ps); every data path within 1.5 ns (longest 878.3 ps); flat, first routed top | `make flat-gray` on 28225d2 | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
