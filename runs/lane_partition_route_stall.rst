@@ -36,5 +36,8 @@ pins, which crowd between x = 25 and 65 um while the edge is 95 um wide. Pins on
     x  0: 42   5: 9   10: 16   15: 18   20: 35   25: 87   30: 70   35: 117
     x 40: 121  45: 122  50: 121  55: 122  60: 114  65 to 95: 0
 
-Spreading the north pins over the whole edge is the next change to try; it restarts the partition from its
-floorplan.
+The east 30 um of the edge carry no pins because the memory stands flush in the north-east corner and
+``place_ports`` keeps pins off an edge where a macro lies against it. With two tracks between pins on M3 and
+M5, the 994 pins fill most of the 65 um left, and the pin placer draws them toward the logic in x = 25 to 65
+um. A floorplan that frees more of the north edge (the memory off that edge, or pins over it on M5) is the
+next change to try; it restarts the partition from its floorplan.

@@ -143,3 +143,83 @@ The worst setup endpoints after repair are in client A's lane reorder (``u_reord
 The picture shows the top after its clock tree (``6_cts.odb`` of this build, ``flow/scripts/save_image.tcl``):
 the cells now cover the band from about x = 90 to 640 um, thinner toward its ends, where before they stood in
 one block between x = 230 and 600 um.
+
+Hold repair and the second global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair at global route took about 65 minutes in one thread::
+
+    [INFO RSZ-0046] Found 1515 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -47.702 | -7629.832 | u_reorder_a/judged_valid[0]$_DFF_P_/SI
+    final |       0 |      52 |            0 |    +0.1% |   9.896 |   0.000 | g_partition[4].u_partition/tx_block[100]
+    [INFO RSZ-0032] Inserted 52 hold buffers.
+    global_route repair: electrical cells 1182, setup cells 73, hold cells 2256
+
+The session's own count of new instances across the hold call (2,256) does not match the resizer's 52 hold
+buffers; the difference was not analysed.
+
+.. list-table:: Top at global route on f5ff91d, core_clk, global-route parasitics (ps)
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS SS (failing)
+     - Hold WNS SS
+     - Setup WNS FF
+     - Hold WNS FF (failing)
+     - Pins over the slew limit
+   * - Before repair
+     - -315.1 (2,279)
+     - -15.1
+     - -70.3
+     - -51.9 (673)
+     - 2,159
+   * - After repair, same routes
+     - -132.7 (303)
+     - +26.7
+     - +113.6
+     - +9.9
+     - 1
+   * - Routed again from scratch
+     - -169.0 (372)
+     - -12.8
+     - +124.8
+     - -46.2 (379)
+     - 311
+
+The second route overflows 386 tracks in its congestion table, 370 of them on M6 and M7, where the clock nets
+above the leaves run::
+
+    M6             3645824        917305           25.16%             1 /  1 / 196
+    M7             3632118        145008            3.99%             1 /  2 / 174
+    Total         24075198       5028783           20.89%             4 /  5 / 386
+
+Routing again moved the repaired nets, so part of the repair was lost: setup fell back by 36 ps and hold at FF
+by 56 ps. The worst setup path starts at partition 3's ``rx_head_more[0]``, 541.4 ps after its core_clk pin
+in the partition's slow view, and passes seven gates of client A's lane reorder::
+
+    468.0  468.0   clock network delay (propagated)
+    541.4 1009.4 ^ g_partition[3].u_partition/rx_head_more[0] (lane_partition)
+    107.2 1116.6 ^ u_reorder_a/_06826_/Y (OA21x2_ASAP7_75t_SL)
+    ...
+      0.2 1634.5 ^ u_reorder_a/pop[19]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+    508.9 1508.9   clock network delay (propagated)
+                 -169.0   slack (VIOLATED)
+
+With the routed clock wires the top's registers reach up to 649.4 ps at SS with derates (618.5 ps without),
+over the 595 ps insertion, and the partition pins 383.8 ps; tx_clk_a reaches its four pins within 16.4 ps.
+
+Not done
+--------
+
+- The top was not routed in detail: setup at global route is 169 ps short and hold at FF 46 ps, where the
+  flow's rule is to start detailed routing only with timing nearly met, and a pass would not have ended in
+  the time left. Its routability at density 0.35 is therefore not known.
+- No sign-off run, flat timing or own clock script was run on this build; the figures above are the flow's.
+- The repair at global route should keep its routes: either route incrementally once the overflow on M6 and
+  M7 is gone (the incremental route refused to go on with overflow), or repair once more after the second
+  route.
+- The partition outputs into the lane reorder (``rx_head_*``) arrive 541 ps after the partition pin in the
+  slow view, which leaves the reorder about 430 ps; the partition's output timing or the reorder's first
+  stage is where the worst setup path is to be mended.
+- The top registers' latency after global route (649.4 ps) is over 595 ps; the partitions' own trees (197.1
+  to 227.8 ps from the pin) are above the plan's 150 ps, so the top cannot be balanced lower without them.

@@ -40,3 +40,9 @@ marlin_xc_grt,marlin_xc,c5dbf31,7_grt,-383.2,,-148780.3,-140.4,362,,,,,five cong
 marlin_xc_route,marlin_xc,28225d2,8_route,-177.7,,,10.4,,186321,169473,188886,62,one detailed-route pass at eleven threads (1 h 48 min); slack from sign-off's unfinished func run
 marlin_xc_signoff,marlin_xc,1595a70,signoff,-553.9,,,-123.2,,186321,139560,,,whole signoff run on the 28225d2 databases cut off in its DRC by a machine shutdown: 15 checks passed; slack 29 of 42; electrical 0 of 13; lvs 4794 shorts; rtl out of memory beside other runs
 lane_partition_signoff,lane_partition,1595a70,signoff,27.0,,,3.4,,0,,,54.5,whole signoff run on the 5d9b112 databases: SIGNOFF OPEN 26 passed; open rtl (tool row)
+lane_partition_grt,lane_partition,f5ff91d,7_grt,20.5,661.3,0.0,7.5,,,,10454,55,rebuild on a new machine; same figures as the earlier build
+lane_partition_route,lane_partition,f5ff91d,8_route,,,,,,8,,,,stopped after 3 h 6 min in pass 46 at seven threads; 8 violations from pass 39 under the crowded north pins; no routed database
+marlin_xc_place,marlin_xc,f5ff91d,5_place,0.0,,0.0,,,,187177,188437,62,density 0.35; 2.0% SLVT
+marlin_xc_cts,marlin_xc,f5ff91d,6_cts,-21.2,,-21.6,6.6,,,,189028,62,pin buffers and transmit trees; clock nets estimated on M6; 954 clock buffers; 4542 hold buffers; tx_clk_a skew 51.2 ps
+marlin_xc_grt,marlin_xc,f5ff91d,7_grt,-315.1,,-128219.1,-51.9,236,,,,,before the repair at global route; clock nets above the leaves on M6 and M7; 2159 pins over the slew limit
+marlin_xc_grt_repaired,marlin_xc,f5ff91d,7_grt,-169.0,,-21213.2,-46.2,386,,,189480,62,repair at global route then routed again from scratch; 311 pins over the slew limit; top registers up to 649.4 ps at SS
