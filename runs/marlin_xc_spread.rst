@@ -219,7 +219,7 @@ Not done
   M7 is gone (the incremental route refused to go on with overflow), or repair once more after the second
   route.
 - The partition outputs into the lane reorder (``rx_head_*``) arrive 541 ps after the partition pin in the
-  slow view, which leaves the reorder about 430 ps; the partition's output timing or the reorder's first
+  slow view, which leaves the reorder about 456 ps; the partition's output timing or the reorder's first
   stage is where the worst setup path is to be mended.
 - The top registers' latency after global route (649.4 ps) is over 595 ps; the partitions' own trees (197.1
   to 227.8 ps from the pin) are above the plan's 150 ps, so the top cannot be balanced lower without them.
