@@ -66,7 +66,7 @@ clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild 
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +3.4 ps at FF in func, +8.4 ps at FF and +25.9 ps at SS in shift | same, and `signoff run --only slack` | met |
 | partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (0 violations) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | -553.9 ps setup in func at SS (3,896 endpoints), -164.0 ps at FF, on the one-pass route; flat timing the same | whole `signoff` run on 1595a70 (stopped before its verdict) and `make flat-timing` on bd54d66, 28225d2 databases, [runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst) | open |
+| core_clk 1.0 ns at SS, top | -553.9 ps setup in func at SS (3,896 endpoints), -164.0 ps at FF, on the one-pass route; flat timing the same. On f5ff91d at global route (flow's figures, not signed off): -169.0 ps at SS (372 endpoints), hold -46.2 ps at FF | whole `signoff` run on 1595a70 (stopped before its verdict) and `make flat-timing` on bd54d66, 28225d2 databases, [runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst); [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
 | hold, top | func -123.2 ps at SS, -163.0 ps at FF; shift -177.3 ps at SS, output hold -650.3 ps; flat shift -528.6 ps at SS inside the partitions (tx to core_clk branch) | same | open |
 | top routing, DRC and LVS | global route 362 tracks of overflow; detailed route stopped after one pass with 186,321 violations; LVS 4,794 shorts; DRC not reached | same | open |
 | electrical limits, top | slew over 0.32 ns on 5,854 pins at SS, capacitance over 46.08 fF on 26 pins | same | open |
