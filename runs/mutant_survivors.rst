@@ -338,3 +338,19 @@ zeros that an OTN lane sends after a reset are not checked. The workload tries e
 group phase, and the other offsets only where other runs' skews happen to put them. The alignment time check
 covers only the first alignment of each Ethernet client after bring-up, and none after a mid-traffic receive
 reset.
+
+Kept-out modules, tried again
+-----------------------------
+
+The partition's configuration keeps ``rx_lane_demux`` out of the draw for the tool fault named there. On
+56d01b0 with that entry removed (in a scratch copy of the configuration), ``signoff run
+signoff/lane_partition.toml --only mutants -j 2`` (signoff 1.6d) ended in 141 s with the same baseline
+failure::
+
+    ERROR mutants      0 of 1 items passed, 141 s
+            error run: with no mutant on, run test=workload of marlin_xc_tb does not pass on the RTL as Yosys
+            reads it: BENCH FAIL: 5 errors, after: BENCH ERROR 60125.611 ns: clients not aligned within
+            60000 ns (fail a 1, b 1)
+
+The entry stays. The top's four kept-out modules were not tried again on this version, which is the one of
+the earlier try.
