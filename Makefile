@@ -205,8 +205,8 @@ marlin_xc_GRT_STEPS = top_global_route_final
 marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
 # The top's first detailed route stops after its first pass and goes on
 # to the GDS with the violations that are left: a pass takes more than an
-# hour at eleven threads. It runs beside the partition's sign-off run.
-marlin_xc_ROUTE_THREADS = 11
+# hour. It runs at eight threads beside the partition's seven.
+marlin_xc_ROUTE_THREADS = 8
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=0
 # Its threshold-voltage swaps wait for a route that converges: the final
 # database is the routed one as it stands.
@@ -222,7 +222,13 @@ $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 	tclsh flow/scripts/top_partition_placeholder.tcl $(PARTITION_PLACEHOLDER)
 
 # The partition routes at seven threads beside the top's eight.
+# From pass 30 on, every marker that its route leaves is a spacing or short
+# between a signal's M3 or M4 wire and a supply via stack under the north
+# pins, and passes 40 to 45 stay at the same 8 markers. The route therefore
+# ends after pass 42 and removes the supply stacks at those markers
+# (ROUTE_PDN_TRIM in detail_route.tcl).
 lane_partition_ROUTE_THREADS = 7
+lane_partition_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=42 ROUTE_PDN_TRIM=1
 
 # hold at the ports and clock slew on the routed partition, shift mode first
 lane_partition_ECO_BUFFER_MODES = shift func
