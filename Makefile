@@ -205,7 +205,11 @@ marlin_xc_GRT_STEPS = top_global_route_final
 marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
 # The top's first detailed route stops after its first pass and goes on
 # to the GDS with the violations that are left: a pass takes more than an
-# hour. It runs at eight threads beside the partition's seven.
+# hour. The two levels' routers do not fit the machine's 47 GB side by
+# side: beside the partition's router (22.8 GB at seven threads), the top's
+# was stopped by the kernel at 25.9 GB with eight threads and at 25.8 GB with
+# five, so its memory does not follow the thread count. The top routes at
+# eight threads once the partition's route has ended.
 marlin_xc_ROUTE_THREADS = 8
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=0
 # Its threshold-voltage swaps wait for a route that converges: the final

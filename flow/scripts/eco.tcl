@@ -113,6 +113,106 @@ for {set round 0} {$round < $rounds && [hold_worst] < $::env(HOLD_SLACK_MARGIN)}
   }
 }
 puts "eco: [dict size $swapped] cells swapped to a slower threshold voltage"
+
+# slew
+# A delay cell that the shift-mode repair puts at a far load of a weak
+# driver can take the net over the SDC's 320 ps transition limit: on the
+# partition, a BUFx2 in LVT drove 36 fF of wire to a delay cell and a
+# synchroniser 150 um away, 341 ps at SS. The driver of each pin over the
+# limit is swapped to a faster threshold voltage, which keeps its outline and
+# pins, where its output keeps ECO_HOLD_KEEP ps of hold slack. A driver fed
+# by a port that both sign-off modes hold constant (test_mode and scan_en,
+# under case analysis) has no hold path there; this flow's own mode times
+# those ports against scan_clk and gives them meaningless hold slacks, so
+# the hold test is left out for it.
+set static_ports [expr {[info exists ::env(ECO_STATIC_PORTS)] ? $::env(ECO_STATIC_PORTS) : {test_mode scan_en}}]
+
+proc fed_by_static_port {inst} {
+  global static_ports
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getName] in $static_ports} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : 10.0}]
+
+proc faster_master {master} {
+  global faster
+  foreach {from to} $faster {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return NULL
+}
+
+# pins over their slew limit, read from the report; a violator line that
+# does not parse stops the stage
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set violators [slew_violators]
+  set changes {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: $name is a port, no swap"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $changes [$inst getName]]} {
+        continue
+      }
+      set master [faster_master [[$inst getMaster] getName]]
+      if {$master eq "NULL"} {
+        puts "eco: [$inst getName] has no faster flavour"
+        continue
+      }
+      set hold [get_property $driver slack_min]
+      if {![fed_by_static_port $inst] && $hold ne "INF" && $hold < $hold_keep} {
+        puts "eco: [$inst getName] keeps [format %.1f $hold] ps of hold, no swap"
+        continue
+      }
+      dict set changes [$inst getName] [list $inst $master]
+    }
+  }
+  puts "eco: slew round $round, [llength $violators] pins over the limit, [dict size $changes] drivers swapped to a faster threshold voltage"
+  if {[dict size $changes] == 0} {
+    break
+  }
+  dict for {name change} $changes {
+    lassign $change inst master
+    $inst swapMaster $master
+    dict set swapped $name [$master getName]
+  }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
 check_placement -verbose
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
