@@ -41,3 +41,6 @@ The east 30 um of the edge carry no pins because the memory stands flush in the 
 M5, the 994 pins fill most of the 65 um left, and the pin placer draws them toward the logic in x = 25 to 65
 um. A floorplan that frees more of the north edge (the memory off that edge, or pins over it on M5) is the
 next change to try; it restarts the partition from its floorplan.
+
+The route now ends after pass 42 and removes the supply via stacks at these markers; see
+``lane_partition_route_trim.rst``.

@@ -46,3 +46,8 @@ marlin_xc_place,marlin_xc,f5ff91d,5_place,0.0,,0.0,,,,187177,188437,62,density 0
 marlin_xc_cts,marlin_xc,f5ff91d,6_cts,-21.2,,-21.6,6.6,,,,189028,62,pin buffers and transmit trees; clock nets estimated on M6; 954 clock buffers; 4542 hold buffers; tx_clk_a skew 51.2 ps
 marlin_xc_grt,marlin_xc,f5ff91d,7_grt,-315.1,,-128219.1,-51.9,236,,,,,before the repair at global route; clock nets above the leaves on M6 and M7; 2159 pins over the slew limit
 marlin_xc_grt_repaired,marlin_xc,f5ff91d,7_grt,-169.0,,-21213.2,-46.2,386,,,189480,62,repair at global route then routed again from scratch; 311 pins over the slew limit; top registers up to 649.4 ps at SS
+lane_partition_route,lane_partition,2fd816e,8_route,,,,,,8,,10454,55,ends after pass 42 at seven threads in 2 h 4 min (peak 23.0 GB); the 8 markers (signal against supply via stacks under the north pins) cleared by removing 8 of 26217 stacks
+lane_partition_signoff,lane_partition,2fd816e,signoff,15.2,,,10.0,,0,,9839,55,whole signoff run: SIGNOFF FAIL 25 passed; electrical 3 pins over the slew limit (341 ps at SS); open rtl (tool row)
+lane_partition_signoff,lane_partition,afb1148,signoff,15.2,,,10.0,,0,,9839,55,whole signoff run after the eco's slew swaps (2 drivers to SLVT): SIGNOFF OPEN 26 passed; open rtl (tool row)
+marlin_xc_route,marlin_xc,afb1148,8_route,,,,,,120525,,189480,62,one detailed-route pass at eight threads in 47 min (peak 32.1 GB) on the f5ff91d global route; 186321 on the dense placement
+marlin_xc_signoff_layout,marlin_xc,afb1148,signoff,-373.2,,,-91.0,,,139560,,,signoff --only layout and timing checks stopped for time: slack 30 of 42; electrical 6 of 13 (2933 slew pins at SS); crossings 14 of 16; routing lvs clocks not reported

@@ -115,10 +115,10 @@ for {set round 0} {$round < $rounds && [hold_worst] < $::env(HOLD_SLACK_MARGIN)}
 puts "eco: [dict size $swapped] cells swapped to a slower threshold voltage"
 
 # slew
-# A delay cell that the shift-mode repair puts at a far load of a weak
-# driver can take the net over the SDC's 320 ps transition limit: on the
-# partition, a BUFx2 in LVT drove 36 fF of wire to a delay cell and a
-# synchroniser 150 um away, 341 ps at SS. The driver of each pin over the
+# A weak driver of a long net can stay over the SDC's 320 ps transition
+# limit after the flow's repair: on the routed partition, a BUFx2 in LVT
+# drove 36 fF of wire to loads 150 um away (later a delay cell and a
+# synchroniser), 341 ps at SS. The driver of each pin over the
 # limit is swapped to a faster threshold voltage, which keeps its outline and
 # pins, where its output keeps ECO_HOLD_KEEP ps of hold slack. A driver fed
 # by a port that both sign-off modes hold constant (test_mode and scan_en,

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top, first pass](runs/marlin_xc_route_pass0.png)
+![routed top, one pass on the spread placement](runs/marlin_xc_route_spread.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -20,11 +20,13 @@ that decided something.
 The design is **not signed off**. The RTL is frozen, and the top-level testbench passes on the RTL and on the
 partition's final netlist.
 
-The partition is routed, mended by a routed-database ECO (delay cells at the shift-mode port misses and
-copies of the clock leaf buffers over the slew limit, [runs/lane_partition_eco.rst](runs/lane_partition_eco.rst)),
-and has its GDS and hand-off views. Its whole `signoff` run on the 5d9b112 databases, made again with the
-pending file of 1595a70, ended `SIGNOFF OPEN lane_partition: 26 passed; open: rtl`; rtl is a fault of the
-check (a `tool:` row in [signoff/pending](signoff/pending)). Its own core_clk spread check now misses its 20 ps share by 0.4 ps.
+The partition is built end to end from the committed files (afb1148): its detailed route ends after pass 42
+and removes the 8 supply via stacks (of 26,217) at which the router's last markers stood under the crowded
+north pins ([runs/lane_partition_route_trim.rst](runs/lane_partition_route_trim.rst)), and its routed-database
+ECO now also swaps the drivers of pins over the slew limit to a faster threshold voltage. Its whole `signoff`
+run on afb1148 ended `SIGNOFF OPEN lane_partition: 26 passed; open: rtl`; rtl is a fault of the check (a
+`tool:` row in [signoff/pending](signoff/pending)). DRC, LVS, the routing deck, slack in both modes at every
+corner, electrical, clocks, IR and mutants pass.
 
 The top has its clock tree, a global route with 362 tracks of overflow, one detailed-route pass, a final
 database and a GDS, and a whole `signoff` run on 1595a70 that was cut off in its DRC by a machine shutdown, with no verdict: 15
@@ -41,48 +43,47 @@ leaves on M6 and M7, buffers each partition's core_clk pin, has a symmetric tree
 repairs slew, setup and hold with global-route parasitics. Before that repair its global route overflows 236
 tracks (369 before) with core_clk setup at -315.1 ps at SS (-383.2 before) and hold at -51.9 ps at FF (-140.4
 before); tx_clk_a spreads 51.2 ps over its four partitions after the tree (116.1 ps from the tree builder).
-The top was not routed in detail on f5ff91d ([runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst)). The
-partition's detailed route of the same build stalled at 8 violations under its crowded north pins and was
-stopped, so a clean build does not yet reach the partition's final database
-([runs/lane_partition_route_stall.rst](runs/lane_partition_route_stall.rst)); the partition's figures below
-come from the earlier database.
+That top was then routed in one detailed-route pass, which left 120,525 router violations (186,321 on the
+dense placement), and taken to its final database and GDS. The layout and timing checks of `signoff` on it
+(afb1148, drc, rtl and levels left out, stopped for time before routing, lvs and clocks reported) give func
+setup -373.2 ps at SS on 1,864 endpoints (-553.9 ps before), hold -91.0 ps at FF, and 2,933 pins over the
+slew limit at SS ([runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst)).
 
-Each figure names the run that gave it. The partition's come from its final database after the ECO (5d9b112)
-and its sign-off run, the top's from [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst)
-(clock tree and global route on c5dbf31, detailed route and final database on 28225d2). Timing is at SS
+Each figure names the run that gave it. The partition's come from its final database of afb1148 and its
+whole sign-off run, the top's from [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) (f5ff91d
+build, routed on afb1148) or, where that run gave none, from
+[runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). Timing is at SS
 (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views
-are estimates. The committed partition scripts differ from the ones that built its final database in the
-clock tree stage (30-flop clusters and a shift-mode hold repair), whose rebuild was not routed
-([runs/lane_partition_rebuild.rst](runs/lane_partition_rebuild.rst)).
+are estimates.
 
-![routed partition](runs/lane_partition_eco.png)
+![routed partition](runs/lane_partition_route_trim.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +27.0 ps setup, extracted | whole `signoff` run of the partition on 5d9b112, [runs/lane_partition_eco.rst](runs/lane_partition_eco.rst) | met |
+| core_clk 1.0 ns at SS, partition | +15.2 ps setup, extracted | whole `signoff` run of the partition on afb1148, [runs/lane_partition_route_trim.rst](runs/lane_partition_route_trim.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
-| hold, partition | +3.4 ps at FF in func, +8.4 ps at FF and +25.9 ps at SS in shift | same, and `signoff run --only slack` | met |
-| partition routing, DRC and LVS | router 0 violations; sign-off's routing deck, DRC (0 violations) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | -553.9 ps setup in func at SS (3,896 endpoints), -164.0 ps at FF, on the one-pass route; flat timing the same. On f5ff91d at global route (flow's figures, not signed off): -169.0 ps at SS (372 endpoints), hold -46.2 ps at FF | whole `signoff` run on 1595a70 (stopped before its verdict) and `make flat-timing` on bd54d66, 28225d2 databases, [runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst); [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
-| hold, top | func -123.2 ps at SS, -163.0 ps at FF; shift -177.3 ps at SS, output hold -650.3 ps; flat shift -528.6 ps at SS inside the partitions (tx to core_clk branch) | same | open |
-| top routing, DRC and LVS | global route 362 tracks of overflow; detailed route stopped after one pass with 186,321 violations; LVS 4,794 shorts; DRC not reached | same | open |
-| electrical limits, top | slew over 0.32 ns on 5,854 pins at SS, capacitance over 46.08 fF on 26 pins | same | open |
-| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 35.5 ps and 169.0 ps, tx_clk 32.3 ps and 146.6 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 28225d2 | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread (20.4 ps for the partition alone), over its 20 ps share | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
+| hold, partition | +10.0 ps, worst over both modes and every corner | same | met |
+| partition routing, DRC and LVS | 8 router markers cleared by removing their supply via stacks; sign-off's routing deck, DRC (42 of 210 windows, the tool's draw) and LVS pass | same | met |
+| core_clk 1.0 ns at SS, top | -373.2 ps setup in func at SS (1,864 endpoints), -206.3 ps at TT, -115.2 ps at FF, on the one-pass route of the spread placement (-553.9 ps on the dense placement) | `signoff run --only` layout and timing checks on afb1148, [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) | open |
+| hold, top | func -13.8 ps at SS, -91.0 ps at FF (739 endpoints); shift -387.3 ps at SS, output hold -560.7 ps; flat shift -528.6 ps at SS inside the partitions on the dense placement (`make flat-timing` on bd54d66) | same | open |
+| top routing, DRC and LVS | one detailed-route pass: 120,525 router violations; DRC and LVS not judged on this build (LVS 4,794 shorts on the dense placement) | router log of afb1148; whole run on 1595a70 | open |
+| electrical limits, top | slew over 0.32 ns on 2,933 pins at SS, 345 at TT, 237 at FF; 1,024 SerDes ports with no buffer | `signoff run --only` on afb1148 | open |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 32.6 ps and 167.7 ps, tx_clk 30.0 ps and 146.9 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 2fd816e | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread, over its 20 ps share (18.7 ps for the partition alone on 2fd816e) | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top); with the transmit trees of f5ff91d, 51.2 ps for tx_clk_a after the tree, placement parasitics, an estimate | `make flat-clocks` on 28225d2; the tree's repair session on f5ff91d, [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
-| partition clock slew 60 ps at TT | 46.4 ps | whole `signoff` run of the partition on 5d9b112 | met |
+| partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the partition on afb1148 | met |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 60 of 112 buses over 250 ps of bit-to-bit skew (worst 638.4 ps); every data path within 1.5 ns (longest 878.3 ps); flat, first routed top | `make flat-gray` on 28225d2 | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 2.5%, chip 2.1% on the final databases | `make vt-share` | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
-| mutants 26 of 30 | partition 26 of 30 (control 80%); top 24 of 30 | sign-off run of the partition on 5d9b112; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
-| partition utilization 56% | 45.5% synthesized, 53% placed, 54.5% final | whole `signoff` run of the partition on 5d9b112 | met |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | sign-off run of the partition on afb1148; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| partition utilization 56% | 45.5% synthesized, 55% after the detailed route | flow report of the route on 2fd816e | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` | met on the first routed top (28225d2) |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist of 5d9b112 (not run on afb1148); top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` | met on the first routed top (28225d2) |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
@@ -93,10 +94,10 @@ synthesis to GDS with its views, lane clock check, scan shift and whole sign-off
 but rtl passes.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
-comparison (a fault of the check) and its core_clk spread (20.4 ps against its 20 ps share); at the top,
+comparison (a fault of the check); at the top,
 core_clk setup, hold and insertion, the route's violations and every sign-off item that they fail, flat timing
 (every flat check ran on the first routed top; setup, hold, clocks and Gray buses fail), the top's electrical
-limits and a complete top verdict, the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
+limits, a complete top verdict (drc, rtl, levels, routing, lvs and clocks have no result on the spread top), the func-mode crossing into scan_out[79], the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
@@ -112,9 +113,9 @@ The sign-off tool is the installed `signoff` command, which the project needs an
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
-top's at eight and detailed routing at eight (seven for the partition); a run repeats exactly only at the same count. From a clean checkout the
-partition reaches its GDS in about three hours, 1 h 47 min of it in detailed routing, and a whole `signoff` run of
-it takes about 55 minutes.
+top's at eight; detailed routing runs at seven threads for the partition and eight for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
+partition reaches its GDS in about 2 h 40 min, 2 h 4 min of it in detailed routing, and a whole `signoff` run of
+it takes about 20 minutes at seven jobs. The top's one detailed-route pass takes 47 minutes.
 
 | Command | What it does |
 |---|---|
