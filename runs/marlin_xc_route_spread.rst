@@ -56,7 +56,7 @@ Results as far as the run had reached when this record was written (it was then 
         fail output_hold/shift/SS: -0.5607 ns, 528 of 1188 endpoints
         fail hold/shift/SS: -0.38731 ns, 649 endpoints
 
-macros, routing, lvs, power, ir, clocks, sdc, constrained and exceptions had not reported after 80 minutes,
+macros, routing, lvs, power, ir, clocks, sdc, constrained and exceptions had not reported when the run was stopped after 90 minutes,
 and the run was stopped; they have no result from this build.
 
 Against the first routed top (whole run on 1595a70, 28225d2 databases): func setup at SS -553.9 to -373.2 ps
