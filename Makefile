@@ -423,7 +423,7 @@ ci:
 	mkdir -p build
 	{ $(MAKE) --no-print-directory -k -j 3 --output-sync=target PARTITION_VIEW_SOURCE=5_place \
 	    ci-bench flow-check floorplan-check \
-	    floorplan-check-selftest early-lane_partition early-marlin_xc units formal 2>&1; \
+	    floorplan-check-selftest early-lane_partition early-marlin_xc units formal formal-selftest 2>&1; \
 	  echo $$? > $(CI_LOG).status; } | tee $(CI_LOG); \
 	status=$$(cat $(CI_LOG).status); \
 	echo "ci: make ended with status $$status"; \

@@ -96,7 +96,7 @@ lockloss, errors, resets, ppm, apb).
      - medium
      - The pointers use 2 x depth codes from the middle of the reflected Gray sequence, so every step changes
        one bit.
-     - ``tests/formal/run_gray_proof.sh``, a proof for every depth from 12 to 20 (not yet run)
+     - ``tests/formal/run_gray_proof.sh``, a proof for every depth from 12 to 20 (passes in ``make ci``); ``formal-selftest`` fails a pointer that counts from zero
    * - R10
      - The framer's count arrived 450 ps into the cycle and fed the offset add directly, and a block advance
        enabled all 514 window flip-flops on the same path. About 28 ps were left at LVT and the path missed by

@@ -3,7 +3,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 
-.PHONY: xcheck scan-shift formal units
+.PHONY: xcheck scan-shift formal formal-selftest units
 
 # four-state reset simulation
 xcheck:
@@ -25,6 +25,15 @@ formal:
 	@command -v sby > /dev/null || { echo "FAIL: sby not found"; exit 1; }
 	@command -v yosys > /dev/null || { echo "FAIL: yosys not found"; exit 1; }
 	tests/formal/run_gray_proof.sh
+
+# the proof must fail on a pointer that counts from zero (depth 12 wraps 23 -> 0)
+formal-selftest:
+	@command -v sby > /dev/null || { echo "FAIL: sby not found"; exit 1; }
+	@out=$$(GRAY_PROOF_DIR=$(CHECKS_BUILD)/formal_selftest tests/formal/run_gray_proof.sh \
+	  tests/cases/rx_gray_pointer_wrap_from_zero.sv); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "FORMAL SELFTEST FAIL: the proof passed a pointer that counts from zero"; exit 1; fi; \
+	echo "$$out" | grep -q '^FAIL depth 12 (FAIL' || { echo "FORMAL SELFTEST FAIL: depth 12 did not fail its proof"; exit 1; }; \
+	echo "FORMAL SELFTEST PASS: the proof fails the pointer that counts from zero"
 
 # unit benches
 # Every script runs, and the target fails afterwards if any of them failed.

@@ -17,14 +17,21 @@ sed -e "s|^rx_gray_pointer.sv .*|rx_gray_pointer.sv $pointer|" \
     -e "s|^gray_pointer_proof.sv$|gray_pointer_proof.sv $here/gray_pointer_proof.sv|" \
     "$here/gray_pointer.sby" > "$work/gray_pointer.sby"
 
-# one sby run per depth, two at a time, because sby stops starting tasks after the first failure
+# one sby run per depth, two at a time, because sby stops starting tasks after
+# the first failure; each depth has a folder of its own, since sby keeps one
+# status database per .sby file and two runs opening it at once fail with
+# "disk I/O error"
 export work
+for depth in 12 13 14 15 16 17 18 19 20; do
+  mkdir -p "$work/d$depth"
+  cp "$work/gray_pointer.sby" "$work/d$depth/gray_pointer.sby"
+done
 printf '%s\n' 12 13 14 15 16 17 18 19 20 | \
-  xargs -P 2 -I DEPTH sh -c 'cd "$work" && timeout 600 sby -f gray_pointer.sby depthDEPTH > depthDEPTH.out 2>&1'
+  xargs -P 2 -I DEPTH sh -c 'cd "$work/dDEPTH" && timeout 600 sby -f gray_pointer.sby depthDEPTH > ../depthDEPTH.out 2>&1'
 
 failed=0
 for depth in 12 13 14 15 16 17 18 19 20; do
-  status=$(cut -d' ' -f1 "$work/gray_pointer_depth$depth/status" 2>/dev/null)
+  status=$(cut -d' ' -f1 "$work/d$depth/gray_pointer_depth$depth/status" 2>/dev/null)
   if [ "$status" = "PASS" ]; then
     echo "PASS depth $depth"
   else

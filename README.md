@@ -120,7 +120,7 @@ it takes about 20 minutes at seven jobs. The top's one detailed-route pass takes
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration: installs what is missing, then `make ci` |
-| `make ci` | the bench, mutants and coverage under `signoff`, the unit testbenches, the Gray pointer proof, the partition flow through placement with the flow check, the floorplan check and its self-test, and `signoff run --early` on both levels; at the end it repeats each failed target with its last lines |
+| `make ci` | the bench, mutants and coverage under `signoff`, the unit testbenches, the Gray pointer proof and its self-test, the partition flow through placement with the flow check, the floorplan check and its self-test, and `signoff run --early` on both levels; at the end it repeats each failed target with its last lines |
 | `make place-lane_partition`, `make place-marlin_xc` | a level through synthesis, floorplan, power grid, scan and placement; each stage reruns when the content of its inputs changes |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
@@ -132,7 +132,7 @@ it takes about 20 minutes at seven jobs. The top's one detailed-route pass takes
 | `make clocks-lane_partition`, `make clocks-lane_partition-selftest` | the partition's clock trees at SS and FF against the lane clock limits and the core_clk share; the self-test loads every other leaf and must fail |
 | `make vt-share`, `make vt-share-selftest` | the SLVT share per level and over the chip; the self-test counts half the LVT cells as SLVT and must fail |
 | `make -f tests/checks.mk units` | the unit testbenches in `tests/unit` |
-| `make -f tests/checks.mk formal` | the Gray pointer proof at every `RX_ELASTIC_DEPTH` from 12 to 20 |
+| `make -f tests/checks.mk formal` | the Gray pointer proof at every `RX_ELASTIC_DEPTH` from 12 to 20; `formal-selftest` shows it failing a pointer that counts from zero (tests/cases/rx_gray_pointer_wrap_from_zero.sv) |
 | `make -f tests/checks.mk xcheck` | the four-state reset simulation of the top in Icarus (about 16 minutes) |
 | `make -f tests/checks.mk scan-shift NETLIST=... CHAINS=...` | a shift through every scan chain of a stitched netlist |
 | `cd model && python3 -m unittest` | the reference model's self-tests |
