@@ -18,10 +18,12 @@ GDS_ALLOW_EMPTY := tpram_128x64|fakeram.*|DFFHQN[VH][24].*
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stage keeps the hashes of its inputs in a stamp that is rewritten
-# only when they differ.
+# only when they differ. The optional second argument adds the stage's
+# settings from this Makefile (route passes, thread counts) to the stamp.
 define hash_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	$(if $(2),@echo 'settings: $(strip $(2))' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -132,7 +134,8 @@ route-$(1): $$(BUILD)/$(1)/8_route.odb
 final-$(1): $$(BUILD)/$(1)/9_final.gds
 
 $$(BUILD)/$(1)/8_route.sha256: $$(BUILD)/$(1)/7_grt.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/7_grt.odb $$($(1)_SCRIPTS) $$($(1)_ROUTE))
+	$$(call hash_inputs,$$(BUILD)/$(1)/7_grt.odb $$($(1)_SCRIPTS) $$($(1)_ROUTE),\
+	  threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ROUTE_FLAGS))
 
 $$(BUILD)/$(1)/8_route.odb: $$(BUILD)/$(1)/8_route.sha256
 	$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ROUTE_FLAGS) \
@@ -144,7 +147,8 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
-	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl))
+	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl),\
+	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS))))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
 # copies decided mode by mode (eco_buffers.tcl) and routed incrementally
@@ -203,15 +207,17 @@ marlin_xc_CTS_STEPS = top_cts_repair
 # from scratch in a second session.
 marlin_xc_GRT_STEPS = top_global_route_final
 marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
-# The top's first detailed route stops after its first pass and goes on
-# to the GDS with the violations that are left: a pass takes more than an
-# hour. The two levels' routers do not fit the machine's 47 GB side by
+# The top's detailed route stops after its fourth pass and goes on to the
+# GDS with the violations that are left. Its first pass took 47 minutes at
+# eight threads and left 120,525 violations along the band above the
+# partitions; three more passes take about two hours, so the route is judged
+# there before it is let run to convergence. The two levels' routers do not fit the machine's 47 GB side by
 # side: beside the partition's router (22.8 GB at seven threads), the top's
 # was stopped by the kernel at 25.9 GB with eight threads and at 25.8 GB with
 # five, so its memory does not follow the thread count. The top routes at
 # eight threads once the partition's route has ended.
 marlin_xc_ROUTE_THREADS = 8
-marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=0
+marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=3
 # Its threshold-voltage swaps wait for a route that converges: the final
 # database is the routed one as it stands.
 marlin_xc_ECO_SKIP = yes

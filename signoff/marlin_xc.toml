@@ -80,10 +80,10 @@ reason = "chain inputs, read only in shift mode; in func scan_en is held low and
 
 [[crossing]]
 scheme = "other"
-from = ["g_partition[*].u_partition.scan_out", "u_control.u_apb_regs.set_sec"]
+from = ["g_partition[*].u_partition.scan_out", "u_control.u_apb_regs.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low"
+reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low; the apb_clk registers have a chain of their own, whose last register is whichever APB register the stitching by location puts last"
 
 # APB registers and the core_clk control: one request at a time by a
 # four-phase handshake, the fields held while the request is raised
