@@ -26,6 +26,32 @@ instance or one iteration only. Each survivor was traced to its cell and judged 
 ports of ``marlin_xc``. None of them changes a port in a way that the specification rules out, so no check or
 run was added for them.
 
+The survivors were looked at again on 9e6ac58 (RTL of cad0642, bench of d22519e). Directed cases for mutant 17
+were tried in scratch copies of the bench, and the stamp arithmetic of mutant 24 was worked through. No case
+separates a survivor from the frozen design by a bound that the specification or the interface manual gives,
+so the bench is unchanged. The tool's run on that commit, ``signoff run signoff/marlin_xc.toml --only
+lock,design,bench,mutants -j 3`` with the default draw, ends with the same figure and the same survivors::
+
+    PASS  bench        23 of 23 items passed, 228 s
+    OPEN  mutants      5 of 6 items passed, 790 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+.. list-table:: Top-level mutant check
+   :header-rows: 1
+
+   * - Commit
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Survivors over all modules
+   * - 2cdf1c3
+     - 24
+     - 16
+     - 17, 19, 20, 24, 27, 29
+   * - 9e6ac58
+     - 24
+     - 16
+     - 17, 19, 20, 24, 27, 29
+
 Pacing mark
 -----------
 
@@ -59,15 +85,52 @@ run without a mutant. Copies of the RTL with the change applied by hand give the
      - 11, 10
      - fail: ``client a: an OTN chunk waited behind 11 words of its lane``
 
-An OTN block goes to the two lanes after the last two written, so in the paced state each lane is written once
-in ten blocks and is at its lowest fill when its own block is decided. The relaxed comparator lets a block
-leave only while lane 12 alone shows 11 entries, just after its own write. That block goes to two other lanes,
-which are within the mark, so no chunk waits behind more than ten words and every lane keeps sending its
-words back to back. What moves is the cycle of some egress reads, and with it the steps of
-``framer_demap_a_level``. The specification does not fix that cycle, because ``tx_fill`` reaches the scheduler
-through a synchronizer. A diagnostic copy of the bench that read the FIFO pointers found at most 10 entries in
-lane 12's FIFO after any of its writes, with and without the mutant. It gave the same maximum when the LLM of
-client A's demapped frames was advanced by 2 or 4 at frame boundaries, which moves the lane rotation.
+The mutant does change what the scheduler decides. A scratch copy of the bench that compared each send of
+client A with the frozen mark, applied to the same ``tx_fill``, found 228 sends in the 3 us of steady traffic
+after the workload's throughput window that the frozen mark would have held back, out of about 1,330. At 73
+of them lane 12's FIFO held 11 entries, and at the other 155 it held 10 while ``tx_fill`` still showed 11.
+The same copy without the mutant found none in 50 us. Each such send is a block for two other lanes, taken
+early by up to one word time (11.4 ns) while lane 12 alone stands above the mark.
+
+None of this reaches a port in a form that the documents bound:
+
+* Every lane of client A sends its words back to back in both designs, so the words at ``serdes_tx`` are the
+  same and only their times move, with the transmit clock that follows the demap level.
+* The reads themselves show only in ``framer_demap_a_level``. The scheduler moves the read pointer in the
+  cycle in which the demapper writes, so a read and a write of one cycle cancel in the level, and the bench
+  can count reads only after the framer has stopped. In the workload run the level fell about 3,300 times
+  while the egress read about 23,500 blocks.
+* The rule names the fill of the FIFO, while the bench sees each lane word when its first bit reaches the
+  pins. The time from the FIFO to the pins is fixed by neither document, so a fill of 11 and a fill of 10 with
+  a word held in the gearbox look alike.
+
+A directed case was tried that leaves lane 12 alone above the mark just before the demap stop. Client A's far
+end restarts after a whole frame with a frame of one block (LLM 11, lanes 11 and 12), one of nine blocks from
+lane 12 (LLM 12) and one of six from lane 12 again, and the pacing bound was widened by two words for each
+block of the same lane read in the 16 cycles before. The last block of the nine and the block that opens the
+last frame are held back by lane 12 in both designs, and the mutant releases them 10 ns earlier. The opening
+block's chunk on lane 12 then waits behind 10 words instead of 9, which the bound of 10 still allows, because
+the bound keeps one word for the gearbox. In the same run the block of the one-block frame found 9 entries in
+lane 12's FIFO and waited behind 10 words, so the frozen design uses that word too.
+
+.. list-table:: Directed restart case, lane 12 chunk of the last frame's first block
+   :header-rows: 1
+
+   * - RTL
+     - Entries ahead in the FIFO (diagnostic)
+     - Word times waited
+     - Words waited (bound 10)
+   * - as frozen
+     - 9
+     - 9.79
+     - 9
+   * - mutant 17
+     - 10
+     - 10.67
+     - 10
+
+A tighter bound would rest on the time from the FIFO to the pins, which only the RTL gives, so the case was
+not kept.
 
 Other survivors
 ---------------
@@ -81,7 +144,8 @@ Other survivors
    * - 19, ``partition_receive:222``
      - ``rx_lane_id`` of partition 0 is not held at zero for the seven cycles after the rx core reset
      - ``rx_lane_locked`` is held low in those cycles. The top enters a lane in ``STATUS_x`` only with its lock
-       in the same cycle, and the lane reorder matches lane numbers only in its run state.
+       in the same cycle, and the lane reorder matches lane numbers only in its run state. Every reset that
+       starts the seven cycles also resets the rx side, so no lane regains lock until long after them.
    * - 20, ``ingress_stamp:224``
      - ``fcs_here`` ignores ``tail_here``
      - ``tail_here`` follows a group that set ``fcs_here``, which cleared ``crc_active``. Stamping then needs a
@@ -91,7 +155,7 @@ Other survivors
      - bit 0 of partition 3's stamp (1/16 ns) is stuck at 0
      - A stamp of client A can move by one quarter nanosecond, within the 2.6 ns limit. The design without the
        mutant reaches nearly the same errors (table below), so no bound tighter than the specification's
-       separates the two.
+       separates the two. An exact comparison is not possible either, see below.
    * - 27, ``ingress_classifier:172``
      - the beyond flag is set for data blocks outside a frame
      - The flag is read only for blocks inside a frame, and every frame begins with a start block, which
@@ -99,7 +163,8 @@ Other survivors
    * - 29, ``tx_fifo:117``
      - bit 14 of partition 0 lane 1's block index is stuck at 1
      - The bit reaches ``tx_depart_index``, of which the top reads bits 5 to 0. The check's proof stops at the
-       kept ``egress_departure`` instance, whose inputs it counts as outputs.
+       kept ``egress_departure`` instance, whose inputs it counts as outputs. Bits 15 to 6 of the index drive
+       nothing in the top.
 
 .. list-table:: Worst residence error of the ptp run, all-ones start
    :header-rows: 1
@@ -123,12 +188,23 @@ Other survivors
      - 1.581
      - 1.581
 
+The specification gives the stamp as the count sampled in rx_clk, plus half a count, less the distance of the
+block's first bit from that sample, and then less n block times at the head, rounded once to the quarter
+nanosecond. The bench knows each block's pin time exactly, but not the rest. The sampling edge follows from the
+block's window offset and the group phase, which the partition chooses freely after a lane reset, so the same
+pin time has up to ten candidate edges one rx_clk period apart, each with its own quantisation of the count.
+The count n of entries written behind the block depends on when the deskew memory grants its read. The mutant
+lowers the stamp before the head by 1/16 ns, which changes the rounded stamp only for some values of n, and not
+at all for the newest entry of a lane (n = 0), whose rounding depends only on the higher of the two extra bits.
+No directed case can therefore predict to the quarter nanosecond which stamp is right.
+
 Not checked
 -----------
 
 The control survivors (93, 95, 96 and 107) were not analysed, since that bar is met. No other draw
 (``--seed``) was run. The four modules under ``[[mutants.keep]]`` hold no mutant, and their unit testbenches
-stand in.
+stand in. The directed restart case was run at seed 1 only, and the scheduler counts above come from one run
+of each copy.
 
 Weaknesses found
 ----------------
@@ -140,6 +216,17 @@ The specification says that a slot sends nothing while an OTN lane holds more th
 acts on ``tx_fill`` as it stood about two cycles earlier, and in the frozen design a lane FIFO held 11
 entries at 71 of the 2,376 sends of client A in the workload run. The rule should name the synchronized
 ``tx_fill``, as the interface manual does for the low mark. It is left as written.
+
+The lag is longer than the documents give. By the interface manual a block enters its FIFO in the cycle in
+which it reaches the partition port, 11 cycles after its read, so the scheduler should see it from 13
+cycles after the read. In the frozen design the decision comes a cycle before the read and the FIFO writes a
+cycle after the port, so the scheduler sees a block from 15 cycles after its decision. In a first form of the
+restart case, with seven blocks in the middle frame, a block decided 14 cycles after another for lane 12 did
+not see it, and its chunk waited behind 12 words.
+
+The comment above the bench's demap level monitor says that every read of the egress buffer shows as a fall
+of the level. That holds only while the demapper writes nothing, which is the only case in which the pacing
+check uses it.
 
 The ptp run reaches a residence error of 1.58 ns at seed 5, above the 1.46 ns that the error budget leaves
 without its Gray-bus term, probably because the run steers the transmit clock by up to about 450 ppm against
