@@ -79,7 +79,7 @@ are estimates.
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 2.5%, chip 2.1% on the final databases | `make vt-share` | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
-| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | sign-off run of the partition on afb1148; `signoff run --only mutants` on d22519e, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | sign-off run of the partition on afb1148; `signoff run --only lock,design,bench,mutants` on 9e6ac58, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55% after the detailed route | flow report of the route on 2fd816e | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
