@@ -43,6 +43,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORE_UTILIZATION = 45.5
 export CORE_ASPECT_RATIO = 2.198
 export CORE_MARGIN = 1.08
+export MEMORY_TOP = 0.75
 
 # pins
 # SerDes pins on the south edge, rx west and tx east of the lane clocks, and

@@ -39,15 +39,14 @@ puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%%" $die_width $die
   [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # memories
-# They stand in one stack in the north-east corner of the core, flush with
-# its north and east edges, unrotated so that their west-facing pins look at
-# the logic. The macros block M1 to M4, so a band of cells left above or
-# beside them could reach the rest only over M5 and the narrow band itself;
-# flush, they leave no such pocket, and the north pins keep clear of them
-# (place_ports).
+# They stand in one stack against the east edge of the core, unrotated so
+# that their west-facing pins look at the logic, with the top of the stack
+# MEMORY_TOP of the core's height up. The north edge then stays free for the
+# core-side pins along its whole width. The macros block M1 to M4, so the
+# stack is flush with the edge and leaves no pocket of cells behind it.
 set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]]
 set x_east [expr {$margin + $core_width}]
-set y [expr {$margin + $core_height}]
+set y [expr {$margin + $::env(MEMORY_TOP) * $core_height}]
 foreach inst $memories {
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
