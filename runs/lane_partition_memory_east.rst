@@ -49,8 +49,38 @@ rule on the placed experiment, memory_place among them.
 
 .. image:: lane_partition_memory_east.png
 
+The top
+-------
+
+The top was synthesized, floorplanned and placed against the views of this partition's global route, in its
+own build folder at four threads, and routed globally without its clock tree (``flow/scripts/grt_probe.tcl``).
+The placed top of the built flow went through the same probe.
+
+.. list-table:: Top, placement and global-route probe at SS
+   :header-rows: 1
+
+   * - Partition memory
+     - core_clk setup at placement (ps)
+     - Overflow, layer table (tracks)
+     - Overflowed gcells in the report
+     - Wire length (um)
+   * - north-east corner (the built top's placement)
+     - -31.8
+     - 110
+     - 28 (34 tracks)
+     - 3,296,434
+   * - east edge, top at 0.75
+     - -21.2
+     - 81
+     - 2 (2 tracks)
+     - 3,233,810
+
+The built flow's own overflow figure (``global_route: N tracks of overflow``) adds up the congestion
+report's gcells, which the router writes for the two-dimensional grid, and so reads lower than the layer
+table's total. Both are given here.
+
 Not done
 --------
 
-The experiment was not routed in detail, and neither its views nor the top's placement against them were
-judged before this record. The built partition and its sign-off run keep the north-east memory.
+The experiment was not routed in detail, and the top was not given its clock tree against these views. The
+built partition and its sign-off run keep the north-east memory.
