@@ -72,7 +72,7 @@ The placed top of the built flow went through the same probe.
    * - east edge, top at 0.75
      - -21.2
      - 81
-     - 2 (2 tracks)
+     - 1 (2 tracks)
      - 3,233,810
 
 The built flow's own overflow figure (``global_route: N tracks of overflow``) adds up the congestion
