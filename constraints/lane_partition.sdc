@@ -59,6 +59,10 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# each core-side output drives a wire across the top's band, 31.7 fF for
+# rx_head_more[0] of partition 3 on the routed top, so the port drivers are
+# sized for 30 fF
+set_load 30 $core_outputs
 
 # derates
 set_timing_derate -early -cell_delay 0.95
