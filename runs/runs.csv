@@ -51,3 +51,8 @@ lane_partition_signoff,lane_partition,2fd816e,signoff,15.2,,,10.0,,0,,9839,55,wh
 lane_partition_signoff,lane_partition,afb1148,signoff,15.2,,,10.0,,0,,9839,55,whole signoff run after the eco's slew swaps (2 drivers to SLVT): SIGNOFF OPEN 26 passed; open rtl (tool row)
 marlin_xc_route,marlin_xc,afb1148,8_route,,,,,,120525,,189480,62,one detailed-route pass at eight threads in 47 min (peak 32.1 GB) on the f5ff91d global route; 186321 on the dense placement
 marlin_xc_signoff_layout,marlin_xc,afb1148,signoff,-373.2,,,-91.0,,,139560,,,signoff --only layout and timing checks stopped for time: slack 30 of 42; electrical 6 of 13 (2933 slew pins at SS); crossings 14 of 16; routing lvs clocks not reported
+lane_partition_final,lane_partition,9e6ac58,9_final,,,,10.0,,0,,,,eco and final rebuilt by the committed flow after the eco's stamp changed; the same design as afb1148 (2 hold swaps in the last round; no pin over the slew limit)
+lane_partition_memory_east,lane_partition,f5236b1,7_grt,40.8,,0.0,21.8,0,,,,45.5,memory against the east edge with its top at 0.75 of the core height; the built north-east memory gives +20.5 ps and 1 track; 0.85 gave +26.0 ps and 7 tracks
+marlin_xc_probe_memory_east,marlin_xc,f5236b1,5_place,-21.2,,,,81,,187067,188406,62,placed against the east-memory partition views and routed globally without the tree; the built top's placement gives -31.8 ps and 110 tracks (layer table)
+marlin_xc_route4,marlin_xc,9e6ac58,8_route,,,,,,3734,,189480,62,four detailed-route passes at eight threads in 2 h 58 min (peak 32.9 GB): 120525 39310 32657 3734 violations; f5ff91d global route
+marlin_xc_signoff_layout4,marlin_xc,9e6ac58,signoff,-362.6,,-148900,-77.7,,,139560,,,signoff --only layout and timing checks (no drc rtl bench coverage mutants gatesim levels): slack 30 of 42; electrical 6 of 13 (3032 slew pins at SS); lvs 231 shorts; crossings every entry passes; flat setup -370.8 ps at SS

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top, one pass on the spread placement](runs/marlin_xc_route_spread.png)
+![routed top, four passes on the spread placement](runs/marlin_xc_route_passes.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -28,33 +28,37 @@ run on afb1148 ended `SIGNOFF OPEN lane_partition: 26 passed; open: rtl`; rtl is
 `tool:` row in [signoff/pending](signoff/pending)). DRC, LVS, the routing deck, slack in both modes at every
 corner, electrical, clocks, IR and mutants pass.
 
-The top has its clock tree, a global route with 362 tracks of overflow, one detailed-route pass, a final
-database and a GDS, and a whole `signoff` run on 1595a70 that was cut off in its DRC by a machine shutdown, with no verdict: 15
-checks had passed (bench 23 of 23, gatesim 16 of 16, equiv, coverage, power, IR among them), size, mutants and
-LVS (4,794 shorts) stood open, slack failed 13 of 42 items and electrical all 13, and rtl ran out of memory
-beside other runs ([runs/marlin_xc_signoff.rst](runs/marlin_xc_signoff.rst)). Flat timing in sta ran in both
-modes at SS and FF (`make flat-timing` on bd54d66).
-Its timing is far from met, core_clk reaches its flip-flops later than the 595 ps insertion, and the route
-was stopped after its first pass with its violations left in.
+The top has its clock tree, a global route from the spread placement of f5ff91d (density 0.35, clock nets
+above the leaves on M6 and M7, slew, setup and hold repaired with global-route parasitics), a detailed route
+of four passes, a final database and a GDS. Its router went from 120,525 violations after the first pass to
+39,310, 32,657 and 3,734 after the fourth, so the route converges; the flow stops it there. The markers left
+lie in the band just above the partitions, most of them at x = 560 um
+([runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst)). On this database flat timing in sta
+gives func setup -370.8 ps at SS (1,963 endpoints), as on the one-pass route, so that miss is the design's and
+not the unfinished route's. The worst path runs from partition 3's head register into client A's lane reorder.
+Its partition's core_clk pin is reached at 548 ps, against 390 ps after the tree, so the partition's flip-flops
+clock 246 ps after the reorder's; the partition drives the port through a BUFx2 into 31.7 fF of band wire,
+where its SDC assumes 5 fF; and the pop decision adds 611 ps. Scan shift passes through all 80 chains of the
+final netlists. The layout and timing checks of `signoff` on it ran with drc, rtl, bench, coverage, mutants,
+gatesim and levels left out, and had not all reported when the figures here were taken (the record lists
+which). The top has had no whole `signoff` run on a routed database that reached its end.
 
-On a new machine with an empty build folder, both levels were rebuilt from the committed files on f5ff91d.
-The top now spreads its cells at a placement density of 0.35, routes and estimates its clock nets above the
-leaves on M6 and M7, buffers each partition's core_clk pin, has a symmetric tree for each transmit clock and
-repairs slew, setup and hold with global-route parasitics. Before that repair its global route overflows 236
-tracks (369 before) with core_clk setup at -315.1 ps at SS (-383.2 before) and hold at -51.9 ps at FF (-140.4
-before); tx_clk_a spreads 51.2 ps over its four partitions after the tree (116.1 ps from the tree builder).
-That top was then routed in one detailed-route pass, which left 120,525 router violations (186,321 on the
-dense placement), and taken to its final database and GDS. The layout and timing checks of `signoff` on it
-(afb1148, drc, rtl and levels left out, stopped for time before routing, lvs and clocks reported) give func
-setup -373.2 ps at SS on 1,864 endpoints (-553.9 ps before), hold -91.0 ps at FF, and 2,933 pins over the
-slew limit at SS ([runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst)).
+For the next build, the partition's memory stands against the east edge with the top of the stack at 0.75 of
+the core height, so the north edge is free for the core-side pins along its whole width. At global route the
+partition then has no overflow (1 track before), 5% less wire and +40.8 ps of setup (+20.5 ps before), and the
+top placed against its views gives -21.2 ps at placement (-31.8 ps) and 81 tracks of probe overflow (110)
+([runs/lane_partition_memory_east.rst](runs/lane_partition_memory_east.rst)). Its core-side outputs are loaded
+with 30 fF in its SDC. Neither change is in the databases that the figures here come from.
 
-Each figure names the run that gave it. The partition's come from its final database of afb1148 and its
-whole sign-off run, the top's from [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) (f5ff91d
-build, routed on afb1148) or, where that run gave none, from
-[runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). Timing is at SS
-(0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views
-are estimates.
+Each figure names the run that gave it. The partition's come from its final database, rebuilt on 9e6ac58 by
+the flow of afb1148 (the same design), and its whole sign-off run on afb1148. The top's come from
+[runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) (f5ff91d placement, tree and global route,
+detailed route and final database on 9e6ac58), or, where that run gave none, from
+[runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) (the same build with one route pass) or
+[runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). Commits after 3404da7
+change the partition's floorplan and SDC for the next build; no database here was built from them. Timing is
+at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
+views are estimates.
 
 ![routed partition](runs/lane_partition_route_trim.png)
 
@@ -67,23 +71,23 @@ are estimates.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +10.0 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 8 router markers cleared by removing their supply via stacks; sign-off's routing deck, DRC (42 of 210 windows, the tool's draw) and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | -373.2 ps setup in func at SS (1,864 endpoints), -206.3 ps at TT, -115.2 ps at FF, on the one-pass route of the spread placement (-553.9 ps on the dense placement) | `signoff run --only` layout and timing checks on afb1148, [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) | open |
-| hold, top | func -13.8 ps at SS, -91.0 ps at FF (739 endpoints); shift -387.3 ps at SS, output hold -560.7 ps; flat shift -528.6 ps at SS inside the partitions on the dense placement (`make flat-timing` on bd54d66) | same | open |
-| top routing, DRC and LVS | one detailed-route pass: 120,525 router violations; DRC and LVS not judged on this build (LVS 4,794 shorts on the dense placement) | router log of afb1148; whole run on 1595a70 | open |
-| electrical limits, top | slew over 0.32 ns on 2,933 pins at SS, 345 at TT, 237 at FF; 1,024 SerDes ports with no buffer | `signoff run --only` on afb1148 | open |
+| core_clk 1.0 ns at SS, top | -362.6 ps setup in func at SS (1,943 endpoints), -196.8 ps at TT, -105.6 ps at FF; flat in sta -370.8 ps at SS (1,963) and -105.6 ps at FF | sign-off's timing reports of `signoff run --only` and `make flat-timing` on the four-pass route (9e6ac58), [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
+| hold, top | func -9.3 ps at SS (6 endpoints), -77.7 ps at FF (660); shift -385.7 ps at SS, output hold -553.7 ps; flat shift -489.4 ps at SS and -421.3 ps at FF | same | open |
+| top routing, DRC and LVS | four detailed-route passes: 3,734 router violations (120,525 after the first); LVS 231 shorts, the other six items pass; DRC not judged on this build | router log and `signoff run --only` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
+| electrical limits, top | slew over 0.32 ns on 3,032 pins at SS (2,933 on the one-pass route); 1,024 SerDes ports with no buffer on the one-pass route | sign-off's timing reports on 9e6ac58; `signoff run --only` on afb1148 | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 32.6 ps and 167.7 ps, tx_clk 30.0 ps and 146.9 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 2fd816e | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread, over its 20 ps share (18.7 ps for the partition alone on 2fd816e) | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top); with the transmit trees of f5ff91d, 51.2 ps for tx_clk_a after the tree, placement parasitics, an estimate | `make flat-clocks` on 28225d2; the tree's repair session on f5ff91d, [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
 | partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the partition on afb1148 | met |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 60 of 112 buses over 250 ps of bit-to-bit skew (worst 638.4 ps); every data path within 1.5 ns (longest 878.3 ps); flat, first routed top | `make flat-gray` on 28225d2 | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | partition 2.0%, top 2.5%, chip 2.1% on the final databases | `make vt-share` | met |
+| SLVT at most 25% of cells | partition 2.0%, top 4.0%, chip 2.5% on the final databases | `make vt-share` on 9e6ac58 | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
 | mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | sign-off run of the partition on afb1148; `signoff run --only lock,design,bench,mutants` on 9e6ac58, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55% after the detailed route | flow report of the route on 2fd816e | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass on the ECO's netlist of 5d9b112 (not run on afb1148); top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` | met on the first routed top (28225d2) |
+| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift-final` on the four-pass top (9e6ac58) | met |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
@@ -94,10 +98,11 @@ synthesis to GDS with its views, lane clock check, scan shift and whole sign-off
 but rtl passes.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
-comparison (a fault of the check); at the top,
-core_clk setup, hold and insertion, the route's violations and every sign-off item that they fail, flat timing
-(every flat check ran on the first routed top; setup, hold, clocks and Gray buses fail), the top's electrical
-limits, a complete top verdict (drc, rtl, levels, routing, lvs and clocks have no result on the spread top), the func-mode crossing into scan_out[79], the Gray-bus and tx clock checks, and the top's mutant bar. About 129 flip-flops in words 5 to
+comparison (a fault of the check); at the top, core_clk setup (-362.6 ps at SS), hold in both modes, the
+partition's clock insertion from the top, the electrical limits (3,032 slew pins at SS), the route's 3,734
+violations and the 231 LVS shorts that they leave, flat timing, DRC, and a complete verdict (drc, rtl,
+levels, bench, coverage, mutants and gatesim were not run on this build), the Gray-bus and tx clock checks,
+and the top's mutant bar (24 of 30). About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
@@ -115,7 +120,7 @@ Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures als
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and eight for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition reaches its GDS in about 2 h 40 min, 2 h 4 min of it in detailed routing, and a whole `signoff` run of
-it takes about 20 minutes at seven jobs. The top's one detailed-route pass takes 47 minutes.
+it takes about 20 minutes at seven jobs. The top's four detailed-route passes take about 3 hours at eight threads (49, 58, 47 and 25 minutes), and its final stage 7 minutes.
 
 | Command | What it does |
 |---|---|
