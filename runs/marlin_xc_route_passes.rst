@@ -99,7 +99,7 @@ partition. drc, rtl, bench, coverage, mutants, gatesim and levels were left out:
 rtl needs the machine to itself, and the RTL and bench are those of the last runs of the other checks. What
 had reported when this record was written::
 
-    PASS  lock, design, structure, equiv, grid, power, parasitics, corners, placement
+    PASS  lock, design, structure, equiv, grid, power, parasitics, corners, placement, ir
     OPEN  size         1 of 2 items passed (139,560 cells against 60,000, the pending row)
     OPEN  lvs          6 of 7 items passed
         fail shorts: 231 shorts: VDD to VSS to _011_ to a_group_data[109], ... and 226 more
@@ -137,4 +137,23 @@ passes at both levels::
     PASS slvt_marlin_xc: 6887 of 171785 cells SLVT (4.0%), limit 25%
     PASS slvt_chip: 17447 of 698545 cells SLVT (2.5%), limit 25%
 
-Flat clocks and the Gray-bus check (`make flat-clocks flat-gray`) were started after flat timing, since `make flat-checks` stops at the first failing target.
+``make flat-clocks`` (started on its own, since ``make flat-checks`` stopped at the failing flat timing; the
+target now runs all three checks and fails afterwards)::
+
+    FAIL core_clk_insertion: 774.7 ps at most from the core_clk pin, earliest 462.7 ps, 86548 registers, limit 595 ps
+    PASS tx_clk_a_skew: 65.5 ps over 6040 registers in 4 partitions, limit 80 ps
+    PASS tx_clk_b_skew: 65.2 ps over 6040 registers in 4 partitions, limit 80 ps
+    FAIL core_clk_tree_p3: 20.5 ps of spread from the partition pin (pin at 522.4 ps), share 20 ps
+    FAIL core_clk_top_matching: 227.5 ps over the eight partition tree centres and 22212 top registers, share 30 ps
+    FAIL core_clk_skew: 301.4 ps with derates across partitions and top (latest 774.7 ps, earliest 462.7 ps)
+
+Every lane clock meets 80 ps of skew and 350 ps of insertion from its pin (rx 43.2 and 220.9 ps, tx 35.3 and
+195.4 ps). The transmit clocks, whose trees were built by hand under the partitions, now meet their 80 ps
+(101.6 and 95.1 ps on the first routed top). The partition pins are reached at 415.8 to 522.4 ps, and the
+partitions' flip-flops about 200 ps later, so core_clk stays over its insertion limit.
+
+``make flat-gray``: 34 of the 112 Gray buses of the eight partitions are over 250 ps of bit-to-bit skew at SS
+(60 on the first routed top), the worst 380.7 ps (638.4 ps before); every crossing data path is within
+1.5 ns, the longest 727.1 ps (878.3 ps before)::
+
+    check_gray_skew slow func: 34 rules failed

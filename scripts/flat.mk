@@ -71,7 +71,13 @@ flat-clocks: $(FLAT_SPEF)
 flat-gray: $(FLAT_SPEF)
 	@$(call flat_sta,check_gray_skew.tcl,slow,func,gray)
 
-flat-checks: flat-timing flat-clocks flat-gray
+# each check runs even when an earlier one fails, and the target then fails
+flat-checks:
+	@status=0; \
+	for check in flat-timing flat-clocks flat-gray; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Each self-test breaks one input and must see its check fail on it.
 # a slow wire on one time_gray bit of partition 3

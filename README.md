@@ -76,10 +76,10 @@ views are estimates.
 | top routing, DRC and LVS | four detailed-route passes: 3,734 router violations (120,525 after the first); LVS 231 shorts, the other six items pass; DRC not judged on this build | router log and `signoff run --only` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
 | electrical limits, top | slew over 0.32 ns on 3,032 pins at SS (2,933 on the one-pass route); 1,024 SerDes ports with no buffer on the one-pass route | sign-off's timing reports on 9e6ac58; `signoff run --only` on afb1148 | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 32.6 ps and 167.7 ps, tx_clk 30.0 ps and 146.9 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 2fd816e | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the first routed top: 487.5 to 912.3 ps at SS, 411.7 ps of skew with derates; partition pins 467.5 to 612.9 ps; each partition tree 27.1 to 27.7 ps of spread, over its 20 ps share (18.7 ps for the partition alone on 2fd816e) | `make flat-clocks` on 28225d2; `make clocks-lane_partition`; [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | open |
-| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 101.6 ps, tx_clk_b 95.1 ps (flat, first routed top); with the transmit trees of f5ff91d, 51.2 ps for tx_clk_a after the tree, placement parasitics, an estimate | `make flat-clocks` on 28225d2; the tree's repair session on f5ff91d, [runs/marlin_xc_spread.rst](runs/marlin_xc_spread.rst) | open |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the four-pass top: 462.7 to 774.7 ps at SS, 301.4 ps of skew with derates; partition pins 415.8 to 522.4 ps; each partition tree 20.5 ps of spread, over its 20 ps share (18.7 ps for the partition alone on 2fd816e) | `make flat-clocks` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst); `make clocks-lane_partition` | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 65.5 ps, tx_clk_b 65.2 ps over 6,040 registers each, flat with extracted parasitics (101.6 and 95.1 ps on the first routed top) | `make flat-clocks` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | met |
 | partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the partition on afb1148 | met |
-| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 60 of 112 buses over 250 ps of bit-to-bit skew (worst 638.4 ps); every data path within 1.5 ns (longest 878.3 ps); flat, first routed top | `make flat-gray` on 28225d2 | open |
+| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 34 of 112 buses over 250 ps of bit-to-bit skew (worst 380.7 ps); every data path within 1.5 ns (longest 727.1 ps); flat, four-pass top | `make flat-gray` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 4.0%, chip 2.5% on the final databases | `make vt-share` on 9e6ac58 | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
@@ -101,8 +101,8 @@ Open, each with its figure in [signoff/pending](signoff/pending) or its run reco
 comparison (a fault of the check); at the top, core_clk setup (-362.6 ps at SS), hold in both modes, the
 partition's clock insertion from the top, the electrical limits (3,032 slew pins at SS), the route's 3,734
 violations and the 231 LVS shorts that they leave, flat timing, DRC, and a complete verdict (drc, rtl,
-levels, bench, coverage, mutants and gatesim were not run on this build), the Gray-bus and tx clock checks,
-and the top's mutant bar (24 of 30). About 129 flip-flops in words 5 to
+levels, bench, coverage, mutants and gatesim were not run on this build), the Gray-bus skew (34 of 112
+buses over 250 ps), and the top's mutant bar (24 of 30). About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
