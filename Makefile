@@ -208,10 +208,9 @@ marlin_xc_CTS_STEPS = top_cts_repair
 marlin_xc_GRT_STEPS = top_global_route_final
 marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
 # The top's detailed route stops after its fourth pass and goes on to the
-# GDS with the violations that are left. Its first pass took 47 minutes at
-# eight threads and left 120,525 violations along the band above the
-# partitions; three more passes take about two hours, so the route is judged
-# there before it is let run to convergence. The two levels' routers do not fit the machine's 47 GB side by
+# GDS with the violations that are left. At eight threads its passes took
+# 49, 58, 47 and 25 minutes and left 120,525, 39,310, 32,657 and 3,734
+# violations along the band above the partitions. The two levels' routers do not fit the machine's 47 GB side by
 # side: beside the partition's router (22.8 GB at seven threads), the top's
 # was stopped by the kernel at 25.9 GB with eight threads and at 25.8 GB with
 # five, so its memory does not follow the thread count. The top routes at
