@@ -94,10 +94,9 @@ Sign-off's layout and timing checks
 -----------------------------------
 
 ``signoff run signoff/marlin_xc.toml --only lock,design,size,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,structure,equiv,crossings,lvs,power,ir -j 7 --out build/signoff/marlin_xc_layout4``
-on this final database, with the partition's final views, GDS and sign-off report of the rebuilt
-partition. drc, rtl, bench, coverage, mutants, gatesim and levels were left out: drc takes most of a top's run,
+on this final database, with the final views and GDS of the rebuilt partition. drc, rtl, bench, coverage, mutants, gatesim and levels were left out: drc takes most of a top's run,
 rtl needs the machine to itself, and the RTL and bench are those of the last runs of the other checks. What
-had reported when this record was written::
+had reported when the run was stopped::
 
     PASS  lock, design, structure, equiv, grid, power, parasitics, corners, placement, ir
     OPEN  size         1 of 2 items passed (139,560 cells against 60,000, the pending row)
@@ -120,7 +119,11 @@ had reported when this record was written::
 
 The crossing from the last APB register of chain 79 to scan_out[79] is now covered by the widened entry, and
 every crossing passes, so the crossings row was removed from ``signoff/pending`` (the check fails only on that
-row). LVS went from 4,794 shorts on the one-pass route of the dense placement to 231. 
+row). LVS went from 4,794 shorts on the one-pass route of the dense placement to 231.
+
+The run was stopped after 90 minutes, to hand in between runs. routing, macros, clocks, sdc, constrained and
+exceptions had given no result: the routing check had been through six of its strips, one after the other,
+and the other five checks had not reported. They have no result on this build.
 
 Own checks
 ----------
@@ -157,3 +160,10 @@ partitions' flip-flops about 200 ps later, so core_clk stays over its insertion 
 1.5 ns, the longest 727.1 ps (878.3 ps before)::
 
     check_gray_skew slow func: 34 rules failed
+
+Not done
+--------
+
+The top's whole ``signoff`` run, its drc and rtl checks, and a slew or hold repair on the routed database were
+not run on this build; its eco stage still copies the routed database. The route was not let run past its
+fourth pass.

@@ -40,8 +40,8 @@ Its partition's core_clk pin is reached at 548 ps, against 390 ps after the tree
 clock 246 ps after the reorder's; the partition drives the port through a BUFx2 into 31.7 fF of band wire,
 where its SDC assumes 5 fF; and the pop decision adds 611 ps. Scan shift passes through all 80 chains of the
 final netlists. The layout and timing checks of `signoff` on it ran with drc, rtl, bench, coverage, mutants,
-gatesim and levels left out, and had not all reported when the figures here were taken (the record lists
-which). The top has had no whole `signoff` run on a routed database that reached its end.
+gatesim and levels left out, and were stopped after 90 minutes: routing, macros, clocks, sdc, constrained
+and exceptions gave no result. The top has had no whole `signoff` run on a routed database that reached its end.
 
 For the next build, the partition's memory stands against the east edge with the top of the stack at 0.75 of
 the core height, so the north edge is free for the core-side pins along its whole width. At global route the
