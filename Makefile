@@ -147,7 +147,7 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
-	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl),\
+	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh),\
 	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS))))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
@@ -160,9 +160,12 @@ $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_SKIP),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \
 	  RUN_LOG_NAME_STEM=8_eco_buffers_$$(mode) ECO_MODE=$$(mode) ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)' &&) true
-	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
+	$$(if $$($(1)_ECO_BUFFER_MODES),rm -f $$(BUILD)/$(1)/8_eco_ripup.txt && \
+	  sh flow/scripts/retry_access.sh $$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/8_eco_buffers_apply.log \
+	  $$(BUILD)/$(1)/8_eco_ripup.txt \
+	  $$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers_apply.tcl RUN_LOG_NAME_STEM=8_eco_buffers_apply \
-	  ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)')
+	  ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)' ECO_RIPUP=$$(BUILD)/$(1)/8_eco_ripup.txt)
 	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=8_eco_after ECO_SOURCE=8_eco ECO_SWAPS=8_eco_swaps_after)
 	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl \
@@ -206,7 +209,7 @@ marlin_xc_CTS_STEPS = top_cts_repair
 # The top's global route repairs with its parasitics and is routed again
 # from scratch in a second session.
 marlin_xc_GRT_STEPS = top_global_route_final
-marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl
+marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_latency.tcl flow/scripts/top_balance.tcl
 # The top's detailed route stops after its fourth pass and goes on to the
 # GDS with the violations that are left. At eight threads its passes took
 # 49, 58, 47 and 25 minutes and left 120,525, 39,310, 32,657 and 3,734
@@ -222,7 +225,7 @@ marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=3
 marlin_xc_ECO_SKIP = yes
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
-marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl
+marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)
@@ -230,12 +233,14 @@ $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 $(PLACEHOLDER_VIEWS) &: $(BUILD)/marlin_xc/placeholder.sha256
 	tclsh flow/scripts/top_partition_placeholder.tcl $(PARTITION_PLACEHOLDER)
 
-# The partition routes at seven threads beside the top's eight.
-# From pass 30 on, every marker that its route leaves is a spacing or short
-# between a signal's M3 or M4 wire and a supply via stack under the north
-# pins, and passes 40 to 45 stay at the same 8 markers. The route therefore
-# ends after pass 42 and removes the supply stacks at those markers
-# (ROUTE_PDN_TRIM in detail_route.tcl).
+# The partition routes at seven threads.
+# With the memory in the north-east corner, every marker that its route left
+# from pass 30 on was a spacing or short between a signal's M3 or M4 wire and
+# a supply via stack under the crowded north pins, and passes 40 to 45 stayed
+# at the same 8 markers. The route therefore ends after pass 42 at the latest
+# and removes the supply stacks at any marker left (ROUTE_PDN_TRIM in
+# detail_route.tcl). With the memory on the east edge it converged to no
+# marker in seven passes and 34 minutes.
 lane_partition_ROUTE_THREADS = 7
 lane_partition_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=42 ROUTE_PDN_TRIM=1
 

@@ -103,9 +103,9 @@ reason = "held by case analysis in each mode and set by the tester before a test
 # lane clock and core_clk crossings inside the partition
 [[crossing]]
 scheme = "other"
-from = ["transmit.depart_return.mailbox_time", "receive.elastic.entries"]
+from = ["receive.demux.word", "transmit.time_sync.q", "receive.elastic.entries"]
 to = ["scan_out"]
-reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low"
+reason = "scan_out is the end of a scan chain and carries nothing in func, where scan_en is held low; the chains are stitched by location, so the flip-flops that end them follow the placement (on the memory-east floorplan, receive.demux.word[40], transmit.time_sync.q[15], the second stage of the time synchroniser, and a word of receive.elastic.entries)"
 
 [[crossing]]
 scheme = "synchroniser"

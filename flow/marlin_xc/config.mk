@@ -108,6 +108,12 @@ export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
+# The partition tree (top_cts.tcl) has a buffer at least every 60 um of its
+# runs, which lie 58 um above the band's foot (y = 280 um), just below the
+# memories' halo. There the four-pass top's M6 held about 12,000 um in each
+# 4 um of height, against 26,000 to 36,000 um within 30 um of the foot.
+export CTS_PARTITION_SEGMENT = 60
+export CTS_PARTITION_TREE_HEIGHT = 58
 export HOLD_SLACK_MARGIN = 10
 
 # routing

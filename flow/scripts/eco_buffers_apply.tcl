@@ -46,6 +46,41 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# Instances named in ECO_RIPUP (one per line) had a pin without an access
+# point in an earlier try of this session (DRT-1231): the incremental route
+# found no access to a pin that the full route had reached, where the wires
+# of the routed neighbours stand. The nets of every cell within 2 um of such
+# an instance lose their wires and are routed again with the others.
+if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
+  set channel [open $::env(ECO_RIPUP)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set margin [um 2.0]
+  foreach name $names {
+    set target [[block] findInst $name]
+    if {$target eq "NULL"} {
+      error "eco_buffers_apply: ECO_RIPUP names $name, which is not in the block"
+    }
+    set box [$target getBBox]
+    set count 0
+    foreach inst [[block] getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+          [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend ::eco_touched_nets $net
+          incr count
+        }
+      }
+    }
+    puts "eco_buffers_apply: $count pins of the cells around $name routed again"
+  }
+}
+
 # The nets that the new cells split lose their wires and are routed again.
 set destroyed 0
 foreach net [lsort -unique $::eco_touched_nets] {

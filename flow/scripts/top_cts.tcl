@@ -207,9 +207,16 @@ foreach entry $memory_clock_pins {
 # partition tree
 # The pins stand in a row at the partitions' north edges, at equal pitch, so
 # a binary tree with its branch points halfway between them has equal wire
-# to every pin: one buffer at the root, a repeater and a buffer over each
-# half of the row, one over each pair, and each of those drives the buffers
-# of two pins.
+# to every pin: the root, a run to the middle of each half of the row, a run
+# to the middle of each pair, and a run to a buffer over each pin.
+# Each run has a buffer at least every CTS_PARTITION_SEGMENT um. On the
+# four-pass top the routed runs of 100 to 130 um without a buffer took 40 to
+# 95 ps each, and took the pins to 437 to 548 ps against the 390 ps of the
+# tree's estimate.
+# The runs lie CTS_PARTITION_TREE_HEIGHT um above the band's foot. At 8 um
+# they lay where the band's M6 was busiest (26,000 to 36,000 um of M6 in each
+# 4 um of height up to 30 um above the foot, on the four-pass top), and the
+# router took them round on M7: up to 165 um of M7 on a horizontal net.
 proc add_buffer {name master x y input_net} {
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create [block] ${name}_net]
@@ -221,6 +228,29 @@ proc add_buffer {name master x y input_net} {
   return $net
 }
 
+# buffers at equal steps along an L-shaped run, first along x at y0, then
+# along y at x1; the last stands at (x1, y1). Returns the last one's net.
+proc add_run {name master input_net x0 y0 x1 y1} {
+  set segment $::env(CTS_PARTITION_SEGMENT)
+  set along_x [expr {abs($x1 - $x0)}]
+  set length [expr {$along_x + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $segment)))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$length * $i / double($count)}]
+    if {$distance <= $along_x} {
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $along_x)}]
+    }
+    set suffix [expr {$i == $count ? "" : "_run$i"}]
+    set net [add_buffer $name$suffix $master $x $y $net]
+  }
+  return $net
+}
+
 proc pin_x {iterm} {
   return [microns [lindex [centre $iterm] 0]]
 }
@@ -229,7 +259,7 @@ set partition_pin_iterms [lsort -command {apply {{a b} {
   expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
 }}} $partition_pin_iterms]
 set core_net [[$root_driver findITerm Y] getNet]
-set tree_y [expr {[microns $band_bottom] + 8.0}]
+set tree_y [expr {[microns $band_bottom] + $::env(CTS_PARTITION_TREE_HEIGHT)}]
 # Each pin has a buffer of its own just north of it, so that the pin's
 # short net carries no wire of the row, the partition tree's nets above the
 # pins drive only buffers, and the slew at the pin stays near the one that
@@ -237,24 +267,31 @@ set tree_y [expr {[microns $band_bottom] + 8.0}]
 set pin_buffer_y [expr {[microns $band_bottom] + 2.0}]
 set trunk_x [microns $centre_x]
 set trunk_y [expr {[microns $centre_y] - 8.0}]
+set buffer_master [lindex $::env(CTS_BUF_LIST) 0]
 set trunk_net [add_buffer clkbuf_partition_root $::env(CTS_ROOT_BUF) $trunk_x $trunk_y $core_net]
 foreach half {0 1} {
   set half_pins [lrange $partition_pin_iterms [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [expr {([pin_x [lindex $half_pins 0]] + [pin_x [lindex $half_pins 3]]) / 2.0}]
-  set repeater_x [expr {($trunk_x + $half_x) / 2.0}]
-  set repeater_net [add_buffer clkbuf_partition_repeater_$half $::env(CTS_ROOT_BUF) $repeater_x $tree_y $trunk_net]
-  set half_net [add_buffer clkbuf_partition_$half $::env(CTS_ROOT_BUF) $half_x $tree_y $repeater_net]
+  set half_net [add_run clkbuf_partition_$half $buffer_master $trunk_net $trunk_x $trunk_y $half_x $tree_y]
   foreach pair {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [expr {([pin_x [lindex $pair_pins 0]] + [pin_x [lindex $pair_pins 1]]) / 2.0}]
-    set pair_net [add_buffer clkbuf_partition_${half}_$pair [lindex $::env(CTS_BUF_LIST) 0] $pair_x $tree_y $half_net]
+    set pair_net [add_run clkbuf_partition_${half}_$pair $buffer_master $half_net $half_x $tree_y $pair_x $tree_y]
     foreach iterm $pair_pins side {0 1} {
-      set pin_net [add_buffer clkbuf_partition_${half}_${pair}_$side [lindex $::env(CTS_BUF_LIST) 0] \
-        [pin_x $iterm] $pin_buffer_y $pair_net]
+      set pin_net [add_run clkbuf_partition_${half}_${pair}_$side $buffer_master $pair_net \
+        $pair_x $tree_y [pin_x $iterm] $pin_buffer_y]
       $iterm connect $pin_net
     }
   }
 }
+set partition_tree_buffers 0
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf_partition_* [$inst getName]]} {
+    incr partition_tree_buffers
+  }
+}
+puts [format "partition tree: %d buffers, runs at y %.2f um, at most %s um apart" \
+  $partition_tree_buffers $tree_y $::env(CTS_PARTITION_SEGMENT)]
 
 # transmit clock trees
 # The four tx_clk pins of each client stand at the partitions' south edges at

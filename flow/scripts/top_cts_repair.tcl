@@ -1,5 +1,6 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/top_latency.tcl
+source [file dirname [info script]]/top_balance.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -38,104 +39,12 @@ if {$core_net eq "NULL"} {
 }
 
 # partition tree delay
-# The partitions' registers are matched to the top's: the partition pins
-# should see the middle of the top registers' arrivals less the middle of the
-# partition's own latency from its slow view. Buffers are added in front of
-# the partition tree's root until the pins reach that, with test_mode held at
-# 0 so that only core_clk arrives.
-proc arrival_spread {pins} {
-  set low {}
-  set high {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$low eq {} || $arrival < $low} {
-      set low $arrival
-    }
-    if {$high eq {} || $arrival > $high} {
-      set high $arrival
-    }
-  }
-  return [list $low $high]
-}
-
-proc core_clock_arrivals {} {
-  set registers {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {![string match g_partition* [get_full_name $pin]]} {
-      lappend registers $pin
-    }
-  }
-  set partitions [partition_clock_pins]
-  return [list [arrival_spread $registers] [arrival_spread $partitions]]
-}
-
-proc add_delay {root count} {
-  set location [$root getLocation]
-  for {set i 0} {$i < $count} {incr i} {
-    set input [$root findITerm A]
-    set source [$input getNet]
-    set index [llength [[block] getInsts]]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clkbuf_partition_delay_$index]
-    set net [odb::dbNet_create [block] clkbuf_partition_delay_${index}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $input connect $net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-  }
-}
-
-proc partition_shortfall {view_middle} {
-  estimate_parasitics -placement
-  lassign [core_clock_arrivals] top_spread partition_spread
-  set top_middle [expr {([lindex $top_spread 0] + [lindex $top_spread 1]) / 2.0}]
-  set partition_middle [expr {([lindex $partition_spread 0] + [lindex $partition_spread 1]) / 2.0}]
-  set short [expr {$top_middle - $view_middle - $partition_middle}]
-  puts [format "partition tree: top registers %.1f to %.1f, partition pins %.1f to %.1f, short by %.1f ps" \
-    {*}$top_spread {*}$partition_spread $short]
-  return $short
-}
-
-lassign [partition_view_latency] view_early view_late
-puts [format "partition tree: partition latency %.1f to %.1f ps in its slow view" $view_early $view_late]
-set view_middle [expr {($view_early + $view_late) / 2.0}]
+# Delay buffers in front of the partition tree or the register tree match
+# the partitions' registers to the top's, with placement parasitics
+# (top_balance.tcl); they are balanced again at global route.
 set_case_analysis 0 [get_ports test_mode]
-set padding 0
-set short [partition_shortfall $view_middle]
-
-# The delay goes in front of the partition tree when the partitions are
-# early, and in front of the register tree when they are late.
-set register_root {}
-foreach iterm [$core_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [$inst getName] ne "clkbuf_partition_root" && [string match clkbuf_* [$inst getName]]} {
-    set register_root $inst
-  }
-}
-if {$register_root eq {}} {
-  error "top_cts_repair: no register tree root on [$core_net getName]"
-}
-if {abs($short) > 10.0} {
-  set root [expr {$short > 0 ? [[block] findInst clkbuf_partition_root] : $register_root}]
-  puts "partition tree: delay in front of [$root getName]"
-  add_delay $root 1
-  set padding 1
-  set after [partition_shortfall $view_middle]
-  set step [expr {abs($short - $after)}]
-  if {$step < 1.0} {
-    error "top_cts: a delay buffer in front of [$root getName] moved the shortfall by $step ps"
-  }
-  set count [expr {int(round(abs($after) / $step))}]
-  if {$count > 0} {
-    add_delay $root $count
-    incr padding $count
-    partition_shortfall $view_middle
-  }
-}
+balance_partition_tree "partition tree" placement
 unset_case_analysis [get_ports test_mode]
-puts "partition tree: $padding delay buffers"
 
 proc clock_names {} {
   set names {}

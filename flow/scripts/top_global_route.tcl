@@ -1,4 +1,6 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/top_latency.tcl
+source [file dirname [info script]]/top_balance.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -104,6 +106,25 @@ estimate_parasitics -global_routing
 slack_summary global_route
 puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 
+# partition tree balance with the routed parasitics
+# The tree's balance was judged with placement parasitics. On the four-pass
+# top the routed trunk took the partition pins to 437 to 548 ps against 390
+# ps after the tree, while the top's registers came early, and the
+# partitions' registers clocked 246 ps after the reorder's. The delay
+# chains are set again here (top_balance.tcl). When a buffer was moved, the
+# design is routed again from scratch, so that the new nets have routes.
+set_case_analysis 0 [get_ports test_mode]
+set balance_steps [balance_partition_tree "global route balance" global_routing]
+unset_case_analysis [get_ports test_mode]
+if {$balance_steps > 0} {
+  file delete $congestion_report
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
+    -allow_congestion -verbose
+  check_overflow "global_route after the balance" $congestion_report
+}
+estimate_parasitics -global_routing
+slack_summary balanced
+
 # repair with global-route parasitics
 # The tree's repair judged the top with placement parasitics, against which
 # the routed wires of the long buses across the band are much slower, and
@@ -113,8 +134,12 @@ puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, 
 # (top_global_route_final.tcl): an incremental route of the cells that
 # legalization moved stopped with GRT-0232 (congestion too high) even with
 # -allow_congestion.
+# The electrical repair keeps 20% below the slew limit and 10% below the
+# capacitance limits: on the four-pass top 311 pins were over the slew
+# limit after the second global route and 3,032 at SS after the detailed
+# route and extraction.
 set inst_count [llength [[block] getInsts]]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set design_cells [expr {[llength [[block] getInsts]] - $inst_count}]
 puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit after repair_design"
 
