@@ -56,3 +56,6 @@ lane_partition_memory_east,lane_partition,f5236b1,7_grt,40.8,,0.0,21.8,0,,,,45.5
 marlin_xc_probe_memory_east,marlin_xc,f5236b1,5_place,-21.2,,,,81,,187067,188406,62,placed against the east-memory partition views and routed globally without the tree; the built top's placement gives -31.8 ps and 110 tracks (layer table)
 marlin_xc_route4,marlin_xc,9e6ac58,8_route,,,,,,3734,,189480,62,four detailed-route passes at eight threads in 2 h 58 min (peak 32.9 GB): 120525 39310 32657 3734 violations; f5ff91d global route
 marlin_xc_signoff_layout4,marlin_xc,9e6ac58,signoff,-362.6,,-148900,-77.7,,,139560,,,signoff --only layout and timing checks (no drc rtl bench coverage mutants gatesim levels): slack 30 of 42; electrical 6 of 13 (3032 slew pins at SS); lvs 231 shorts; crossings every entry passes; flat setup -370.8 ps at SS
+lane_partition_memory_east_final,lane_partition,fad0376,8_route,33.8,,0.0,10.2,0,0,,,,memory on the east edge and 30 fF core-side loads: detailed route converged in seven passes and 34 min 17 s at seven threads (19013 2473 1722 41 1 1 0 violations); figures before it are at global route; 2 h 4 min and a stall at 8 markers with the memory in the north-east corner
+lane_partition_memory_east_eco,lane_partition,fad0376,8_eco,43.5,,0.0,7.9,,0,,,,ECO: 165 swaps; 59 delay cells and 2 leaf splits routed incrementally, first try stopped with DRT-1231 on receive.demux.hold[154]/SE, second try with the nets within 2 um of it routed again passed with 0 violations; 7 more swaps
+marlin_xc_partition_trunk,marlin_xc,fad0376,7_grt,-245.3,,-61611.9,-86.3,0,,,,,partition tree with a buffer every 60 um at 58 um above the band foot against the rebuilt partition's views: pins at 391.2 to 392.6 ps with routed parasitics; top registers 566.6 to 743.0 ps; setup before the repair (f5ff91d: -315.1 ps and 236 tracks); the stage stopped in repair_design with EST-0104 after the balance

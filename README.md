@@ -20,13 +20,16 @@ that decided something.
 The design is **not signed off**. The RTL is frozen, and the top-level testbench passes on the RTL and on the
 partition's final netlist.
 
-The partition is built end to end from the committed files (afb1148): its detailed route ends after pass 42
-and removes the 8 supply via stacks (of 26,217) at which the router's last markers stood under the crowded
-north pins ([runs/lane_partition_route_trim.rst](runs/lane_partition_route_trim.rst)), and its routed-database
-ECO now also swaps the drivers of pins over the slew limit to a faster threshold voltage. Its whole `signoff`
-run on afb1148 ended `SIGNOFF OPEN lane_partition: 26 passed; open: rtl`; rtl is a fault of the check (a
-`tool:` row in [signoff/pending](signoff/pending)). DRC, LVS, the routing deck, slack in both modes at every
-corner, electrical, clocks, IR and mutants pass.
+The partition was rebuilt with its memory against the east edge and its core-side outputs loaded with 30 fF
+([runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst)). Its global route has
+no overflow. Its detailed route converged to no violation in seven passes and 34 minutes; before, it took
+2 h 4 min and stalled at 8 markers under the crowded north pins. The incremental route of its ECO stopped once
+on a pin with no access point (DRT-1231). The flow now routes the nets around such a pin again and retries
+(`flow/scripts/retry_access.sh`). Its whole `signoff` run on this build ended `SIGNOFF OPEN lane_partition: 25 passed; open: rtl`, once the
+func-mode crossing entry for `scan_out` named the flip-flops that now end the chains. rtl is a fault of the check
+(a `tool:` row in [signoff/pending](signoff/pending)). DRC, LVS, the routing deck, slack in both modes at every
+corner (+40.0 ps setup at SS, +5.2 ps hold), electrical, clocks, IR and mutants pass. The project's clock check
+finds 24.6 ps of core_clk spread in the partition's tree, over its 20 ps share.
 
 The top has its clock tree, a global route from the spread placement of f5ff91d (density 0.35, clock nets
 above the leaves on M6 and M7, slew, setup and hold repaired with global-route parasitics), a detailed route
@@ -43,50 +46,54 @@ final netlists. The layout and timing checks of `signoff` on it ran with drc, rt
 gatesim and levels left out, and were stopped after 90 minutes: routing, macros, clocks, sdc, constrained
 and exceptions gave no result. The top has had no whole `signoff` run on a routed database that reached its end.
 
-For the next build, the partition's memory stands against the east edge with the top of the stack at 0.75 of
-the core height, so the north edge is free for the core-side pins along its whole width. At global route the
-partition then has no overflow (1 track before), 5% less wire and +40.8 ps of setup (+20.5 ps before), and the
-top placed against its views gives -21.2 ps at placement (-31.8 ps) and 81 tracks of probe overflow (110)
-([runs/lane_partition_memory_east.rst](runs/lane_partition_memory_east.rst)). Its core-side outputs are loaded
-with 30 fF in its SDC. Neither change is in the databases that the figures here come from.
+The top's next build has a partition clock tree with a buffer at least every 60 um, on runs 58 um above the
+band's foot, where M6 is less busy. The balance of the partition tree against the register tree is judged again
+with global-route parasitics ([runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst)). Against
+the rebuilt partition's views, the top's global route has no overflow (236 tracks before). Setup before repair
+is -245.3 ps at SS (-315.1 ps before), and the partition pins lie within 1.4 ps of each other at 391 to 393 ps.
+The top's own registers spread over 176 ps at 567 to 743 ps, which is now the larger skew. That top has not
+been routed in detail.
 
-Each figure names the run that gave it. The partition's come from its final database, rebuilt on 9e6ac58 by
-the flow of afb1148 (the same design), and its whole sign-off run on afb1148. The top's come from
+Each figure names the run that gave it. The partition's come from its final database with the memory on the
+east edge, built by the flow of fad0376, and its whole sign-off run on it
+([runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst)). The top's come from
 [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) (f5ff91d placement, tree and global route,
-detailed route and final database on 9e6ac58), or, where that run gave none, from
+detailed route and final database on 9e6ac58, against the earlier partition with its memory in the north-east
+corner), or, where that run gave none, from
 [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) (the same build with one route pass) or
-[runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). Commits after 3404da7
-change the partition's floorplan and SDC for the next build; no database here was built from them. Timing is
+[runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). The top's figures at
+global route on fad0376 are in [runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst); that
+top has no detailed route. Timing is
 at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
 views are estimates.
 
-![routed partition](runs/lane_partition_route_trim.png)
+![routed partition, memory on the east edge](runs/lane_partition_memory_east_final.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +15.2 ps setup, extracted | whole `signoff` run of the partition on afb1148, [runs/lane_partition_route_trim.rst](runs/lane_partition_route_trim.rst) | met |
+| core_clk 1.0 ns at SS, partition | +40.0 ps setup, extracted | whole `signoff` run of the partition with the memory on the east edge, [runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
-| hold, partition | +10.0 ps, worst over both modes and every corner | same | met |
-| partition routing, DRC and LVS | 8 router markers cleared by removing their supply via stacks; sign-off's routing deck, DRC (42 of 210 windows, the tool's draw) and LVS pass | same | met |
+| hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
+| partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
 | core_clk 1.0 ns at SS, top | -362.6 ps setup in func at SS (1,943 endpoints), -196.8 ps at TT, -105.6 ps at FF; flat in sta -370.8 ps at SS (1,963) and -105.6 ps at FF | sign-off's timing reports of `signoff run --only` and `make flat-timing` on the four-pass route (9e6ac58), [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
 | hold, top | func -9.3 ps at SS (6 endpoints), -77.7 ps at FF (660); shift -385.7 ps at SS, output hold -553.7 ps; flat shift -489.4 ps at SS and -421.3 ps at FF | same | open |
 | top routing, DRC and LVS | four detailed-route passes: 3,734 router violations (120,525 after the first); LVS 231 shorts, the other six items pass; DRC not judged on this build | router log and `signoff run --only` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
 | electrical limits, top | slew over 0.32 ns on 3,032 pins at SS (2,933 on the one-pass route); 1,024 SerDes ports with no buffer on the one-pass route | sign-off's timing reports on 9e6ac58; `signoff run --only` on afb1148 | open |
-| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 32.6 ps and 167.7 ps, tx_clk 30.0 ps and 146.9 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on 2fd816e | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the four-pass top: 462.7 to 774.7 ps at SS, 301.4 ps of skew with derates; partition pins 415.8 to 522.4 ps; each partition tree 20.5 ps of spread, over its 20 ps share (18.7 ps for the partition alone on 2fd816e) | `make flat-clocks` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst); `make clocks-lane_partition` | open |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the partition with the memory on the east edge | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat on the four-pass top: 462.7 to 774.7 ps at SS, 301.4 ps of skew with derates; partition pins 415.8 to 522.4 ps; each partition tree 20.5 ps of spread, over its 20 ps share (24.6 ps for the rebuilt partition alone) | `make flat-clocks` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 65.5 ps, tx_clk_b 65.2 ps over 6,040 registers each, flat with extracted parasitics (101.6 and 95.1 ps on the first routed top) | `make flat-clocks` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | met |
-| partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the partition on afb1148 | met |
+| partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the rebuilt partition | met |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 34 of 112 buses over 250 ps of bit-to-bit skew (worst 380.7 ps); every data path within 1.5 ns (longest 727.1 ps); flat, four-pass top | `make flat-gray` on 9e6ac58, [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 4.0%, chip 2.5% on the final databases | `make vt-share` on 9e6ac58 | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only coverage` on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst); whole `signoff` run of the partition on 5d9b112 | met; in CI |
-| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | sign-off run of the partition on afb1148; `signoff run --only lock,design,bench,mutants` on 9e6ac58, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
-| partition utilization 56% | 45.5% synthesized, 55% after the detailed route | flow report of the route on 2fd816e | met |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | whole sign-off run of the partition on fad0376 (26 of 30); `signoff run --only lock,design,bench,mutants` on 9e6ac58, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.51%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
+| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
 | scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift-final` on the four-pass top (9e6ac58) | met |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
@@ -94,11 +101,13 @@ views are estimates.
 Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
 top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
 20, the four-state reset simulation (passed on 9d3671f), the constraints of both modes, and the partition from
-synthesis to GDS with its views, lane clock check, scan shift and whole sign-off run, in which every check
-but rtl passes.
+synthesis to GDS with its views, lane clock rules and whole sign-off run, in which every check but rtl passes
+(the rebuild with the memory on the east edge; its scan shift simulation was run on the earlier build only).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
-comparison (a fault of the check); at the top, core_clk setup (-362.6 ps at SS), hold in both modes, the
+comparison (a fault of the check); the partition tree's core_clk spread (24.6 ps against its 20 ps share); at
+the top, the macros check (the partition LEF's obstructions start 0.185 um apart in the layout's and the
+final views) and clock-pin slew at TT (210.67 ps on 202 pins); at the top, core_clk setup (-362.6 ps at SS), hold in both modes, the
 partition's clock insertion from the top, the electrical limits (3,032 slew pins at SS), the route's 3,734
 violations and the 231 LVS shorts that they leave, flat timing, DRC, and a complete verdict (drc, rtl,
 levels, bench, coverage, mutants and gatesim were not run on this build), the Gray-bus skew (34 of 112
@@ -119,7 +128,7 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Y
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and eight for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
-partition reaches its GDS in about 2 h 40 min, 2 h 4 min of it in detailed routing, and a whole `signoff` run of
+partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
 it takes about 20 minutes at seven jobs. The top's four detailed-route passes take about 3 hours at eight threads (49, 58, 47 and 25 minutes), and its final stage 7 minutes.
 
 | Command | What it does |
