@@ -216,9 +216,11 @@ marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_l
 # violations along the band above the partitions. The two levels' routers do not fit the machine's 47 GB side by
 # side: beside the partition's router (22.8 GB at seven threads), the top's
 # was stopped by the kernel at 25.9 GB with eight threads and at 25.8 GB with
-# five, so its memory does not follow the thread count. The top routes at
-# eight threads once the partition's route has ended.
-marlin_xc_ROUTE_THREADS = 8
+# five, so its memory does not follow the thread count (peak 32.9 GB at
+# eight). The top routes alone, once the partition's route has ended, at
+# twelve threads: at eight, its first pass used 6 h 6 min of processor time
+# in 48 min 47 s, so its passes scale with the threads.
+marlin_xc_ROUTE_THREADS = 12
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=3
 # Its threshold-voltage swaps wait for a route that converges: the final
 # database is the routed one as it stands.

@@ -1,7 +1,12 @@
 # Balance of the partitions' registers against the top's on core_clk.
 #
-# The partition pins should see the middle of the top registers' arrivals
-# less the middle of the partition's own latency from its slow view. A chain
+# The partition pins should see the median of the top registers' arrivals
+# less the middle of the partition's own latency from its slow view. The
+# median, not the middle of the range: at global route on fad0376, 21,200 of
+# the top's 22,510 register clock pins came between 560 and 600 ps and some
+# 70 behind a few wide leaf clusters up to 743 ps, so the middle of the range
+# sat 65 ps after the bulk, and balancing it took buffers off the register
+# tree that setup from the partitions into the top needed. A chain
 # of delay buffers (clkbuf_partition_delay_*) stands in front of the root of
 # whichever tree is early: the partition tree's root clkbuf_partition_root or
 # the register tree's root on the core clock net clk. balance_partition_tree
@@ -14,22 +19,23 @@
 # Needs top_latency.tcl (partition_view_latency, partition_clock_pins) and
 # test_mode held at 0 by the caller, so that only core_clk arrives.
 
+# earliest, latest and median arrival over the pins
 proc balance_arrival_spread {pins} {
-  set low {}
-  set high {}
+  set arrivals {}
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$low eq {} || $arrival < $low} {
-      set low $arrival
-    }
-    if {$high eq {} || $arrival > $high} {
-      set high $arrival
-    }
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  if {$low eq {}} {
+  if {$arrivals eq {}} {
     error "balance_arrival_spread: no pins"
   }
-  return [list $low $high]
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  if {$count % 2} {
+    set median [lindex $arrivals [expr {$count / 2}]]
+  } else {
+    set median [expr {([lindex $arrivals [expr {$count / 2 - 1}]] + [lindex $arrivals [expr {$count / 2}]]) / 2.0}]
+  }
+  return [list [lindex $arrivals 0] [lindex $arrivals end] $median]
 }
 
 proc balance_core_clock_arrivals {} {
@@ -152,11 +158,12 @@ proc balance_remove_delay {root count} {
 proc balance_shortfall {label parasitics view_middle} {
   estimate_parasitics -$parasitics
   lassign [balance_core_clock_arrivals] top_spread partition_spread
-  set top_middle [expr {([lindex $top_spread 0] + [lindex $top_spread 1]) / 2.0}]
-  set partition_middle [expr {([lindex $partition_spread 0] + [lindex $partition_spread 1]) / 2.0}]
-  set short [expr {$top_middle - $view_middle - $partition_middle}]
-  puts [format "%s: top registers %.1f to %.1f, partition pins %.1f to %.1f, short by %.1f ps" \
-    $label {*}$top_spread {*}$partition_spread $short]
+  lassign $top_spread top_early top_late top_median
+  lassign $partition_spread partition_early partition_late
+  set partition_middle [expr {($partition_early + $partition_late) / 2.0}]
+  set short [expr {$top_median - $view_middle - $partition_middle}]
+  puts [format "%s: top registers %.1f to %.1f (median %.1f), partition pins %.1f to %.1f, short by %.1f ps" \
+    $label $top_early $top_late $top_median $partition_early $partition_late $short]
   return $short
 }
 
