@@ -1,6 +1,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/top_latency.tcl
 source [file dirname [info script]]/top_balance.tcl
+source [file dirname [info script]]/top_route_ndr.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -34,34 +35,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # global route
 # A few tiles over capacity are left to the detailed router, which clears
 # such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
-# over in all stops the stage.
-proc overflow_tracks {report} {
-  set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
-        incr overflow $tracks
-      }
-    }
-    close $channel
-  }
-  return $overflow
-}
-
-proc check_overflow {label report} {
-  set overflow [overflow_tracks $report]
-  puts "$label: $overflow tracks of overflow"
-  if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
-    error "$label: $overflow tracks of overflow"
-  }
-}
-
+# over in all stops the stage (top_route_ndr.tcl).
 set congestion_report $out/7_grt_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
-  -allow_congestion -verbose
-check_overflow global_route $congestion_report
+global_route_guarded global_route $congestion_report
 
 proc clock_names {} {
   set names {}
@@ -117,10 +93,7 @@ set_case_analysis 0 [get_ports test_mode]
 set balance_steps [balance_partition_tree "global route balance" global_routing]
 unset_case_analysis [get_ports test_mode]
 if {$balance_steps > 0} {
-  file delete $congestion_report
-  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
-    -allow_congestion -verbose
-  check_overflow "global_route after the balance" $congestion_report
+  global_route_guarded "global_route after the balance" $congestion_report
 }
 estimate_parasitics -global_routing
 slack_summary balanced

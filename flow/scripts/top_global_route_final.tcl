@@ -1,4 +1,5 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/top_route_ndr.tcl
 
 # The top's global route after its repair (top_global_route.tcl): the
 # repaired and legalized placement is routed from scratch.
@@ -30,25 +31,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # global route
 # A few tiles over capacity are left to the detailed router, which clears
 # such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
-# over in all stops the stage.
+# over in all stops the stage (top_route_ndr.tcl).
 set congestion_report $out/7_grt_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report \
-  -allow_congestion -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-  set channel [open $congestion_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
-      incr overflow $tracks
-    }
-  }
-  close $channel
-}
-puts "global_route: $overflow tracks of overflow"
-if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
-  error "global_route: $overflow tracks of overflow"
-}
+global_route_guarded global_route $congestion_report
 
 check_placement -verbose
 save_stage 7_grt
