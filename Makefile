@@ -209,7 +209,7 @@ marlin_xc_CTS_STEPS = top_cts_repair
 # The top's global route repairs with its parasitics and is routed again
 # from scratch in a second session.
 marlin_xc_GRT_STEPS = top_global_route_final
-marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_latency.tcl flow/scripts/top_balance.tcl flow/scripts/top_route_ndr.tcl
+marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_latency.tcl flow/scripts/top_balance.tcl flow/scripts/top_route_guard.tcl
 # The top's detailed route stops after its fourth pass and goes on to the
 # GDS with the violations that are left. At eight threads its passes took
 # 49, 58, 47 and 25 minutes and left 120,525, 39,310, 32,657 and 3,734

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/top_latency.tcl
 source [file dirname [info script]]/top_balance.tcl
-source [file dirname [info script]]/top_route_ndr.tcl
+source [file dirname [info script]]/top_route_guard.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -35,9 +35,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # global route
 # A few tiles over capacity are left to the detailed router, which clears
 # such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
-# over in all stops the stage (top_route_ndr.tcl).
+# over in all stops the stage (top_route_guard.tcl).
 set congestion_report $out/7_grt_congestion.rpt
-global_route_guarded global_route $congestion_report
+global_route_checked global_route $congestion_report
 
 proc clock_names {} {
   set names {}
@@ -93,7 +93,7 @@ set_case_analysis 0 [get_ports test_mode]
 set balance_steps [balance_partition_tree "global route balance" global_routing]
 unset_case_analysis [get_ports test_mode]
 if {$balance_steps > 0} {
-  global_route_guarded "global_route after the balance" $congestion_report
+  global_route_checked "global_route after the balance" $congestion_report
 }
 estimate_parasitics -global_routing
 slack_summary balanced

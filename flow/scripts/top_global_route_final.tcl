@@ -1,5 +1,5 @@
 source [file dirname [info script]]/session.tcl
-source [file dirname [info script]]/top_route_ndr.tcl
+source [file dirname [info script]]/top_route_guard.tcl
 
 # The top's global route after its repair (top_global_route.tcl): the
 # repaired and legalized placement is routed from scratch.
@@ -31,9 +31,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # global route
 # A few tiles over capacity are left to the detailed router, which clears
 # such overflow in its first passes. More than GRT_OVERFLOW_LIMIT tracks
-# over in all stops the stage (top_route_ndr.tcl).
+# over in all stops the stage (top_route_guard.tcl).
 set congestion_report $out/7_grt_congestion.rpt
-global_route_guarded global_route $congestion_report
+global_route_checked global_route $congestion_report
 
 check_placement -verbose
 save_stage 7_grt
