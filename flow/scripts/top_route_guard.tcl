@@ -9,6 +9,14 @@
 # in all), first under a two-pin clock net and, with that net's driving
 # buffer taken out and the design routed again, under no net at all, while
 # the layer table showed 346 tracks and then none.
+#
+# The route is not timing-driven (-critical_nets_percentage 0). From the same
+# 6_cts.odb of d23e08c with the same settings, the router's default share of
+# critical nets gave that column and 346 tracks in the layer table, and a
+# share of 0 gave no overflow in either. With the overflow, every
+# incremental route of the resizer's repair ran the router's maze passes
+# again: repair_design had not ended after 70 minutes. The worst paths are
+# repaired after the route with its parasitics instead.
 
 proc report_overflow_tracks {report} {
   set overflow 0
@@ -39,7 +47,7 @@ proc global_route_checked {label report} {
   utl::teeStringBegin
   set failed [catch {
     global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report \
-      -allow_congestion -verbose
+      -allow_congestion -verbose -critical_nets_percentage 0
   } message]
   set output [utl::teeStringEnd]
   if {$failed} {
