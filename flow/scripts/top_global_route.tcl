@@ -102,8 +102,15 @@ slack_summary balanced
 # The tree's repair judged the top with placement parasitics, against which
 # the routed wires of the long buses across the band are much slower, and
 # the clock tree's leaves moved with them. Electrical repair goes first, then
-# setup and hold. The resizer routes the nets that it changes itself. The
-# legalized result is routed again from scratch in a session of its own
+# setup and hold. The routed parasitics are written as SPEF, one file a
+# corner, and read back over a placement estimate: the nets that the repair
+# leaves alone keep their routed parasitics, and those that it changes get a
+# placement estimate. With the routed parasitics kept live, the resizer
+# routed every net that it changed again, and each such incremental route
+# scanned the whole grid (FastRouteCore::getOverflow3D, check2DEdgesUsage):
+# on f75428e repair_design had not ended its first iteration after 28
+# minutes, while read back from SPEF it repaired 1,610 slew misses in 49 s.
+# The legalized result is routed again from scratch in a session of its own
 # (top_global_route_final.tcl): an incremental route of the cells that
 # legalization moved stopped with GRT-0232 (congestion too high) even with
 # -allow_congestion.
@@ -111,6 +118,23 @@ slack_summary balanced
 # capacitance limits: on the four-pass top 311 pins were over the slew
 # limit after the second global route and 3,032 at SS after the detailed
 # route and extraction.
+set estimate_spef $out/7_grt_estimate.spef
+foreach corner $::env(CORNERS) {
+  file delete [file rootname $estimate_spef]_$corner.spef
+}
+estimate_parasitics -global_routing -spef_file $estimate_spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set corner_spef [file rootname $estimate_spef]_$corner.spef
+  if {![file exists $corner_spef]} {
+    error "global route: estimate_parasitics wrote no $corner_spef"
+  }
+  read_spef -corner $corner $corner_spef
+  file delete $corner_spef
+}
+slack_summary "routed spef"
+puts "routed spef: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+
 set inst_count [llength [[block] getInsts]]
 repair_design -slew_margin 20 -cap_margin 10
 set design_cells [expr {[llength [[block] getInsts]] - $inst_count}]

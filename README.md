@@ -94,7 +94,7 @@ views are estimates.
 | partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
-| scan shift through every chain of the final netlists | partition: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top with its eight partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift-final` on the four-pass top (9e6ac58) | met |
+| scan shift through every chain of the final netlists | partition with the memory on the east edge: 8 chains, 12,705 flip-flops, 1,640 shifts, pass; top with its eight earlier partitions: 80 chains, 124,144 flip-flops, 1,640 shifts, pass | `make -f tests/checks.mk scan-shift` with the partition's arguments of `scan-shift-final` on the final netlist of the rebuilt partition (0797333); `scan-shift-final` on the four-pass top (9e6ac58) | met for the partition; the top on its earlier build |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
@@ -102,7 +102,7 @@ Closed: the specification and interface manual, the reference model, the frozen 
 top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
 20, the four-state reset simulation (passed on 9d3671f), the constraints of both modes, and the partition from
 synthesis to GDS with its views, lane clock rules and whole sign-off run, in which every check but rtl passes
-(the rebuild with the memory on the east edge; its scan shift simulation was run on the earlier build only).
+(the rebuild with the memory on the east edge, whose scan shift simulation also passes).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
 comparison (a fault of the check); the partition tree's core_clk spread (24.6 ps against its 20 ps share); at
@@ -127,7 +127,7 @@ The sign-off tool is the installed `signoff` command, which the project needs an
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures also need ImageMagick. A clean
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
-top's at eight; detailed routing runs at seven threads for the partition and eight for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
+top's at eight; detailed routing runs at seven threads for the partition and twelve for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
 it takes about 20 minutes at seven jobs. The top's four detailed-route passes take about 3 hours at eight threads (49, 58, 47 and 25 minutes), and its final stage 7 minutes.
 
