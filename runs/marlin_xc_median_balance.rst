@@ -91,3 +91,130 @@ Run: global route of f75428e
   393.0 ps; the trees 10.4 ps apart. One delay buffer came off the register tree, which left them 9.8 ps apart
   the other way; the design was routed again from scratch with no overflow. Setup -175.1 ps at SS, hold -5.8 ps
   at SS and -31.7 ps at FF.
+
+Diagnosis: the repair at global route
+-------------------------------------
+
+The stage then repaired with the routed parasitics kept live, and its ``repair_design`` had not ended its first
+iteration after 28 minutes, although the route had no overflow now. Stack samples showed each change of the
+resizer routed again by the global router (``GlobalRouter::updateDirtyRoutes``), and each such route scanning the
+whole grid (``FastRouteCore::getOverflow3D``, ``getOverflow2Dmaze``, ``check2DEdgesUsage``). The run was stopped.
+
+A session of its own read the same tree, wrote the routed estimate as SPEF for each corner
+(``estimate_parasitics -global_routing -spef_file``), made a placement estimate, read the SPEF back over it, and
+repaired. Only the nets that the repair changes then take a placement estimate:
+
+.. list-table:: Repair against the routed estimate read back from SPEF, tree of d23e08c
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Worst slack at SS, all groups (ps)
+     - Pins over the slew limit
+   * - routed estimate, live
+     -
+     - -394.1 setup, -32.7 hold
+     - 1,823
+   * - placement estimate alone
+     -
+     - -120.7 setup, -67.1 hold
+     - 11
+   * - routed SPEF over the placement estimate
+     - 175 s to write and read
+     - -258.0 setup, -49.5 hold
+     - 1,743
+   * - repair_design (20% slew, 10% capacitance margin)
+     - 49 s, 1,610 misses found
+     - -132.6 setup
+     - 34
+   * - repair_timing -setup
+     - 315 s
+     - -120.8 setup
+     - 34
+   * - repair_timing -hold
+     - 390 s
+     - -120.8 setup, +10.0 hold
+     - 34
+
+The worst slack of all groups is scan_clk's in the flow's own mode. Six clock-mux nets whose names hold a ``/``
+(``clone_1_u_apb_clock_mux/_3_`` and others) are written to the SPEF without the escape and are not found when
+it is read (STA-1650), so they keep the placement estimate: scan_clk's setup reads -272.5 ps from the SPEF and
+-409.0 ps live. core_clk's reads -172.7 ps from the SPEF and -175.1 ps live at SS, and its hold -31.7 ps at FF
+in both.
+
+Change (638b329): the global-route stage repairs against the routed estimate read back from SPEF.
+
+Run: global route of 638b329
+----------------------------
+
+The stage ran from the saved tree (6_cts.odb of d23e08c) in 36 minutes at eight threads, both of its sessions
+included. Its own lines::
+
+    global_route: 0 tracks of overflow in the layer table, 0 in the congestion report
+    global_route slow  core_clk  setup WNS   -171.9 TNS   -63040.4 failing   1321 endpoints  48823
+    global route balance: top registers 606.9 to 741.2 (median 627.3), partition pins 390.3 to 393.0, short by 10.4 ps
+    global route balance: 1 delay buffer steps, 8 in front of the register tree, 0 in front of clkbuf_partition_root, short by -9.8 ps
+    routed spef slow  core_clk  setup WNS   -172.7 TNS   -54566.7 failing   1188 endpoints  48823
+    global_route: 34 pins over their slew limit, 0 over their capacitance limit after repair_design
+    global_route repair: electrical cells 1446, setup cells 18, hold cells 2229
+    repaired slow  core_clk  setup WNS   -154.0 TNS    -4996.3 failing     43 endpoints  48823
+
+The legalized result, routed from scratch in the stage's second session::
+
+    global_route: 290 tracks of overflow in the layer table, 1420 in the congestion report
+    repaired_route slow  core_clk  setup WNS   -179.0 TNS   -23288.4 failing    774 endpoints  48823
+    repaired_route slow  core_clk  hold WNS      7.3 TNS        0.0 failing      0 endpoints  48823
+    repaired_route fast  core_clk  hold WNS    -31.5 TNS     -319.2 failing     29 endpoints  48823
+    repaired_route: 155 pins over their slew limit, 1 over their capacitance limit
+    Design area 189499 um^2 62% utilization.
+
+The overflow is on M4 (2 tracks), M6 (119) and M7 (169), under the GRT_OVERFLOW_LIMIT of 500. Setup's total fell from
+-63,040 to -23,288 ps, while the worst stayed near -175 ps: the repair judged the nets that it changed with
+placement parasitics, which are faster than the routed ones.
+
+.. list-table:: The top at global route
+   :header-rows: 1
+
+   * - Build
+     - Setup at SS before repair (ps)
+     - After repair, routed again (ps)
+     - Hold at FF after repair (ps)
+     - Layer table overflow (tracks)
+   * - f5ff91d
+     - -315.1
+     - (routed in detail: -362.6 at sign-off)
+     - (-77.7 at sign-off)
+     - 236
+   * - fad0376
+     - -245.3
+     - not reached
+     - not reached
+     - 0
+   * - 638b329
+     - -171.9
+     - -179.0 (774 endpoints)
+     - -31.5 (29 endpoints)
+     - 290
+
+The worst setup path at the end of the stage starts at partition 7's ``rx_lane_locked[4]``. Its clock reaches
+the partition pin at 391.7 ps, and the output leaves the partition 571.6 ps later, as its slow view gives. It
+crosses the band to client B's status register through five BUFx16f wire buffers (334 ps). The capture
+register's clock arrives at 538.3 ps, 68.8 ps before the median of the top's registers at the balance
+(607.1 ps)::
+
+    391.7  391.7   clock network delay (propagated)
+    571.6  963.3 ^ g_partition[7].u_partition/rx_lane_locked[4] (lane_partition)
+     51.7 1291.0 v u_control/u_status_b/wire1642/Y (BUFx16f_ASAP7_75t_SL)
+     ... four more BUFx16f ...
+     24.0 1674.4 ^ u_control/u_status_b/_687_/Y (AO222x2_ASAP7_75t_SL)
+    538.3 1538.3   clock network delay (propagated)
+   -179.0          slack (VIOLATED)
+
+Not done in these runs: the top was not routed in detail, so it has no final database, GDS, or sign-off run on
+this build. Its last routed database is still that of ``marlin_xc_route_passes.rst`` (9e6ac58). The scan_clk
+figures in the flow's own mode (-262.8 ps setup at SS) are those of a mode that no sign-off mode has (test_mode
+free). They were not analysed.
+
+.. image:: marlin_xc_median_balance.png
+
+The picture is of 7_grt.odb of this run (``flow/scripts/save_image.tcl``, IMAGE_STAGE=7_grt).

@@ -47,12 +47,18 @@ gatesim and levels left out, and were stopped after 90 minutes: routing, macros,
 and exceptions gave no result. The top has had no whole `signoff` run on a routed database that reached its end.
 
 The top's next build has a partition clock tree with a buffer at least every 60 um, on runs 58 um above the
-band's foot, where M6 is less busy. The balance of the partition tree against the register tree is judged again
-with global-route parasitics ([runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst)). Against
-the rebuilt partition's views, the top's global route has no overflow (236 tracks before). Setup before repair
-is -245.3 ps at SS (-315.1 ps before), and the partition pins lie within 1.4 ps of each other at 391 to 393 ps.
-The top's own registers spread over 176 ps at 567 to 743 ps, which is now the larger skew. That top has not
-been routed in detail.
+band's foot, where M6 is less busy ([runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst)).
+The partition tree is balanced against the median of the top registers' arrivals, since most of them lie
+within 40 ps and a few wide leaf clusters trail up to 114 ps after the median. The global route is not
+timing-driven: with the router's critical-net share, one column of its report held 3,002 tracks of overflow. The repair at
+global route reads the routed parasitics back from SPEF, since with them live each change of the resizer was
+routed again across the whole grid: it now takes minutes, where its electrical repair had not ended after 28
+minutes ([runs/marlin_xc_median_balance.rst](runs/marlin_xc_median_balance.rst), built on 638b329 against the rebuilt
+partition's views). That top reaches global route with core_clk setup -171.9 ps at SS before its repair
+(-245.3 ps on fad0376, -315.1 ps on f5ff91d). After the repair, routed again, setup is -179.0 ps at SS on 774
+endpoints and hold -31.5 ps at FF on 29, with 290 tracks of overflow in the layer table. The worst path runs
+from partition 7's `rx_lane_locked` across the band into client B's status register. That top has not been
+routed in detail.
 
 Each figure names the run that gave it. The partition's come from its final database with the memory on the
 east edge, built by the flow of fad0376, and its whole sign-off run on it
@@ -62,8 +68,8 @@ detailed route and final database on 9e6ac58, against the earlier partition with
 corner), or, where that run gave none, from
 [runs/marlin_xc_route_spread.rst](runs/marlin_xc_route_spread.rst) (the same build with one route pass) or
 [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). The top's figures at
-global route on fad0376 are in [runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst); that
-top has no detailed route. Timing is
+global route on fad0376 are in [runs/marlin_xc_partition_trunk.rst](runs/marlin_xc_partition_trunk.rst), and on
+638b329 in [runs/marlin_xc_median_balance.rst](runs/marlin_xc_median_balance.rst); neither top has a detailed route. Timing is
 at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
 views are estimates.
 
