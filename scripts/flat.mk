@@ -71,6 +71,11 @@ flat-clocks: $(FLAT_SPEF)
 flat-gray: $(FLAT_SPEF)
 	@$(call flat_sta,check_gray_skew.tcl,slow,func,gray)
 
+# failing setup endpoints at SS grouped by start and end register (a report)
+.PHONY: flat-groups
+flat-groups: $(FLAT_SPEF)
+	@$(call flat_sta,flat_groups.tcl,slow,func,groups_func-slow); true
+
 # each check runs even when an earlier one fails, and the target then fails
 flat-checks:
 	@status=0; \
