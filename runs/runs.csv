@@ -61,3 +61,5 @@ lane_partition_memory_east_eco,lane_partition,fad0376,8_eco,43.5,,0.0,7.9,,0,,,,
 marlin_xc_partition_trunk,marlin_xc,fad0376,7_grt,-245.3,,-61611.9,-86.3,0,,,,,partition tree with a buffer every 60 um at 58 um above the band foot against the rebuilt partition's views: pins at 391.2 to 392.6 ps with routed parasitics; top registers 566.6 to 743.0 ps; setup before the repair (f5ff91d: -315.1 ps and 236 tracks); the stage stopped in repair_design with EST-0104 after the balance
 marlin_xc_median_balance_cts,marlin_xc,d23e08c,6_cts,-92.9,,-2995.8,6.6,,,,,,tree balance on the median of the top registers: 9 delay buffers in front of the register tree (7 on fad0376); after the tree's repair (5512 hold cells) setup -92.9 ps at SS (43 endpoints; -129.5 on fad0376)
 marlin_xc_median_balance_grt,marlin_xc,638b329,7_grt,-179.0,,-23288.4,-31.5,290,,,189499,62,global route not timing-driven and repair against the routed estimate read back from SPEF: before the repair -171.9 ps at SS and no overflow (fad0376: -245.3); repair 1446 electrical 18 setup 2229 hold cells; the stage took 36 min; route from scratch after legalization 290 tracks in the layer table; hold +7.3 SS -31.5 FF (29); 155 slew pins; worst partition 7 rx_lane_locked[4] into u_status_b
+lane_partition_rebuild_26fb793,lane_partition,26fb793,9_final,40.0,,0.0,5.2,0,0,67208,9944,55.6,rebuilt on an empty build folder from the committed flow: every stage repeats the fad0376 figures; whole signoff run SIGNOFF OPEN 27 passed; open rtl (tool row; 1298 of 12577)
+marlin_xc_route12,marlin_xc,26fb793,8_route,-310.3,,-113577.0,-77.3,,1940,172840,189499,62,first detailed route of the 638b329 global route: four passes at twelve threads in 2 h 6 min (peak 35.2 GB): 114543 34464 27735 1940 violations; slack from make flat-timing (hold at FF)
