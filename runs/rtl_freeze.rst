@@ -39,3 +39,33 @@ The full list is ``coverage/uncovered.txt`` in the run's output folder. None of 
 
 Coverage is part of continuous integration from this commit on (``make ci-bench``, which runs lock, design,
 bench, mutants and coverage).
+
+Changes after the freeze
+------------------------
+
+Register copies for the widest setup groups of the routed top
+  Reason: the flat timing of the routed top at SS (``runs/marlin_xc_rebuild_route.rst``, ``make flat-groups``)
+  grouped the failing endpoints by start and end register. The worst groups each start at one flip-flop that
+  fans out across its unit: ``u_reorder_a/otn`` to 252 output bits (-310.3 ps, 1,160 ps of it in fourteen
+  buffers), ``u_egress/scheduler/pace_held`` to the forty lane counts (-140.0 ps, 240 endpoints),
+  ``u_egress/scheduler/otn_held`` to ``pace_held`` (-266.7 ps), ``u_egress/scheduler/issue_client`` to the
+  departure unit's ``latest`` (-133.4 ps, 50 endpoints).
+
+  Changes, each with the same behaviour at every port:
+
+  - ``lane_reorder``: four copies of the mode register (``otn_output``), one for each quarter of the output
+    register.
+  - ``egress_scheduler``: each lane's fill is compared with both marks, and the mode picks between the two
+    results last. The forty lane counts count from registered copies of the decision (``count_send``,
+    ``count_client``, ``count_group``) one cycle later; a count is read only by its own client's decisions,
+    which come every other cycle. Four copies of the issue client (``issue_client_copy``) go to the departure
+    unit, one for each lane of the group.
+  - ``ingress_pipeline``: four copies of ``take_client`` (``take_select``) drive the group data's select, one
+    for each 66-bit block.
+
+  Each copy is a process of its own with ``keep``: a ``keep`` on a variable, or on a process that writes
+  several equal bits, did not stop Yosys from merging equal flip-flops.
+
+  Checks run on the change: the unit benches of the reorder, ingress and egress (pass), and
+  ``signoff run signoff/marlin_xc.toml --only lock,design,bench`` (bench 23 of 23). Coverage and mutants were
+  not run again on this change.

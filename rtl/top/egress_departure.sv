@@ -13,7 +13,8 @@ module egress_departure (
   input  logic [143:0] tx_depart_time,
   input  logic [7:0]   usable,
   output logic [1:0]   timed,
-  input  logic         issue_client,
+  // the client of the issue, one copy for each lane of the group
+  input  logic [3:0]   issue_client_copy,
   input  logic [2:0]   issue_group,
   input  logic [23:0]  issue_index,
   input  logic         class_client,
@@ -111,8 +112,8 @@ module egress_departure (
       group_pair_time[i] = '0;
       for (int g = 0; g < 5; g++) begin
         if (issue_group == 3'(g)) begin
-          group_pair_index[i] = issue_client ? pair_index[20+4*g+i] : pair_index[4*g+i];
-          group_pair_time[i] = issue_client ? pair_time[20+4*g+i] : pair_time[4*g+i];
+          group_pair_index[i] = issue_client_copy[i] ? pair_index[20+4*g+i] : pair_index[4*g+i];
+          group_pair_time[i] = issue_client_copy[i] ? pair_time[20+4*g+i] : pair_time[4*g+i];
         end
       end
     end

@@ -50,6 +50,7 @@ module egress_pipeline (
   logic         issue_valid;
   logic [1:0]   issue_kind;
   logic         issue_client;
+  logic [3:0]   issue_client_copy;
   logic         issue_otn;
   logic [2:0]   issue_group;
   logic [23:0]  issue_index;
@@ -83,6 +84,7 @@ module egress_pipeline (
     .issue_valid        (issue_valid),
     .issue_kind         (issue_kind),
     .issue_client       (issue_client),
+    .issue_client_copy  (issue_client_copy),
     .issue_otn          (issue_otn),
     .issue_group        (issue_group),
     .issue_index        (issue_index),
@@ -252,7 +254,7 @@ module egress_pipeline (
     .tx_depart_time       (tx_depart_time),
     .usable               (usable),
     .timed                (timed),
-    .issue_client         (issue_client),
+    .issue_client_copy    (issue_client_copy),
     .issue_group          (issue_group),
     .issue_index          (issue_index),
     .class_client         (class_client),

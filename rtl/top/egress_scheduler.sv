@@ -25,6 +25,7 @@ module egress_scheduler (
   output logic         issue_valid,
   output logic [1:0]   issue_kind,
   output logic         issue_client,
+  output logic [3:0]   issue_client_copy,
   output logic         issue_otn,
   output logic [2:0]   issue_group,
   output logic [23:0]  issue_index,
@@ -88,14 +89,31 @@ module egress_scheduler (
   end
 
   // transmit status
+  // Each lane's fill is compared with both marks and the protocol picks between the two results
+  // last, so that the mode register drives one gate per client instead of forty comparisons.
+  logic [1:0] over_otn;
+  logic [1:0] over_ethernet;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      over_otn[c] = 1'b0;
+      over_ethernet[c] = 1'b0;
+      for (int n = 0; n < 20; n++) begin
+        if (tx_fill[100*c+5*n +: 5] > OTN_MARK) begin
+          over_otn[c] = 1'b1;
+        end
+        if (tx_fill[100*c+5*n +: 5] > ETHERNET_MARK) begin
+          over_ethernet[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      pace_held[c] <= 1'b1;
+      pace_held[c] <= ~(otn_held[c] ? over_otn[c] : over_ethernet[c]);
       low_held[c] <= 1'b0;
       for (int n = 0; n < 20; n++) begin
-        if (tx_fill[100*c+5*n +: 5] > (otn_held[c] ? OTN_MARK : ETHERNET_MARK)) begin
-          pace_held[c] <= 1'b0;
-        end
         if (tx_fill[100*c+5*n +: 5] <= LOW_MARK) begin
           low_held[c] <= 1'b1;
         end
@@ -216,17 +234,69 @@ module egress_scheduler (
   end
 
   // blocks written to each lane since its partition became usable, mod 64
+  // A lane's count is counted one cycle after the decision, from registered copies of it, so that
+  // the decision does not also drive the forty counters. The count is read only by its own
+  // client's decisions, which come every other cycle, so the next decision of the client sees the
+  // count that it would have seen counted at once. A partition that stops being usable in between
+  // clears the count in either case. keep on each copy's own process, and on the issue
+  // register's equal bits, stops synthesis from merging the two.
+  logic       count_send;
+  logic       count_client;
+  logic [2:0] count_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_send <= 1'b0;
+    end else begin
+      count_send <= send && !otn;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    count_client <= client;
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_count_group
+    (* keep *)
+    always_ff @(posedge clk) begin
+      count_group[b] <= group[client][b];
+    end
+  end
+
   for (genvar n = 0; n < 40; n++) begin : lanes
     always_ff @(posedge clk) begin
       if (reset || !usable[n/5]) begin
         lane_count[n] <= '0;
-      end else if (send && !otn && (client == 1'(n / 20)) && (group[client] == 3'((n % 20) / 4))) begin
+      end else if (count_send && (count_client == 1'(n / 20)) && (count_group == 3'((n % 20) / 4))) begin
         lane_count[n] <= lane_count[n] + 6'd1;
       end
     end
   end
 
   // issue register, valid in the client's slot
+  // The departure unit selects each of the four lanes of the group with its own copy of the
+  // client (issue_client_copy). Each equal bit is a process of its own with keep, so that
+  // synthesis merges neither the copies nor the lane counts' copies into issue_client.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    issue_client <= client;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_issue_client_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_client_copy[i] <= client;
+    end
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_issue_group
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_group[b] <= group[client][b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
@@ -247,9 +317,7 @@ module egress_scheduler (
 
   always_ff @(posedge clk) begin
     issue_kind <= send_marker ? KIND_MARKER : (send_fill ? KIND_IDLE : KIND_DATA);
-    issue_client <= client;
     issue_otn <= otn;
-    issue_group <= group[client];
     issue_index <= group_index;
     issue_address <= read_pointer[client][5:0];
     a_rd_addr <= read_pointer[0][5:0];

@@ -57,13 +57,29 @@ module ingress_pipeline (
   // take: client a in slot 0 cycles, b in slot 1 cycles. take_client registers the complement of
   // slot, which equals slot in every working cycle because slot toggles every cycle from core
   // reset. It keeps the wire from the control unit out of the take.
-  logic take_client;
+  // The group data's 264-bit select takes the client from four copies of the register, one for
+  // each 66-bit block, so that no one flip-flop drives the whole select. keep on each copy's own
+  // process stops synthesis from merging the equal copies.
+  logic       take_client;
+  logic [3:0] take_select;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       take_client <= 1'b0;
     end else begin
       take_client <= ~slot;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_take_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        take_select[i] <= 1'b0;
+      end else begin
+        take_select[i] <= ~slot;
+      end
     end
   end
 
@@ -94,7 +110,9 @@ module ingress_pipeline (
   assign take = a_group_take | b_group_take;
   assign take_otn = take_client ? otn_b : otn_a;
   assign take_candidate = (take_client ? ptp_b : ptp_a) & ~take_otn;
-  assign take_data = take_client ? b_group_data : a_group_data;
+  for (genvar i = 0; i < 4; i++) begin : g_take_data
+    assign take_data[66*i +: 66] = take_select[i] ? b_group_data[66*i +: 66] : a_group_data[66*i +: 66];
+  end
 
   ingress_descrambler u_descrambler (
     .clk       (clk),

@@ -57,6 +57,19 @@ module lane_reorder #(
     lane_number <= lane_id;
   end
 
+  // The output register's 264 data bits are written by protocol, so the mode fans out to every
+  // one of them. One copy of the mode register for each quarter of the output keeps that net
+  // short (one flip-flop drove 252 data bits across the unit through fourteen buffers). keep on
+  // each copy's own process stops synthesis from merging the equal copies.
+  logic [3:0] otn_output;
+
+  for (genvar q = 0; q < 4; q++) begin : g_otn_output
+    (* keep *)
+    always_ff @(posedge clk) begin
+      otn_output[q] <= cfg_otn;
+    end
+  end
+
   logic [1:0]  state;
   logic        own_slot;
   logic        all_locked;
@@ -490,23 +503,55 @@ module lane_reorder #(
 
   always_ff @(posedge clk) begin
     if (write_group) begin
-      if (otn) begin
+      if (otn_output[0]) begin
         if (second_kind) begin
-          group_data[127:64] <= selected_first[65:2];
-          group_data[255:192] <= selected_second[65:2];
           group_frame <= second_tag;
-        end else begin
-          group_data[63:0] <= selected_first[65:2];
-          group_data[191:128] <= selected_second[65:2];
         end
       end else begin
         if (second_kind) begin
-          group_data[263:132] <= {selected_second[65:0], selected_first[65:0]};
           group_stamp[71:36] <= {selected_second[83:66], selected_first[83:66]};
         end else begin
-          group_data[131:0] <= {selected_second[65:0], selected_first[65:0]};
           group_stamp[35:0] <= {selected_second[83:66], selected_first[83:66]};
         end
+      end
+    end
+  end
+
+  // Each quarter of the output register takes its protocol from its own copy of the mode.
+  // OTN: the 64 data bits of the first and second lane go to the lower 64 bits of each 128-bit
+  // half for the first group of a pair and to the upper 64 bits for the second. Ethernet: the two
+  // 66-bit blocks go to the lower 132 bits for the first group and to the upper 132 for the second.
+  logic [263:0] otn_group;
+  logic [263:0] ethernet_group;
+  logic [263:0] otn_write;
+  logic [263:0] ethernet_write;
+
+  always_comb begin
+    otn_group = '0;
+    ethernet_group = '0;
+    otn_write = '0;
+    ethernet_write = '0;
+    if (second_kind) begin
+      otn_group[127:64] = selected_first[65:2];
+      otn_group[255:192] = selected_second[65:2];
+      otn_write[127:64] = '1;
+      otn_write[255:192] = '1;
+      ethernet_group[263:132] = {selected_second[65:0], selected_first[65:0]};
+      ethernet_write[263:132] = '1;
+    end else begin
+      otn_group[63:0] = selected_first[65:2];
+      otn_group[191:128] = selected_second[65:2];
+      otn_write[63:0] = '1;
+      otn_write[191:128] = '1;
+      ethernet_group[131:0] = {selected_second[65:0], selected_first[65:0]};
+      ethernet_write[131:0] = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 264; b++) begin
+      if (write_group & (otn_output[b / 66] ? otn_write[b] : ethernet_write[b])) begin
+        group_data[b] <= otn_output[b / 66] ? otn_group[b] : ethernet_group[b];
       end
     end
   end
