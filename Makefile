@@ -120,11 +120,11 @@ $$(BUILD)/$(1)/6_cts.odb: $$(BUILD)/$(1)/6_cts.sha256
 	$$(foreach step,$$($(1)_CTS_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=6_$$(step) &&) true
 
 $$(BUILD)/$(1)/7_grt.sha256: $$(BUILD)/$(1)/6_cts.odb FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT) $$($(1)_GRT_EXTRA))
+	$$(call hash_inputs,$$(BUILD)/$(1)/6_cts.odb $$($(1)_SCRIPTS) $$($(1)_GRT) $$($(1)_GRT_EXTRA),$$($(1)_GRT_FLAGS))
 
 $$(BUILD)/$(1)/7_grt.odb: $$(BUILD)/$(1)/7_grt.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_GRT) RUN_LOG_NAME_STEM=7_grt
-	$$(foreach step,$$($(1)_GRT_STEPS),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=7_$$(step) &&) true
+	$$($(1)_ORFS) $$($(1)_GRT_FLAGS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_GRT) RUN_LOG_NAME_STEM=7_grt
+	$$(foreach step,$$($(1)_GRT_STEPS),$$($(1)_ORFS) $$($(1)_GRT_FLAGS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=7_$$(step) &&) true
 
 # detailed route and the final database with its GDS
 $(1)_ROUTE = $$(call stage_script,$(1),ROUTE_SCRIPT,detail_route.tcl)
@@ -209,9 +209,19 @@ marlin_xc_CTS_STEPS = top_cts_repair
 # The top's global route repairs with its parasitics and is routed again
 # from scratch in a second session.
 marlin_xc_GRT_STEPS = top_global_route_final
+# The global route's overflow guard (GRT_OVERFLOW_LIMIT, 500 tracks in the
+# level's config.mk) is raised to 1,000 here. With the register copies of
+# 069f184 the first global route left 537 tracks in the router's layer
+# table (M6 366, M7 167, M4 4), at most two tracks over in any gcell and six
+# in the congestion report, in the band at x = 330 to 353 um, y = 230 to
+# 242 um. The guard was set against a column of 176 tracks a gcell (d23e08c)
+# that stalled the resizer's incremental routes; the repair now reads the
+# routed parasitics back from SPEF and routes nothing incrementally, and
+# thin overflow is left to the detailed router.
+marlin_xc_GRT_FLAGS = GRT_OVERFLOW_LIMIT=1000
 marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_latency.tcl flow/scripts/top_balance.tcl flow/scripts/top_route_guard.tcl
-# The top's detailed route stops after its fourth pass and goes on to the
-# GDS with the violations that are left. At eight threads its passes took
+# The top's detailed route stops after its ninth pass at the latest and goes
+# on to the GDS with the violations that are left. At eight threads its passes took
 # 49, 58, 47 and 25 minutes and left 120,525, 39,310, 32,657 and 3,734
 # violations along the band above the partitions. The two levels' routers do not fit the machine's 47 GB side by
 # side: beside the partition's router (22.8 GB at seven threads), the top's
@@ -220,8 +230,12 @@ marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_l
 # eight). The top routes alone, once the partition's route has ended, at
 # twelve threads: at eight, its first pass used 6 h 6 min of processor time
 # in 48 min 47 s, so its passes scale with the threads.
+# At twelve threads its four passes took 36, 38, 29 and 17 minutes and left
+# 114,543, 34,464, 27,735 and 1,940 violations, still falling by a factor of
+# fourteen in the last pass, so the route now goes on to its ninth pass; the
+# router ends earlier when no violation is left.
 marlin_xc_ROUTE_THREADS = 12
-marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=3
+marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
 # Its threshold-voltage swaps wait for a route that converges: the final
 # database is the routed one as it stands.
 marlin_xc_ECO_SKIP = yes

@@ -63,3 +63,5 @@ marlin_xc_median_balance_cts,marlin_xc,d23e08c,6_cts,-92.9,,-2995.8,6.6,,,,,,tre
 marlin_xc_median_balance_grt,marlin_xc,638b329,7_grt,-179.0,,-23288.4,-31.5,290,,,189499,62,global route not timing-driven and repair against the routed estimate read back from SPEF: before the repair -171.9 ps at SS and no overflow (fad0376: -245.3); repair 1446 electrical 18 setup 2229 hold cells; the stage took 36 min; route from scratch after legalization 290 tracks in the layer table; hold +7.3 SS -31.5 FF (29); 155 slew pins; worst partition 7 rx_lane_locked[4] into u_status_b
 lane_partition_rebuild_26fb793,lane_partition,26fb793,9_final,40.0,,0.0,5.2,0,0,67208,9944,55.6,rebuilt on an empty build folder from the committed flow: every stage repeats the fad0376 figures; whole signoff run SIGNOFF OPEN 27 passed; open rtl (tool row; 1298 of 12577)
 marlin_xc_route12,marlin_xc,26fb793,8_route,-310.3,,-113577.0,-77.3,,1940,172840,189499,62,first detailed route of the 638b329 global route: four passes at twelve threads in 2 h 6 min (peak 35.2 GB): 114543 34464 27735 1940 violations; slack from make flat-timing (hold at FF)
+lane_partition_rebuild_069f184,lane_partition,069f184,9_final,40.0,,0.0,5.2,0,0,67208,9944,55.6,rebuilt on an empty build folder; partition RTL and flow unchanged; route 19013 ... 0 in seven passes; whole signoff run SIGNOFF OPEN 27 passed; open rtl (tool row; 1298 of 12577); core_clk_tree 24.6 ps at SS
+marlin_xc_copies_grt,marlin_xc,069f184,7_grt,-97.1,,-7147.7,-28.6,458,,172276,189465,62,register copies of 069f184: tree after repair -5.4 ps (26fb793 -92.9); global route before repair -173.5; repaired -17.1; from scratch after legalisation -97.1 (269) hold FF -28.6 (51) 102 slew pins; first route 537 tracks stopped the 500-track guard (M6 366 M7 167; max 2 per gcell); guard raised to 1000 for the top

@@ -1,0 +1,108 @@
+Register copies for the widest setup groups, and the top built again
+=====================================================================
+
+Run of commit 069f184 (RTL) with the flow of the commit that adds this record, on an empty build folder. Both
+levels were built from the committed files with the Makefile's targets and thread counts: the partition at four
+threads (seven for its routes), the top at eight, its detailed route at twelve.
+
+Reason for the change
+---------------------
+
+The flat timing of the routed top of 26fb793 (``marlin_xc_rebuild_route.rst``, ``make flat-groups``) started
+its worst setup groups at single flip-flops that fan out across their units: ``u_reorder_a/otn`` into 252
+output bits (-310.3 ps, 1,160 ps of the path in fourteen wire and slew buffers), the egress scheduler's
+``pace_held`` into the forty lane counts (-140.0 ps, 240 endpoints), its ``otn_held`` into ``pace_held``
+(-266.7 ps) and its ``issue_client`` into the departure unit (-133.4 ps, 50 endpoints). 069f184 gives each of
+them copies beside their loads (``rtl_freeze.rst``, changes after the freeze):
+
+- ``lane_reorder``: four copies of the mode register, one for each quarter of the output register;
+- ``egress_scheduler``: each fill compared with both marks and the mode applied last; the lane counts count
+  one cycle later from registered copies of the decision; four copies of the issue client for the departure
+  unit;
+- ``ingress_pipeline``: four copies of ``take_client`` for the 264-bit group select.
+
+A ``keep`` on a variable, or on one process that writes several equal bits, did not stop Yosys from merging
+equal flip-flops (a four-bit register of equal bits came out as one flip-flop), so each copy is a process of
+its own with ``keep``; the time base's eight Gray registers are written so already and stayed 128 flip-flops.
+
+Checks on the RTL: the unit benches of the reorder, ingress and egress pass; ``signoff run
+signoff/marlin_xc.toml --only lock,design,bench,coverage,mutants``: bench 23 of 23, coverage 3 of 3, mutants
+25 of 30 (bar 26). The scheduler's survivor of 26fb793 (``egress_scheduler:96``, the OTN mark of one lane)
+is gone with the rewritten comparison; the other five are those of ``mutant_survivors.rst``.
+
+Synthesis gave 155,581 cells (154,819 on 2cdf1c3).
+
+Partition
+---------
+
+The partition's RTL and flow did not change. Its rebuild repeated the earlier figures: detailed route 19,013,
+2,473, ... to 0 violations in seven passes; ``make signoff-lane_partition SIGNOFF_JOBS=3``::
+
+    OPEN  rtl          5 of 6 items passed, 2909 s
+            fail registers: 1298 of 12577 registers' next states differ from the RTL: receive.deskew.pending[0], ...
+    SIGNOFF OPEN lane_partition (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    FAIL core_clk_tree: 24.6 ps of spread without derates, against the partition tree's 20 ps share
+
+with setup +40.0 ps at SS and hold +5.2 ps (``setup_slack_ns=0.039979``, ``hold_slack_ns=0.005152``). The rtl
+row is the ``tool:`` row of ``signoff/pending``, tried again here with signoff 1.6d and the same count.
+
+Top: tree and global route
+--------------------------
+
+The stage summaries at SS, against the same stages of 26fb793 (``marlin_xc_median_balance.rst``):
+
+.. list-table:: Top core_clk slack by stage (ps, SS unless named)
+   :header-rows: 1
+
+   * - Stage
+     - 069f184
+     - 26fb793
+   * - tree, before its repair
+     - setup -262.6 (578 endpoints), hold -82.1
+     - not in the record
+   * - tree, after its repair
+     - setup -5.4 (2), hold +24.0, FF hold +7.6
+     - setup -92.9 (43), hold +11.5
+   * - global route, before its repair
+     - setup -173.5 (1,505), FF hold -53.7 (167), 1,817 slew pins
+     - setup -171.9
+   * - global route, repaired with the routed parasitics
+     - setup -17.1 (16)
+     - not in the record
+   * - global route from scratch after legalisation
+     - setup -97.1 (269), SS hold +8.4, FF hold -28.6 (51), 102 slew pins, 458 tracks
+     - setup -179.0 (774), FF hold -31.5 (29), 155 slew pins, 290 tracks
+
+The first global route stopped on the flow's own overflow guard::
+
+    global_route: 537 tracks of overflow in the layer table, 6 in the congestion report
+    Error: top_global_route.tcl, 40 global_route: 537 tracks of overflow
+
+    M4   ... 1 /  0 /   4
+    M6   ... 2 /  1 / 366
+    M7   ... 0 /  1 / 167
+
+The overflow is thin: at most two tracks over in any gcell, in the band at x = 330 to 353 um and y = 230 to
+242 um, under the partitions' receive heads, the egress distributor and the reorder's select. The guard's 500
+tracks were set against a column of 176 tracks a gcell (d23e08c) that stalled the resizer's incremental
+routes; the repair now reads the routed parasitics back from SPEF and routes nothing incrementally. The Makefile
+raises the guard to 1,000 tracks for the top (``marlin_xc_GRT_FLAGS``), and the stage ran again from the same
+6_cts.odb. The repair added 1,381 electrical, 26 setup and 1,332 hold cells; 172,276 cells, 189,465 um2, 62%.
+
+The worst path after the last global route is a partition crossing, no longer a fan-out::
+
+    394.9  394.9   clock network delay (propagated)
+    573.4  968.4 ^ g_partition[3].u_partition/rx_lane_locked[4] (lane_partition)   38.9 fF
+    171.8 1140.2 ^ u_reorder_a/_07004_/Y (AND4x1_ASAP7_75t_SL)
+     ... eight more cells ...
+      6.3 1577.0 v u_reorder_a/pop[13]$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_R)
+    538.9 1538.9   clock network delay of the capture flip-flop
+    -97.1          slack (VIOLATED)
+
+The partition drives ``rx_lane_locked`` with 38.9 fF of band wire and pins, where its views were written with
+30 fF. The partition's clock-to-pin arc of 573.4 ps holds its own tree and output stage; the top's trunk
+reaches the partition pin at 394.9 ps and the reorder's flip-flop at 538.9 ps.
+
+.. image:: marlin_xc_register_copies_grt.png
+
+The picture is of 7_grt.odb of this build (``make image-stage-marlin_xc IMAGE_STAGE=7_grt``).
