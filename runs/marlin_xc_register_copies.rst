@@ -26,8 +26,8 @@ equal flip-flops (a four-bit register of equal bits came out as one flip-flop), 
 its own with ``keep``; the time base's eight Gray registers are written so already and stayed 128 flip-flops.
 
 Checks on the RTL: the unit benches of the reorder, ingress and egress pass; ``signoff run
-signoff/marlin_xc.toml --only lock,design,bench,coverage,mutants``: bench 23 of 23, coverage 3 of 3, mutants
-25 of 30 (bar 26). The scheduler's survivor of 26fb793 (``egress_scheduler:96``, the OTN mark of one lane)
+signoff/marlin_xc.toml --only lock,design,bench,coverage,mutants``: bench 23 of 23, coverage 3 of 3 (lines
+98.622%, 2,934 of 2,975; branches 97.9%, 1,119 of 1,143), mutants 25 of 30 (bar 26). The scheduler's survivor of 26fb793 (``egress_scheduler:96``, the OTN mark of one lane)
 is gone with the rewritten comparison; the other five are those of ``mutant_survivors.rst``.
 
 Synthesis gave 155,581 cells (154,819 on 2cdf1c3).

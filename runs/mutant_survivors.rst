@@ -441,3 +441,12 @@ failure::
 
 The entry stays. The top's four kept-out modules were not tried again on this version, which is the one of
 the earlier try.
+
+On 069f184
+----------
+
+069f184 rewrote the scheduler's fill comparison (each fill against both marks, the mode applied last), so
+the survivor at ``egress_scheduler.sv:96`` no longer exists in that form. ``signoff run signoff/marlin_xc.toml
+--only lock,design,bench,coverage,mutants`` on 069f184 caught 25 of 30; the five survivors are those of
+``partition_receive.sv:222``, ``ingress_stamp.sv:224``, ``rx_elastic.sv:132``, ``ingress_classifier.sv:172``
+and ``tx_fifo.sv:117`` above (``runs/marlin_xc_register_copies.rst``). The bar of 26 stays unmet.

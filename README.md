@@ -23,9 +23,10 @@ partition's final netlist.
 The partition was rebuilt with its memory against the east edge and its core-side outputs loaded with 30 fF
 ([runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst)). Its global route has
 no overflow, and its detailed route converges to no violation in seven passes and 34 minutes. Built again from
-the committed files of 26fb793 on an empty build folder, every stage repeated its figures
-([runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst)). Its whole `signoff` run on that build
-ended `SIGNOFF OPEN lane_partition (not signed off): 27 passed; open: rtl`. rtl is a fault of the check (a
+the committed files on an empty build folder, of 26fb793 and again of b89c821, every stage repeated its figures
+([runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst),
+[runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst)). Its whole `signoff` run on each
+build ended `SIGNOFF OPEN lane_partition (not signed off): 27 passed; open: rtl`. rtl is a fault of the check (a
 `tool:` row in [signoff/pending](signoff/pending), tried again on this build with the same 1,298 of 12,577).
 DRC, LVS, the routing deck, slack in both modes at every corner (+40.0 ps setup at SS, +5.2 ps hold), electrical,
 clocks, IR, gatesim and mutants pass. The project's clock check finds 24.6 ps of core_clk spread in the
@@ -77,8 +78,8 @@ views are estimates.
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 38 of 112 buses over 250 ps of bit-to-bit skew (worst 471.2 ps, the sixteen time-of-day buses among them); every data path within 1.5 ns (longest 685.4 ps) | `make flat-gray` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on the 26fb793 rebuild | met |
-| line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,coverage,mutants` of the top and the whole `signoff` run of the partition, both on the 26fb793 rebuild; first on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| mutants 26 of 30 | partition: mutants 3 of 3 items; top 24 of 30 | whole sign-off run of the partition on the 26fb793 rebuild; `signoff run --only lock,design,bench,coverage,mutants` on 26fb793, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| line and branch coverage 90% | 98.6% lines (2,934 of 2,975), 97.9% branches (1,119 of 1,143) over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,coverage,mutants` of the top on 069f184 and the whole `signoff` run of the partition on the b89c821 rebuild; first on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole sign-off run of the partition on the b89c821 rebuild; `signoff run --only lock,design,bench,coverage,mutants` on 069f184, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
@@ -107,7 +108,9 @@ rx_lane_demux in the partition out of their draws, because the tool's baseline m
 part-select stores after Yosys writes them; their unit testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
-after the freeze states in its commit the report, run or failing test that calls for it.
+after the freeze states in its commit the report, run or failing test that calls for it. One has been made:
+069f184 gives the registers that led the routed top's setup groups copies beside their loads, with the flat
+timing report as its reason.
 
 ## Building and testing
 
