@@ -106,3 +106,39 @@ reaches the partition pin at 394.9 ps and the reorder's flip-flop at 538.9 ps.
 .. image:: marlin_xc_register_copies_grt.png
 
 The picture is of 7_grt.odb of this build (``make image-stage-marlin_xc IMAGE_STAGE=7_grt``).
+
+Top: detailed route and final database
+--------------------------------------
+
+Nine passes at twelve threads (``DETAILED_ROUTE_END_ITERATION=8``), 2 h 32 min, peak 35.8 GB. From its log::
+
+    [INFO DRT-0199]   Number of violations = 122719.   elapsed 00:37:31
+    [INFO DRT-0199]   Number of violations = 38415.    elapsed 00:46:37
+    [INFO DRT-0199]   Number of violations = 31415.    elapsed 00:33:04
+    [INFO DRT-0199]   Number of violations = 3146.     elapsed 00:18:56
+    [INFO DRT-0199]   Number of violations = 939.      elapsed 00:05:30
+    [INFO DRT-0199]   Number of violations = 463.      elapsed 00:03:02
+    [INFO DRT-0199]   Number of violations = 274.      elapsed 00:02:22
+    [INFO DRT-0199]   Number of violations = 188.      elapsed 00:02:05
+    [INFO DRT-0199]   Number of violations = 161.      elapsed 00:02:34
+
+The 161 markers left, by layer and type::
+
+    CutSpcTbl       V3 1   V4 3
+    EOL             M2 11  M3 2   M4 2
+    Metal Spacing   M1 1   M2 4   M3 24  M4 4   M5 1   M6 2
+    Short           M2 14  V2 2   M3 11  M4 4   M5 6   M6 3   V6 1  M7 1
+    eolKeepOut      M2 36  M3 13  M4 9   M5 6
+
+The four-pass route of 26fb793 left 1,940. The five passes after the fourth took 15.5 minutes, and the count
+still fell by 14% in the last one. The final stage (extraction, SPEF, GDS with the partition's) then ran and
+wrote 9_final.odb, .spef, .v and .gds.
+
+Not run on this database: flat timing, the flat clock and Gray-bus checks, scan shift, the SLVT share and any
+``signoff`` check. The session ended before them; the setup, hold, slew, clock and Gray figures of the
+routed top in the README and in ``signoff/pending`` stay those of 26fb793 (``marlin_xc_rebuild_route.rst``)
+until they are run on this build.
+
+.. image:: marlin_xc_register_copies_route.png
+
+The picture is of 9_final.odb of this build (``make image-stage-marlin_xc IMAGE_STAGE=9_final``).

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top, four passes on the 638b329 global route](runs/marlin_xc_rebuild_route.png)
+![routed top, nine passes on the 069f184 global route](runs/marlin_xc_register_copies_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -32,7 +32,15 @@ DRC, LVS, the routing deck, slack in both modes at every corner (+40.0 ps setup 
 clocks, IR, gatesim and mutants pass. The project's clock check finds 24.6 ps of core_clk spread in the
 partition's tree at SS, over its 20 ps share.
 
-The top of the same rebuild has its clock tree balanced on the median of the top registers, a global route
+The top was built again with the register copies of 069f184 and the flow of b89c821
+([runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst)). After the tree's repair it stands at
+-5.4 ps at SS (from -92.9 ps), and after its global route at -97.1 ps (269 endpoints; from -179.0 ps), now led
+by the partitions' rx_lane_locked outputs into the reorder. Its detailed route of nine passes left 161
+violations (from 1,940 after four passes), and its final database and GDS were written. No timing, clock,
+Gray-bus, scan or `signoff` check has been run on this build yet, so the routed figures below are still those
+of 26fb793.
+
+The top of the 26fb793 rebuild has its clock tree balanced on the median of the top registers, a global route
 that is not timing-driven with its repair against the routed estimate read back from SPEF
 ([runs/marlin_xc_median_balance.rst](runs/marlin_xc_median_balance.rst)), a detailed route of four passes at
 twelve threads, a final database and a GDS ([runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst)).
@@ -69,7 +77,7 @@ views are estimates.
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
 | core_clk 1.0 ns at SS, top | sign-off -310.3 ps in func at SS (1,884 endpoints), -134.2 ps at TT, -36.6 ps at FF; flat in sta -310.3 ps at SS (1,998) | `signoff run --only` with the layout and timing checks and `make flat-timing` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
 | hold, top | flat func -19.3 ps at SS (3 endpoints), -77.3 ps at FF (349); flat shift -433.6 ps at SS (2,741) and -312.7 ps at FF (3,755); sign-off func -7.3 ps at SS, -71.6 ps at FF (326), shift -432.8 ps at SS, shift output hold -656.9 ps at SS at the SerDes outputs | same | open |
-| top routing, DRC and LVS | four detailed-route passes: 1,940 router violations (114,543 after the first); LVS 156 shorts, the other six items pass; DRC not run on this build | router log and `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
+| top routing, DRC and LVS | nine detailed-route passes: 161 router violations (122,719 after the first); on 26fb793 LVS 156 shorts, the other six items pass; DRC not run | router log of the b89c821 build, [runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst); `signoff run --only` on the 26fb793 rebuild | open |
 | electrical limits, top | slew over 0.32 ns on 1,341 pins at SS, 344 at TT, 292 at FF; 2 drivers over their capacitance limit | sign-off's timing reports of `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the partition with the memory on the east edge | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 497.8 to 763.4 ps at SS, 223.3 ps of skew with derates; partition pins 351.4 to 398.1 ps; top registers and partition tree centres 188.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst); `make clocks-lane_partition` | open |
@@ -98,7 +106,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or its run reco
 comparison (a fault of the check); the partition tree's core_clk spread (24.6 ps against its 20 ps share); at
 the top, core_clk setup (-310.3 ps at SS, led by single registers that fan out across the die), hold in both
 modes (shift output hold -656.9 ps at SS at the SerDes outputs), the clock tree across the hierarchy (223.3 ps of skew,
-763.4 ps of insertion), the route's 1,940 violations and the 156 LVS shorts that they leave, DRC,
+763.4 ps of insertion), the route's 161 violations (b89c821 build), the 156 LVS shorts of the 26fb793 route, DRC,
 the electrical limits (1,341 slew pins at SS), the checks that gave no result on this build (routing, grid, power, ir, macros, clocks, sdc, constrained, exceptions, antenna and levels) and a complete verdict (drc and rtl were not run on this build), the Gray-bus skew (38 of 112
 buses over 250 ps), and the top's mutant bar (24 of 30). About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
@@ -120,7 +128,7 @@ Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures als
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and twelve for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
-it takes about 20 minutes at seven jobs. The top's four detailed-route passes take about 2 hours at twelve threads (36, 38, 29 and 17 minutes, 35 GB at most), and its final stage 16 minutes; flat timing takes about ten minutes a session.
+it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 32 min at twelve threads (38, 47, 33, 19 and then 2 to 6 minutes a pass, 35.8 GB at most), and its final stage about 4 minutes on this build; flat timing takes about ten minutes a session.
 
 | Command | What it does |
 |---|---|
