@@ -134,10 +134,28 @@ The four-pass route of 26fb793 left 1,940. The five passes after the fourth took
 still fell by 14% in the last one. The final stage (extraction, SPEF, GDS with the partition's) then ran and
 wrote 9_final.odb, .spef, .v and .gds.
 
-Not run on this database: flat timing, the flat clock and Gray-bus checks, scan shift, the SLVT share and any
-``signoff`` check. The session ended before them; the setup, hold, slew, clock and Gray figures of the
-routed top in the README and in ``signoff/pending`` stay those of 26fb793 (``marlin_xc_rebuild_route.rst``)
-until they are run on this build.
+Flat timing and clocks
+----------------------
+
+``make flat-timing-func-slow flat-clocks`` on the final netlists and the stitched SPEF of this build::
+
+    FAIL setup_core_clk_func_slow: WNS -256.8 ps, TNS -56218.5 ps, 1573 failing endpoints
+    FAIL hold_core_clk_func_slow: WNS -12.4 ps, TNS -40.4 ps, 7 failing endpoints
+    PASS parasitics_boundary: 0 nets across partition pins have no wire delay to their loads beyond the pin
+    FAIL core_clk_insertion: 740.7 ps at most from the core_clk pin (partition_spacing[65]$_DFF_P_/CLK), earliest 494.4 ps, 86567 registers, limit 595 ps
+    FAIL core_clk_top_matching: 148.8 ps over the eight partition tree centres and 22231 top registers (partition pins spread 42.8 ps, top registers 145.7 ps), share 30 ps
+    FAIL core_clk_ocv: 69.0 ps of derate on the unshared paths (skew 237.1 ps with derates, 168.1 ps without, shared path 9.2 ps), share 35 ps
+    FAIL core_clk_skew: 237.1 ps with derates across partitions and top (latest 740.7 ps, earliest 494.4 ps), -137.1 ps left of 100 ps
+    PASS tx_clk_a_skew: 59.0 ps over 6040 registers in 4 partitions ... limit 80 ps
+    PASS tx_clk_b_skew: 63.8 ps over 6040 registers in 4 partitions ... limit 80 ps
+
+Func setup at SS went from -310.3 ps on 1,998 endpoints (26fb793) to -256.8 ps on 1,573. Every lane clock,
+apb_clk and bounded path meets. Each partition tree spreads 38.7 ps, as before. The routed setup is 160 ps
+worse than the global route's estimate (-97.1 ps); on 26fb793 it was 131 ps worse.
+
+Not run on this database: flat timing at FF and in shift, the Gray-bus check, flat-groups, scan shift, the
+SLVT share and any ``signoff`` check. The session ended before them. The hold, shift, slew and Gray figures of
+the routed top in the README and in ``signoff/pending`` stay those of 26fb793 (``marlin_xc_rebuild_route.rst``).
 
 .. image:: marlin_xc_register_copies_route.png
 

@@ -36,9 +36,11 @@ The top was built again with the register copies of 069f184 and the flow of b89c
 ([runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst)). After the tree's repair it stands at
 -5.4 ps at SS (from -92.9 ps), and after its global route at -97.1 ps (269 endpoints; from -179.0 ps), now led
 by the partitions' rx_lane_locked outputs into the reorder. Its detailed route of nine passes left 161
-violations (from 1,940 after four passes), and its final database and GDS were written. No timing, clock,
-Gray-bus, scan or `signoff` check has been run on this build yet, so the routed figures below are still those
-of 26fb793.
+violations (from 1,940 after four passes), and its final database and GDS were written. Flat in sta at SS,
+func setup is -256.8 ps (1,573 endpoints; -310.3 ps on 26fb793) and hold -12.4 ps. core_clk reaches flip-flops
+at 494.4 to 740.7 ps, with 237.1 ps of skew with derates. No FF, shift, Gray-bus, scan or `signoff` check has
+been run on this build yet. Where the table gives no b89c821 figure, the routed figures are still those of
+26fb793.
 
 The top of the 26fb793 rebuild has its clock tree balanced on the median of the top registers, a global route
 that is not timing-driven with its repair against the routed estimate read back from SPEF
@@ -75,7 +77,7 @@ views are estimates.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | sign-off -310.3 ps in func at SS (1,884 endpoints), -134.2 ps at TT, -36.6 ps at FF; flat in sta -310.3 ps at SS (1,998) | `signoff run --only` with the layout and timing checks and `make flat-timing` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
+| core_clk 1.0 ns at SS, top | flat in sta -256.8 ps at SS (1,573 endpoints) on the b89c821 build; on 26fb793 sign-off -310.3 ps in func at SS (1,884 endpoints), -134.2 ps at TT, -36.6 ps at FF; flat in sta -310.3 ps at SS (1,998) | `signoff run --only` with the layout and timing checks and `make flat-timing` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
 | hold, top | flat func -19.3 ps at SS (3 endpoints), -77.3 ps at FF (349); flat shift -433.6 ps at SS (2,741) and -312.7 ps at FF (3,755); sign-off func -7.3 ps at SS, -71.6 ps at FF (326), shift -432.8 ps at SS, shift output hold -656.9 ps at SS at the SerDes outputs | same | open |
 | top routing, DRC and LVS | nine detailed-route passes: 161 router violations (122,719 after the first); on 26fb793 LVS 156 shorts, the other six items pass; DRC not run | router log of the b89c821 build, [runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst); `signoff run --only` on the 26fb793 rebuild | open |
 | electrical limits, top | slew over 0.32 ns on 1,341 pins at SS, 344 at TT, 292 at FF; 2 drivers over their capacitance limit | sign-off's timing reports of `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
