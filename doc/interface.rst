@@ -351,7 +351,8 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
      - out
      - 5
      - 0
-     - marker lock: the lane's logical number is known
+     - marker lock: the lane's logical number is known. It is also held low after a dropped block (Receive
+       heads).
    * - ``rx_lane_id``
      - out
      - 25
@@ -412,7 +413,8 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
      - in
      - 330
      -
-     - block per lane (66 bits), already scrambled, sync header in [1:0]
+     - block per lane (66 bits), already scrambled: Ethernet block with the sync header in [1:0], or OTN word in
+       [65:2] with [1:0] zero
    * - ``tx_fill``
      - out
      - 25
@@ -475,8 +477,13 @@ is ignored.
 
 ``rx_head_stamp`` is the arrival of the entry's first bit at the SerDes pins. For Ethernet, markers are
 presented like other blocks and flagged by ``rx_head_marker``. A block that arrives at a full lane FIFO is
-dropped and the lane loses marker lock, which the top treats as an alignment loss. While ``rx_lane_locked`` is
-low the lane's entries carry no lane number, and the top pops them only to discard them.
+dropped. ``rx_lane_locked`` is held low until the lane's FIFO and head are empty and then rises again; the lane
+keeps its marker lock. The top treats the low ``rx_lane_locked`` as an alignment loss. While ``rx_lane_locked``
+is low the lane's entries carry no lane number, and the top pops them only to discard them. While
+``rx_lane_locked`` is low, ``rx_head_stamp`` and ``rx_head_position`` have no meaning.
+
+Each lock (``rx_block_lock``, ``rx_lane_locked``) crosses to core_clk on its own, so at the port the two may
+differ for up to four core cycles around a change.
 
 Transmit lanes
 ~~~~~~~~~~~~~~
@@ -518,8 +525,8 @@ All registers are 32 bits wide and all addresses are byte addresses.
      - ``MARKER_SPACING``
      - RW
      - 0x00004000
-     - [14:0] Ethernet marker spacing in blocks per lane, the marker included. Reads return the value written,
-       and a value below 64 is used as 64.
+     - [14:0] Ethernet marker spacing in blocks per lane, the marker included. A value below 64 is stored,
+       used and read back as 64.
    * - 0x010
      - ``STATUS_A``
      - RO
@@ -579,7 +586,8 @@ All registers are 32 bits wide and all addresses are byte addresses.
      - ``PTP_CORRECTED_A``
      - RO
      - 0
-     - messages corrected at egress, client A
+     - messages corrected at egress, client A, counted when a message's first field is written, also if a fill
+       cuts it later
    * - 0x04C
      - ``PTP_CORRECTED_B``
      - RO
@@ -589,7 +597,8 @@ All registers are 32 bits wide and all addresses are byte addresses.
      - ``LAST_SEQUENCE_A``
      - RO
      - 0
-     - [15:0] sequenceId of the last message corrected for client A
+     - [15:0] sequenceId of the last message corrected for client A, undefined for a message whose sequenceId
+       does not lie wholly before its FCS
    * - 0x054
      - ``LAST_EGRESS_A``
      - RO
@@ -716,7 +725,8 @@ Requests that meet
      - never in the same cycle, since the write and read slots alternate. An entry freed by a read slot can be
        written in the next write slot, and a block written in a write slot can be read in the next read slot.
    * - egress buffer written when it holds 64 blocks
-     - the block is dropped and ``DEMAP_OVERFLOW_x`` counts it
+     - the block is dropped and ``DEMAP_OVERFLOW_x`` counts it. The egress never reads a dropped block, so the
+       blocks after it continue the frame that was open, which leaves with a bad FCS.
    * - egress slot of a client with a transmit lane at 4 blocks or fewer (``tx_fill`` of the previous cycle)
        and no block that may leave the egress buffer
      - A fill block is sent in the slot. A block may leave once the two blocks after it are written, or, for
@@ -725,11 +735,12 @@ Requests that meet
        inside a frame, a block of four error control blocks (all characters /E/), so that the receiver
        discards the frame. For OTN it is an all-zero block without frame flag. A fill block counts in
        ``DEMAP_UNDERFLOW_x`` when the buffer held fewer than three blocks in its slot (OTN: none). Fill sent
-       while blocks wait for the first departure pair of every lane is not counted.
+       Before every lane has returned its first departure pair, fill counts by the same rule.
    * - pop of a partition lane and refill of its head in one cycle
      - both take place, and the entries stay in arrival order
    * - block arrives at a full deskew FIFO
-     - the block is dropped and the lane loses marker lock, so its client loses alignment
+     - the block is dropped, and ``rx_lane_locked`` is held low until the lane's FIFO and head are empty and
+       then rises again; the lane keeps its marker lock. Its client loses alignment.
    * - block offered to a full transmit FIFO
      - the block is dropped
    * - alignment loss of a client while the other client runs
@@ -752,7 +763,8 @@ Each reset below is applied alone, with the other domains running.
        offset 0, and the demappers ignore the framer. Every transmit lane is in reset. The APB registers keep
        their values. An APB access to a core-side register (0x038, 0x040 to 0x084) while the core is seen in
        reset completes with pslverr high and prdata zero and has no effect. The APB side sees the core in
-       reset until the second rising apb_clk edge at which ``core_rst_n`` is high.
+       reset until the second rising apb_clk edge at which ``core_rst_n`` is high. An access during which the
+       APB side's view of the core reset changes may complete either way.
    * - ``rx_rst_nN``
      - Partition N's receive side is reset in rx_clk and in core_clk. Its lanes lose block and marker lock,
        their FIFOs are emptied and ``rx_head_valid`` is low. The client of partition N loses alignment
