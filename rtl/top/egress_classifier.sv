@@ -119,12 +119,13 @@ module egress_classifier (
   logic [31:0]  state_reserved [2];
   logic         state_stamp_pending [2];
   logic [31:0]  state_power [2];
+  logic         state_ptp [2];
 
   logic         client;
   logic         client_ok;
   logic         client_state;
   logic         client_power;
-  logic         ptp;
+  logic         ptp [2];
   logic         commit;
   logic [3:0]   member;
   logic [3:0]   is_new;
@@ -156,12 +157,15 @@ module egress_classifier (
   assign client_ok = decode_client_copy[0];
   assign client_state = decode_client_copy[1];
   assign client_power = decode_client_copy[2];
-  assign ptp = client ? cfg_ptp_b : cfg_ptp_a;
   assign commit = decode_valid && (decode_kind == KIND_DATA) && !decode_otn;
   assign member = decode_member;
   assign is_new = decode_new;
   assign word = decode_word;
   assign started = decode_started;
+
+  // a frame keeps the enable of its start block
+  assign ptp[0] = state_ptp[client];
+  assign ptp[1] = client ? cfg_ptp_b : cfg_ptp_a;
 
   always_comb begin
     cont_finish = 1'b0;
@@ -267,7 +271,7 @@ module egress_classifier (
       end
     end
 
-    assign accepted[f] = ok[f] & long_enough[f] & {4{ptp && !decode_otn}};
+    assign accepted[f] = ok[f] & long_enough[f] & {4{ptp[f] && !decode_otn}};
   end
 
   // CRC power of the distance from the region end to the frame end
@@ -312,8 +316,11 @@ module egress_classifier (
     if (reset) begin
       state_stamp_pending[0] <= 1'b0;
       state_stamp_pending[1] <= 1'b0;
+      state_ptp[0] <= 1'b0;
+      state_ptp[1] <= 1'b0;
     end else if (commit) begin
       state_stamp_pending[client] <= started && (decode_last_start == 2'd3);
+      state_ptp[client] <= started ? ptp[1] : ptp[0];
     end else if (decode_valid && decode_kind == KIND_ERROR) begin
       state_stamp_pending[client] <= 1'b0;
     end

@@ -164,6 +164,7 @@ module egress_correction (
   logic [7:0]   relative_word;
   logic [3:0]   first_of;
   logic [3:0]   sequence_of;
+  logic [3:0]   open_words;
   logic         own_record;
   logic [1:0]   variant;
   logic [15:0]  field_checksum;
@@ -202,9 +203,11 @@ module egress_correction (
     end
   end
 
-  // One frame at most has fields in a block. When the frame open at the block start ends here,
-  // a frame started after it is too young to have fields in the block.
-  assign own_record = !hold_open && hold_accept;
+  // One frame at most has fields in a block. A frame that starts after a word of the open frame is
+  // too young to have fields here. A start at the first position may follow an open frame whose end
+  // was dropped, and then the new frame's record applies.
+  assign open_words = hold_member & ~hold_new;
+  assign own_record = !hold_open && hold_accept && (open_words != 4'd0);
   assign variant = own_record ? hold_variant : next_variant;
   assign field_checksum = own_record ? hold_checksum : next_checksum;
   assign field_correction = own_record ? hold_correction : next_correction;

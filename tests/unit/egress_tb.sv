@@ -86,6 +86,11 @@ module egress_tb;
     .overflow (b_overflow)
   );
 
+  // PTP enable per client, flipped as named blocks are consumed
+  localparam int MAX_FLIPS = 4;
+  logic          ptp_enable [2];
+  int            flip_block [2][MAX_FLIPS];
+
   // device under test
   logic [14:0]   marker_spacing;
   logic          otn;
@@ -116,8 +121,8 @@ module egress_tb;
     .tod_frac           (tod_frac),
     .cfg_otn_a          (otn),
     .cfg_otn_b          (otn),
-    .cfg_ptp_a          (1'b1),
-    .cfg_ptp_b          (1'b1),
+    .cfg_ptp_a          (ptp_enable[0]),
+    .cfg_ptp_b          (ptp_enable[1]),
     .cfg_marker_spacing (marker_spacing),
     .a_rd_en            (a_rd_en),
     .a_rd_addr          (a_rd_addr),
@@ -426,6 +431,12 @@ module egress_tb;
         $display("DISCARD %s %0d %0d", name, cycle, entry_block[c][p]);
       end else if (p + 7'd1 == current && read_enable) begin
         $display("CONSUME %s %0d %0d", name, cycle, entry_block[c][p]);
+        for (int k = 0; k < MAX_FLIPS; k++) begin
+          if (flip_block[c][k] == entry_block[c][p]) begin
+            ptp_enable[c] = !ptp_enable[c];
+            $display("PTP %s %0d %0d", name, cycle, ptp_enable[c]);
+          end
+        end
       end else begin
         $display("ERROR client %s: block consumed without a read at cycle %0d", name, cycle);
         errors++;
@@ -508,6 +519,18 @@ module egress_tb;
     end
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      int setting;
+      if (!$value$plusargs($sformatf("ptp_%s=%%d", c ? "b" : "a"), setting)) begin
+        setting = 1;
+      end
+      ptp_enable[c] = setting != 0;
+      for (int k = 0; k < MAX_FLIPS; k++) begin
+        if (!$value$plusargs($sformatf("ptp_flip_%s%0d=%%d", c ? "b" : "a", k), flip_block[c][k])) begin
+          flip_block[c][k] = -1;
+        end
+      end
     end
     load_blocks(path);
 

@@ -43,7 +43,13 @@ TESTS = {
     "startup": {"tod": 44_000_000, "marker_spacing": 6, "residence_ns": 2500, "write_start": 56},
     "txreset": {"tod": 66_000_000, "marker_spacing": 6, "residence_ns": 2500, "reset": (0, 520, 160)},
     "otn": {"otn": True},
+    "enable_change": {"tod": 88_000_000, "marker_spacing": 6, "residence_ns": 2500, "flips": True},
+    "lost_end": {"tod": 99_000_000, "marker_spacing": 6, "residence_ns": 2500, "lost_end": True},
 }
+
+# what a frame entry may ask of the stream around it
+FLIP_INSIDE = "flip"
+DROP_END = "drop_end"
 
 
 def read_case(name):
@@ -82,6 +88,87 @@ def extra_messages(generator, count=48):
     return frames
 
 
+def short_message(generator, number, client):
+    builder = make_cases.sync if number % 2 else make_cases.delay_req
+    message = builder(number, correction=generator.randrange(-(1 << 40), 1 << 40),
+                      reserved=generator.randrange(1 << 32))
+    vlan = generator.choice((None, 0x0123))
+    if number % 3 == 0:
+        return client, 1 + generator.randrange(6), make_cases.layer2(message, vlan=vlan)
+    return client, 1 + generator.randrange(6), make_cases.udp(message, vlan=vlan)
+
+
+def long_message(generator, number, length, udp, vlan=None):
+    """An event message padded with a suffix to a frame of exactly length bytes."""
+    builder = make_cases.sync if number % 2 else make_cases.delay_req
+    headers = 14 + (4 if vlan is not None else 0) + (28 if udp else 0) + 4
+    size = length - headers
+    message = builder(number, correction=generator.randrange(1 << 40), reserved=generator.randrange(1 << 32),
+                      length=size)
+    message = message[:44] + bytes(generator.randrange(256) for _ in range(size - 44))
+    frame = make_cases.udp(message, vlan=vlan) if udp else make_cases.layer2(message, vlan=vlan)
+    assert len(frame) == length
+    return frame
+
+
+def enable_change_frames(generator):
+    """Long messages during which the client's PTP enable flips, with short ones between them."""
+    frames = []
+    number = 3000
+    plan = {"a": [(3400, True, None), (1421, True, None), (3000, False, 0x0123), (3800, False, None)],
+            "b": [(4000, True, 0x0042), (2000, True, None)]}
+    for client in "ab":
+        # Idles come first because some lanes miss a gearbox slot in the first 140 cycles, which
+        # would put a departure check off by one block time.
+        frames.append((client, 120, make_cases.layer2(bytes(46), destination=make_cases.STATION_B)))
+        for length, udp, vlan in plan[client]:
+            for _ in range(4):
+                frames.append(short_message(generator, number, client))
+                number += 1
+            frames.append((client, 3, long_message(generator, number, length, udp, vlan), FLIP_INSIDE))
+            number += 1
+        for _ in range(4):
+            frames.append(short_message(generator, number, client))
+            number += 1
+    return frames
+
+
+def lost_end_frames(generator, pairs=32):
+    """Back-to-back short messages P and Q where the block with P's terminate will be dropped, and Q starts
+    at the first 66-bit position of the block after it."""
+    frames = []
+    position = {"a": 0, "b": 0}
+
+    def add(client, gap, frame, mark=None):
+        frames.append((client, gap, frame, mark))
+        position[client] += gap + model.frame_block_count(len(frame))
+
+    number = 4000
+    for _ in range(pairs):
+        for client in "ab":
+            for _ in range(generator.randrange(3)):
+                entry = short_message(generator, number, client)
+                add(*entry)
+                number += 1
+            kind = generator.choice(("udp90", "udp94", "udp98", "l2"))
+            if kind == "l2":
+                first = long_message(generator, number, 64, False)
+            else:
+                first = long_message(generator, number, int(kind[3:]), True, 0x0123 if kind == "udp94" else None)
+            add(client, 1 + generator.randrange(4), first, DROP_END)
+            number += 1
+            kind = generator.choice(("l2", "l2", "l2", "l2_vlan", "udp", "udp_vlan"))
+            vlan = 0x0123 if kind.endswith("vlan") else None
+            builder = make_cases.sync if number % 2 else make_cases.delay_req
+            message = builder(number, correction=generator.randrange(-(1 << 40), 1 << 40),
+                              reserved=generator.randrange(1 << 32))
+            second = make_cases.udp(message, vlan=vlan) if kind.startswith("udp") else \
+                make_cases.layer2(message, vlan=vlan)
+            add(client, (-position[client]) % 4, second)
+            number += 1
+    return frames
+
+
 def udp_checksum_of(frame):
     offsets = model.classify(frame)
     udp = offsets["udp"]
@@ -95,14 +182,22 @@ def build(test, out, egress_times=None):
     if settings.get("otn"):
         build_otn(test, out)
         return
-    frames = []
-    for name in CASE_NAMES:
-        frames += read_case(name)
     generator = random.Random(test)
-    frames += extra_messages(generator)
+    if settings.get("flips"):
+        frames = enable_change_frames(generator)
+    elif settings.get("lost_end"):
+        frames = lost_end_frames(generator)
+    else:
+        frames = []
+        for name in CASE_NAMES:
+            frames += read_case(name)
+        frames += extra_messages(generator)
     streams = {"a": [], "b": []}
     records = {"a": [], "b": []}
-    for client, gap, original in frames:
+    marks = {"a": [], "b": []}
+    for entry in frames:
+        client, gap, original = entry[:3]
+        marks[client].append(entry[3] if len(entry) > 3 else None)
         offsets = model.classify(original)
         ingress = None
         frame = original
@@ -137,12 +232,16 @@ def build(test, out, egress_times=None):
                 streams[client][index] = (streams[client][index][0], bytes.fromhex(record["frame"]))
                 break
     pauses = {"a": {}, "b": {}}
+    settings = dict(settings, flip_blocks={"a": [], "b": []}, dropped_blocks={"a": [], "b": []})
     with open(os.path.join(out, test + ".blocks"), "w") as blocks_file:
         for client in "ab":
             blocks = model.encode_stream(streams[client])
             blocks += [model.idle_block()] * 16
             blocks += [model.idle_block()] * ((-len(blocks)) % 4)
             values = model.transcode_stream(blocks)
+            mark_stream(records[client], streams[client], marks[client], settings, client)
+            for number in reversed(settings["dropped_blocks"][client]):
+                del values[number]
             gaps = [0] * len(values)
             if settings.get("sparse"):
                 gaps = [generator.choice((0, 1, 2, 3)) for _ in values]
@@ -163,6 +262,26 @@ def build(test, out, egress_times=None):
     write_arguments(test, out, settings)
 
 
+def mark_stream(records, stream, marks, settings, client):
+    """Flip the PTP enable at a 257-bit block in the middle of a marked frame, and note which enable each
+    frame starts with. Drop the 257-bit block that holds the terminate of a marked frame."""
+    enabled = True
+    start = 0
+    for record, (gap, frame), mark in zip(records, stream, marks):
+        start += gap
+        end = start + model.frame_block_count(len(frame)) - 1
+        if settings.get("flips"):
+            record["enabled"] = enabled
+        if mark == FLIP_INSIDE:
+            middle = (start + end) // 2 // 4
+            assert start // 4 + 4 < middle < end // 4 - 4
+            settings["flip_blocks"][client].append(middle)
+            enabled = not enabled
+        if mark == DROP_END:
+            settings["dropped_blocks"][client].append(end // 4)
+        start = end + 1
+
+
 def write_arguments(test, out, settings):
     words = [f"+blocks={os.path.join(out, test + '.blocks')}", f"+tod={settings.get('tod', 0)}",
              f"+marker_spacing={settings.get('marker_spacing', 64)}", f"+pace_gaps={settings.get('pace_gaps', 15)}"]
@@ -173,6 +292,8 @@ def write_arguments(test, out, settings):
     if "reset" in settings:
         client, start, cycles = settings["reset"]
         words += [f"+reset_client={client}", f"+reset_at={start}", f"+reset_cycles={cycles}"]
+    for client, blocks in settings.get("flip_blocks", {}).items():
+        words += [f"+ptp_flip_{client}{k}={block}" for k, block in enumerate(blocks)]
     with open(os.path.join(out, test + ".args"), "w") as arguments:
         arguments.write(" ".join(words) + "\n")
 
@@ -255,7 +376,7 @@ def parse_log(path):
     log_data = {"groups": {"a": [], "b": []}, "consumes": {"a": [], "b": []}, "discards": {"a": [], "b": []},
                 "egress": {"a": {}, "b": {}}, "departures": {}, "pairs": {}, "last": {},
                 "levels": {"a": [], "b": []}, "lows": {"a": [], "b": []}, "underflows": {"a": [], "b": []},
-                "ready": [], "words": {"a": [], "b": []}}
+                "ready": [], "words": {"a": [], "b": []}, "flips": {"a": [], "b": []}}
     with open(path) as log:
         for line in log:
             fields = line.split()
@@ -287,6 +408,8 @@ def parse_log(path):
                 log_data["underflows"][fields[1]].append(int(fields[2]))
             elif key == "READY":
                 log_data["ready"].append((int(fields[1]), int(fields[2], 16)))
+            elif key == "PTP":
+                log_data["flips"][fields[1]].append((int(fields[2]), int(fields[3])))
             elif key == "WORD":
                 log_data["words"][fields[1]].append((int(fields[2]), int(fields[3]), int(fields[4], 16)))
     return log_data
@@ -518,6 +641,9 @@ def check(test, out, log, wrong=False):
             print(f"NOTE {client}: {cut} frames cut by inserted error blocks")
 
         corrected = 0
+        flips = settings.get("flip_blocks", {}).get(client, [])
+        verdict(len(log_data["flips"][client]) == len(flips),
+                f"{client}: {len(log_data['flips'][client])} enable changes seen, {len(flips)} planned")
         for frame, record, number in paired:
             if frame["cut"]:
                 continue
@@ -526,6 +652,10 @@ def check(test, out, log, wrong=False):
             offsets = model.classify(given)
             if offsets is None:
                 verdict(sent == given, f"{client} frame {number}: changed although it is not an event message")
+                continue
+            if record.get("enabled") is False:
+                verdict(sent == given, f"{client} frame {number}: changed although PTP was off at its start"
+                                       f"\n  sent     {sent.hex()}\n  expected {given.hex()}")
                 continue
             # the correction is reported as the first written block passes the value stage
             first_word = 5 if offsets["udp"] is not None else offsets["correction"] // 8
@@ -536,7 +666,7 @@ def check(test, out, log, wrong=False):
             egress_time = egress[client][report]
             corrected += 1
             expected = model.egress_correct(given, egress_time)
-            if wrong and number == 0:
+            if wrong and corrected == 1:
                 expected = expected[:offsets["correction"] + 7] + bytes([expected[offsets["correction"] + 7] ^ 1]) \
                     + expected[offsets["correction"] + 8:]
             verdict(sent == expected, f"{client} frame {number}: differs from the model"
@@ -612,7 +742,7 @@ def check(test, out, log, wrong=False):
         allowed = set()
         for frame, record, _ in paired:
             offsets = model.classify(bytes.fromhex(record["frame"]))
-            if offsets is None or offsets["sequence"] is None:
+            if offsets is None or offsets["sequence"] is None or record.get("enabled") is False:
                 continue
             value = int.from_bytes(bytes.fromhex(record["frame"])[offsets["sequence"]:offsets["sequence"] + 2], "big")
             if not frame["cut"]:

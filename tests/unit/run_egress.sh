@@ -35,7 +35,7 @@ run() {
   python3 "$vectors" check "$test" "$build" --log "$build/$test.log" $wrong || status=1
 }
 
-for test in ptp second sparse underflow startup txreset otn; do
+for test in ptp second sparse underflow startup txreset otn enable_change lost_end; do
   python3 "$vectors" build "$test" "$build"
   run "$test"
 done
