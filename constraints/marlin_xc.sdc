@@ -1,7 +1,8 @@
 # times in ps, capacitance in fF (the units of the ASAP7 libraries)
 # Sign-off reads this file once in mode func and once in mode shift. The flow
 # reads it without a mode, as func with test_mode and scan_en left free, so
-# that the scan enable gets its buffer tree and the shift paths their hold
+# that the scan enable gets its buffer tree, and the shift and capture paths
+# on scan_clk, which cross between the functional clock trees, get their hold
 # repair.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -79,7 +80,9 @@ if {$mode eq "func"} {
 # library's 320 ps is set for the whole design. Without it a reset reached
 # partition 7 over one unbuffered 700 um wire.
 set_max_transition 320 [current_design]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 $west_outputs
 
@@ -193,18 +196,3 @@ if {$mode ne "shift"} {
 set_max_delay 1500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets -to $partition_resets
-
-if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-
-  # With scan_clk only the shift paths into the scan inputs are real, since
-  # no mode captures with it. Into the functional data pins it would time
-  # the apb_clk and core_clk crossings as one clock, whose trees stand up to
-  # 450 ps apart, and hold repair after the tree would pad thousands of
-  # them. It is set only with the tree and after the port budgets, because
-  # their arrival measurement prints every path tag, and each scan_clk tag
-  # then names the 22,000 pins, which stalled the first timing after the
-  # tree for over half an hour.
-  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
-  set_false_path -from [get_clocks scan_clk] -to $functional_data
-
-}
