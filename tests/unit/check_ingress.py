@@ -4,6 +4,7 @@
 import json
 import os
 import sys
+from fractions import Fraction
 
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "..", "model"))
@@ -11,6 +12,20 @@ sys.path.insert(0, os.path.join(here, "..", "..", "model"))
 import marlin_model as model  # noqa: E402
 
 NS_PER_SECOND = 1_000_000_000
+
+# nominal Ethernet unit interval, ten of them from a block's first bit to the first bit after the SFD
+UNIT_INTERVAL_NS = Fraction(32, 825)
+
+
+def timestamp_point_reserved(tod_start, fraction, arrival):
+    """Reserved field of the block stamped at arrival, in quarter ns of the time of day.
+
+    The bench runs time_count and the time of day from one cycle count, so the time of day at count c is
+    tod_start + c + fraction / 2^32 ns. The first bit after the SFD is at the pins ten unit intervals after
+    the block's first bit, and its time is rounded to the nearest quarter ns.
+    """
+    quarters = 4 * (tod_start + Fraction(fraction, 1 << 32) + 10 * UNIT_INTERVAL_NS) + arrival
+    return int(quarters + Fraction(1, 2)) % (4 * NS_PER_SECOND)
 
 
 def full_udp_checksum(frame, udp_offset):
@@ -65,7 +80,7 @@ def check_frame(number, record, out, tod_start, fraction, errors):
         reserved = offsets["reserved"]
         changed |= set(range(reserved, reserved + 4))
         value = int.from_bytes(out[reserved:reserved + 4], "big")
-        want = (4 * tod_start + ((fraction + (1 << 29)) >> 30) + record["arrival"]) % (4 * NS_PER_SECOND)
+        want = timestamp_point_reserved(tod_start, fraction, record["arrival"])
         if value != want:
             errors.append(f"{name}: reserved {value >> 2} ns + {value & 3}/4, want {want >> 2} ns + {want & 3}/4")
         if value >> 2 >= NS_PER_SECOND:

@@ -9,6 +9,7 @@ import sys
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "..", "model"))
 
+import check_ingress  # noqa: E402
 import make_cases  # noqa: E402
 import marlin_model as model  # noqa: E402
 
@@ -42,14 +43,8 @@ def read_frames(name):
 
 
 def reserved_of(arrival, tod_start, tod_fraction):
-    """Reserved field of an arrival (quarters of the bench cycle count), converted some cycles later.
-
-    The bench runs time_count and the time of day from the same cycle count, so the result does not
-    depend on the cycle of the conversion.
-    """
-    now = arrival // 4 + 40
-    tod_ns = (tod_start + now) % model.NS_PER_SECOND
-    return model.arrival_reserved(tod_ns, tod_fraction, now % (1 << 16), arrival % (1 << 18))
+    """Reserved field of the frame whose timestamp point lies in the block stamped at arrival."""
+    return check_ingress.timestamp_point_reserved(tod_start, tod_fraction, arrival)
 
 
 class Client:
@@ -239,7 +234,23 @@ def realign_set():
     return [a, b], 250_000_000, 0
 
 
-SETS = {"cases": cases_set, "checksum": checksum_set, "realign": realign_set}
+def timestamp_point_set():
+    """A time of day 0.1875 ns into its quarter ns, so the first bit after the SFD falls 0.575 ns into it.
+
+    A time of day rounded before the ten unit intervals are added gives a result a quarter late.
+    """
+    a = Client("a", 4 * 300)
+    b = Client("b", 4 * 300 + 2)
+    for gap in (1, 2, 3, 4):
+        a.add(gap, make_cases.udp(make_cases.sync(101)))
+        a.add(gap, make_cases.layer2(make_cases.delay_req(102), vlan=0x0456))
+        b.add(gap, make_cases.layer2(make_cases.sync(103)))
+        b.add(gap, make_cases.udp(make_cases.delay_req(104), vlan=0x0789))
+    return [a, b], 333_000_000, 0x30000000
+
+
+SETS = {"cases": cases_set, "checksum": checksum_set, "realign": realign_set,
+        "timestamp_point": timestamp_point_set}
 for _shift in range(8):
     SETS[f"second{_shift}"] = (lambda shift: lambda: second_set(shift))(_shift)
 

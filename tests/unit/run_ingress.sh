@@ -27,7 +27,7 @@ verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 4 --top-module ingress_tb -
   "$here/ingress_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; echo "BENCH FAIL: build"; exit 1; }
 
 status=0
-for set in cases checksum realign second0 second1 second2 second3 second4 second5 second6 second7; do
+for set in cases checksum realign timestamp_point second0 second1 second2 second3 second4 second5 second6 second7; do
   echo "run $set"
   timeout 300 "$work/obj/Vingress_tb" +vectors="$work/$set.vec" > "$work/$set.log" 2>&1
   grep -v '^OUT ' "$work/$set.log"
