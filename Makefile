@@ -304,6 +304,23 @@ $(PARTITION_FINAL_VIEWS) &: $(BUILD)/lane_partition/views_final.sha256
 	    VIEW_CORNER=$$corner VIEW_SOURCE=9_final VIEW_DIR=views_final || exit 1; \
 	done
 
+# hand-off views of the final top, with the final partition's views, each
+# corner in a session of its own; the abstract comes with the slow corner
+TOP_VIEW_CORNERS = slow fast
+TOP_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/marlin_xc/views_final/marlin_xc_$(corner).lib) \
+  $(BUILD)/marlin_xc/views_final/marlin_xc.lef
+.PHONY: views-marlin_xc
+views-marlin_xc: $(TOP_VIEWS)
+
+$(BUILD)/marlin_xc/views_final.sha256: $(BUILD)/marlin_xc/9_final.odb $(PARTITION_FINAL_VIEWS) FORCE
+	$(call hash_inputs,$< $(BUILD)/marlin_xc/9_final.spef $(PARTITION_FINAL_VIEWS) $(marlin_xc_SCRIPTS) flow/scripts/top_views.tcl)
+
+$(TOP_VIEWS) &: $(BUILD)/marlin_xc/views_final.sha256
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(marlin_xc_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=views_final PARTITION_VIEWS=$(BUILD)/lane_partition/views_final || exit 1; \
+	done
+
 # picture of a placed level
 .PHONY: image-lane_partition image-marlin_xc
 image-lane_partition image-marlin_xc: image-%: $(BUILD)/%/5_place.odb
@@ -420,14 +437,15 @@ signoff-marlin_xc: $(BUILD)/marlin_xc/9_final.odb $(BUILD)/marlin_xc/9_final.gds
   $(BUILD)/lane_partition/9_final.gds
 	signoff run signoff/marlin_xc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/marlin_xc
 
-# every level from the committed files to GDS, the command on each, and the
-# project's own checks on the final databases
+# every level from the committed files to GDS, the command on each, the
+# top's hand-off views, and the project's own checks on the final databases
+# and the RTL
 .PHONY: signoff signoff-marlin_xc
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane_partition || status=1; \
 	$(MAKE) --no-print-directory signoff-marlin_xc || status=1; \
-	for target in flat-checks vt-share floorplan-check; do \
+	for target in views-marlin_xc flat-checks vt-share floorplan-check check-floorplan-marlin_xc xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f tests/checks.mk scan-shift-final || status=1; \
