@@ -143,8 +143,15 @@ puts "global_route: [sta::max_slew_violation_count] pins over their slew limit, 
 set inst_count [llength [[block] getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_iterations 200
 set setup_cells [expr {[llength [[block] getInsts]] - $inst_count}]
+# Hold repair may use the HB delay cells, which the platform bars with the
+# other xp cells. The capture paths on scan_clk from the APB registers into
+# the core need 300 to 450 ps where the APB tree runs that much ahead of the
+# core tree, and with buffers alone the repair stopped (RSZ-0064) with 134
+# endpoints still at -289.5 ps at SS.
 set inst_count [llength [[block] getInsts]]
+unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67*]
 set hold_cells [expr {[llength [[block] getInsts]] - $inst_count}]
 puts "global_route repair: electrical cells $design_cells, setup cells $setup_cells, hold cells $hold_cells"
 slack_summary repaired
