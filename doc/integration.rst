@@ -157,7 +157,8 @@ The Makefile of the repository builds every view from a clean checkout.
    * - GDS
      - layout of ``marlin_xc`` with its partitions, the memory macros as references
    * - LEF
-     - abstract of ``marlin_xc`` with pins and blockages, the keep-out included
+     - abstract of ``marlin_xc`` with pins and blockages, the keep-out included: every used layer is blocked
+       over the macro, and below M8 the keep-out is left open
    * - Liberty
      - timing model of ``marlin_xc`` at the slow and fast corners
    * - netlist

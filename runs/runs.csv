@@ -67,3 +67,5 @@ lane_partition_rebuild_069f184,lane_partition,069f184,9_final,40.0,,0.0,5.2,0,0,
 marlin_xc_copies_grt,marlin_xc,069f184,7_grt,-97.1,,-7147.7,-28.6,458,,172276,189465,62,register copies of 069f184: tree after repair -5.4 ps (26fb793 -92.9); global route before repair -173.5; repaired -17.1; from scratch after legalisation -97.1 (269) hold FF -28.6 (51) 102 slew pins; first route 537 tracks stopped the 500-track guard (M6 366 M7 167; max 2 per gcell); guard raised to 1000 for the top
 marlin_xc_copies_route9,marlin_xc,b89c821,8_route,,,,,,161,,189465,62,detailed route of the 069f184 global route: nine passes at twelve threads in 2 h 32 min (peak 35.8 GB): 122719 38415 31415 3146 939 463 274 188 161 violations; final database and GDS written; no timing or signoff check run on it
 marlin_xc_copies_flat,marlin_xc,b89c821,9_final,-256.8,,-56218.5,-12.4,,161,,189465,62,flat sta func at SS on the nine-pass route (make flat-timing-func-slow); hold at SS; flat-clocks core_clk 494.4 to 740.7 ps skew 237.1 ps with derates; FF shift gray not run
+lane_partition_rebuild_2200c8a,lane_partition,2200c8a,9_final,40.0,,0.0,5.2,0,0,67208,9944,55.6,rebuilt on an empty build folder; partition RTL and flow unchanged; route 19013 2473 ... 0; whole signoff run SIGNOFF OPEN 27 passed; open rtl (tool row; 1298 of 12577); core_clk_tree 24.6 ps at SS
+marlin_xc_capture_grt,marlin_xc,2200c8a,7_grt,-130.5,,-14760.5,-94.3,406,,,189729,63,RTL 29dbbcc and scan_clk timed into functional D pins: tree scan_clk hold -427.6 SS (724) -300.1 FF; tree repair 1688 buffers left -289.5 (134) at RSZ-0064; setup after tree repair +8.6; global route repair with HB delay cells: setup -7.1 (8) all hold met; from scratch after legalisation -130.5 (734) FF hold -94.3 (72) scan_clk FF hold -94.3 (73) 144 slew pins 406 tracks; worst setup core reset synchroniser into time_gray; apb->core bound -37.1 after the capture hold chains

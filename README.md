@@ -140,7 +140,8 @@ it takes about 20 minutes at seven jobs. The top's nine detailed-route passes ta
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
 | `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, then the partition's delay cells and clock leaf copies routed incrementally, then a last swap round |
-| `make signoff` | every level from the committed files to GDS, `signoff` on each, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, floorplan, scan shift) |
+| `make signoff` | every level from the committed files to GDS, `signoff` on each, the top's hand-off views, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, the floorplan checks of both levels, the four-state reset simulation, scan shift) |
+| `make views-marlin_xc` | the top's Liberty at SS and FF from its final database and SPEF, and its abstract LEF with the keep-out left open below M8 |
 | `make flat-checks`, `make flat-selftest` | flat timing of the top with its partitions in sta, the clock and Gray-bus checks across the hierarchy, and their self-tests, on the final databases |
 | `make flat-groups` | the failing setup endpoints of the flat load at SS grouped by start and end register (a report) |
 | `make image-stage-lane_partition` | a picture of a level's final database (`IMAGE_STAGE` names another stage) |
@@ -149,7 +150,7 @@ it takes about 20 minutes at seven jobs. The top's nine detailed-route passes ta
 | `make vt-share`, `make vt-share-selftest` | the SLVT share per level and over the chip; the self-test counts half the LVT cells as SLVT and must fail |
 | `make -f tests/checks.mk units` | the unit testbenches in `tests/unit` |
 | `make -f tests/checks.mk formal` | the Gray pointer proof at every `RX_ELASTIC_DEPTH` from 12 to 20; `formal-selftest` shows it failing a pointer that counts from zero (tests/cases/rx_gray_pointer_wrap_from_zero.sv) |
-| `make -f tests/checks.mk xcheck` | the four-state reset simulation of the top in Icarus (about 16 minutes) |
+| `make -f tests/checks.mk xcheck` | the four-state reset simulation of the top in Icarus (about 9 minutes) |
 | `make -f tests/checks.mk scan-shift NETLIST=... CHAINS=...` | a shift through every scan chain of a stitched netlist |
 | `cd model && python3 -m unittest` | the reference model's self-tests |
 
