@@ -69,3 +69,14 @@ Register copies for the widest setup groups of the routed top
   Checks run on the change: the unit benches of the reorder, ingress and egress (pass), and
   ``signoff run signoff/marlin_xc.toml --only lock,design,bench`` (bench 23 of 23). Coverage and mutants were
   not run again on this change.
+
+- 57a5a6f and 29dbbcc, three faults of the PTP path, each mended where it arises and shown by a unit-bench
+  test that fails on the earlier RTL (``ptp_fixes_rebuild.rst``):
+
+  - ``egress_classifier``: each client keeps the PTP enable with its frame state from the start block.
+  - ``egress_correction``: the open frame's record applies only when that frame has words in the block.
+  - ``ingress_tod_convert``: the arrival time moves to the first bit after the SFD before its rounding.
+
+  Checks run on 29dbbcc: the unit benches (pass), ``signoff run signoff/marlin_xc.toml --only
+  lock,design,bench,mutants,coverage`` (bench 23 of 23, coverage 3 of 3, mutants 25 of 30) and ``xcheck``
+  (pass).

@@ -69,3 +69,5 @@ marlin_xc_copies_route9,marlin_xc,b89c821,8_route,,,,,,161,,189465,62,detailed r
 marlin_xc_copies_flat,marlin_xc,b89c821,9_final,-256.8,,-56218.5,-12.4,,161,,189465,62,flat sta func at SS on the nine-pass route (make flat-timing-func-slow); hold at SS; flat-clocks core_clk 494.4 to 740.7 ps skew 237.1 ps with derates; FF shift gray not run
 lane_partition_rebuild_2200c8a,lane_partition,2200c8a,9_final,40.0,,0.0,5.2,0,0,67208,9944,55.6,rebuilt on an empty build folder; partition RTL and flow unchanged; route 19013 2473 ... 0; whole signoff run SIGNOFF OPEN 27 passed; open rtl (tool row; 1298 of 12577); core_clk_tree 24.6 ps at SS
 marlin_xc_capture_grt,marlin_xc,2200c8a,7_grt,-130.5,,-14760.5,-94.3,406,,,189729,63,RTL 29dbbcc and scan_clk timed into functional D pins: tree scan_clk hold -427.6 SS (724) -300.1 FF; tree repair 1688 buffers left -289.5 (134) at RSZ-0064; setup after tree repair +8.6; global route repair with HB delay cells: setup -7.1 (8) all hold met; from scratch after legalisation -130.5 (734) FF hold -94.3 (72) scan_clk FF hold -94.3 (73) 144 slew pins 406 tracks; worst setup core reset synchroniser into time_gray; apb->core bound -37.1 after the capture hold chains
+marlin_xc_capture_route9,marlin_xc,2200c8a,8_route,,,,,,54,174988,,,detailed route of the 2200c8a global route: nine passes at twelve threads in 2 h 34 min (peak 34.4 GB): 117672 34755 28046 1897 333 95 58 54 violations; final database GDS SPEF and netlist written
+marlin_xc_capture_flat,marlin_xc,2200c8a,9_final,-267.5,,-108439.2,-141.3,,54,174988,,,flat sta: func setup SS -267.5 (2168) FF +28.6; bounded APB->core -41.2 (9); hold SS -92.0 (31) FF -141.3 (134); shift hold SS -405.3 (2649) FF -314.8 (2883) inside the partitions; flat-clocks core_clk 516.3 to 821.8 ps skew 295.4 with derates; flat-gray 40 of 112 over 250 ps worst 435.6; scan shift 80 chains pass; SLVT chip 2.5%

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top, nine passes on the 069f184 global route](runs/marlin_xc_register_copies_route.png)
+![routed top of 2200c8a, nine passes](runs/marlin_xc_ptp_fixes_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -17,100 +17,89 @@ that decided something.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the top-level testbench passes on the RTL and on the
-partition's final netlist.
+The design is **not signed off**. The figures below come from commit 2200c8a (RTL of 29dbbcc), built from the
+committed files on an empty build folder ([runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst)), where a
+row names no other run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's
+uncertainties. Figures that rest on the memory views are estimates.
 
-The partition was rebuilt with its memory against the east edge and its core-side outputs loaded with 30 fF
-([runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst)). Its global route has
-no overflow, and its detailed route converges to no violation in seven passes and 34 minutes. Built again from
-the committed files on an empty build folder, of 26fb793 and again of b89c821, every stage repeated its figures
-([runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst),
-[runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst)). Its whole `signoff` run on each
-build ended `SIGNOFF OPEN lane_partition (not signed off): 27 passed; open: rtl`. rtl is a fault of the check (a
-`tool:` row in [signoff/pending](signoff/pending), tried again on this build with the same 1,298 of 12,577).
-DRC, LVS, the routing deck, slack in both modes at every corner (+40.0 ps setup at SS, +5.2 ps hold), electrical,
-clocks, IR, gatesim and mutants pass. The project's clock check finds 24.6 ps of core_clk spread in the
-partition's tree at SS, over its 20 ps share.
+The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
+egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
+open frame whose end was dropped (57a5a6f). The ingress moves its arrival time to the first bit after the SFD
+before it rounds to the quarter nanosecond (29dbbcc). On 29dbbcc the top-level testbench passes 23 of 23, and
+the four-state reset simulation passes.
 
-The top was built again with the register copies of 069f184 and the flow of b89c821
-([runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst)). After the tree's repair it stands at
--5.4 ps at SS (from -92.9 ps), and after its global route at -97.1 ps (269 endpoints; from -179.0 ps), now led
-by the partitions' rx_lane_locked outputs into the reorder. Its detailed route of nine passes left 161
-violations (from 1,940 after four passes), and its final database and GDS were written. Flat in sta at SS,
-func setup is -256.8 ps (1,573 endpoints; -310.3 ps on 26fb793) and hold -12.4 ps. core_clk reaches flip-flops
-at 494.4 to 740.7 ps, with 237.1 ps of skew with derates. No FF, shift, Gray-bus, scan or `signoff` check has
-been run on this build yet. Where the table gives no b89c821 figure, the routed figures are still those of
-26fb793.
+The partition's RTL and flow did not change, and its rebuild repeated every figure. Its detailed route reaches
+no violation in seven passes. Its whole `signoff` run ended `SIGNOFF OPEN lane_partition (not signed off): 27
+passed; open: rtl`, where rtl is a fault of the check (a `tool:` row in [signoff/pending](signoff/pending),
+1,298 of 12,577 again). DRC, LVS, the routing deck, slack in both modes at every corner, electrical, clocks, IR,
+gatesim and mutants pass. The project's clock check finds 24.6 ps of core_clk spread in the partition's tree at
+SS, over its 20 ps share.
 
-The top of the 26fb793 rebuild has its clock tree balanced on the median of the top registers, a global route
-that is not timing-driven with its repair against the routed estimate read back from SPEF
-([runs/marlin_xc_median_balance.rst](runs/marlin_xc_median_balance.rst)), a detailed route of four passes at
-twelve threads, a final database and a GDS ([runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst)).
-Its router went from 114,543 violations after the first pass to 34,464, 27,735 and 1,940 after the fourth in
-2 h 6 min; the flow stops it there. The markers lie along the band above the partitions without a hot spot.
-Flat timing in sta gives func setup -310.3 ps at SS (1,998 endpoints) and hold -77.3 ps at FF (349); shift
-hold misses by -433.6 ps at SS. The worst setup paths start at single registers that fan out across the
-die: the reorder's OTN mode register drives 252 failing endpoints through fourteen wire and slew buffers
-(1,160 ps), and the scheduler's pace and client registers and the core reset synchroniser follow. The
-crossings into and out of the partitions come next, at -222 to -75 ps. Scan shift passes through all 80
-chains of the final netlists. The layout and timing checks of `signoff` on it, with drc and rtl left out, were stopped after 94 minutes: lock, design, equiv, structure, gatesim, crossings, parasitics, corners and placement pass; slack (30 of 42 items), electrical (0 of 13), lvs (156 shorts) and size are open; routing, grid, power, ir, macros, clocks, sdc, constrained, exceptions, antenna and levels gave no result. Bench and coverage pass in a run of their own, and mutants catch 24 of 30. The top has had no whole `signoff` run on a routed
-database that reached its end.
+The top's flow now times scan_clk into every functional data pin, since capture cycles run on it, and its
+global route repairs hold with the HB delay cells. The capture paths from the APB registers into the core
+failed hold by 427.6 ps at SS after the tree and met it after the global route's repair. Their hold chains
+take nine APB to core_clk crossings over their 1,500 ps bound (-41.2 ps flat). After the global route from
+scratch the top stood at -130.5 ps of setup at SS (734 endpoints). Its nine detailed-route passes left 54
+violations (161 on the 069f184 route), and its final database, GDS, netlist and SPEF were written. The
+top's Liberty at SS and FF and its abstract LEF are built from them (`make views-marlin_xc`).
 
-Each figure names the run that gave it. The partition's come from its final database with the memory on the
-east edge, built by the flow of fad0376 and again by that of 26fb793 with the same figures, and its whole
-sign-off run on it. The top's come from [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst)
-(26fb793: every stage built from the committed files, with the placement, tree and global route of
-[runs/marlin_xc_median_balance.rst](runs/marlin_xc_median_balance.rst) repeated exactly), or, where that run gave none, from [runs/marlin_xc_route_passes.rst](runs/marlin_xc_route_passes.rst)
-(9e6ac58, the earlier spread placement of f5ff91d against the partition with its memory in the north-east
-corner) or [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) (28225d2 databases). Timing is at
-SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
-views are estimates.
+Flat in sta on the final databases, func setup is -267.5 ps at SS on 2,168 endpoints, still led by the core
+reset synchroniser into time_gray, and +28.6 ps at FF. Func hold misses by 92.0 ps at SS and 141.3 ps at FF,
+worst from the partitions' receive heads into the reorder. Shift hold misses by 405.3 ps at SS on 2,649
+endpoints inside the partitions, because the top's scan_clk reaches the partitions' own test clock muxes about
+500 ps before the core tree. 40 of the 112 Gray buses are over their 250 ps of skew. Scan shift passes through
+all 80 chains, and SLVT is 2.5% of the chip. The top has had no whole `signoff` run on this build.
 
 ![routed partition, memory on the east edge](runs/lane_partition_memory_east_final.png)
 
 | Target (requirements) | Measured | From | State |
 |---|---|---|---|
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
-| PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.50 ns, every stamp and correction checked | bench run `ptp` | met in simulation |
+| PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.254 ns, every stamp and correction checked | bench run `ptp` on 29dbbcc, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +40.0 ps setup, extracted | whole `signoff` run of the partition with the memory on the east edge, [runs/lane_partition_memory_east_final.rst](runs/lane_partition_memory_east_final.rst) | met |
+| core_clk 1.0 ns at SS, partition | +40.0 ps setup, extracted | whole `signoff` run of the partition rebuilt on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | flat in sta -256.8 ps at SS (1,573 endpoints) on the b89c821 build; on 26fb793 sign-off -310.3 ps in func at SS (1,884 endpoints), -134.2 ps at TT, -36.6 ps at FF; flat in sta -310.3 ps at SS (1,998) | `signoff run --only` with the layout and timing checks and `make flat-timing` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
-| hold, top | flat func -19.3 ps at SS (3 endpoints), -77.3 ps at FF (349); flat shift -433.6 ps at SS (2,741) and -312.7 ps at FF (3,755); sign-off func -7.3 ps at SS, -71.6 ps at FF (326), shift -432.8 ps at SS, shift output hold -656.9 ps at SS at the SerDes outputs | same | open |
-| top routing, DRC and LVS | nine detailed-route passes: 161 router violations (122,719 after the first); on 26fb793 LVS 156 shorts, the other six items pass; DRC not run | router log of the b89c821 build, [runs/marlin_xc_register_copies.rst](runs/marlin_xc_register_copies.rst); `signoff run --only` on the 26fb793 rebuild | open |
-| electrical limits, top | slew over 0.32 ns on 1,341 pins at SS, 344 at TT, 292 at FF; 2 drivers over their capacitance limit | sign-off's timing reports of `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
-| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the partition with the memory on the east edge | met |
-| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 497.8 to 763.4 ps at SS, 223.3 ps of skew with derates; partition pins 351.4 to 398.1 ps; top registers and partition tree centres 188.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst); `make clocks-lane_partition` | open |
-| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 63.5 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on the 26fb793 rebuild | met |
+| core_clk 1.0 ns at SS, top | flat in sta -267.5 ps at SS (2,168 endpoints), +28.6 ps at FF; bounded APB to core_clk crossings -41.2 ps at SS (9) | `make flat-timing-func-slow`, `-func-fast` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
+| hold, top | flat func -92.0 ps at SS (31 endpoints), -141.3 ps at FF (134); flat shift -405.3 ps at SS (2,649) and -314.8 ps at FF (2,883), inside the partitions; the top's own scan_clk capture paths met after the global route's repair | `make flat-timing` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
+| top routing, DRC and LVS | nine detailed-route passes: 54 router violations (117,672 after the first); DRC and LVS not run on this build (on 26fb793 LVS 156 shorts) | router log of the 2200c8a build, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
+| electrical limits, top | not run on 2200c8a; on 26fb793 slew over 0.32 ns on 1,341 pins at SS, 344 at TT, 292 at FF, and 2 drivers over their capacitance limit; 144 slew pins after the 2200c8a global route | sign-off's timing reports of `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
+| lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
+| core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
+| tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
 | partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the rebuilt partition | met |
-| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 38 of 112 buses over 250 ps of bit-to-bit skew (worst 471.2 ps, the sixteen time-of-day buses among them); every data path within 1.5 ns (longest 685.4 ps) | `make flat-gray` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
+| Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 40 of 112 buses over 250 ps of bit-to-bit skew (worst 435.6 ps, the sixteen time-of-day buses among them); every data path within 1.5 ns (longest 701.7 ps) | `make flat-gray` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on the 26fb793 rebuild | met |
-| line and branch coverage 90% | 98.6% lines (2,934 of 2,975), 97.9% branches (1,119 of 1,143) over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,coverage,mutants` of the top on 069f184 and the whole `signoff` run of the partition on the b89c821 rebuild; first on 2cdf1c3, [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | met; in CI |
-| mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole sign-off run of the partition on the b89c821 rebuild; `signoff run --only lock,design,bench,coverage,mutants` on 069f184, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on 2200c8a | met |
+| line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,mutants,coverage` of the top on 29dbbcc and the whole `signoff` run of the partition on 2200c8a | met; in CI |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole sign-off run of the partition on 2200c8a; `signoff run --only lock,design,bench,mutants,coverage` on 29dbbcc, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
-| scan shift through every chain of the final netlists | partition: 8 chains, 1,640 shifts, pass; top with its eight partitions: 80 chains, 1,640 shifts, longest chain 1,608, pass | `make -f tests/checks.mk scan-shift` with the arguments of `scan-shift-final`, for each level, on the final netlists of the 26fb793 rebuild | met |
+| scan shift through every chain of the final netlists | partition: 8 chains, 1,640 shifts, pass; top with its eight partitions: 80 chains, 1,640 shifts, longest chain 1,608, pass | `make -f tests/checks.mk scan-shift` with the arguments of `scan-shift-final`, for each level, on the final netlists of 2200c8a | met |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
-| top about 20,000 cells of its own | 154,819 synthesized, 139,560 in the top's sign-off count (buffers and ties aside), 169,473 final | [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
+| top about 20,000 cells of its own | 155,282 synthesized and 174,988 final on 2200c8a; 139,560 in the top's sign-off count on 28225d2 (buffers and ties aside) | [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst), [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
-Closed: the specification and interface manual, the reference model, the frozen RTL of both levels, the
-top-level testbench (eight runs pass), six unit testbenches, the Gray pointer proof at every depth from 12 to
-20, the four-state reset simulation (passed on 9d3671f), the constraints of both modes, the partition from
-synthesis to GDS with its views, lane clock rules and whole sign-off run, in which every check but rtl passes,
-and scan shift through every chain of both levels' final netlists. Both levels rebuild from the committed
-files to GDS: the top has a routed database and a GDS.
+Closed: the specification and interface manual, the reference model, the RTL of both levels with its three
+PTP mends, the top-level testbench, six unit testbenches, the Gray pointer proof at every depth from 12 to 20,
+the four-state reset simulation (passed on 29dbbcc), the constraints of both modes with a reason for every
+exception, the partition from synthesis to GDS with its views, lane clock rules and whole sign-off run, in
+which every check but rtl passes, scan shift through every chain of both levels' final netlists, and the
+top's floorplan check on its placement. Both levels rebuild from the committed files to GDS, and the top's
+Liberty and LEF are built from its final database.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
 comparison (a fault of the check); the partition tree's core_clk spread (24.6 ps against its 20 ps share); at
-the top, core_clk setup (-310.3 ps at SS, led by single registers that fan out across the die), hold in both
-modes (shift output hold -656.9 ps at SS at the SerDes outputs), the clock tree across the hierarchy (223.3 ps of skew,
-763.4 ps of insertion), the route's 161 violations (b89c821 build), the 156 LVS shorts of the 26fb793 route, DRC,
-the electrical limits (1,341 slew pins at SS), the checks that gave no result on this build (routing, grid, power, ir, macros, clocks, sdc, constrained, exceptions, antenna and levels) and a complete verdict (drc and rtl were not run on this build), the Gray-bus skew (38 of 112
-buses over 250 ps), and the top's mutant bar (24 of 30). About 129 flip-flops in words 5 to
+the top, core_clk setup (-267.5 ps at SS, led by the core reset synchroniser into time_gray), func hold
+(-141.3 ps at FF), shift hold inside the partitions (-405.3 ps at SS, scan_clk ahead of the core tree at the
+partitions), the APB to core_clk crossings that the capture hold chains take over their bound (-41.2 ps),
+the clock tree across the hierarchy, the route's 54 violations, DRC and LVS, the electrical limits, a whole
+`signoff` run on the new layout, the Gray-bus skew (40 of 112 buses over 250 ps), and the top's mutant bar (25
+of 30). The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
+0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
+client A miss one gearbox slot about 135 cycles after the start, on the RTL before the mends too; its cause
+is not known. About 129 flip-flops in words 5 to
 7 of two five-entry arrays in `rx_lock` and `rx_window` are never addressed in operation (read from the
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
@@ -118,9 +107,10 @@ rx_lane_demux in the partition out of their draws, because the tool's baseline m
 part-select stores after Yosys writes them; their unit testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
-after the freeze states in its commit the report, run or failing test that calls for it. One has been made:
+after the freeze states in its commit the report, run or failing test that calls for it. Three have been made:
 069f184 gives the registers that led the routed top's setup groups copies beside their loads, with the flat
-timing report as its reason.
+timing report as its reason, and 57a5a6f and 29dbbcc mend three faults of the PTP path, each with a unit-bench
+test that failed before it.
 
 ## Building and testing
 
@@ -130,7 +120,7 @@ Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures als
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and twelve for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
-it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 32 min at twelve threads (38, 47, 33, 19 and then 2 to 6 minutes a pass, 35.8 GB at most), and its final stage about 4 minutes on this build; flat timing takes about ten minutes a session.
+it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 34 min at twelve threads (44, 45, 34, 18 and then under 5 minutes a pass, 34.4 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views.
 
 | Command | What it does |
 |---|---|
