@@ -142,3 +142,15 @@ reason = "elastic buffer words, read in core_clk only below the synchronised wri
 [[mutants.keep]]
 module = "rx_lane_demux"
 reason = "tool: variable part-select stores are misread after Yosys writes them, so the baseline fails"
+
+# RTL registers that synthesis merges or renames, so that the final netlist has
+# no register of their name: the rtl check compares what they feed over its
+# random runs. Seen in the check's points.txt on the final netlist of 2200c8a:
+# - the top bit of each Gray pointer's binary count, merged with the top bit
+#   of its Gray code (rx_gray_pointer in rx_elastic, tx_fifo);
+# - the deskew's pending counts of lanes 1 to 4, kept in one word with lane 0;
+# - check_block[47:46] of rx_lock, equal to two bits of check_llm_lane;
+# - rx_elastic's write_address, kept as the write pointer's address.
+[[retimed]]
+registers = ["receive.deskew.pending*", "receive.elastic.read_count*", "receive.elastic.write_count*", "receive.elastic.write_address*", "receive.lock.check_block*", "transmit.lanes*.fifo.read_gray*", "transmit.lanes*.fifo.write_gray*"]
+reason = "Yosys merges these RTL registers with equal ones (the top bits of the Gray codes and binary counts, the deskew pending counts, two bits of check_block) or keeps them under the pointer module's name (write_address), so the netlist has no register of their name"
