@@ -147,8 +147,9 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
-	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh),\
-	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS))))
+	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh)\
+	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_route.tcl),\
+	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)))$$(if $$($(1)_ECO_ROUTE), route repair $$($(1)_ECO_ROUTE_FLAGS)))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
 # copies decided mode by mode (eco_buffers.tcl) and routed incrementally
@@ -156,8 +157,10 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 # the hold that the new wires take away.
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_SKIP),cp $$(BUILD)/$(1)/8_route.odb $$@)
-	$$(if $$($(1)_ECO_SKIP),,$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco)
-	$$(if $$($(1)_ECO_SKIP),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
+	$$(if $$($(1)_ECO_ROUTE),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ECO_ROUTE_FLAGS) \
+	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route)
+	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco)
+	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \
 	  RUN_LOG_NAME_STEM=8_eco_buffers_$$(mode) ECO_MODE=$$(mode) ECO_BUFFER_MODES='$$($(1)_ECO_BUFFER_MODES)' &&) true
 	$$(if $$($(1)_ECO_BUFFER_MODES),rm -f $$(BUILD)/$(1)/8_eco_ripup.txt && \
@@ -236,8 +239,14 @@ marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_l
 # router ends earlier when no violation is left.
 marlin_xc_ROUTE_THREADS = 12
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
-# Its threshold-voltage swaps wait for a route that converges: the final
-# database is the routed one as it stands.
+# The route's last markers sit in small clusters where pins crowd (45 of the
+# 54 of the 2200c8a route within 1 um in u_egress/departure) and on signal
+# wires against supply via stacks. A level that sets ECO_ROUTE gets an ECO
+# stage that routes the nets around each marker again with every other wire
+# in place (top_eco_route.tcl); no cell changes. The top does not set it yet:
+# its one try, beside a sign-off run, was stopped by the kernel at 29.6 GB in
+# the router's first pass, so it has not been seen to end. Until then the
+# final database is the routed one as it stands.
 marlin_xc_ECO_SKIP = yes
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds

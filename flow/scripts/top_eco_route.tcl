@@ -1,0 +1,145 @@
+source [file dirname [info script]]/session.tcl
+
+# Route repair of the routed top (8_route.odb), written as 8_eco.odb.
+# The detailed route ends with markers that its last passes no longer
+# move: shorts, end-of-line and cut spacings in small clusters where pins
+# crowd, and signal wires against the supply via stacks. Every signal net
+# that a marker names, and every other signal net of a cell within
+# ECO_ROUTE_MARGIN um (default 1) of a marker, loses its wires and is routed
+# again, globally and then in detail, with all other wires in place. Clock
+# nets keep their wires unless a marker names them, so that the tree's
+# arrivals stay those of the route. No cell
+# is added, moved or resized, so the netlist and the placement stay those of
+# the route.
+#
+# A missing report, a line of it that does not parse, or a marker that
+# names a net which the block does not hold stops the stage. A route with no
+# marker passes through unchanged, and the log says so.
+
+set report $out/8_route_drc.rpt
+set margin_um [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 1.0}]
+
+# the router's report: a type line, a sources line and a box line a marker
+proc read_markers {report} {
+  if {![file exists $report]} {
+    error "top_eco_route: no marker report $report"
+  }
+  set markers {}
+  set fh [open $report]
+  set type {}
+  set srcs {}
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set srcs {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> list]} {
+      set srcs [string trim $list]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $srcs $x1 $y1 $x2 $y2 $layer]
+    } elseif {[string trim $line] ne {}} {
+      close $fh
+      error "top_eco_route: unparsed line in $report: $line"
+    }
+  }
+  close $fh
+  return $markers
+}
+
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+set markers [read_markers $report]
+puts "top_eco_route: [llength $markers] markers in $report"
+
+read_libraries
+read_db $out/8_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+sta::set_gated_clk_checks_enabled 0
+
+if {[llength $markers] == 0} {
+  puts "top_eco_route: the route left no marker; 8_eco is the routed database unchanged"
+  save_stage 8_eco
+  exit
+}
+
+set nets {}
+set margin [um $margin_um]
+set named 0
+set near 0
+foreach marker $markers {
+  lassign $marker type srcs x1 y1 x2 y2 layer
+  foreach src [regexp -all -inline {\S+} $srcs] {
+    if {![regexp {^net:(.+)$} $src -> name]} {
+      continue
+    }
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    # bus bits: the report escapes their brackets; the block holds either form
+    set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+    set net [[block] findNet $plain]
+    if {$net eq "NULL"} {
+      set net [[block] findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]]
+    }
+    if {$net eq "NULL"} {
+      error "top_eco_route: the marker's net $name is not in the block"
+    }
+    if {[signal_net $net]} {
+      dict set nets [$net getName] $net
+      incr named
+    }
+  }
+  set xl [expr {[um $x1] - $margin}]
+  set yl [expr {[um $y1] - $margin}]
+  set xh [expr {[um $x2] + $margin}]
+  set yh [expr {[um $y2] + $margin}]
+  foreach inst [[block] getInsts] {
+    set bb [$inst getBBox]
+    if {[$bb xMax] < $xl || [$bb xMin] > $xh || [$bb yMax] < $yl || [$bb yMin] > $yh} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[signal_net $net] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+        incr near
+      }
+    }
+  }
+}
+puts "top_eco_route: $named net names on markers, $near pins of cells within $margin_um um, [dict size $nets] nets"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_route -start_incremental
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "top_eco_route: wires of $destroyed nets destroyed"
+global_route -end_incremental
+
+file delete -force $out/8_eco_drc.rpt
+set arguments [list -output_drc $out/8_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+  lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+
+if {![design_is_routed]} {
+  error "top_eco_route: some nets are not routed"
+}
+set left [read_markers $out/8_eco_drc.rpt]
+puts "top_eco_route: [llength $markers] markers before, [llength $left] after"
+save_stage 8_eco
