@@ -71,3 +71,5 @@ lane_partition_rebuild_2200c8a,lane_partition,2200c8a,9_final,40.0,,0.0,5.2,0,0,
 marlin_xc_capture_grt,marlin_xc,2200c8a,7_grt,-130.5,,-14760.5,-94.3,406,,,189729,63,RTL 29dbbcc and scan_clk timed into functional D pins: tree scan_clk hold -427.6 SS (724) -300.1 FF; tree repair 1688 buffers left -289.5 (134) at RSZ-0064; setup after tree repair +8.6; global route repair with HB delay cells: setup -7.1 (8) all hold met; from scratch after legalisation -130.5 (734) FF hold -94.3 (72) scan_clk FF hold -94.3 (73) 144 slew pins 406 tracks; worst setup core reset synchroniser into time_gray; apb->core bound -37.1 after the capture hold chains
 marlin_xc_capture_route9,marlin_xc,2200c8a,8_route,,,,,,54,174988,,,detailed route of the 2200c8a global route: nine passes at twelve threads in 2 h 34 min (peak 34.4 GB): 117672 34755 28046 1897 333 95 58 54 violations; final database GDS SPEF and netlist written
 marlin_xc_capture_flat,marlin_xc,2200c8a,9_final,-267.5,,-108439.2,-141.3,,54,174988,,,flat sta: func setup SS -267.5 (2168) FF +28.6; bounded APB->core -41.2 (9); hold SS -92.0 (31) FF -141.3 (134); shift hold SS -405.3 (2649) FF -314.8 (2883) inside the partitions; flat-clocks core_clk 516.3 to 821.8 ps skew 295.4 with derates; flat-gray 40 of 112 over 250 ps worst 435.6; scan shift 80 chains pass; SLVT chip 2.5%
+lane_partition_signoff_retimed,lane_partition,3f5ef1e,9_final,40.0,,0.0,5.2,,0,,9944,55.6,whole signoff run on the 2200c8a databases with the merged RTL registers under [[retimed]]: SIGNOFF PASS 28 passed; rtl 7 of 7 (8 of 38545 compare points on random cycles)
+marlin_xc_signoff_2200c8a,marlin_xc,3f5ef1e,9_final,-267.5,,,-135.5,,54,174988,,,whole signoff run on the 2200c8a layout with the partition's final views: slack 29/42 (setup SS -267.5 on 2091; TT -58.6; hold FF -135.5; shift output hold SS -676.3; pulse width SS -42.6); electrical 0/13 (1130 slew pins SS); clocks 11/13 (clock-pin slew TT 468.7 ps); lvs 16 shorts; drc 9 markers on 620 of 3096 windows; macros 14/15; rtl stopped by hand for memory; see runs/marlin_xc_signoff_2200c8a.rst

@@ -17,9 +17,11 @@ that decided something.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit 2200c8a (RTL of 29dbbcc), built from the
-committed files on an empty build folder ([runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst)), where a
-row names no other run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's
+The design is **not signed off**; the partition is. The figures below come from the layout of commit 2200c8a
+(RTL of 29dbbcc), built from the committed files on an empty build folder
+([runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst)), and from the whole `signoff` runs of both levels on it
+with the sign-off configuration of 3f5ef1e ([runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst)),
+where a row names no other run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's
 uncertainties. Figures that rest on the memory views are estimates.
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
@@ -28,12 +30,15 @@ open frame whose end was dropped (57a5a6f). The ingress moves its arrival time t
 before it rounds to the quarter nanosecond (29dbbcc). On 29dbbcc the top-level testbench passes 23 of 23, and
 the four-state reset simulation passes.
 
-The partition's RTL and flow did not change, and its rebuild repeated every figure. Its detailed route reaches
-no violation in seven passes. Its whole `signoff` run ended `SIGNOFF OPEN lane_partition (not signed off): 27
-passed; open: rtl`, where rtl is a fault of the check (a `tool:` row in [signoff/pending](signoff/pending),
-1,298 of 12,577 again). DRC, LVS, the routing deck, slack in both modes at every corner, electrical, clocks, IR,
-gatesim and mutants pass. The project's clock check finds 24.6 ps of core_clk spread in the partition's tree at
-SS, over its 20 ps share.
+The partition is **signed off**. Its RTL and flow did not change, and its rebuild repeated every figure. Its
+detailed route reaches no violation in seven passes. Its whole `signoff` run on the final database of 2200c8a,
+with the sign-off configuration of 3f5ef1e, ended `SIGNOFF PASS lane_partition: 28 passed`. The rtl comparison
+now passes 7 of 7: the RTL registers that Yosys merges with equal ones or keeps under another name are listed
+under `[[retimed]]` in [signoff/lane_partition.toml](signoff/lane_partition.toml), so what they feed is compared
+over the check's random runs (8 of 38,545 compare points rest on them). DRC, LVS, the routing deck, slack in
+both modes at every corner, electrical, clocks, IR, gatesim and mutants pass. The project's own clock check
+finds 24.6 ps of core_clk spread in the partition's tree at SS, over the 20 ps share that the project gives it
+within the chip's 100 ps budget; sign-off's clock checks pass.
 
 The top's flow now times scan_clk into every functional data pin, since capture cycles run on it, and its
 global route repairs hold with the HB delay cells. The capture paths from the APB registers into the core
@@ -48,7 +53,19 @@ reset synchroniser into time_gray, and +28.6 ps at FF. Func hold misses by 92.0 
 worst from the partitions' receive heads into the reorder. Shift hold misses by 405.3 ps at SS on 2,649
 endpoints inside the partitions, because the top's scan_clk reaches the partitions' own test clock muxes about
 500 ps before the core tree. 40 of the 112 Gray buses are over their 250 ps of skew. Scan shift passes through
-all 80 chains, and SLVT is 2.5% of the chip. The top has had no whole `signoff` run on this build.
+all 80 chains, and SLVT is 2.5% of the chip.
+
+The top's whole `signoff` run on this layout ended `SIGNOFF FAIL marlin_xc (not signed off): 18 passed`. It
+passed lock, design, structure, equiv, bench, coverage, gatesim, crossings, placement, grid, parasitics,
+corners, power, ir, exceptions, constrained, sdc and goals. Open: slack (29 of 42: setup -267.5 ps at SS, hold
+-135.5 ps at FF, shift output hold -676.3 ps at the SerDes outputs), electrical (1,130 slew pins at SS),
+clocks (clock-pin slew 468.7 ps at TT), LVS (16 shorts), DRC (9 markers in two rules on the windows drawn),
+macros (the partition LEF that the top was laid out with), mutants (25 of 30), size, and routing (56 markers,
+the route's 54 and two more). Failed: rtl, which was stopped by hand when its read of the RTL took the
+machine's memory; record, since the top has no row in `runs/signoff.csv` yet; and levels, only on a stale
+pending row, now removed. One clock leaf, `clknet_leaf_708_clk`, drives 30 flip-flops spread 154 um along the
+band above the partitions; the worst hold endpoint, the pulse-width misses and the worst clock-pin slew are on
+it.
 
 ![routed partition, memory on the east edge](runs/lane_partition_memory_east_final.png)
 
@@ -57,14 +74,14 @@ all 80 chains, and SLVT is 2.5% of the chip. The top has had no whole `signoff` 
 | pipeline accepts 0.87 blocks per core cycle (two OTU4 clients) | 0.874 | bench run `workload`, sign-off run of the partition | met |
 | PTP stamp and residence time within 2.6 ns at the SerDes pins | worst residence error 1.254 ns, every stamp and correction checked | bench run `ptp` on 29dbbcc, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | met in simulation |
 | 180 ns of lane skew absorbed, both protocols | passes with permuted lanes and every FAS offset | bench runs `workload` (OTU4), `skew` (Ethernet and mixed) | met in simulation |
-| core_clk 1.0 ns at SS, partition | +40.0 ps setup, extracted | whole `signoff` run of the partition rebuilt on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | met |
+| core_clk 1.0 ns at SS, partition | +40.0 ps setup, extracted | whole `signoff` run of the partition on 2200c8a, `SIGNOFF PASS`, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | met |
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | flat in sta -267.5 ps at SS (2,168 endpoints), +28.6 ps at FF; bounded APB to core_clk crossings -41.2 ps at SS (9) | `make flat-timing-func-slow`, `-func-fast` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
-| hold, top | flat func -92.0 ps at SS (31 endpoints), -141.3 ps at FF (134); flat shift -405.3 ps at SS (2,649) and -314.8 ps at FF (2,883), inside the partitions; the top's own scan_clk capture paths met after the global route's repair | `make flat-timing` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
-| top routing, DRC and LVS | nine detailed-route passes: 54 router violations (117,672 after the first); DRC and LVS not run on this build (on 26fb793 LVS 156 shorts) | router log of the 2200c8a build, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
-| electrical limits, top | not run on 2200c8a; on 26fb793 slew over 0.32 ns on 1,341 pins at SS, 344 at TT, 292 at FF, and 2 drivers over their capacitance limit; 144 slew pins after the 2200c8a global route | sign-off's timing reports of `signoff run --only` on the 26fb793 rebuild, [runs/marlin_xc_rebuild_route.rst](runs/marlin_xc_rebuild_route.rst) | open |
+| core_clk 1.0 ns at SS, top | sign-off -267.5 ps at SS (2,091 of 49,818 endpoints), -58.6 ps at TT (19); flat in sta -267.5 ps at SS, +28.6 ps at FF; bounded APB to core_clk crossings -41.2 ps at SS | whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` | open |
+| hold, top | sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
+| top routing, DRC and LVS | nine detailed-route passes: 54 router violations; sign-off's routing check 56 markers, 21 of them shorts; DRC 9 markers in two rules on 620 of 3,096 windows; LVS 16 shorts | router log of the 2200c8a build; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| electrical limits, top | slew over 0.32 ns on 1,130 pins at SS, 251 at TT, 216 at FF; 2 drivers over their capacitance limit; clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
@@ -73,10 +90,10 @@ all 80 chains, and SLVT is 2.5% of the chip. The top has had no whole `signoff` 
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
 | SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on 2200c8a | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,mutants,coverage` of the top on 29dbbcc and the whole `signoff` run of the partition on 2200c8a | met; in CI |
-| mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole sign-off run of the partition on 2200c8a; `signoff run --only lock,design,bench,mutants,coverage` on 29dbbcc, [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
+| mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole `signoff` runs of both levels on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
-| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passed (2 of 2) | sign-off runs; top whole run on 1595a70 | met, the top on its one-pass route |
+| static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passes (2 of 2) | whole `signoff` runs of both levels on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | met |
 | scan shift through every chain of the final netlists | partition: 8 chains, 1,640 shifts, pass; top with its eight partitions: 80 chains, 1,640 shifts, longest chain 1,608, pass | `make -f tests/checks.mk scan-shift` with the arguments of `scan-shift-final`, for each level, on the final netlists of 2200c8a | met |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 155,282 synthesized and 174,988 final on 2200c8a; 139,560 in the top's sign-off count on 28225d2 (buffers and ties aside) | [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst), [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
@@ -84,19 +101,23 @@ all 80 chains, and SLVT is 2.5% of the chip. The top has had no whole `signoff` 
 Closed: the specification and interface manual, the reference model, the RTL of both levels with its three
 PTP mends, the top-level testbench, six unit testbenches, the Gray pointer proof at every depth from 12 to 20,
 the four-state reset simulation (passed on 29dbbcc), the constraints of both modes with a reason for every
-exception, the partition from synthesis to GDS with its views, lane clock rules and whole sign-off run, in
-which every check but rtl passes, scan shift through every chain of both levels' final netlists, and the
-top's floorplan check on its placement. Both levels rebuild from the committed files to GDS, and the top's
-Liberty and LEF are built from its final database.
+exception, the partition from synthesis to GDS with its views, lane clock rules and whole sign-off run
+(`SIGNOFF PASS`), scan shift through every chain of both levels' final netlists, and the top's floorplan check
+on its placement. Both levels rebuild from the committed files to GDS, and the top's Liberty and LEF are built
+from its final database. In the top's whole run, every check passes but those listed below.
 
-Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition's rtl
-comparison (a fault of the check); the partition tree's core_clk spread (24.6 ps against its 20 ps share); at
-the top, core_clk setup (-267.5 ps at SS, led by the core reset synchroniser into time_gray), func hold
-(-141.3 ps at FF), shift hold inside the partitions (-405.3 ps at SS, scan_clk ahead of the core tree at the
-partitions), the APB to core_clk crossings that the capture hold chains take over their bound (-41.2 ps),
-the clock tree across the hierarchy, the route's 54 violations, DRC and LVS, the electrical limits, a whole
-`signoff` run on the new layout, the Gray-bus skew (40 of 112 buses over 250 ps), and the top's mutant bar (25
-of 30). The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
+Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition tree's
+core_clk spread in the project's own check (24.6 ps against its 20 ps share); at the top, core_clk setup
+(-267.5 ps at SS, led by the core reset synchroniser into time_gray), func hold (-135.5 ps at FF), shift
+hold inside the partitions (flat -405.3 ps at SS, scan_clk ahead of the core tree at the partitions) and at
+the SerDes outputs (-676.3 ps), the APB to core_clk crossings that the capture hold chains take over their
+bound (-41.2 ps), the clock leaf `clknet_leaf_708_clk` and the clock tree across the hierarchy, the route's
+54 violations with sign-off's routing deck, DRC (9 markers) and LVS (16 shorts), the electrical limits, the
+partition LEF that the top was laid out with, the top's rtl comparison (not run to an end), the Gray-bus skew
+(40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30). The ECO stage that routes the nets
+around the router's markers again (`flow/scripts/top_eco_route.tcl`) is written and its guards tested, but
+its one try was stopped by the kernel for memory beside the sign-off run, so the top does not use it yet.
+The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
 0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
 client A miss one gearbox slot about 135 cycles after the start, on the RTL before the mends too; its cause
 is not known. About 129 flip-flops in words 5 to
@@ -104,7 +125,8 @@ is not known. About 129 flip-flops in words 5 to
 netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000 cells) are twice the
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
 rx_lane_demux in the partition out of their draws, because the tool's baseline misreads their variable
-part-select stores after Yosys writes them; their unit testbenches stand in.
+part-select stores after Yosys writes them (tried again in this build with the same failure); their unit
+testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
 after the freeze states in its commit the report, run or failing test that calls for it. Three have been made:
@@ -120,7 +142,10 @@ Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures als
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and twelve for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
-it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 34 min at twelve threads (44, 45, 34, 18 and then under 5 minutes a pass, 34.4 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views.
+it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 34 min at twelve threads (44, 45, 34, 18 and then under 5 minutes a pass, 34.4 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views. A
+whole `signoff` run of the top at four jobs took 4 h 15 min: DRC over 620 windows reported after 3 h 2 min, and the
+routing check, whose strips waited for the other sessions, last. The run holds 14 GB in its own process; its rtl check's read of the RTL passed 31 GB
+beside that and did not fit the machine.
 
 | Command | What it does |
 |---|---|
