@@ -148,7 +148,7 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
 	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh)\
-	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_route.tcl),\
+	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_route.tcl flow/scripts/retry_access.sh),\
 	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)))$$(if $$($(1)_ECO_ROUTE), route repair $$($(1)_ECO_ROUTE_FLAGS)))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
@@ -157,8 +157,12 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 # the hold that the new wires take away.
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_SKIP),cp $$(BUILD)/$(1)/8_route.odb $$@)
-	$$(if $$($(1)_ECO_ROUTE),$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ECO_ROUTE_FLAGS) \
-	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route)
+	$$(if $$($(1)_ECO_ROUTE),rm -f $$(BUILD)/$(1)/8_eco_ripup.txt && \
+	  sh flow/scripts/retry_access.sh $$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/8_eco_route.log \
+	  $$(BUILD)/$(1)/8_eco_ripup.txt \
+	  $$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ECO_ROUTE_FLAGS) \
+	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route \
+	  ECO_RIPUP=$$(BUILD)/$(1)/8_eco_ripup.txt)
 	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco)
 	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \

@@ -115,6 +115,42 @@ foreach marker $markers {
 }
 puts "top_eco_route: $named net names on markers, $near pins of cells within $margin_um um, [dict size $nets] nets"
 
+# Instances named in ECO_RIPUP (one per line) had a pin without an access
+# point in an earlier try (DRT-1231, see retry_access.sh): the nets of every
+# cell within 2 um of such an instance are routed again too.
+if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
+  set channel [open $::env(ECO_RIPUP)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set ripup_margin [um 2.0]
+  foreach name $names {
+    set target [[block] findInst $name]
+    if {$target eq "NULL"} {
+      set target [[block] findInst [string map [list "\\\[" "\[" "\\\]" "\]"] $name]]
+    }
+    if {$target eq "NULL"} {
+      error "top_eco_route: ECO_RIPUP names $name, which is not in the block"
+    }
+    set box [$target getBBox]
+    set count 0
+    foreach inst [[block] getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $ripup_margin || [$other xMin] > [$box xMax] + $ripup_margin ||
+          [$other yMax] < [$box yMin] - $ripup_margin || [$other yMin] > [$box yMax] + $ripup_margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[signal_net $net]} {
+          dict set nets [$net getName] $net
+          incr count
+        }
+      }
+    }
+    puts "top_eco_route: $count pins of the cells around $name routed again"
+  }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
