@@ -263,12 +263,37 @@ Top: ECO route stage, tried
 
 ``flow/scripts/top_eco_route.tcl`` routes again every signal net that a router marker names and every other
 signal net of a cell within 1 um of a marker (clock nets only where a marker names them), with all other wires
-in place. Run once by hand on a copy of ``8_route.odb`` beside the sign-off run (eight threads, 2 um margin,
-clock nets included), it read the 54 markers, destroyed the wires of 1,753 nets and started the detailed
-route's first pass; the kernel stopped it at 29.6 GB. The margin and the clock nets were changed after that try.
-The stage is in the Makefile (``ECO_ROUTE``) but not set for the top, since it has not been seen to end. Its
-guards were seen to fail on bad input: an unparsed line of the marker report and a missing report each stop it
-before the database is read.
+in place. No cell changes. Its guards were seen to stop it on bad input, before the database is read: an
+unparsed line of the marker report, and a missing report. It was run by hand on a copy of ``8_route.odb``
+(scratch folder, the Makefile's ORFS command line, ``FLOW_OUT`` set to the copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Settings
+     - Nets routed again
+     - End
+   * - 1 (ended 07:48, beside the sign-off run)
+     - eight threads, 2 um, clock nets included
+     - 1,753
+     - stopped by the kernel at 29.6 GB in the first pass
+   * - 2 (10:45, alone)
+     - twelve threads, 1 um, clock nets kept
+     - 915
+     - ``DRT-1231``: ``u_egress/distributor/block[0][133]/SE`` has no access point, 14 min in
+   * - 3 (10:59, alone, under ``retry_access.sh``)
+     - the same, and the nets of every cell within 2 um of that flip-flop
+     - 1,082
+     - ``DRT-1231`` again at 70% of the first pass (6,087 violations then, 34.8 GB), on
+       ``u_ingress/hold_data[0][110]/SE``; the fourth try was stopped by hand at 11:42 to hand in
+
+After the second try the stage was put under ``retry_access.sh`` (be614ec), as the partition's ECO is. Both
+pins without access are scan-enable pins of flip-flops far from any marker. A likely cause, not tested: a net
+with one pin near a marker loses its wires everywhere, and the scan-enable and other wide nets then need new
+access to every pin along their whole length, among wires that are already routed. Limiting the stage to nets
+whose pins lie near the marker, or cutting only the wires inside the window, would avoid that. The top does not
+set ``ECO_ROUTE``, so its final database is still the route as it stands.
 
 Weaknesses noticed and left
 ---------------------------

@@ -115,8 +115,9 @@ bound (-41.2 ps), the clock leaf `clknet_leaf_708_clk` and the clock tree across
 54 violations with sign-off's routing deck, DRC (9 markers) and LVS (16 shorts), the electrical limits, the
 partition LEF that the top was laid out with, the top's rtl comparison (not run to an end), the Gray-bus skew
 (40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30). The ECO stage that routes the nets
-around the router's markers again (`flow/scripts/top_eco_route.tcl`) is written and its guards tested, but
-its one try was stopped by the kernel for memory beside the sign-off run, so the top does not use it yet.
+around the router's markers again (`flow/scripts/top_eco_route.tcl`) is written and its guards tested, but in
+three tries on a copy of the route it did not end (memory beside the sign-off run, then pins of wide nets with
+no access point, `DRT-1231`), so the top does not use it yet.
 The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
 0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
 client A miss one gearbox slot about 135 cycles after the start, on the RTL before the mends too; its cause
