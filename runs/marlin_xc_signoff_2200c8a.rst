@@ -81,7 +81,7 @@ partition's run. Results in the order printed, with the time from the start:
      - pass (6 of 6 each)
      - 137
    * - rtl
-     - error: stopped by hand, see below
+     - error: its Yosys process was stopped, see below
      - 737
    * - bench, coverage, gatesim, crossings, placement
      - pass (23 of 23, 3 of 3, 16 of 16, 16 of 16, 4 of 4)
@@ -144,12 +144,12 @@ The run ended at 10:40, after 4 h 15 min::
     SIGNOFF FAIL marlin_xc (not signed off): 18 passed; failed: rtl, levels, record; open: mutants, size, macros,
       routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-Of the three failures, rtl was stopped by hand (below), levels failed only on the project's pending row, which
+Of the three failures, rtl was stopped (below), levels failed only on the project's pending row, which
 is removed, and record needs a whole run with ``--record``, which was not made; both rtl and record now have a
 pending row.
 
 The rtl check's Yosys read of the whole top RTL reached 31 GB beside the run's own process (14 GB) and the
-bench builds, and the machine had 257 MB left; it was stopped by hand after 737 s so that the run could go on,
+bench builds, and the machine had 257 MB left; its Yosys process was stopped after 737 s so that the run could go on,
 and the check reports ``yosys exited with -15``. The top's rtl check has not been run alone.
 
 Slack (sign-off's timing with the partition's final Liberty views, not flat):
@@ -264,7 +264,7 @@ Top: ECO route stage, tried
 ``flow/scripts/top_eco_route.tcl`` routes again every signal net that a router marker names and every other
 signal net of a cell within 1 um of a marker (clock nets only where a marker names them), with all other wires
 in place. No cell changes. Its guards were seen to stop it on bad input, before the database is read: an
-unparsed line of the marker report, and a missing report. It was run by hand on a copy of ``8_route.odb``
+unparsed line of the marker report, and a missing report. It was run outside the Makefile on a copy of ``8_route.odb``
 (scratch folder, the Makefile's ORFS command line, ``FLOW_OUT`` set to the copy):
 
 .. list-table::
@@ -286,7 +286,7 @@ unparsed line of the marker report, and a missing report. It was run by hand on 
      - the same, and the nets of every cell within 2 um of that flip-flop
      - 1,082
      - ``DRT-1231`` again at 70% of the first pass (6,087 violations then, 34.8 GB), on
-       ``u_ingress/hold_data[0][110]/SE``; the fourth try was stopped by hand at 11:42 to hand in
+       ``u_ingress/hold_data[0][110]/SE``; the fourth try was stopped at 11:42 so that the records could be written
 
 After the second try the stage was put under ``retry_access.sh`` (be614ec), as the partition's ECO is. Both
 pins without access are scan-enable pins of flip-flops far from any marker. A likely cause, not tested: a net

@@ -61,7 +61,7 @@ corners, power, ir, exceptions, constrained, sdc and goals. Open: slack (29 of 4
 -135.5 ps at FF, shift output hold -676.3 ps at the SerDes outputs), electrical (1,130 slew pins at SS),
 clocks (clock-pin slew 468.7 ps at TT), LVS (16 shorts), DRC (9 markers in two rules on the windows drawn),
 macros (the partition LEF that the top was laid out with), mutants (25 of 30), size, and routing (56 markers,
-the route's 54 and two more). Failed: rtl, which was stopped by hand when its read of the RTL took the
+the route's 54 and two more). Failed: rtl, whose Yosys process was stopped when its read of the RTL took the
 machine's memory; record, since the top has no row in `runs/signoff.csv` yet; and levels, only on a stale
 pending row, now removed. One clock leaf, `clknet_leaf_708_clk`, drives 30 flip-flops spread 154 um along the
 band above the partitions; the worst hold endpoint, the pulse-width misses and the worst clock-pin slew are on
