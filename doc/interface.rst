@@ -734,7 +734,7 @@ Requests that meet
        its end. An OTN block may leave once it is written. The fill block is an idle block between frames and,
        inside a frame, a block of four error control blocks (all characters /E/), so that the receiver
        discards the frame. For OTN it is an all-zero block without frame flag. A fill block counts in
-       ``DEMAP_UNDERFLOW_x`` when the buffer held fewer than three blocks in its slot (OTN: none). Fill sent
+       ``DEMAP_UNDERFLOW_x`` when the buffer held fewer than three blocks in its slot (OTN: none).
        Before every lane has returned its first departure pair, fill counts by the same rule.
    * - pop of a partition lane and refill of its head in one cycle
      - both take place, and the entries stay in arrival order
