@@ -196,6 +196,9 @@ endef
 PARTITION_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv) views/tpram_128x64.lef views/tpram_128x64.lib
 PARTITION_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/lane_partition/views/lane_partition_$(corner).lib) \
   $(BUILD)/lane_partition/views/lane_partition.lef
+# views of the final partition, each corner in a session of its own
+PARTITION_FINAL_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/lane_partition/views_final/lane_partition_$(corner).lib) \
+  $(BUILD)/lane_partition/views_final/lane_partition.lef
 
 # The partition is a black box in the top's netlist, so the top is
 # synthesized against a stand-in abstract made from the partition's ports and
@@ -208,7 +211,12 @@ TOP_SOURCES = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/marlin_xc
 marlin_xc_SYNTH_FLAGS = PARTITION_VIEWS=$(PARTITION_PLACEHOLDER) CORNERS=
 # the top's stages run at eight threads, the partition's at OPENROAD_THREADS
 marlin_xc_THREADS = 8
-marlin_xc_LAYOUT_VIEWS = $(PARTITION_VIEWS)
+# The top's layout reads the final partition's views: its abstract, whose
+# obstructions are those of the partition's final shapes, and its clock
+# latency. Laid out against the globally routed partition's abstract, the
+# top's wires ran into the final partition's shapes (0.185 um of
+# obstruction edge), which LVS found as shorts.
+marlin_xc_LAYOUT_VIEWS = $(PARTITION_FINAL_VIEWS)
 marlin_xc_FLOORPLAN_EXTRA = flow/scripts/top_pins.tcl
 marlin_xc_PLACE_STEPS = top_repair top_timing
 marlin_xc_PLACE_EXTRA = flow/scripts/top_pins.tcl flow/scripts/top_latency.tcl $(foreach step,$(marlin_xc_PLACE_STEPS),flow/scripts/$(step).tcl)
@@ -254,7 +262,7 @@ marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
 marlin_xc_ECO_SKIP = yes
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
-marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl
+marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl
 
 $(BUILD)/marlin_xc/placeholder.sha256: FORCE
 	$(call hash_inputs,rtl/partition/lane_partition.sv flow/scripts/top_partition_placeholder.tcl)
@@ -283,11 +291,8 @@ lane_partition_CTS_EXTRA = flow/scripts/cts_shift_hold.tcl
 $(eval $(call level_flow,lane_partition,$(PARTITION_SOURCES)))
 $(eval $(call level_flow,marlin_xc,$(TOP_SOURCES)))
 
-# partition views for the top's layout, from the globally routed partition
-# The top is placed, clocked and routed against the clock latency that the
-# partition has after global route, and signed off against the views of the
-# final partition (views_final), so that a new final partition does not
-# restart the top's layout.
+# partition views of an earlier stage (the globally routed partition by
+# default), for the top's early checks before the partition is final
 PARTITION_VIEW_SOURCE ?= 7_grt
 
 .PHONY: views-lane_partition views-final-lane_partition
@@ -302,10 +307,7 @@ $(PARTITION_VIEWS) &: $(BUILD)/lane_partition/views.sha256
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_DIR=views || exit 1; \
 	done
 
-# views of the final partition, each corner in a session of its own
-PARTITION_FINAL_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/lane_partition/views_final/lane_partition_$(corner).lib) \
-  $(BUILD)/lane_partition/views_final/lane_partition.lef
-
+# views of the final partition
 views-final-lane_partition: $(PARTITION_FINAL_VIEWS)
 
 $(BUILD)/lane_partition/views_final.sha256: $(BUILD)/lane_partition/9_final.odb FORCE

@@ -101,11 +101,31 @@ module marlin_xc (
   );
 
   // reset synchronisers
-  logic core_reset;
-  logic apb_reset;
-  logic apb_core_reset;
+  // The core reset has a second stage for each unit, placed beside the unit (reset_sync_copies);
+  // the egress pipeline takes one for each of its eight sub-units.
+  localparam int RESET_REORDER_A      = 0;
+  localparam int RESET_REORDER_B      = 1;
+  localparam int RESET_INGRESS        = 2;
+  localparam int RESET_MAP_BUFFER_A   = 3;
+  localparam int RESET_MAPPER_A       = 4;
+  localparam int RESET_MAP_BUFFER_B   = 5;
+  localparam int RESET_MAPPER_B       = 6;
+  localparam int RESET_DEMAPPER_A     = 7;
+  localparam int RESET_DEMAP_BUFFER_A = 8;
+  localparam int RESET_DEMAPPER_B     = 9;
+  localparam int RESET_DEMAP_BUFFER_B = 10;
+  localparam int RESET_EGRESS         = 11;
+  localparam int RESET_EGRESS_UNITS   = 8;
+  localparam int RESET_CONTROL        = 19;
+  localparam int RESET_COPIES         = 20;
 
-  reset_sync u_core_reset_sync (
+  logic [RESET_COPIES-1:0] core_reset;
+  logic                    apb_reset;
+  logic                    apb_core_reset;
+
+  reset_sync_copies #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -268,7 +288,7 @@ module marlin_xc (
     .CLIENT_SLOT (1'b0)
   ) u_reorder_a (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[RESET_REORDER_A]),
     .slot          (slot),
     .cfg_otn       (cfg_otn_a),
     .head_valid    (rx_head_valid[19:0]),
@@ -293,7 +313,7 @@ module marlin_xc (
     .CLIENT_SLOT (1'b1)
   ) u_reorder_b (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[RESET_REORDER_B]),
     .slot          (slot),
     .cfg_otn       (cfg_otn_b),
     .head_valid    (rx_head_valid[39:20]),
@@ -324,7 +344,7 @@ module marlin_xc (
 
   ingress_pipeline u_ingress (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[RESET_INGRESS]),
     .slot          (slot),
     .time_count    (time_count),
     .tod_ns        (tod_ns),
@@ -373,7 +393,7 @@ module marlin_xc (
 
   superblock_buffer u_map_buffer_a (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (core_reset[RESET_MAP_BUFFER_A]),
     .wr_slot  (~slot),
     .wr_valid (a_wr_valid),
     .wr_block (a_wr_block),
@@ -388,7 +408,7 @@ module marlin_xc (
 
   mapper u_mapper_a (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset[RESET_MAPPER_A]),
     .rd_slot          (slot),
     .cfg_otn          (cfg_otn_a),
     .aligned          (a_aligned),
@@ -409,7 +429,7 @@ module marlin_xc (
 
   superblock_buffer u_map_buffer_b (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (core_reset[RESET_MAP_BUFFER_B]),
     .wr_slot  (slot),
     .wr_valid (b_wr_valid),
     .wr_block (b_wr_block),
@@ -424,7 +444,7 @@ module marlin_xc (
 
   mapper u_mapper_b (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset[RESET_MAPPER_B]),
     .rd_slot          (~slot),
     .cfg_otn          (cfg_otn_b),
     .aligned          (b_aligned),
@@ -465,7 +485,7 @@ module marlin_xc (
 
   demapper u_demapper_a (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset[RESET_DEMAPPER_A]),
     .wr_slot          (slot),
     .framer_data      (framer_demap_a_data),
     .framer_count     (framer_demap_a_count),
@@ -479,7 +499,7 @@ module marlin_xc (
 
   superblock_buffer u_demap_buffer_a (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (core_reset[RESET_DEMAP_BUFFER_A]),
     .wr_slot  (slot),
     .wr_valid (demap_a_wr_valid),
     .wr_block (demap_a_wr_block),
@@ -494,7 +514,7 @@ module marlin_xc (
 
   demapper u_demapper_b (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset[RESET_DEMAPPER_B]),
     .wr_slot          (~slot),
     .framer_data      (framer_demap_b_data),
     .framer_count     (framer_demap_b_count),
@@ -508,7 +528,7 @@ module marlin_xc (
 
   superblock_buffer u_demap_buffer_b (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (core_reset[RESET_DEMAP_BUFFER_B]),
     .wr_slot  (~slot),
     .wr_valid (demap_b_wr_valid),
     .wr_block (demap_b_wr_block),
@@ -533,7 +553,7 @@ module marlin_xc (
 
   egress_pipeline u_egress (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (core_reset[RESET_EGRESS +: RESET_EGRESS_UNITS]),
     .slot               (slot),
     .time_count         (time_count),
     .tod_ns             (tod_ns),
@@ -575,7 +595,7 @@ module marlin_xc (
   // control
   control u_control (
     .core_clk           (clk),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset[RESET_CONTROL]),
     .apb_clk            (apb_clock),
     .apb_reset          (apb_reset),
     .apb_core_reset     (apb_core_reset),

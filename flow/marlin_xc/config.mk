@@ -17,8 +17,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/marlin_xc.sdc
 # project's two-port memory
 # Synthesis is pointed at a stand-in abstract made from the partition's port
 # list (PARTITION_VIEWS on the command line), since the netlist only needs its
-# ports. Every later stage reads the partition flow's own views.
-export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/lane_partition/views
+# ports. Every later stage reads the final partition's views.
+export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/lane_partition/views_final
 export ADDITIONAL_LEFS = $(PROJECT_ROOT)/views/tpram_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PARTITION_VIEWS)/lane_partition.lef
@@ -108,6 +108,11 @@ export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
+# A leaf whose loads still spread over more than 70 um is cut in two after
+# the tree is balanced (top_leaf_split.tcl). On the tree of the 2200c8a top
+# that cut 17 leaves, among them one of 30 flip-flops over 154 um that held
+# the worst clock-pin slew and hold endpoint.
+export CTS_LEAF_SPREAD = 70
 # The partition tree (top_cts.tcl) has a buffer at least every 60 um of its
 # runs, which lie 58 um above the band's foot (y = 280 um), just below the
 # memories' halo. There the four-pass top's M6 held about 12,000 um in each

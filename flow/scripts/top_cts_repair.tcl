@@ -1,6 +1,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/top_latency.tcl
 source [file dirname [info script]]/top_balance.tcl
+source [file dirname [info script]]/top_leaf_split.tcl
 
 # slow and fast corners
 define_corners {*}$::env(CORNERS)
@@ -45,6 +46,11 @@ if {$core_net eq "NULL"} {
 set_case_analysis 0 [get_ports test_mode]
 balance_partition_tree "partition tree" placement
 unset_case_analysis [get_ports test_mode]
+
+# leaf nets whose loads spread too far are cut in two (top_leaf_split.tcl)
+set leaf_splits [split_wide_leaves $::env(CTS_LEAF_SPREAD)]
+puts "top_leaf_split: $leaf_splits leaf buffers added"
+estimate_parasitics -placement
 
 proc clock_names {} {
   set names {}

@@ -1,6 +1,8 @@
+// reset: one copy of the core reset for each sub-unit, in the order scheduler, transcoder,
+// classifier, departure, correction (with the wait stage), fcs_update, scrambler, distributor
 module egress_pipeline (
   input  logic          clk,
-  input  logic          reset,
+  input  logic [7:0]    reset,
   input  logic          slot,
   input  logic [15:0]   time_count,
   input  logic [29:0]   tod_ns,
@@ -59,7 +61,7 @@ module egress_pipeline (
 
   egress_scheduler scheduler (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset[0]),
     .slot               (slot),
     .cfg_otn_a          (cfg_otn_a),
     .cfg_otn_b          (cfg_otn_b),
@@ -121,7 +123,7 @@ module egress_pipeline (
 
   egress_reverse_transcoder transcoder (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset[1]),
     .usable           (usable),
     .issue_valid      (issue_valid),
     .issue_kind       (issue_kind),
@@ -183,7 +185,7 @@ module egress_pipeline (
 
   egress_classifier classifier (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset[2]),
     .cfg_ptp_a             (cfg_ptp_a),
     .cfg_ptp_b             (cfg_ptp_b),
     .usable                (usable),
@@ -244,7 +246,7 @@ module egress_pipeline (
 
   egress_departure departure (
     .clk                  (clk),
-    .reset                (reset),
+    .reset                (reset[3]),
     .time_count           (time_count),
     .tod_ns               (tod_ns),
     .tod_frac             (tod_frac),
@@ -303,7 +305,7 @@ module egress_pipeline (
   logic [31:0]  wait_power;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[4]) begin
       wait_valid[0] <= 1'b0;
       wait_valid[1] <= 1'b0;
     end else begin
@@ -383,7 +385,7 @@ module egress_pipeline (
 
   egress_correction correction (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset[4]),
     .egress_time           (egress_time),
     .hold_valid            (wait_valid[1]),
     .hold_kind             (wait_kind[1]),
@@ -459,7 +461,7 @@ module egress_pipeline (
 
   egress_fcs_update fcs_update (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset[5]),
     .value_valid           (value_valid),
     .value_kind            (value_kind),
     .value_client          (value_client),
@@ -505,7 +507,7 @@ module egress_pipeline (
 
   egress_scrambler scrambler (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[6]),
     .fcs_valid    (fcs_valid),
     .fcs_kind     (fcs_kind),
     .fcs_client   (fcs_client),
@@ -527,7 +529,7 @@ module egress_pipeline (
   // lane distribution and port registers
   egress_distributor distributor (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset[7]),
     .usable      (usable),
     .line_valid  (line_valid),
     .line_kind   (line_kind),

@@ -114,7 +114,7 @@ module egress_tb;
 
   egress_pipeline dut (
     .clk                (clk),
-    .reset              (reset),
+    .reset              ({8{reset}}),
     .slot               (slot),
     .time_count         (time_count),
     .tod_ns             (tod_ns),
