@@ -54,7 +54,7 @@
     "rtl/top/mapper.sv",
     "rtl/top/mapper_shifter.sv",
     "rtl/top/reorder_select.sv",
-    "rtl/top/reset_sync_copies.sv",
+    "rtl/top/reset_copies.sv",
     "rtl/top/superblock_buffer.sv",
     "rtl/top/time_of_day.sv",
     "rtl/top/timestamp_fifo.sv",

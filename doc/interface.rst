@@ -15,6 +15,9 @@ A reset input is active low and asynchronous. The domain's logic enters reset as
 reset ends at the second rising edge of the domain's clock at which the input is high, and the next edge is
 the domain's first working edge. An input sampled at that edge is accepted, and no transfer is accepted
 before it. An output with a reset value in the tables below holds that value while its domain is in reset.
+The top's core logic takes its reset through a register beside each unit, so its registers take their reset
+values from the second core_clk edge after ``core_rst_n`` falls, and its first working edge is one edge later
+than the rule above gives.
 
 Ports of marlin_xc
 ------------------

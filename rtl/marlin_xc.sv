@@ -101,7 +101,7 @@ module marlin_xc (
   );
 
   // reset synchronisers
-  // The core reset has a second stage for each unit, placed beside the unit (reset_sync_copies);
+  // The core reset reaches each unit through a register copy placed beside it (reset_copies), and
   // the egress pipeline takes one for each of its eight sub-units.
   localparam int RESET_REORDER_A      = 0;
   localparam int RESET_REORDER_B      = 1;
@@ -119,17 +119,24 @@ module marlin_xc (
   localparam int RESET_CONTROL        = 19;
   localparam int RESET_COPIES         = 20;
 
+  logic                    core_reset_sync;
   logic [RESET_COPIES-1:0] core_reset;
   logic                    apb_reset;
   logic                    apb_core_reset;
 
-  reset_sync_copies #(
-    .COPIES (RESET_COPIES)
-  ) u_core_reset_sync (
+  reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset)
+    .reset     (core_reset_sync)
+  );
+
+  reset_copies #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset_copies (
+    .clk      (clk),
+    .reset_in (core_reset_sync),
+    .reset    (core_reset)
   );
 
   reset_sync u_apb_reset_sync (

@@ -1238,9 +1238,10 @@ module marlin_xc_tb;
     tod_epoch($realtime, 0, 0.0, 4, $realtime + 20.0);
     framer_a.restart_map();
     framer_b.restart_map();
+    // the row start is sampled at the core logic's first working edge, the fourth with core_rst_n high
     fork
       begin
-        @(posedge core_clk);
+        repeat (2) @(posedge core_clk);
         #(0.2);
         framer_a.force_row = 1;
         framer_b.force_row = 1;
