@@ -148,7 +148,7 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
 	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh)\
-	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_route.tcl flow/scripts/retry_access.sh),\
+	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/retry_access.sh),\
 	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)))$$(if $$($(1)_ECO_ROUTE), route repair $$($(1)_ECO_ROUTE_FLAGS)))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
@@ -157,6 +157,7 @@ $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 # the hold that the new wires take away.
 $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_SKIP),cp $$(BUILD)/$(1)/8_route.odb $$@)
+	$$(if $$($(1)_ECO_ROUTE),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=8_eco_extract)
 	$$(if $$($(1)_ECO_ROUTE),rm -f $$(BUILD)/$(1)/8_eco_ripup.txt && \
 	  sh flow/scripts/retry_access.sh $$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/8_eco_route.log \
 	  $$(BUILD)/$(1)/8_eco_ripup.txt \
@@ -254,11 +255,16 @@ marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
 # The route's last markers sit in small clusters where pins crowd (45 of the
 # 54 of the 2200c8a route within 1 um in u_egress/departure) and on signal
 # wires against supply via stacks. A level that sets ECO_ROUTE gets an ECO
-# stage that routes the nets around each marker again with every other wire
-# in place (top_eco_route.tcl); no cell changes. The top does not set it yet:
-# its one try, beside a sign-off run, was stopped by the kernel at 29.6 GB in
-# the router's first pass, so it has not been seen to end. Until then the
-# final database is the routed one as it stands.
+# stage (top_eco_extract.tcl, then top_eco_route.tcl) that routes the nets
+# around each marker again with every other wire in place, and with
+# ECO_ROUTE_REPAIR=1 in its ECO_ROUTE_FLAGS first repairs slew, capacitance
+# and hold with the route's extracted parasitics. The top does not set it:
+# on a copy of the 2200c8a route the repair took hold at SS from -135.5 to
+# +1.1 ps (1,116 buffers) and the slew misses from 1,130 pins to 279, but
+# the incremental detailed route stopped in its first pass each time on a
+# scan enable pin that it found no access point for (DRT-1231), a pin whose
+# net the stage had not touched. Until that is solved the final database
+# is the routed one as it stands.
 marlin_xc_ECO_SKIP = yes
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds

@@ -8,16 +8,18 @@ source [file dirname [info script]]/session.tcl
 # ECO_ROUTE_MARGIN um (default 1) of a marker, loses its wires and is routed
 # again, globally and then in detail, with all other wires in place. Clock
 # nets keep their wires unless a marker names them, so that the tree's
-# arrivals stay those of the route. No cell
-# is added, moved or resized, so the netlist and the placement stay those of
-# the route.
+# arrivals stay those of the route, and so do nets whose pins spread over
+# more than ECO_ROUTE_NET_SPAN um (default 30) unless a marker names them.
+# With ECO_ROUTE_REPAIR set, slew, capacitance and hold are repaired first
+# (below), and the nets of the new and resized cells are routed with them.
 #
 # A missing report, a line of it that does not parse, or a marker that
 # names a net which the block does not hold stops the stage. A route with no
-# marker passes through unchanged, and the log says so.
+# marker and no repair passes through unchanged, and the log says so.
 
 set report $out/8_route_drc.rpt
 set margin_um [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 1.0}]
+set span_um [expr {[info exists ::env(ECO_ROUTE_NET_SPAN)] ? $::env(ECO_ROUTE_NET_SPAN) : 30.0}]
 
 # the router's report: a type line, a sources line and a box line a marker
 proc read_markers {report} {
@@ -49,26 +51,122 @@ proc signal_net {net} {
   return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
 
+# longer side of the box of a net's pins
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
 set markers [read_markers $report]
 puts "top_eco_route: [llength $markers] markers in $report"
 
-read_libraries
+set repair [expr {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)}]
+if {$repair} {
+  define_corners {*}$::env(CORNERS)
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_libraries
+}
 read_db $out/8_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 0
 
-if {[llength $markers] == 0} {
+if {[llength $markers] == 0 && !$repair} {
   puts "top_eco_route: the route left no marker; 8_eco is the routed database unchanged"
   save_stage 8_eco
   exit
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 set nets {}
+
+# electrical and hold repair
+# With ECO_ROUTE_REPAIR set, the routed top is timed at both corners with
+# the parasitics that top_eco_extract.tcl wrote from the route, then
+# repaired for slew, capacitance and hold. Only the new and resized cells
+# move in legalization, and their nets are routed again with the others.
+if {$repair} {
+  unset_dont_use [get_lib_cells */SDFH*]
+  set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/8_route.spef
+  }
+  puts "top_eco_route: before repair, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  remove_fillers
+  set masters {}
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  puts "top_eco_route: after repair_design, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
+  set_dont_use [get_lib_cells */HB*xp67*]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  set changed {}
+  set held {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[signal_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "top_eco_route: [llength $changed] new or resized cells, [dict size $nets] of their nets routed again"
+}
+
 set margin [um $margin_um]
+set span [um $span_um]
 set named 0
 set near 0
+set wide {}
 foreach marker $markers {
   lassign $marker type srcs x1 y1 x2 y2 layer
   foreach src [regexp -all -inline {\S+} $srcs] {
@@ -106,18 +204,27 @@ foreach marker $markers {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[signal_net $net] && [$net getSigType] ne "CLOCK"} {
-        dict set nets [$net getName] $net
-        incr near
+      if {![signal_net $net] || [$net getSigType] eq "CLOCK"} {
+        continue
       }
+      # A net that runs far from the marker, such as a scan enable, keeps
+      # its wires: routed again, it needs access to every one of its pins,
+      # and pins far from the marker then found none beside the wires of
+      # their neighbours (DRT-1231 in two tries on the 2200c8a route).
+      if {[net_span $net] > $span} {
+        dict set wide [$net getName] 1
+        continue
+      }
+      dict set nets [$net getName] $net
+      incr near
     }
   }
 }
-puts "top_eco_route: $named net names on markers, $near pins of cells within $margin_um um, [dict size $nets] nets"
+puts "top_eco_route: $named net names on markers, $near pins of cells within $margin_um um, [dict size $nets] nets; [dict size $wide] nets of those cells over $span_um um kept"
 
 # Instances named in ECO_RIPUP (one per line) had a pin without an access
 # point in an earlier try (DRT-1231, see retry_access.sh): the nets of every
-# cell within 2 um of such an instance are routed again too.
+# cell within 2 um of such an instance are routed again too, bar wide ones.
 if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
   set channel [open $::env(ECO_RIPUP)]
   set names [split [string trim [read $channel]] "\n"]
@@ -141,7 +248,7 @@ if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[signal_net $net]} {
+        if {[signal_net $net] && [net_span $net] <= $span} {
           dict set nets [$net getName] $net
           incr count
         }
@@ -151,10 +258,6 @@ if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
   }
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-global_route -start_incremental
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -173,6 +276,11 @@ if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
 }
 detailed_route {*}$arguments
 
+if {$repair} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 if {![design_is_routed]} {
   error "top_eco_route: some nets are not routed"
 }
