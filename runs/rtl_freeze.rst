@@ -80,3 +80,18 @@ Register copies for the widest setup groups of the routed top
   Checks run on 29dbbcc: the unit benches (pass), ``signoff run signoff/marlin_xc.toml --only
   lock,design,bench,mutants,coverage`` (bench 23 of 23, coverage 3 of 3, mutants 25 of 30) and ``xcheck``
   (pass).
+
+- ac6ce48, the core reset through a register beside each unit (``marlin_xc_reset_copies.rst``). In the whole
+  ``signoff`` run on the 2200c8a layout, 1,262 of the 2,092 failing setup endpoints at SS started at the
+  core reset synchroniser's output (worst -267.5 ps), which reached every unit of the band through wire
+  buffers. ``reset_copies`` gives each top unit, and each of the egress pipeline's eight sub-units, a kept
+  register of the synchronised reset. The core logic therefore leaves reset one core_clk edge later, which the
+  interface manual and the specification now state. A first form, copies of the synchroniser's second stage
+  with the first working edge unchanged, failed sign-off's crossings check (stage 1 of a synchroniser must
+  feed one flip-flop), and was not kept.
+
+  Checks run on ac6ce48: the egress unit bench (pass), ``signoff run signoff/marlin_xc.toml --only
+  lock,design,bench,coverage`` (bench 23 of 23, coverage 3 of 3: 98.6% lines, 97.9% branches), ``xcheck``
+  (pass) and ``signoff run --only crossings`` on the placed top of ac6ce48 (16 of 16). The top bench's
+  resets test failed on the change until its row start moved to the new first working edge. Mutants were not
+  run again on this change.
