@@ -1,0 +1,125 @@
+Core reset copies, wide clock leaves cut, and the top laid out against the final partition
+=========================================================================================
+
+Run of commit 28b6be9 (RTL of ac6ce48) from synthesis, on the build folder of the 2200c8a run, whose
+partition databases and views were kept. The top's stages ran at eight threads and its detailed route at
+twelve, as the Makefile sets them. The partition did not change.
+
+Reason for the change
+---------------------
+
+In the top's whole ``signoff`` run on the 2200c8a layout (``marlin_xc_signoff_2200c8a.rst``), 1,262 of the
+2,092 setup endpoints that failed at SS started at the core reset synchroniser, the worst at -267.5 ps::
+
+    0.6253 ^ u_core_reset_sync/stage[1]$_DFF_PN0_/CLK
+    0.7416 v wire5185/Y (BUFx16f_ASAP7_75t_SL)
+    0.9069 v wire5182/Y (BUFx16f_ASAP7_75t_SL)
+    1.0266 v wire5176/Y (BUFx16f_ASAP7_75t_SL)
+    1.8184 ^ u_control/u_time_base/time_gray[6]$_DFF_P_/D
+                                        -0.2675   slack (VIOLATED)
+
+The failing endpoints of that start were in the egress pipeline (547: scheduler 320, departure 98, correction
+90), mapper A (515), the control unit (78), demap buffer A (70), reorder A (37) and demapper A (15). One
+register cannot reach every unit of the band within the cycle, so each unit gets its own copy.
+
+The same run had its worst hold endpoint, its pulse-width misses and its worst clock-pin slew on one clock
+leaf, ``clknet_leaf_708_clk``, whose 30 flip-flops spread over 154 um, and LVS shorts and the macros miss
+where the top had been laid out against the globally routed partition's abstract.
+
+Changes
+-------
+
+- RTL (ac6ce48): ``reset_copies`` takes the synchronised core reset into a kept register for each top unit
+  and for each of the egress pipeline's eight sub-units, twenty in all. The core logic leaves reset one
+  core_clk edge later, as the interface manual now says. A first form with copies of the synchroniser's
+  second stage kept the first working edge, but sign-off's crossings check failed it::
+
+      fail reset/core_rst_n: core_rst_n to u_core_reset_sync.first: stage 1 of 2 (u_core_reset_sync.first)
+        must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset_sync.second[0], ...
+
+  With the register copies, ``signoff run --only crossings`` on the placed top passes 16 of 16. The top bench's
+  resets test failed on the change (``framer_map offset 234 at a row start, the block stream stands at bit
+  77``) until it gave its row start at the new first working edge; the bench then passes 23 of 23, coverage 3
+  of 3, and ``xcheck`` passes (364 s).
+- Flow: the top's layout stages read ``views_final``, the final partition's abstract and timing views.
+- Flow: ``top_leaf_split.tcl`` cuts every clock leaf whose loads spread over 70 um (``CTS_LEAF_SPREAD``) after
+  the tree is balanced. On the 2200c8a tree it would have cut 17 leaves; on this tree it cut 15, the widest
+  ``clknet_leaf_558_clk`` at 131.8 um::
+
+      top_leaf_split: clknet_leaf_285_clk over 94.8 um, clkbuf_leaf_split_6 takes 18 of 30 loads
+      top_leaf_split: clknet_leaf_558_clk over 131.8 um, clkbuf_leaf_split_11 takes 1 of 30 loads
+      top_leaf_split: 15 leaf buffers added
+
+Stages
+------
+
+.. list-table:: Top slack by stage (ps, SS unless named)
+   :header-rows: 1
+
+   * - Stage
+     - 28b6be9
+     - 2200c8a
+   * - tree, before its repair
+     - setup -222.6 (321 endpoints), FF hold -56.6; scan_clk hold -409.7 (433), FF -288.1
+     - setup -257.6 (556), FF hold -60.9; scan_clk hold -427.6 (724), FF -300.1
+   * - tree, after its repair
+     - setup +6.1, hold +24.9, FF hold -4.9 (4); scan_clk hold -267.0 (134), FF -222.4 (150)
+     - setup +8.6, hold +9.6, FF hold -0.6 (1); scan_clk hold -289.5 (134), FF -234.2 (144)
+   * - global route, before its repair (routed parasitics)
+     - setup -201.1 (664), FF hold -24.2 (246); 1,498 slew pins
+     - setup -206.1 (795), FF hold -107.2 (172); 1,604 slew pins
+   * - global route, repaired
+     - setup +3.9, hold +28.0, FF hold +10.0; scan_clk met at both corners; 117 slew pins
+     - setup -7.1 (8); every hold endpoint met; 52 slew pins
+   * - global route from scratch after legalisation
+     - setup -91.1 (152), FF hold -10.1 (20), 155 slew pins, 481 tracks of overflow
+     - setup -130.5 (734), FF hold -94.3 (72), 144 slew pins, 406 tracks
+
+The tree's repair added 27 setup and 8,049 hold cells, the global route's 1,366 electrical, 11 setup and 2,552
+hold cells. The area after the global route is 189,865 um2 (63%).
+
+The worst setup path after the route from scratch no longer starts at the reset. It runs from the ingress
+group select, whose clock comes 85 ps after the capture clock::
+
+    Startpoint: u_ingress/take_client$_DFF_P_ (clock network delay 629.0)
+    Endpoint: u_ingress/first_kind[7]$_DFF_P_ (clock network delay 544.5)
+                             -91.1   slack (VIOLATED)
+
+The flow's own mode, with scan_en free, also reports scan_clk setup at -292.3 ps on 194 endpoints: the scan
+enable reaches the flip-flops through a string of about 50 slew buffers of 50 to 70 loads each (5.8 ns after
+the port's 4 ns). No sign-off mode times it, since scan_en is held by case analysis in both, but the string is
+a weakness of the electrical repair on that net.
+
+ECO stage on a copy of the 2200c8a route
+----------------------------------------
+
+``top_eco_route.tcl`` (274aad8) was tried on a copy of the 2200c8a route, alone on the machine but for the
+flow, at eight threads. With ``ECO_ROUTE_REPAIR=1`` it read the parasitics that ``top_eco_extract.tcl`` wrote
+from the route and timed the top as sign-off had::
+
+    top_eco_route: before repair, 1130 pins over their slew limit, 2 over their capacitance limit
+    worst slack max -267.5
+    worst slack min -135.5
+    top_eco_route: after repair_design, 279 pins over their slew limit, 2 over their capacitance limit
+    [INFO RSZ-0032] Inserted 1116 hold buffers.
+    worst slack min 1.1
+    top_eco_route: 2898 new or resized cells, 5999 of their nets routed again
+    top_eco_route: 93 net names on markers, 7842 pins of cells within 1.0 um, 6651 nets; 265 nets of those cells over 30.0 um kept
+
+The incremental detailed route then stopped 3 minutes into its first pass, at 37.7 GB::
+
+    Completing 10% with 1688 violations.
+    [ERROR DRT-1231] Pin u_egress/distributor/block\[0\]\[133\]$_DFFE_PP_/SE does not have access point
+
+This is the pin that stopped the first marker-only try, and its scan enable net was among those kept whole,
+so the wide nets were not the cause. The stage stays off for the top (``marlin_xc_ECO_SKIP``). A try with that
+pin's own net routed again had stopped on the next scan enable pin (``u_ingress/hold_data[0][110]/SE``) in
+the earlier session.
+
+rtl check of the top alone
+--------------------------
+
+``signoff run signoff/marlin_xc.toml --only rtl -j 2`` on 1589b5d, with nothing else running but the top's
+synthesis (1 GB): its Yosys read of the RTL (``read_slang``, then ``flatten``, ``memory_map`` and ``techmap``
+to gates with no optimization) grew to 46.8 GB in 8 minutes and left the machine no free memory, so it was
+stopped. The top's rtl item is a ``tool:`` row in ``signoff/pending``.
