@@ -40,7 +40,9 @@ Changes
   With the register copies, ``signoff run --only crossings`` on the placed top passes 16 of 16. The top bench's
   resets test failed on the change (``framer_map offset 234 at a row start, the block stream stands at bit
   77``) until it gave its row start at the new first working edge; the bench then passes 23 of 23, coverage 3
-  of 3, and ``xcheck`` passes (364 s).
+  of 3, and ``xcheck`` passes (364 s). ``signoff run --only lock,design,mutants -j 3`` on ac6ce48 (757 s)
+  catches 25 of 30 over all modules and 16 of 20 in control logic, with the same survivors as before
+  (``mutant_survivors.rst``); survivor 96 now names the demapper's reset copy, ``u_core_reset_copies.reset[9]``.
 - Flow: the top's layout stages read ``views_final``, the final partition's abstract and timing views.
 - Flow: ``top_leaf_split.tcl`` cuts every clock leaf whose loads spread over 70 um (``CTS_LEAF_SPREAD``) after
   the tree is balanced. On the 2200c8a tree it would have cut 17 leaves; on this tree it cut 15, the widest
