@@ -466,7 +466,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane_partition || status=1; \
 	$(MAKE) --no-print-directory signoff-marlin_xc || status=1; \
-	for target in views-marlin_xc flat-checks vt-share floorplan-check check-floorplan-marlin_xc xcheck; do \
+	for target in views-marlin_xc flat-checks vt-share floorplan-check check-floorplan-marlin_xc xcheck rtl-equiv; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f tests/checks.mk scan-shift-final || status=1; \

@@ -68,3 +68,24 @@ scan-shift-final:
 	  SCAN_TOP=lane_partition SCAN_CLOCKS=core_clk CHECKS_BUILD=$(CHECKS_BUILD)/partition
 	$(MAKE) -f tests/checks.mk scan-shift NETLIST="build/flow/marlin_xc/9_final.v build/flow/lane_partition/9_final.v" \
 	  CHAINS=80 SCAN_TOP=marlin_xc CHECKS_BUILD=$(CHECKS_BUILD)/top
+
+# per-module equivalence of the top's RTL and its synthesized netlist
+# The top's RTL does not fit in memory as one gate-level model, so every
+# module of the hierarchical netlist is proved alone against its RTL.
+# RTL names the RTL folder that the netlist was synthesized from.
+RTL_EQUIV_WORK ?= $(CURDIR)/build/rtl_equiv
+.PHONY: rtl-equiv rtl-equiv-selftest
+rtl-equiv rtl-equiv-selftest: NETLIST ?= build/flow/marlin_xc/orfs/results/asap7/marlin_xc/base/1_2_yosys.v
+
+rtl-equiv:
+	@command -v yosys > /dev/null || { echo "RTL-EQUIV FAIL: yosys not found"; exit 1; }
+	python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK) $(if $(RTL),--rtl $(RTL))
+
+# the check must fail a netlist copy with one register input inverted
+rtl-equiv-selftest:
+	@command -v yosys > /dev/null || { echo "RTL-EQUIV SELFTEST FAIL: yosys not found"; exit 1; }
+	@out=$$(python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK)/selftest \
+	  --mutate $(if $(RTL),--rtl $(RTL))); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "RTL-EQUIV SELFTEST FAIL: the check passed the changed netlist"; exit 1; fi; \
+	echo "$$out" | grep -q '^not proved .* unproved: ' || { echo "RTL-EQUIV SELFTEST FAIL: the changed module did not fail its proof"; exit 1; }; \
+	echo "RTL-EQUIV SELFTEST PASS: the check fails the changed netlist"

@@ -156,7 +156,7 @@ beside that and did not fit the machine.
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
 | `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, then the partition's delay cells and clock leaf copies routed incrementally, then a last swap round |
-| `make signoff` | every level from the committed files to GDS, `signoff` on each, the top's hand-off views, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, the floorplan checks of both levels, the four-state reset simulation, scan shift) |
+| `make signoff` | every level from the committed files to GDS, `signoff` on each, the top's hand-off views, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, the floorplan checks of both levels, the four-state reset simulation, the per-module RTL equivalence of the top, scan shift) |
 | `make views-marlin_xc` | the top's Liberty at SS and FF from its final database and SPEF, and its abstract LEF with the keep-out left open below M8 |
 | `make flat-checks`, `make flat-selftest` | flat timing of the top with its partitions in sta, the clock and Gray-bus checks across the hierarchy, and their self-tests, on the final databases |
 | `make flat-groups` | the failing setup endpoints of the flat load at SS grouped by start and end register (a report) |
@@ -167,6 +167,7 @@ beside that and did not fit the machine.
 | `make -f tests/checks.mk units` | the unit testbenches in `tests/unit` |
 | `make -f tests/checks.mk formal` | the Gray pointer proof at every `RX_ELASTIC_DEPTH` from 12 to 20; `formal-selftest` shows it failing a pointer that counts from zero (tests/cases/rx_gray_pointer_wrap_from_zero.sv) |
 | `make -f tests/checks.mk xcheck` | the four-state reset simulation of the top in Icarus (about 9 minutes) |
+| `make -f tests/checks.mk rtl-equiv`, `rtl-equiv-selftest` | each module of the top's synthesized netlist proved equal to its RTL in Yosys (about 26 minutes at four jobs); the self-test inverts one register input and must fail |
 | `make -f tests/checks.mk scan-shift NETLIST=... CHAINS=...` | a shift through every scan chain of a stitched netlist |
 | `cd model && python3 -m unittest` | the reference model's self-tests |
 
