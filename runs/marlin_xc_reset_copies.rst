@@ -125,3 +125,15 @@ rtl check of the top alone
 synthesis (1 GB): its Yosys read of the RTL (``read_slang``, then ``flatten``, ``memory_map`` and ``techmap``
 to gates with no optimization) grew to 46.8 GB in 8 minutes and left the machine no free memory, so it was
 stopped. The top's rtl item is a ``tool:`` row in ``signoff/pending``.
+
+In its place the project's own check, ``make -f tests/checks.mk rtl-equiv`` (7442246), proves each module of
+the top's hierarchical synthesized netlist equal to its RTL in Yosys, one module at a time. On the netlist of
+ac6ce48 it took 26 min 28 s at four jobs beside the layout run, with at most 461 MB a process::
+
+    rtl-equiv: 87 of 89 modules proved
+
+The two instances of ``egress_crc_multiply`` (``u_egress.end_multiply``, ``u_egress.fcs_update.carry_to_end``),
+a 32 by 32 carry-less multiply reduced by the CRC polynomial, were not proved within 1,200 s each, so the
+check fails. Each output bit is an XOR of about 500 AND terms, arranged differently in the netlist, which SAT
+proves slowly; a separate ABC ``cec`` trial gave no result in 10 minutes either. ``rtl-equiv-selftest``
+inverts the data input of one synchroniser register and sees its module fail.
