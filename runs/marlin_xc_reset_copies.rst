@@ -137,3 +137,43 @@ a 32 by 32 carry-less multiply reduced by the CRC polynomial, were not proved wi
 check fails. Each output bit is an XOR of about 500 AND terms, arranged differently in the netlist, which SAT
 proves slowly; a separate ABC ``cec`` trial gave no result in 10 minutes either. ``rtl-equiv-selftest``
 inverts the data input of one synchroniser register and sees its module fail.
+
+Detailed route and final stage
+------------------------------
+
+Nine passes at twelve threads in 2 h 11 min 52 s, peak 35.7 GB, against 2 h 29 min and 54 violations on
+2200c8a::
+
+    115378 34486 28128 1853 422 205 109 65 65
+
+37 of the 65 markers lie in one 20 um square at (560 to 580, 240 to 260) um, 13 at (320, 260) and 12 at
+(160, 200): end-of-line keep-out on M2 (15) and M3 (9), shorts on M2 (10), M4 (4) and M3 (3), metal spacing
+on M3 (7) and M2 (3). The square at (560, 240) is the ingress block decoder of lane 1
+(``u_ingress/g_decode[1].u_decode``, 55 of the markers' nets there). The final stage wrote the database, GDS,
+SPEF and netlist at 17:21.
+
+.. image:: marlin_xc_reset_copies_route.png
+
+Flat timing of the final databases
+----------------------------------
+
+``make flat-timing-func-slow`` on the final databases (this top and the partition of 2200c8a)::
+
+    FAIL setup_core_clk_func_slow: WNS -279.1 ps, TNS -71818.1 ps, 1448 failing endpoints
+    FAIL setup_path_delay_func_slow: WNS -19.7 ps, TNS -417.5 ps, 31 failing endpoints
+    PASS hold_core_clk_func_slow: WNS 13.3 ps, TNS 0.0 ps, 0 failing endpoints
+
+against -267.5 ps on 2,168 endpoints, -41.2 ps on 9 and -92.0 ps on 2200c8a. No failing endpoint starts at
+the core reset any more. ``make flat-groups`` groups the failing endpoints by start and end register::
+
+    -279.1     12  u_reorder_a/otn_output[*]$_DFF_P_ -> u_reorder_a/ready_held[*]$_SDFF_PP0_
+    -246.1     73  g_partition[*].u_partition/transmit.depart_return.depart_lane[*]$_SDFFE_PP0P_ -> u_egress/departure/pair_index[*][*]$_DFFE_PP_
+    -245.1    197  g_partition[*].u_partition/transmit.depart_return.depart_lane[*]$_SDFFE_PP0P_ -> u_egress/departure/pair_time[*][*]$_DFFE_PP_
+    -175.6    100  u_reorder_a/otn_output[*]$_DFF_P_ -> u_reorder_a/group_data[*]$_DFFE_PP_
+    -165.1      7  g_partition[*].u_partition/receive.deskew.lanes[*].lane_head.head[*]$_SDFFE_PP0P_ -> u_reorder_a/behind[*]$_DFF_P_
+    -139.3     37  u_egress/scheduler/issue_client_copy[*]$_DFF_P_ -> u_egress/departure/latest[*][*]$_DFF_P_
+
+The worst path crosses reorder A in six wire buffers (1,100 ps from ``otn_output[3]`` to ``ready_held[14]``).
+The departure pairs from the partitions' transmit sides reach the egress departure unit in the band through
+about 250 ps too much wire. Both need the register placed nearer its loads, or one more register on the way,
+which is an RTL change.

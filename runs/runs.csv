@@ -73,3 +73,6 @@ marlin_xc_capture_route9,marlin_xc,2200c8a,8_route,,,,,,54,174988,,,detailed rou
 marlin_xc_capture_flat,marlin_xc,2200c8a,9_final,-267.5,,-108439.2,-141.3,,54,174988,,,flat sta: func setup SS -267.5 (2168) FF +28.6; bounded APB->core -41.2 (9); hold SS -92.0 (31) FF -141.3 (134); shift hold SS -405.3 (2649) FF -314.8 (2883) inside the partitions; flat-clocks core_clk 516.3 to 821.8 ps skew 295.4 with derates; flat-gray 40 of 112 over 250 ps worst 435.6; scan shift 80 chains pass; SLVT chip 2.5%
 lane_partition_signoff_retimed,lane_partition,3f5ef1e,9_final,40.0,,0.0,5.2,,0,,9944,55.6,whole signoff run on the 2200c8a databases with the merged RTL registers under [[retimed]]: SIGNOFF PASS 28 passed; rtl 7 of 7 (8 of 38545 compare points on random cycles)
 marlin_xc_signoff_2200c8a,marlin_xc,3f5ef1e,9_final,-267.5,,,-135.5,,54,174988,,,whole signoff run on the 2200c8a layout with the partition's final views: slack 29/42 (setup SS -267.5 on 2091; TT -58.6; hold FF -135.5; shift output hold SS -676.3; pulse width SS -42.6); electrical 0/13 (1130 slew pins SS); clocks 11/13 (clock-pin slew TT 468.7 ps); lvs 16 shorts; drc 9 markers on 620 of 3096 windows; macros 14/15; rtl stopped by hand for memory; see runs/marlin_xc_signoff_2200c8a.rst
+marlin_xc_reset_copies_grt,marlin_xc,28b6be9,7_grt,-91.1,,-3383.5,-10.1,481,,,189865,63,RTL ac6ce48 (core reset copies beside each unit) and the final partition's views; 15 wide clock leaves cut; tree repair 27 setup and 8049 hold cells; global route repair 1366 electrical 11 setup 2552 hold cells; worst u_ingress/take_client into first_kind
+marlin_xc_reset_copies_route,marlin_xc,28b6be9,8_route,,,,,,65,,,,nine passes at twelve threads in 2 h 12 min (peak 35.7 GB): 115378 34486 28128 1853 422 205 109 65 65; 37 markers in u_ingress/g_decode[1].u_decode
+marlin_xc_reset_copies_flat,marlin_xc,28b6be9,9_final,-279.1,,-71818.1,13.3,,65,,,,flat sta func SS: setup -279.1 (1448) from u_reorder_a/otn_output into ready_held; hold +13.3; APB to core_clk bound -19.7 (31)
