@@ -163,7 +163,11 @@ Flat timing of the final databases
     FAIL setup_path_delay_func_slow: WNS -19.7 ps, TNS -417.5 ps, 31 failing endpoints
     PASS hold_core_clk_func_slow: WNS 13.3 ps, TNS 0.0 ps, 0 failing endpoints
 
-against -267.5 ps on 2,168 endpoints, -41.2 ps on 9 and -92.0 ps on 2200c8a. No failing endpoint starts at
+against -267.5 ps on 2,168 endpoints, -41.2 ps on 9 and -92.0 ps on 2200c8a. At FF
+(``make flat-timing-func-fast``) setup is met (+89.0 ps) and hold misses by 11.4 ps on 69 endpoints, against
+-141.3 ps on 134 on 2200c8a. In shift at SS (``make flat-timing-shift-slow``) hold still misses by 412.5 ps on
+2,518 endpoints inside the partitions (-405.3 ps on 2,649 on 2200c8a): the top's scan_clk still reaches the
+partitions' own test clock multiplexers about 500 ps before the core tree, which this run did not change. No failing endpoint starts at
 the core reset any more. ``make flat-groups`` groups the failing endpoints by start and end register::
 
     -279.1     12  u_reorder_a/otn_output[*]$_DFF_P_ -> u_reorder_a/ready_held[*]$_SDFF_PP0_
@@ -177,3 +181,21 @@ The worst path crosses reorder A in six wire buffers (1,100 ps from ``otn_output
 The departure pairs from the partitions' transmit sides reach the egress departure unit in the band through
 about 250 ps too much wire. Both need the register placed nearer its loads, or one more register on the way,
 which is an RTL change.
+
+Sign-off checks on the 28b6be9 top
+----------------------------------
+
+``signoff run signoff/marlin_xc.toml --only macros,lvs,routing,slack,electrical,clocks -j 4``, started at 17:26
+on the final databases::
+
+    OPEN  lvs          6 of 7 items passed, 1284 s
+            fail shorts: 12 shorts: VDD to u_reorder_a/u_select_second/_0090_, rx_head_data[336] to
+              u_reorder_a/u_select_second/_0784_, u_ingress/take_plain[68] to u_ingress/take_plain[72],
+              u_ingress/take_plain[71] to u_ingress/take_plain[83], u_ingress/g_decode[1].u_decode/_079_ to
+              u_ingress/take_plain[73] and 7 more
+    FAIL  macros       15 of 16 items passed, 2379 s
+            fail pending/*: nothing fails under the pending row marlin_xc:macros: remove the row
+
+The partition abstract that the top was laid out with now equals the final one, so the macros row is removed
+from ``signoff/pending``. No short runs into a partition among those named (16 shorts on 2200c8a, among them
+four into partitions 0, 1, 4 and 5).

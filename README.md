@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top of 2200c8a, nine passes](runs/marlin_xc_ptp_fixes_route.png)
+![routed top of 28b6be9, nine passes](runs/marlin_xc_reset_copies_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -17,12 +17,24 @@ that decided something.
 
 ## Status
 
-The design is **not signed off**; the partition is. The figures below come from the layout of commit 2200c8a
-(RTL of 29dbbcc), built from the committed files on an empty build folder
-([runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst)), and from the whole `signoff` runs of both levels on it
-with the sign-off configuration of 3f5ef1e ([runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst)),
-where a row names no other run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's
-uncertainties. Figures that rest on the memory views are estimates.
+The design is **not signed off**; the partition is. The partition's figures come from the layout of commit
+2200c8a and its whole `signoff` run ([runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst)).
+The top was laid out again on 28b6be9 (RTL of ac6ce48, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst)),
+and the figures of that layout are the project's flat timing and the `signoff` checks run on it so far; its
+whole `signoff` run has not been made. The top's figures from a whole `signoff` run are those of 2200c8a, and
+each row says which layout it comes from. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the
+specification's uncertainties. Figures that rest on the memory views are estimates.
+
+The top of 28b6be9 takes the core reset through a register beside each unit (ac6ce48): on 2200c8a, 1,262 of
+the 2,092 failing setup endpoints started at the single reset synchroniser. The core logic therefore leaves
+reset one core_clk edge later, as the interface manual states; the top bench passes 23 of 23, `xcheck` and
+sign-off's crossings check pass, and mutants stay at 25 of 30. The top is laid out against the final
+partition's abstract, and clock leaves whose loads spread over 70 um are cut in two after the tree (15 on
+this tree). Its global route from scratch stood at -91.1 ps of setup at SS (152 endpoints, against -130.5 ps on
+734 for 2200c8a), and its nine detailed-route passes left 65 violations (54 on 2200c8a), 37 of them in the
+ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1,448 endpoints (2,168 on
+2200c8a), now led by reorder A's mode copies into its ready flags across the unit; func hold at SS is met
+(+13.3 ps) and the APB to core_clk bound is missed by 19.7 ps (31 endpoints). SIGNOFF_SUBSET
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
@@ -40,22 +52,23 @@ both modes at every corner, electrical, clocks, IR, gatesim and mutants pass. Th
 finds 24.6 ps of core_clk spread in the partition's tree at SS, over the 20 ps share that the project gives it
 within the chip's 100 ps budget; sign-off's clock checks pass.
 
-The top's flow now times scan_clk into every functional data pin, since capture cycles run on it, and its
-global route repairs hold with the HB delay cells. The capture paths from the APB registers into the core
+The top's flow times scan_clk into every functional data pin, since capture cycles run on it, and its global
+route repairs hold with the HB delay cells. On the earlier layout of 2200c8a the capture paths from the APB registers into the core
 failed hold by 427.6 ps at SS after the tree and met it after the global route's repair. Their hold chains
 take nine APB to core_clk crossings over their 1,500 ps bound (-41.2 ps flat). After the global route from
 scratch the top stood at -130.5 ps of setup at SS (734 endpoints). Its nine detailed-route passes left 54
 violations (161 on the 069f184 route), and its final database, GDS, netlist and SPEF were written. The
-top's Liberty at SS and FF and its abstract LEF are built from them (`make views-marlin_xc`).
+top's Liberty at SS and FF and its abstract LEF were built from them (`make views-marlin_xc`); they have not been
+built from the 28b6be9 top.
 
-Flat in sta on the final databases, func setup is -267.5 ps at SS on 2,168 endpoints, still led by the core
+Flat in sta on the final databases of 2200c8a, func setup was -267.5 ps at SS on 2,168 endpoints, still led by the core
 reset synchroniser into time_gray, and +28.6 ps at FF. Func hold misses by 92.0 ps at SS and 141.3 ps at FF,
 worst from the partitions' receive heads into the reorder. Shift hold misses by 405.3 ps at SS on 2,649
 endpoints inside the partitions, because the top's scan_clk reaches the partitions' own test clock muxes about
 500 ps before the core tree. 40 of the 112 Gray buses are over their 250 ps of skew. Scan shift passes through
 all 80 chains, and SLVT is 2.5% of the chip.
 
-The top's whole `signoff` run on this layout ended `SIGNOFF FAIL marlin_xc (not signed off): 18 passed`. It
+The top's whole `signoff` run on the 2200c8a layout ended `SIGNOFF FAIL marlin_xc (not signed off): 18 passed`. It
 passed lock, design, structure, equiv, bench, coverage, gatesim, crossings, placement, grid, parasitics,
 corners, power, ir, exceptions, constrained, sdc and goals. Open: slack (29 of 42: setup -267.5 ps at SS, hold
 -135.5 ps at FF, shift output hold -676.3 ps at the SerDes outputs), electrical (1,130 slew pins at SS),
@@ -78,9 +91,9 @@ it.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | sign-off -267.5 ps at SS (2,091 of 49,818 endpoints), -58.6 ps at TT (19); flat in sta -267.5 ps at SS, +28.6 ps at FF; bounded APB to core_clk crossings -41.2 ps at SS | whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` | open |
-| hold, top | sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
-| top routing, DRC and LVS | nine detailed-route passes: 54 router violations; sign-off's routing check 56 markers, 21 of them shorts; DRC 9 markers in two rules on 620 of 3,096 windows; LVS 16 shorts | router log of the 2200c8a build; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| core_clk 1.0 ns at SS, top | 28b6be9: flat in sta -279.1 ps at SS (1,448 endpoints), bounded APB to core_clk crossings -19.7 ps (31); 2200c8a: sign-off -267.5 ps at SS (2,091 of 49,818 endpoints), -58.6 ps at TT (19), flat +28.6 ps at FF | `make flat-timing-func-slow` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| hold, top | 28b6be9: flat func +13.3 ps at SS; 2200c8a: sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | `make flat-timing-func-slow` on 28b6be9; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
+| top routing, DRC and LVS | 28b6be9: nine detailed-route passes leave 65 router violations; LVS 12 shorts, three of the five named among the router's markers in the ingress; macros passes but for its stale pending row, now removed; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log and `signoff run --only macros,lvs,...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a | open |
 | electrical limits, top | slew over 0.32 ns on 1,130 pins at SS, 251 at TT, 216 at FF; 2 drivers over their capacitance limit; clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
@@ -107,17 +120,20 @@ on its placement. Both levels rebuild from the committed files to GDS, and the t
 from its final database. In the top's whole run, every check passes but those listed below.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition tree's
-core_clk spread in the project's own check (24.6 ps against its 20 ps share); at the top, core_clk setup
-(-267.5 ps at SS, led by the core reset synchroniser into time_gray), func hold (-135.5 ps at FF), shift
+core_clk spread in the project's own check (24.6 ps against its 20 ps share); at the top of 28b6be9, core_clk
+setup (flat -279.1 ps at SS, led by reorder A's mode copies into its ready flags and by the partitions'
+departure pairs into the egress departure unit), func hold at FF (flat -11.4 ps on 69 endpoints), the APB to
+core_clk crossings that the capture hold chains take over their bound (-19.7 ps), the route's 65 violations
+and LVS's 12 shorts; and from the whole run on 2200c8a, which has not been repeated on the new layout: shift
 hold inside the partitions (flat -405.3 ps at SS, scan_clk ahead of the core tree at the partitions) and at
-the SerDes outputs (-676.3 ps), the APB to core_clk crossings that the capture hold chains take over their
-bound (-41.2 ps), the clock leaf `clknet_leaf_708_clk` and the clock tree across the hierarchy, the route's
-54 violations with sign-off's routing deck, DRC (9 markers) and LVS (16 shorts), the electrical limits, the
-partition LEF that the top was laid out with, the top's rtl comparison (not run to an end), the Gray-bus skew
-(40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30). The ECO stage that routes the nets
-around the router's markers again (`flow/scripts/top_eco_route.tcl`) is written and its guards tested, but in
-three tries on a copy of the route it did not end (memory beside the sign-off run, then pins of wide nets with
-no access point, `DRT-1231`), so the top does not use it yet.
+the SerDes outputs (-676.3 ps), the clock tree across the hierarchy, DRC (9 markers), the electrical limits,
+the Gray-bus skew (40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30, repeated on ac6ce48).
+Sign-off's rtl check of the top cannot run on this machine (its read of the RTL passed 46.8 GB), so it has a
+`tool:` row; the project's per-module check stands in and proves 87 of 89 modules, all but the two CRC
+multipliers, which time out. The ECO stage (`flow/scripts/top_eco_extract.tcl`, `top_eco_route.tcl`) repairs
+slew, capacitance and hold on the extracted route and routes the marker nets again; on a copy of the 2200c8a
+route its repair met hold (-135.5 to +1.1 ps) and left 279 of 1,130 slew pins, but its incremental detailed
+route stopped on a scan enable pin with no access point (`DRT-1231`), so the top does not use it yet.
 The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
 0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
 client A miss one gearbox slot about 135 cycles after the start, on the RTL before the mends too; its cause
@@ -130,10 +146,11 @@ part-select stores after Yosys writes them (tried again in this build with the s
 testbenches stand in.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
-after the freeze states in its commit the report, run or failing test that calls for it. Three have been made:
+after the freeze states in its commit the report, run or failing test that calls for it. Four have been made:
 069f184 gives the registers that led the routed top's setup groups copies beside their loads, with the flat
-timing report as its reason, and 57a5a6f and 29dbbcc mend three faults of the PTP path, each with a unit-bench
-test that failed before it.
+timing report as its reason; 57a5a6f and 29dbbcc mend three faults of the PTP path, each with a unit-bench
+test that failed before it; and ac6ce48 gives every unit its own copy of the core reset, with the sign-off
+run of 2200c8a as its reason.
 
 ## Building and testing
 
@@ -143,10 +160,10 @@ Verilator 5, Icarus Verilog 13, SymbiYosys and Python 3; the layout pictures als
 `make ci` takes about 40 minutes on this machine's kind. The partition's stages run at four threads, the
 top's at eight; detailed routing runs at seven threads for the partition and twelve for the top, one after the other, since the two routers need about 23 and 32 GB; a run repeats exactly only at the same count. From a clean checkout the
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
-it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take about 2 h 34 min at twelve threads (44, 45, 34, 18 and then under 5 minutes a pass, 34.4 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views. A
+it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take 2 h 12 to 2 h 34 min at twelve threads (about 42, 45, 35, 16 and then under 5 minutes a pass, 35.7 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views. A
 whole `signoff` run of the top at four jobs took 4 h 15 min: DRC over 620 windows reported after 3 h 2 min, and the
-routing check, whose strips waited for the other sessions, last. The run holds 14 GB in its own process; its rtl check's read of the RTL passed 31 GB
-beside that and did not fit the machine.
+routing check, whose strips waited for the other sessions, last. The run holds 14 GB in its own process; its rtl check's read of the RTL passed 46.8 GB
+alone and does not fit the machine.
 
 | Command | What it does |
 |---|---|
