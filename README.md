@@ -34,7 +34,10 @@ this tree). Its global route from scratch stood at -91.1 ps of setup at SS (152 
 734 for 2200c8a), and its nine detailed-route passes left 65 violations (54 on 2200c8a), 37 of them in the
 ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1,448 endpoints (2,168 on
 2200c8a), now led by reorder A's mode copies into its ready flags across the unit; func hold at SS is met
-(+13.3 ps) and the APB to core_clk bound is missed by 19.7 ps (31 endpoints). SIGNOFF_SUBSET
+(+13.3 ps) and the APB to core_clk bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
+check finds the partition abstract that the top was laid out with equal to the final one, and LVS finds 12
+shorts (16 on 2200c8a). Its routing, slack, electrical and clocks checks were started beside them and had not
+reported when the run was stopped to hand in.
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
