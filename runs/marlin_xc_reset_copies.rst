@@ -199,3 +199,9 @@ on the final databases::
 The partition abstract that the top was laid out with now equals the final one, so the macros row is removed
 from ``signoff/pending``. No short runs into a partition among those named (16 shorts on 2200c8a, among them
 four into partitions 0, 1, 4 and 5).
+
+The slack, electrical, clocks and routing checks had not reported when the run was stopped to hand in. The
+reports that their func session at SS had written by then (``timing/func/SS`` of the run's folder) give setup
+-279.1 ps and hold +13.3 ps, as the flat load does, 1,358 pins over the 0.32 ns slew limit (1,130 on 2200c8a,
+worst ``wire3616/A`` at 0.554 ns) and one driver over its capacitance limit (``u_mapper_b/u_shifter/_10517_/Y``,
+23.17 fF against 23.04). These are read from the reports, not the checks' verdicts.

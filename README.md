@@ -37,7 +37,8 @@ ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1
 (+13.3 ps) and the APB to core_clk bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
 check finds the partition abstract that the top was laid out with equal to the final one, and LVS finds 12
 shorts (16 on 2200c8a). Its routing, slack, electrical and clocks checks were started beside them and had not
-reported when the run was stopped to hand in.
+reported when the run was stopped to hand in; the func reports at SS that they had written show 1,358 pins
+over the slew limit (1,130 on 2200c8a).
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
