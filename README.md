@@ -33,8 +33,9 @@ partition's abstract, and clock leaves whose loads spread over 70 um are cut in 
 this tree). Its global route from scratch stood at -91.1 ps of setup at SS (152 endpoints, against -130.5 ps on
 734 for 2200c8a), and its nine detailed-route passes left 65 violations (54 on 2200c8a), 37 of them in the
 ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1,448 endpoints (2,168 on
-2200c8a), now led by reorder A's mode copies into its ready flags across the unit; func hold at SS is met
-(+13.3 ps) and the APB to core_clk bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
+2200c8a), now led by reorder A's mode copies into its ready flags across the unit; func hold is met at SS
+(+13.3 ps) and misses by 11.4 ps at FF (69 endpoints, 134 on 2200c8a at -141.3 ps), and the APB to core_clk
+bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
 check finds the partition abstract that the top was laid out with equal to the final one, and LVS finds 12
 shorts (16 on 2200c8a). Its routing, slack, electrical and clocks checks were started beside them and had not
 reported when the run was stopped to hand in; the func reports at SS that they had written show 1,358 pins
