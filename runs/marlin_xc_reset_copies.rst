@@ -200,8 +200,57 @@ The partition abstract that the top was laid out with now equals the final one, 
 from ``signoff/pending``. No short runs into a partition among those named (16 shorts on 2200c8a, among them
 four into partitions 0, 1, 4 and 5).
 
-The slack, electrical, clocks and routing checks had not reported when the run was stopped to hand in. The
-reports that their func session at SS had written by then (``timing/func/SS`` of the run's folder) give setup
--279.1 ps and hold +13.3 ps, as the flat load does, 1,358 pins over the 0.32 ns slew limit (1,130 on 2200c8a,
-worst ``wire3616/A`` at 0.554 ns) and one driver over its capacitance limit (``u_mapper_b/u_shifter/_10517_/Y``,
-23.17 fF against 23.04). These are read from the reports, not the checks' verdicts.
+Later in the same run::
+
+    OPEN  electrical   0 of 13 items passed, 3398 s
+            fail slew/func/SS: 1358 pins over; worst wire3616/A 0.5545 ns (at most 0.32), wire5255/A 0.5375 ns
+            fail capacitance/func/SS: 1 pins over; worst u_mapper_b/u_shifter/_10517_/Y 23.17 fF (at most 23.04)
+            fail slew/func/TT: 270 pins over; ...  fail slew/func/FF: 235 pins over; ...
+    OPEN  slack        33 of 42 items passed, 3400 s
+            fail setup/func/SS: -0.27907 ns (at least 0), u_reorder_a/otn_output[3]$_DFF_P_/QN to
+              u_reorder_a/ready_held[14]$_SDFF_PP0_/D; 1424 of 49858 endpoints miss, by 69.57 ns in all
+            fail setup/func/TT: -0.053955 ns; 14 of 49858 endpoints miss
+            fail hold/func/FF: -0.010816 ns, u_egress/scrambler/history[0][51]$_SDFFCE_PN0P_/QN to
+              u_egress/scrambler/history[0][52]$_SDFFCE_PN0P_/SI; 56 of 49441 endpoints miss
+            fail output_hold/shift/SS: -0.64021 ns, g_partition[6].u_partition/serdes_tx_data[26] to
+              serdes_tx_data6[26]; 531 of 1188 endpoints miss
+            fail hold/shift/SS: -0.047554 ns, framer_demap_b_data[105] to u_demapper_b/data[105]$_DFF_P_/D;
+              109 of 49814 endpoints miss
+            (output_hold/shift at TT -0.533 and FF -0.480 ns; hold/shift at TT -0.046 ns on 455 and FF -0.048 ns
+             on 640 endpoints)
+
+.. list-table:: Sign-off's slack and electrical items on the two tops
+   :header-rows: 1
+
+   * - Item
+     - 28b6be9
+     - 2200c8a
+   * - slack items passed
+     - 33 of 42
+     - 29 of 42
+   * - func setup SS, TT
+     - -279.1 ps (1,424), -54.0 ps (14)
+     - -267.5 ps (2,091), -58.6 ps (19)
+   * - func hold SS, TT, FF
+     - met, met, -10.8 ps (56)
+     - -80.6, -110.5, -135.5 ps
+   * - shift hold SS (functional ports and registers)
+     - -47.6 ps (109), at the framer's demap inputs of client B
+     - -80.6 ps
+   * - shift output hold at the SerDes outputs, SS
+     - -640.2 ps (531 of 1,188)
+     - -676.3 ps (540)
+   * - pulse width SS
+     - met
+     - -42.6 ps (24 clock pins)
+   * - slew pins over 0.32 ns at SS, TT, FF
+     - 1,358, 270, 235
+     - 1,130, 251, 216
+   * - drivers over their capacitance limit
+     - 1
+     - 2
+
+The pulse-width misses and the func hold misses at SS and TT, which sat on ``clknet_leaf_708_clk`` on 2200c8a,
+are gone with the cut leaves. The shift-mode hold at the framer's demap inputs is new: the flow times those
+inputs against core_clk and the shift mode against the mean scan_clk arrival. The clocks and routing checks
+had not reported when the run was stopped to hand in.

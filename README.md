@@ -37,9 +37,12 @@ ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1
 (+13.3 ps) and misses by 11.4 ps at FF (69 endpoints, 134 on 2200c8a at -141.3 ps), and the APB to core_clk
 bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
 check finds the partition abstract that the top was laid out with equal to the final one, and LVS finds 12
-shorts (16 on 2200c8a). Its routing, slack, electrical and clocks checks were started beside them and had not
-reported when the run was stopped to hand in; the func reports at SS that they had written show 1,358 pins
-over the slew limit (1,130 on 2200c8a).
+shorts (16 on 2200c8a). Its slack check passes 33 of 42 items (29 on 2200c8a): func setup misses by 279.1 ps at
+SS (1,424 endpoints) and 54.0 ps at TT, func hold by 10.8 ps at FF (56), shift hold by 47.6 ps at the
+framer's demap inputs of client B, and shift output hold at the SerDes outputs by 640.2 ps; func hold at SS
+and TT and the pulse widths now pass. Its electrical check finds 1,358 pins over the slew limit at SS (1,130
+on 2200c8a) and one driver over its capacitance limit. Its routing and clocks checks had not reported when the
+run was stopped to hand in.
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
@@ -96,10 +99,10 @@ it.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | 28b6be9: flat in sta -279.1 ps at SS (1,448 endpoints), bounded APB to core_clk crossings -19.7 ps (31); 2200c8a: sign-off -267.5 ps at SS (2,091 of 49,818 endpoints), -58.6 ps at TT (19), flat +28.6 ps at FF | `make flat-timing-func-slow` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
-| hold, top | 28b6be9: flat func +13.3 ps at SS; 2200c8a: sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | `make flat-timing-func-slow` on 28b6be9; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
+| core_clk 1.0 ns at SS, top | 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14); flat in sta +89.0 ps at FF, bounded APB to core_clk crossings -19.7 ps (31); 2200c8a: sign-off -267.5 ps at SS (2,091), -58.6 ps at TT (19) | `signoff run --only ...,slack,electrical` and `make flat-timing` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| hold, top | 28b6be9: sign-off func met at SS and TT, -10.8 ps at FF (56); shift -47.6 ps at SS (109, framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions; 2200c8a: sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | `signoff run --only ...,slack` and `make flat-timing` on 28b6be9; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
 | top routing, DRC and LVS | 28b6be9: nine detailed-route passes leave 65 router violations; LVS 12 shorts, three of the five named among the router's markers in the ingress; macros passes but for its stale pending row, now removed; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log and `signoff run --only macros,lvs,...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a | open |
-| electrical limits, top | slew over 0.32 ns on 1,130 pins at SS, 251 at TT, 216 at FF; 2 drivers over their capacitance limit; clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| electrical limits, top | 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 1 driver over its capacitance limit; 2200c8a: 1,130 slew pins at SS, 2 drivers; clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on 28b6be9; whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
@@ -127,11 +130,12 @@ from its final database. In the top's whole run, every check passes but those li
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition tree's
 core_clk spread in the project's own check (24.6 ps against its 20 ps share); at the top of 28b6be9, core_clk
 setup (flat -279.1 ps at SS, led by reorder A's mode copies into its ready flags and by the partitions'
-departure pairs into the egress departure unit), func hold at FF (flat -11.4 ps on 69 endpoints), the APB to
+departure pairs into the egress departure unit), func hold at FF (-10.8 ps on 56 endpoints), shift hold at the framer's demap inputs of client B (-47.6 ps),
+shift output hold at the SerDes outputs (-640.2 ps), the electrical limits (1,358 slew pins at SS), the APB to
 core_clk crossings that the capture hold chains take over their bound (-19.7 ps), the route's 65 violations
 and LVS's 12 shorts; and from the whole run on 2200c8a, which has not been repeated on the new layout: shift
-hold inside the partitions (flat -405.3 ps at SS, scan_clk ahead of the core tree at the partitions) and at
-the SerDes outputs (-676.3 ps), the clock tree across the hierarchy, DRC (9 markers), the electrical limits,
+hold inside the partitions (flat -412.5 ps at SS on 28b6be9, scan_clk ahead of the core tree at the
+partitions), the clock tree across the hierarchy, DRC (9 markers),
 the Gray-bus skew (40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30, repeated on ac6ce48).
 Sign-off's rtl check of the top cannot run on this machine (its read of the RTL passed 46.8 GB), so it has a
 `tool:` row; the project's per-module check stands in and proves 87 of 89 modules, all but the two CRC
