@@ -121,10 +121,10 @@ it.
 
 Closed: the specification and interface manual, the reference model, the RTL of both levels with its three
 PTP mends, the top-level testbench, six unit testbenches, the Gray pointer proof at every depth from 12 to 20,
-the four-state reset simulation (passed on 29dbbcc), the constraints of both modes with a reason for every
+the four-state reset simulation (passed on ac6ce48), the constraints of both modes with a reason for every
 exception, the partition from synthesis to GDS with its views, lane clock rules and whole sign-off run
 (`SIGNOFF PASS`), scan shift through every chain of both levels' final netlists, and the top's floorplan check
-on its placement. Both levels rebuild from the committed files to GDS, and the top's Liberty and LEF are built
+on the placement of 2200c8a. Both levels rebuild from the committed files to GDS, and the top's Liberty and LEF are built
 from its final database. In the top's whole run, every check passes but those listed below.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition tree's
