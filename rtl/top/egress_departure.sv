@@ -77,12 +77,41 @@ module egress_departure (
   logic         stamp_client;
   logic [63:0]  egress;
 
+  // The departure pairs of the eight partitions are registered once in the band before they are
+  // sorted to their lanes, since the wire from a partition's edge and the fan-out to the lane
+  // registers do not fit in one cycle. usable is registered with them, so that a pair and the
+  // usable state of its partition stay in step. A pair is used one cycle later, which leaves the
+  // distance from the latest departure below 32 blocks (see below).
+  logic [7:0]   depart_strobe;
+  logic [23:0]  depart_lane;
+  logic [47:0]  depart_index;
+  logic [143:0] depart_time;
+  logic [7:0]   depart_usable;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      depart_index[6*q +: 6] <= tx_depart_index[16*q +: 6];
+    end
+    depart_lane <= tx_depart_lane;
+    depart_time <= tx_depart_time;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      depart_strobe <= '0;
+      depart_usable <= '0;
+    end else begin
+      depart_strobe <= tx_depart_strobe;
+      depart_usable <= usable;
+    end
+  end
+
   // latest departure pair of every lane
   for (genvar n = 0; n < 40; n++) begin : lanes
     always_ff @(posedge clk) begin
-      if (tx_depart_strobe[n/5] && (tx_depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
-        pair_index[n] <= tx_depart_index[16*(n/5) +: 6];
-        pair_time[n] <= tx_depart_time[18*(n/5) +: 18];
+      if (depart_strobe[n/5] && (depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
+        pair_index[n] <= depart_index[6*(n/5) +: 6];
+        pair_time[n] <= depart_time[18*(n/5) +: 18];
       end
     end
   end
@@ -90,9 +119,9 @@ module egress_departure (
   // a lane is fresh once it has returned a pair since its partition became usable
   for (genvar n = 0; n < 40; n++) begin : freshness
     always_ff @(posedge clk) begin
-      if (reset || !usable[n/5]) begin
+      if (reset || !depart_usable[n/5]) begin
         fresh[n] <= 1'b0;
-      end else if (tx_depart_strobe[n/5] && (tx_depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
+      end else if (depart_strobe[n/5] && (depart_lane[3*(n/5) +: 3] == 3'(n % 5))) begin
         fresh[n] <= 1'b1;
       end
     end
@@ -101,8 +130,9 @@ module egress_departure (
   assign timed[0] = &fresh[19:0];
   assign timed[1] = &fresh[39:20];
 
-  // A lane holds at most 16 blocks and returns a pair every 64 cycles, so the distance from its
-  // latest departure stays below 32 blocks and six bits of index are enough.
+  // A lane holds at most 16 blocks and returns a pair every 64 cycles, which reach this unit one
+  // cycle later, so the distance from its latest departure stays below 32 blocks and six bits of
+  // index are enough.
   logic [5:0]   group_pair_index [4];
   logic [17:0]  group_pair_time [4];
 

@@ -53,17 +53,38 @@ module lane_reorder #(
   logic [99:0] lane_number;
 
   always_ff @(posedge clk) begin
-    otn <= cfg_otn;
     lane_number <= lane_id;
   end
 
-  // The output register's 264 data bits are written by protocol, so the mode fans out to every
-  // one of them. One copy of the mode register for each quarter of the output keeps that net
-  // short (one flip-flop drove 252 data bits across the unit through fourteen buffers). keep on
+  // The read plan takes its protocol from a copy of its own, the lane judgement (ready and pop
+  // of the twenty lanes) from another, so that each copy is placed among its own loads. keep on
   // each copy's own process stops synthesis from merging the equal copies.
-  logic [3:0] otn_output;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    otn <= cfg_otn;
+  end
 
-  for (genvar q = 0; q < 4; q++) begin : g_otn_output
+  logic otn_judge;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    otn_judge <= cfg_otn;
+  end
+
+  // the group's stamp and frame tag take the protocol from a copy of their own
+  logic otn_stamp;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    otn_stamp <= cfg_otn;
+  end
+
+  // The output register's 264 data bits are written by protocol, so the mode fans out to every
+  // one of them. One copy of the mode register for each eighth of the output keeps that net
+  // short.
+  logic [7:0] otn_output;
+
+  for (genvar q = 0; q < 8; q++) begin : g_otn_output
     (* keep *)
     always_ff @(posedge clk) begin
       otn_output[q] <= cfg_otn;
@@ -133,10 +154,10 @@ module lane_reorder #(
   always_comb begin
     case (state)
       STATE_WAIT: pop_following = judged_valid & ~pop & ~pop_previous;
-      STATE_ALIGN: pop_following = judged_valid & ~pop & ~pop_previous & (otn ? behind : (~judged_marker | {20{marker_timeout}}));
+      STATE_ALIGN: pop_following = judged_valid & ~pop & ~pop_previous & (otn_judge ? behind : (~judged_marker | {20{marker_timeout}}));
       default: pop_following = '0;
     endcase
-    ready_following = judged_valid & ~pop & ~pop_previous & (otn ? level : judged_marker);
+    ready_following = judged_valid & ~pop & ~pop_previous & (otn_judge ? level : judged_marker);
   end
 
   always_ff @(posedge clk) begin
@@ -503,7 +524,7 @@ module lane_reorder #(
 
   always_ff @(posedge clk) begin
     if (write_group) begin
-      if (otn_output[0]) begin
+      if (otn_stamp) begin
         if (second_kind) begin
           group_frame <= second_tag;
         end
@@ -517,7 +538,7 @@ module lane_reorder #(
     end
   end
 
-  // Each quarter of the output register takes its protocol from its own copy of the mode.
+  // Each eighth of the output register takes its protocol from its own copy of the mode.
   // OTN: the 64 data bits of the first and second lane go to the lower 64 bits of each 128-bit
   // half for the first group of a pair and to the upper 64 bits for the second. Ethernet: the two
   // 66-bit blocks go to the lower 132 bits for the first group and to the upper 132 for the second.
@@ -550,8 +571,8 @@ module lane_reorder #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 264; b++) begin
-      if (write_group & (otn_output[b / 66] ? otn_write[b] : ethernet_write[b])) begin
-        group_data[b] <= otn_output[b / 66] ? otn_group[b] : ethernet_group[b];
+      if (write_group & (otn_output[b / 33] ? otn_write[b] : ethernet_write[b])) begin
+        group_data[b] <= otn_output[b / 33] ? otn_group[b] : ethernet_group[b];
       end
     end
   end

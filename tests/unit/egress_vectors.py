@@ -672,11 +672,13 @@ def check(test, out, log, wrong=False):
             verdict(sent == expected, f"{client} frame {number}: differs from the model"
                                       f"\n  sent     {sent.hex()}\n  expected {expected.hex()}")
 
-            # the egress time against the prediction from the lane's latest pair at the read
+            # the egress time against the prediction from the lane's latest pair at the read; a pair
+            # presented in cycle c is registered once in the band, so the read in cycle n takes the
+            # pairs presented up to cycle n - 2
             point = stream[frame["start"] + 1]
             lane, index = lane_base + point[1], point[2]
             read_cycle = point[3] - latency
-            seen = [pair for pair in pairs.get(lane, []) if pair[0] <= read_cycle - 1]
+            seen = [pair for pair in pairs.get(lane, []) if pair[0] <= read_cycle - 2]
             if not seen:
                 verdict(False, f"{client} frame {number}: no departure pair before the read")
             else:
