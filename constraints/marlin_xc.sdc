@@ -136,6 +136,12 @@ if {$mode ne "shift"} {
     set_input_delay {*}$scan -min 0 [get_ports {scan_in[*] scan_en test_mode}]
     set_output_delay {*}$scan -max 4000 [get_ports {scan_out[*]}]
     set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
+
+    # In shift the framer inputs' hold is taken against the mean scan_clk
+    # arrival, which is not the core_clk mean that func takes. The flow adds
+    # that hold check beside the functional one, so that its repair covers
+    # both.
+    set_input_delay {*}$scan -min 0 -add_delay $framer_inputs
   }
 
   # serdes interface, against each lane's clock pin
