@@ -36,6 +36,12 @@ class CheckError(Exception):
     pass
 
 
+class TimeOut(CheckError):
+    def __init__(self, message, stage):
+        super().__init__(message)
+        self.stage = stage
+
+
 def liberty_files(flow_home):
     folder = os.path.join(flow_home, "platforms/asap7/lib/NLDM")
     files = []
@@ -73,16 +79,15 @@ def folder_name(module):
     return re.sub(r"[^A-Za-z0-9_.]", "_", module)
 
 
-# one Yosys run under a time-out and an address space limit
-def run_yosys(script, log, timeout, memory_limit):
+# one tool run under a time-out and an address space limit
+def run_limited(command, log, timeout, memory_limit):
     def limit():
         os.setsid()
         resource.setrlimit(resource.RLIMIT_AS, (memory_limit, memory_limit))
 
     start = time.monotonic()
     with open(log, "w") as output:
-        process = subprocess.Popen(["yosys", "-q", "-l", log + ".full", "-s", script],
-                                   stdout=output, stderr=subprocess.STDOUT, preexec_fn=limit)
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, preexec_fn=limit)
     expired = threading.Event()
 
     def stop():
@@ -96,20 +101,23 @@ def run_yosys(script, log, timeout, memory_limit):
     timer.start()
     _, status, usage = os.wait4(process.pid, 0)
     timer.cancel()
-    process.returncode = os.waitstatus_to_exitcode(status)
+    return {
+        "status": os.waitstatus_to_exitcode(status),
+        "timed_out": expired.is_set(),
+        "seconds": time.monotonic() - start,
+        "peak_mb": usage.ru_maxrss / 1024.0,
+    }
+
+
+def run_yosys(script, log, timeout, memory_limit):
+    outcome = run_limited(["yosys", "-q", "-l", log + ".full", "-s", script], log, timeout, memory_limit)
     text = ""
     if os.path.exists(log + ".full"):
         with open(log + ".full", errors="replace") as handle:
             text = handle.read()
     errors = re.findall(r"^ERROR: (.*)$", text, re.M)
-    return {
-        "status": process.returncode,
-        "timed_out": expired.is_set(),
-        "seconds": time.monotonic() - start,
-        "peak_mb": usage.ru_maxrss / 1024.0,
-        "text": text,
-        "error": errors[-1] if errors else "",
-    }
+    outcome.update(text=text, error=errors[-1] if errors else "")
+    return outcome
 
 
 # rtl
@@ -490,21 +498,106 @@ def mutate(modules, sequential):
     if not candidates:
         raise CheckError("no register to change")
     _, name, cell = min(candidates, key=lambda candidate: candidate[:2])
-    lines = modules[name]
+    invert_input(modules[name], cell, "D")
+    return name, plain(cell["name"])
+
+
+def invert_input(lines, cell, pin):
     inverter = next((line.split()[0] for line in lines if line.strip().startswith("INVx1_ASAP7_75t_")),
                     "INVx1_ASAP7_75t_R")
-    number, net = cell["pins"]["D"]
-    connect_pin(lines, number, "D", "mutation_input")
+    number, net = cell["pins"][pin]
+    connect_pin(lines, number, pin, "mutation_input")
     at = max(index for index, line in enumerate(lines) if line.startswith("endmodule"))
     lines[at:at] = ["  wire mutation_input;\n",
                     "  %s mutation_inverter (\n    .A(%s),\n    .Y(mutation_input)\n  );\n" % (inverter, net)]
-    return name, plain(cell["name"])
+
+
+# self-test netlist, input A of the first logic gate inside a combinational
+# module inverted
+def mutate_gate(modules, name, sequential):
+    cells = instances(modules[name])
+    if any(cell["type"] in sequential for cell in cells):
+        raise CheckError("%s has registers" % name)
+    ports = set()
+    for line in modules[name]:
+        match = DECLARATION.match(line)
+        if match and match.group(1) != "wire":
+            ports.add(plain(match.group(2).strip()))
+    gates = [cell for cell in cells if "A" in cell["pins"] and cell["pins"]["A"][1]
+             and not cell["type"].startswith(("BUF", "INV"))
+             and INDEX.sub("", plain(cell["pins"]["A"][1].strip())) not in ports]
+    if not gates:
+        raise CheckError("no logic gate with an inner net on its input A in %s" % name)
+    invert_input(modules[name], gates[0], "A")
+    return plain(gates[0]["name"])
+
+
+# netlist modules by their own name, or every instance of an RTL module
+def netlist_modules(modules, name):
+    if name in modules:
+        return [name]
+    found = sorted(module for module in modules if module.split("$")[0] == name)
+    if not found:
+        raise CheckError("not in the netlist: %s" % name)
+    return found
 
 
 def write_netlist(modules, path):
     with open(path, "w") as handle:
         for lines in modules.values():
             handle.writelines(lines)
+
+
+# ANF of every output on both sides, for a combinational module whose SAT
+# run was not decided
+def prove_anf(result, work, files, context, blocker):
+    result["method"] = "ANF"
+    result["sat"] = result["reason"] or "SAT run skipped"
+    prefix = result["sat"] + ", ANF: "
+    if blocker:
+        result["reason"] = prefix + "not eligible: " + blocker
+        return result
+
+    files = dict(files, json=os.path.join(work, "anf.json"), outcome=os.path.join(work, "anf_result.json"))
+    script = os.path.join(work, "anf.ys")
+    with open(script, "w") as handle:
+        handle.write(context["templates"]["anf"].format(gold=files["processed.il"], cells=context["cells"],
+                                                        gate=files["gate.v"], json=files["json"]))
+    outcome = run_yosys(script, os.path.join(work, "anf.log"), context["timeout"], context["memory_limit"])
+    result["seconds"] += outcome["seconds"]
+    result["peak_mb"] = max(result["peak_mb"], outcome["peak_mb"])
+    if outcome["timed_out"]:
+        result["reason"] = prefix + "time-out after %d s in the Yosys run" % context["timeout"]
+        return result
+    if outcome["status"] != 0:
+        result["reason"] = prefix + "yosys error: %s" % (outcome["error"] or "status %d" % outcome["status"])
+        return result
+
+    if os.path.exists(files["outcome"]):
+        os.remove(files["outcome"])
+    command = [sys.executable, os.path.join(SCRIPTS, "rtl_equiv_anf.py"), files["json"], "--result", files["outcome"],
+               "--monomials", str(context["anf_monomials"]), "--seconds", str(context["anf_timeout"])]
+    # the evaluator keeps its own time budget, and the kill is a backstop
+    outcome = run_limited(command, os.path.join(work, "anf_proof.log"), context["anf_timeout"] + 60,
+                          context["memory_limit"])
+    result["seconds"] += outcome["seconds"]
+    result["peak_mb"] = max(result["peak_mb"], outcome["peak_mb"])
+    if outcome["timed_out"]:
+        result["reason"] = prefix + "time-out after %d s" % (context["anf_timeout"] + 60)
+        return result
+    try:
+        with open(files["outcome"]) as handle:
+            anf = json.load(handle)
+    except (OSError, ValueError):
+        result["reason"] = prefix + "no result (status %d)" % outcome["status"]
+        return result
+
+    result["anf"] = anf
+    if anf.get("proved") and outcome["status"] == 0:
+        result["proved"] = True
+    else:
+        result["reason"] = prefix + (anf.get("reason") or "status %d" % outcome["status"])
+    return result
 
 
 # proof of one module
@@ -525,7 +618,7 @@ def prove(name, context):
         result["seconds"] += outcome["seconds"]
         result["peak_mb"] = max(result["peak_mb"], outcome["peak_mb"])
         if outcome["timed_out"]:
-            raise CheckError("time-out after %d s in the %s run" % (context["timeout"], stage))
+            raise TimeOut("time-out after %d s in the %s run" % (context["timeout"], stage), stage)
         return outcome
 
     try:
@@ -549,9 +642,18 @@ def prove(name, context):
                 handle.writelines(encoding["lines"])
         gold_probes(files["processed.il"], registers, used)
 
+        blocker = ", ".join(part for part, found in (("RTL registers", registers), ("RTL memories", memories),
+                                                      ("netlist registers", probes)) if found)
+        if context["anf"]:
+            return prove_anf(result, work, files, context, blocker)
         outcome = run("equiv", gold=files["processed.il"], gate=files["gate.v"], cells=context["cells"],
                       depth=context["depth"],
                       encoding="-encfile %s" % files["encoding.txt"] if used else "")
+    except TimeOut as error:
+        result["reason"] = str(error)
+        if error.stage == "equiv":
+            return prove_anf(result, work, files, context, blocker)
+        return result
     except (CheckError, OSError, KeyError, ValueError) as error:
         result["reason"] = str(error)
         return result
@@ -585,7 +687,12 @@ def prove(name, context):
 
 def report(result):
     figures = "%.0f s, %.0f MB" % (result["seconds"], result["peak_mb"])
-    if result["proved"]:
+    if result["proved"] and result.get("method") == "ANF":
+        anf = result["anf"]
+        print("proved (ANF)  %s  %d outputs of %d inputs, %d monomials, largest signal %d, %s, %s" % (
+            result["module"], anf["outputs"], anf["inputs"], anf["monomials"], anf["largest_signal"],
+            result["sat"], figures), flush=True)
+    elif result["proved"]:
         print("proved      %s  %d signals, %d registers, %s" % (
             result["module"], result["compared"], result["registers"], figures), flush=True)
     else:
@@ -630,7 +737,7 @@ def prepare(args, memory_limit):
         raise CheckError("cell models failed: %s" % (outcome["error"] or "status %d" % outcome["status"]))
 
     templates = {}
-    for stage, name in (("rtl", "rtl_equiv_rtl.ys"), ("equiv", "rtl_equiv_module.ys")):
+    for stage, name in (("rtl", "rtl_equiv_rtl.ys"), ("equiv", "rtl_equiv_module.ys"), ("anf", "rtl_equiv_anf.ys")):
         with open(os.path.join(SCRIPTS, name)) as handle:
             templates[stage] = handle.read()
     return {
@@ -644,6 +751,9 @@ def prepare(args, memory_limit):
         "timeout": args.timeout,
         "memory_limit": memory_limit,
         "depth": args.depth,
+        "anf": args.anf,
+        "anf_monomials": args.anf_monomials,
+        "anf_timeout": args.anf_timeout,
         "peak_mb": peak,
     }
 
@@ -658,9 +768,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each Yosys run")
     parser.add_argument("--memory-limit", type=float, default=10.0, help="GB of address space for each Yosys run")
     parser.add_argument("--depth", type=int, default=4, help="time steps of the longer induction")
-    parser.add_argument("--module", action="append", default=[], help="prove only these modules")
-    parser.add_argument("--mutate", action="store_true",
-                        help="invert one register input in a copy of the netlist and prove that module")
+    parser.add_argument("--module", action="append", default=[],
+                        help="prove only these modules, or every instance of an RTL module of this name")
+    parser.add_argument("--anf", action="store_true",
+                        help="prove by ANF alone, without the SAT run, which only combinational modules pass")
+    parser.add_argument("--anf-monomials", type=int, default=4000000, help="monomials that an ANF proof may hold at once")
+    parser.add_argument("--anf-timeout", type=int, default=600, help="seconds for each ANF proof")
+    mutation = parser.add_mutually_exclusive_group()
+    mutation.add_argument("--mutate", action="store_true",
+                          help="invert one register input in a copy of the netlist and prove that module")
+    mutation.add_argument("--mutate-gate", metavar="MODULE",
+                          help="invert one gate input of this combinational module in a copy of the netlist and prove it")
     args = parser.parse_args()
     started = time.monotonic()
     memory_limit = int(args.memory_limit * 2**30)
@@ -678,11 +796,13 @@ def main():
             module, register = mutate(netlist, context["sequential"])
             print("mutation: data input of %s in %s inverted" % (register, module), flush=True)
             selected = [module]
+        elif args.mutate_gate:
+            module = netlist_modules(netlist, args.mutate_gate)[0]
+            gate = mutate_gate(netlist, module, context["sequential"])
+            print("mutation: input A of %s in %s inverted" % (gate, module), flush=True)
+            selected = [module]
         elif args.module:
-            missing = [name for name in args.module if name not in netlist]
-            if missing:
-                raise CheckError("not in the netlist: %s" % ", ".join(missing))
-            selected = sorted(args.module)
+            selected = sorted(set(module for name in args.module for module in netlist_modules(netlist, name)))
         # the netlist as proved, since the flow rewrites its own
         write_netlist(netlist, os.path.join(args.work, "netlist.v"))
     except (CheckError, OSError) as error:
@@ -701,9 +821,10 @@ def main():
             results.append(result)
 
     proved = sum(result["proved"] for result in results)
+    by_anf = sum(result["proved"] and result.get("method") == "ANF" for result in results)
     peak = max([context["peak_mb"]] + [result["peak_mb"] for result in results])
-    print("rtl-equiv: %.0f s in all, largest Yosys peak %.0f MB" % (time.monotonic() - started, peak))
-    print("rtl-equiv: %d of %d modules proved" % (proved, len(results)))
+    print("rtl-equiv: %.0f s in all, largest peak %.0f MB" % (time.monotonic() - started, peak))
+    print("rtl-equiv: %d of %d modules proved%s" % (proved, len(results), " (%d by ANF)" % by_anf if by_anf else ""))
     return 0 if proved == len(results) else 1
 
 

@@ -81,7 +81,10 @@ rtl-equiv:
 	@command -v yosys > /dev/null || { echo "RTL-EQUIV FAIL: yosys not found"; exit 1; }
 	python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK) $(if $(RTL),--rtl $(RTL))
 
-# the check must fail a netlist copy with one register input inverted
+# The check must fail a netlist copy with one register input inverted. The
+# ANF proof, which SAT reaches only after its time-out, is run alone on
+# egress_crc_multiply: it must pass the netlist and fail a copy with one gate
+# input inverted.
 rtl-equiv-selftest:
 	@command -v yosys > /dev/null || { echo "RTL-EQUIV SELFTEST FAIL: yosys not found"; exit 1; }
 	@out=$$(python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK)/selftest \
@@ -89,3 +92,12 @@ rtl-equiv-selftest:
 	if [ $$status -eq 0 ]; then echo "RTL-EQUIV SELFTEST FAIL: the check passed the changed netlist"; exit 1; fi; \
 	echo "$$out" | grep -q '^not proved .* unproved: ' || { echo "RTL-EQUIV SELFTEST FAIL: the changed module did not fail its proof"; exit 1; }; \
 	echo "RTL-EQUIV SELFTEST PASS: the check fails the changed netlist"
+	@out=$$(python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK)/selftest_anf \
+	  --anf --module egress_crc_multiply $(if $(RTL),--rtl $(RTL))); status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ]; then echo "RTL-EQUIV SELFTEST FAIL: the ANF proof did not pass egress_crc_multiply"; exit 1; fi; \
+	echo "$$out" | grep -q '^proved (ANF) ' || { echo "RTL-EQUIV SELFTEST FAIL: no module was proved by ANF"; exit 1; }
+	@out=$$(python3 scripts/rtl_module_equiv.py --netlist $(NETLIST) --work $(RTL_EQUIV_WORK)/selftest_anf_mutation \
+	  --anf --mutate-gate egress_crc_multiply $(if $(RTL),--rtl $(RTL))); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "RTL-EQUIV SELFTEST FAIL: the ANF proof passed the changed netlist"; exit 1; fi; \
+	echo "$$out" | grep -q '^not proved .* ANF: [0-9]* of [0-9]* outputs differ: ' || { echo "RTL-EQUIV SELFTEST FAIL: the changed module did not fail its ANF proof"; exit 1; }; \
+	echo "RTL-EQUIV SELFTEST PASS: the ANF proof fails the changed netlist"

@@ -193,7 +193,7 @@ alone and does not fit the machine.
 | `make -f tests/checks.mk units` | the unit testbenches in `tests/unit` |
 | `make -f tests/checks.mk formal` | the Gray pointer proof at every `RX_ELASTIC_DEPTH` from 12 to 20; `formal-selftest` shows it failing a pointer that counts from zero (tests/cases/rx_gray_pointer_wrap_from_zero.sv) |
 | `make -f tests/checks.mk xcheck` | the four-state reset simulation of the top in Icarus (about 9 minutes) |
-| `make -f tests/checks.mk rtl-equiv`, `rtl-equiv-selftest` | each module of the top's synthesized netlist proved equal to its RTL in Yosys (about 26 minutes at four jobs); the self-test inverts one register input and must fail |
+| `make -f tests/checks.mk rtl-equiv`, `rtl-equiv-selftest` | each module of the top's synthesized netlist proved equal to its RTL in Yosys (about 26 minutes at four jobs), and a combinational module that the SAT run leaves undecided by the algebraic normal form of every output; the self-test inverts one register input, and one gate input of `egress_crc_multiply`, and must fail both |
 | `make -f tests/checks.mk scan-shift NETLIST=... CHAINS=...` | a shift through every scan chain of a stitched netlist |
 | `cd model && python3 -m unittest` | the reference model's self-tests |
 
