@@ -252,20 +252,20 @@ marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_l
 # router ends earlier when no violation is left.
 marlin_xc_ROUTE_THREADS = 12
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
-# The route's last markers sit in small clusters where pins crowd (45 of the
-# 54 of the 2200c8a route within 1 um in u_egress/departure) and on signal
-# wires against supply via stacks. A level that sets ECO_ROUTE gets an ECO
-# stage (top_eco_extract.tcl, then top_eco_route.tcl) that routes the nets
-# around each marker again with every other wire in place, and with
-# ECO_ROUTE_REPAIR=1 in its ECO_ROUTE_FLAGS first repairs slew, capacitance
-# and hold with the route's extracted parasitics. The top does not set it:
-# on a copy of the 2200c8a route the repair took hold at SS from -135.5 to
-# +1.1 ps (1,116 buffers) and the slew misses from 1,130 pins to 279, but
-# the incremental detailed route stopped in its first pass each time on a
-# scan enable pin that it found no access point for (DRT-1231), a pin whose
-# net the stage had not touched. Until that is solved the final database
-# is the routed one as it stands.
-marlin_xc_ECO_SKIP = yes
+# The route's last markers sit in small clusters where pins crowd, and its
+# extracted parasitics leave setup, hold and slew misses that the global
+# route's estimate did not show. The top's ECO stage (top_eco_extract.tcl,
+# then top_eco_route.tcl) times the route with its own SPEF at both corners,
+# repairs slew and capacitance, repairs setup by threshold-voltage swaps
+# alone (which keep every wire), repairs hold with delay cells, and routes
+# the nets of the new and resized cells and of the cells around each marker
+# again with every other wire in place. The scan enable and test mode nets
+# keep their wires. A try that stops on a pin without an access point
+# (DRT-1231) resumes from the repaired database with that cell's nets routed
+# again too (retry_access.sh). ECO_ROUTE_SWAPS_ONLY=1 in the flags makes the
+# swaps the whole change.
+marlin_xc_ECO_ROUTE = yes
+marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_END_ITERATION=10
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl

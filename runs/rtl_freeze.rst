@@ -95,3 +95,16 @@ Register copies for the widest setup groups of the routed top
   (pass) and ``signoff run --only crossings`` on the placed top of ac6ce48 (16 of 16). The top bench's
   resets test failed on the change until its row start moved to the new first working edge. Mutants were not
   run again on this change.
+
+- 838f7af, two setup groups of the 28b6be9 layout (``marlin_xc_band_registers.rst``). Flat at SS, reorder A's
+  ready flags failed by 279.1 ps from a mode register that synthesis had merged with one of the four output
+  copies, and 270 endpoints of the egress departure unit's lane registers failed by up to 246.1 ps from the
+  partitions' departure pairs. ``lane_reorder`` keeps its own mode registers for the read plan, the lane
+  judgement and the group stamp, and eight output copies. ``egress_departure`` registers the departure pairs
+  and the usable state once before it sorts them to the lane registers, so a pair is used one cycle later,
+  as the specification now states.
+
+  Checks run on 838f7af: the unit benches (pass; the egress bench's prediction check takes pairs presented up
+  to two cycles before the read, and failed the change with one), ``signoff run signoff/marlin_xc.toml --only
+  bench`` (23 of 23), ``signoff run --only lock,design,mutants`` (25 of 30, the same survivors), ``xcheck``
+  (pass) and ``rtl-equiv`` on its synthesized netlist. Coverage was not run again on this change.

@@ -91,13 +91,25 @@ if {$repair} {
 } else {
   read_libraries
 }
-read_db $out/8_route.odb
+# A try that stopped on a pin without an access point (ECO_RIPUP holds its
+# instance, see retry_access.sh) resumes from the repaired and placed
+# database that the first try saved before its detailed route, so that the
+# repair is not made again.
+set resume [expr {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)] &&
+                  [file exists $out/8_eco_placed.odb]}]
+if {$resume} {
+  puts "top_eco_route: resumed from 8_eco_placed.odb"
+  read_db $out/8_eco_placed.odb
+} else {
+  file delete -force $out/8_eco_placed.odb
+  read_db $out/8_route.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 0
 
-if {[llength $markers] == 0 && !$repair} {
+if {[llength $markers] == 0 && !$repair && !$resume} {
   puts "top_eco_route: the route left no marker; 8_eco is the routed database unchanged"
   save_stage 8_eco
   exit
@@ -113,7 +125,7 @@ set nets {}
 # the parasitics that top_eco_extract.tcl wrote from the route, then
 # repaired for slew, capacitance and hold. Only the new and resized cells
 # move in legalization, and their nets are routed again with the others.
-if {$repair} {
+if {$repair && !$resume} {
   unset_dont_use [get_lib_cells */SDFH*]
   set_dont_touch [get_nets {serdes_rx_data* serdes_tx_data*}]
   foreach corner $::env(CORNERS) {
@@ -127,8 +139,91 @@ if {$repair} {
   foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design -slew_margin 20 -cap_margin 10
-  puts "top_eco_route: after repair_design, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+  # The scan enable and test mode nets keep their buffers and wires. Both
+  # ports are held by case analysis in every sign-off mode, and their nets
+  # reach a scan enable pin on most flip-flops, so that routed again they
+  # need access to thousands of pins among routed neighbours.
+  set held_nets {}
+  foreach port {scan_en test_mode} {
+    set front [list [[[block] findBTerm $port] getNet]]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $held_nets [$net getName]]} {
+          continue
+        }
+        dict set held_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  set_dont_touch [get_nets -quiet [dict keys $held_nets]]
+  puts "top_eco_route: [dict size $held_nets] scan enable and test mode nets held"
+  set swaps_only [expr {[info exists ::env(ECO_ROUTE_SWAPS_ONLY)] && $::env(ECO_ROUTE_SWAPS_ONLY)}]
+  if {!$swaps_only} {
+    repair_design -slew_margin 20 -cap_margin 10
+    puts "top_eco_route: after repair_design, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+  }
+  # With ECO_ROUTE_SETUP set, setup is repaired on the route's parasitics
+  # too, before hold, by threshold-voltage swaps alone. A swap keeps the
+  # cell's footprint and pins, so its nets keep their wires. scan_en and
+  # test_mode are held by case analysis in both sign-off modes, so the setup
+  # of their own paths is left out of this repair (in the flow's mode
+  # scan_en reaches its flip-flops through a string of slew buffers, over
+  # 9 ns from the port).
+  if {[info exists ::env(ECO_ROUTE_SETUP)] && $::env(ECO_ROUTE_SETUP)} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # the hold buffers stay as they are: a swap to a plain buffer of the
+    # same size would undo their delay and move their input pin
+    set hold_cells {}
+    foreach inst [[block] getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend hold_cells [get_cells [$inst getName]]
+      }
+    }
+    puts "top_eco_route: [llength $hold_cells] hold buffers kept"
+    set_dont_touch $hold_cells
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    unset_dont_touch $hold_cells
+    puts "top_eco_route: after setup repair"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+  }
+
+  # ECO_ROUTE_SWAPS_ONLY keeps every wire: the swaps above are the whole
+  # change, and the route's markers stay as they are.
+  if {$swaps_only} {
+    set swapped 0
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $masters $name]} {
+        error "top_eco_route: $name is new, although only swaps were asked for"
+      }
+      if {[dict get $masters $name] ne $master} {
+        if {[regsub {_(L|R|SL)$} [dict get $masters $name] {}] ne [regsub {_(L|R|SL)$} $master {}]} {
+          error "top_eco_route: $name went from [dict get $masters $name] to $master, not a threshold-voltage swap"
+        }
+        incr swapped
+      }
+    }
+    puts "top_eco_route: $swapped threshold-voltage swaps, no wire changed"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    save_stage 8_eco
+    exit
+  }
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
   set_dont_use [get_lib_cells */HB*xp67*]
@@ -136,17 +231,46 @@ if {$repair} {
   report_worst_slack -min -digits 1
 
   set changed {}
+  set added {}
   set held {}
+  # a threshold-voltage swap (the same name but for its _L, _R or _SL
+  # suffix) keeps its place and wires
+  set swapped 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      lappend changed $inst
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne $master &&
+              [regsub {_(L|R|SL)$} [dict get $masters $name] {}] ne [regsub {_(L|R|SL)$} $master {}]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      if {[dict get $masters $name] ne $master} {
+        incr swapped
+      }
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
+  # A new cell keeps one site clear on either side, so that it cannot stand
+  # against a routed neighbour's pin and take that pin's access points
+  # (DRT-1231 stopped both incremental routes of the 2200c8a copy).
+  set added_cells {}
+  foreach inst $added {
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell ne {}} {
+      lappend added_cells $cell
+    }
+  }
+  puts "top_eco_route: [llength $added_cells] of [llength $added] new cells padded by one site on either side"
+  if {[llength $added_cells] > 0} {
+    set_placement_padding -instances $added_cells -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $added_cells] > 0} {
+    set_placement_padding -instances $added_cells -left 0 -right 0
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -159,7 +283,7 @@ if {$repair} {
       }
     }
   }
-  puts "top_eco_route: [llength $changed] new or resized cells, [dict size $nets] of their nets routed again"
+  puts "top_eco_route: [llength $changed] new or resized cells, [dict size $nets] of their nets routed again; $swapped threshold-voltage swaps keep their wires"
 }
 
 set margin [um $margin_um]
@@ -167,7 +291,7 @@ set span [um $span_um]
 set named 0
 set near 0
 set wide {}
-foreach marker $markers {
+foreach marker [expr {$resume ? {} : $markers}] {
   lassign $marker type srcs x1 y1 x2 y2 layer
   foreach src [regexp -all -inline {\S+} $srcs] {
     if {![regexp {^net:(.+)$} $src -> name]} {
@@ -223,8 +347,10 @@ foreach marker $markers {
 puts "top_eco_route: $named net names on markers, $near pins of cells within $margin_um um, [dict size $nets] nets; [dict size $wide] nets of those cells over $span_um um kept"
 
 # Instances named in ECO_RIPUP (one per line) had a pin without an access
-# point in an earlier try (DRT-1231, see retry_access.sh): the nets of every
-# cell within 2 um of such an instance are routed again too, bar wide ones.
+# point in an earlier try (DRT-1231, see retry_access.sh): every net of such
+# an instance is routed again, wide ones too, since a pin's own net left in
+# place stopped the route at the same pin again, and so are the nets of
+# every cell within 2 um of it, bar wide ones.
 if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
   set channel [open $::env(ECO_RIPUP)]
   set names [split [string trim [read $channel]] "\n"]
@@ -240,6 +366,13 @@ if {[info exists ::env(ECO_RIPUP)] && [file exists $::env(ECO_RIPUP)]} {
     }
     set box [$target getBBox]
     set count 0
+    foreach iterm [$target getITerms] {
+      set net [$iterm getNet]
+      if {[signal_net $net] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+        incr count
+      }
+    }
     foreach inst [[block] getInsts] {
       set other [$inst getBBox]
       if {[$other xMax] < [$box xMin] - $ripup_margin || [$other xMin] > [$box xMax] + $ripup_margin ||
@@ -268,6 +401,9 @@ dict for {name net} $nets {
 }
 puts "top_eco_route: wires of $destroyed nets destroyed"
 global_route -end_incremental
+if {!$resume} {
+  save_stage 8_eco_placed
+}
 
 file delete -force $out/8_eco_drc.rpt
 set arguments [list -output_drc $out/8_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
