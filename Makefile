@@ -252,20 +252,18 @@ marlin_xc_GRT_EXTRA = flow/scripts/top_global_route_final.tcl flow/scripts/top_l
 # router ends earlier when no violation is left.
 marlin_xc_ROUTE_THREADS = 12
 marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
-# The route's last markers sit in small clusters where pins crowd, and its
-# extracted parasitics leave setup, hold and slew misses that the global
-# route's estimate did not show. The top's ECO stage (top_eco_extract.tcl,
-# then top_eco_route.tcl) times the route with its own SPEF at both corners,
-# repairs slew and capacitance, repairs setup by threshold-voltage swaps
-# alone (which keep every wire), repairs hold with delay cells, and routes
-# the nets of the new and resized cells and of the cells around each marker
-# again with every other wire in place. The scan enable and test mode nets
-# keep their wires. A try that stops on a pin without an access point
-# (DRT-1231) resumes from the repaired database with that cell's nets routed
-# again too (retry_access.sh). ECO_ROUTE_SWAPS_ONLY=1 in the flags makes the
-# swaps the whole change.
+# The route's extracted parasitics leave setup, hold and slew misses that
+# the global route's estimate did not show, and its last markers sit in
+# small clusters where pins crowd. The top's ECO stage (top_eco_extract.tcl,
+# then top_eco_route.tcl) times the route with its own SPEF at both corners.
+# With ECO_ROUTE_SWAPS_ONLY it repairs by threshold-voltage swaps alone,
+# which keep every wire: setup with faster flavours, then hold with slower
+# ones and slew with faster drivers. Without it the stage also inserts
+# buffers and delay cells and routes their nets and the nets around each
+# marker again; that form still stops on pins without an access point
+# (DRT-1231) in its incremental detailed route, so the top uses the swaps.
 marlin_xc_ECO_ROUTE = yes
-marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_END_ITERATION=10
+marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_SWAPS_ONLY=1
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl

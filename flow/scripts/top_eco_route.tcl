@@ -201,9 +201,133 @@ if {$repair && !$resume} {
     report_tns -digits 1
   }
 
-  # ECO_ROUTE_SWAPS_ONLY keeps every wire: the swaps above are the whole
-  # change, and the route's markers stay as they are.
+  # ECO_ROUTE_SWAPS_ONLY keeps every wire: threshold-voltage swaps are the
+  # whole change, and the route's markers stay as they are. Hold is then
+  # repaired by swapping one cell on each failing path, nearest its
+  # endpoint, to a slower flavour where its output keeps ECO_SETUP_KEEP ps
+  # (default 30) of setup slack, and slew by swapping each driver of a pin
+  # over the limit to a faster one where it keeps ECO_HOLD_KEEP ps (default
+  # 10) of hold slack, as the partition's ECO does.
   if {$swaps_only} {
+    proc swap_master {master direction} {
+      set steps [dict get {slower {_SL _L _L _R} faster {_R _L _L _SL}} $direction]
+      foreach {from to} $steps {
+        if {[string match *_ASAP7_75t$from $master]} {
+          return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+        }
+      }
+      return NULL
+    }
+    proc hold_worst {} {
+      return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    }
+    set setup_keep [expr {[info exists ::env(ECO_SETUP_KEEP)] ? $::env(ECO_SETUP_KEEP) : 30.0}]
+    set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : 10.0}]
+    set hold_before [hold_worst]
+    for {set round 0} {$round < 8 && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+      # drivers of each failing path, listed before any cell changes
+      set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(HOLD_SLACK_MARGIN)]
+      set path_drivers {}
+      foreach path $paths {
+        set drivers {}
+        foreach point [lrange [lreverse [get_property $path points]] 1 end] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "output"} {
+            lappend drivers $pin
+          }
+        }
+        lappend path_drivers $drivers
+      }
+      set changes {}
+      foreach drivers $path_drivers {
+        foreach pin $drivers {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[dict exists $changes [$inst getName]]} {
+            break
+          }
+          if {[$inst isDoNotTouch]} {
+            continue
+          }
+          set master [swap_master [[$inst getMaster] getName] slower]
+          if {$master eq "NULL"} {
+            continue
+          }
+          set setup [get_property $pin slack_max]
+          if {$setup eq "INF" || $setup < $setup_keep} {
+            continue
+          }
+          dict set changes [$inst getName] [list $inst $master]
+          break
+        }
+      }
+      dict for {name change} $changes {
+        lassign $change inst master
+        $inst swapMaster $master
+      }
+      puts [format "top_eco_route: hold round %d, %d paths under the margin, %d cells swapped, hold %.1f ps" \
+        $round [llength $paths] [dict size $changes] [hold_worst]]
+      if {[dict size $changes] == 0} {
+        break
+      }
+    }
+    puts [format "top_eco_route: hold %.1f ps before the hold swaps, %.1f ps after" $hold_before [hold_worst]]
+
+    # slew, drivers of the pins over the limit
+    proc slew_violators {} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators
+      set text [sta::redirect_string_end]
+      set pins {}
+      foreach line [split $text \n] {
+        if {![string match "*VIOLATED*" $line]} {
+          continue
+        }
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+          error "top_eco_route: unparsed slew report line: $line"
+        }
+        lappend pins $pin
+      }
+      return $pins
+    }
+    for {set round 0} {$round < 2} {incr round} {
+      set violators [slew_violators]
+      set changes {}
+      foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          if {[dict exists $changes [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+          }
+          set master [swap_master [[$inst getMaster] getName] faster]
+          if {$master eq "NULL"} {
+            continue
+          }
+          set hold [get_property $driver slack_min]
+          if {$hold ne "INF" && $hold < $hold_keep} {
+            continue
+          }
+          dict set changes [$inst getName] [list $inst $master]
+        }
+      }
+      puts "top_eco_route: slew round $round, [llength $violators] pins over the limit, [dict size $changes] drivers swapped to a faster flavour"
+      if {[dict size $changes] == 0} {
+        break
+      }
+      dict for {name change} $changes {
+        lassign $change inst master
+        $inst swapMaster $master
+      }
+    }
+    puts "top_eco_route: [llength [slew_violators]] pins over the slew limit after the swaps"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+
     set swapped 0
     foreach inst [[block] getInsts] {
       set name [$inst getName]
