@@ -148,7 +148,7 @@ eco-$(1): $$(BUILD)/$(1)/8_eco.odb
 $$(BUILD)/$(1)/8_eco.sha256: $$(BUILD)/$(1)/8_route.odb FORCE
 	$$(call hash_inputs,$$(BUILD)/$(1)/8_route.odb $$($(1)_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
 	  $$(if $$($(1)_ECO_BUFFER_MODES),flow/scripts/eco_edits.tcl flow/scripts/eco_buffers.tcl flow/scripts/eco_buffers_apply.tcl flow/scripts/retry_access.sh)\
-	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/retry_access.sh),\
+	  $$(if $$($(1)_ECO_ROUTE), flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_apply.tcl flow/scripts/retry_access.sh),\
 	  $$(if $$($(1)_ECO_SKIP),skip,buffer modes $$($(1)_ECO_BUFFER_MODES) route threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)))$$(if $$($(1)_ECO_ROUTE), route repair $$($(1)_ECO_ROUTE_FLAGS)))
 
 # Levels that name ECO_BUFFER_MODES then get delay cells and clock leaf
@@ -164,6 +164,8 @@ $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	  $$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ECO_ROUTE_FLAGS) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route \
 	  ECO_RIPUP=$$(BUILD)/$(1)/8_eco_ripup.txt)
+	$$(if $$(findstring ECO_ROUTE_SWAPS_ONLY=1,$$($(1)_ECO_ROUTE_FLAGS)),$$($(1)_ORFS) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_eco)
 	$$(if $$($(1)_ECO_SKIP)$$($(1)_ECO_ROUTE),,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=8_eco_apply)
 	$$(foreach mode,$$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_buffers.tcl \
@@ -256,9 +258,9 @@ marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
 # the global route's estimate did not show, and its last markers sit in
 # small clusters where pins crowd. The top's ECO stage (top_eco_extract.tcl,
 # then top_eco_route.tcl) times the route with its own SPEF at both corners.
-# With ECO_ROUTE_SWAPS_ONLY it repairs by threshold-voltage swaps alone,
-# which keep every wire: setup with faster flavours, then hold with slower
-# ones and slew with faster drivers. Without it the stage also inserts
+# With ECO_ROUTE_SWAPS_ONLY it repairs setup by threshold-voltage swaps
+# alone, which keep every wire, and applies them on the routed database in a
+# session of its own (top_eco_apply.tcl). Without it the stage also inserts
 # buffers and delay cells and routes their nets and the nets around each
 # marker again; that form still stops on pins without an access point
 # (DRT-1231) in its incremental detailed route, so the top uses the swaps.

@@ -115,6 +115,14 @@ if {[llength $markers] == 0 && !$repair && !$resume} {
   exit
 }
 
+# With ECO_ROUTE_SWAPS_ONLY the session changes no database: it writes the
+# swaps (8_eco_swaps.tcl), which top_eco_apply.tcl makes on the routed
+# database in a session of its own. In this session the incremental global
+# route marks the nets of every swapped cell for routing again, and 2,605
+# of them lost their wires in a database saved from it. Without the
+# incremental route open the swaps stop the session (a segmentation fault
+# in grt::GlobalRouter::addDirtyNet).
+set swaps_only [expr {[info exists ::env(ECO_ROUTE_SWAPS_ONLY)] && $::env(ECO_ROUTE_SWAPS_ONLY)}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -168,7 +176,6 @@ if {$repair && !$resume} {
   }
   set_dont_touch [get_nets -quiet [dict keys $held_nets]]
   puts "top_eco_route: [dict size $held_nets] scan enable and test mode nets held"
-  set swaps_only [expr {[info exists ::env(ECO_ROUTE_SWAPS_ONLY)] && $::env(ECO_ROUTE_SWAPS_ONLY)}]
   if {!$swaps_only} {
     repair_design -slew_margin 20 -cap_margin 10
     puts "top_eco_route: after repair_design, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
@@ -202,12 +209,16 @@ if {$repair && !$resume} {
   }
 
   # ECO_ROUTE_SWAPS_ONLY keeps every wire: threshold-voltage swaps are the
-  # whole change, and the route's markers stay as they are. Hold is then
-  # repaired by swapping one cell on each failing path, nearest its
-  # endpoint, to a slower flavour where its output keeps ECO_SETUP_KEEP ps
-  # (default 30) of setup slack, and slew by swapping each driver of a pin
-  # over the limit to a faster one where it keeps ECO_HOLD_KEEP ps (default
-  # 10) of hold slack, as the partition's ECO does.
+  # whole change, and the route's markers stay as they are. With
+  # ECO_ROUTE_SWAP_HOLD set, hold is then repaired by swapping one cell on
+  # each failing path, nearest its endpoint, to a slower flavour where its
+  # output keeps ECO_SETUP_KEEP ps (default 30) of setup slack, and slew by
+  # swapping each driver of a pin over the limit to a faster one where it
+  # keeps ECO_HOLD_KEEP ps (default 10) of hold slack, as the partition's
+  # ECO does. The top leaves it off: after those swaps the timer of this
+  # session, which read the parasitics from the SPEF, printed -5,351.8 ps of
+  # setup for a database that timed at -100.1 ps read back, so its rounds
+  # would choose on figures that are not right.
   if {$swaps_only} {
     proc swap_master {master direction} {
       set steps [dict get {slower {_SL _L _L _R} faster {_R _L _L _SL}} $direction]
@@ -224,7 +235,8 @@ if {$repair && !$resume} {
     set setup_keep [expr {[info exists ::env(ECO_SETUP_KEEP)] ? $::env(ECO_SETUP_KEEP) : 30.0}]
     set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : 10.0}]
     set hold_before [hold_worst]
-    for {set round 0} {$round < 8 && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+    set swap_hold [expr {[info exists ::env(ECO_ROUTE_SWAP_HOLD)] && $::env(ECO_ROUTE_SWAP_HOLD)}]
+    for {set round 0} {$swap_hold && $round < 8 && [hold_worst] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
       # drivers of each failing path, listed before any cell changes
       set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(HOLD_SLACK_MARGIN)]
@@ -290,7 +302,7 @@ if {$repair && !$resume} {
       }
       return $pins
     }
-    for {set round 0} {$round < 2} {incr round} {
+    for {set round 0} {$swap_hold && $round < 2} {incr round} {
       set violators [slew_violators]
       set changes {}
       foreach name $violators {
@@ -342,10 +354,15 @@ if {$repair && !$resume} {
         incr swapped
       }
     }
-    puts "top_eco_route: $swapped threshold-voltage swaps, no wire changed"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    save_stage 8_eco
+    set channel [open $out/8_eco_swaps.tcl w]
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $channel [list swap_master $name [[$inst getMaster] getName]]
+      }
+    }
+    close $channel
+    puts "top_eco_route: $swapped threshold-voltage swaps written to 8_eco_swaps.tcl"
     exit
   }
   unset_dont_use [get_lib_cells */HB*xp67*]
