@@ -76,3 +76,6 @@ marlin_xc_signoff_2200c8a,marlin_xc,3f5ef1e,9_final,-267.5,,,-135.5,,54,174988,,
 marlin_xc_reset_copies_grt,marlin_xc,28b6be9,7_grt,-91.1,,-3383.5,-10.1,481,,,189865,63,RTL ac6ce48 (core reset copies beside each unit) and the final partition's views; 15 wide clock leaves cut; tree repair 27 setup and 8049 hold cells; global route repair 1366 electrical 11 setup 2552 hold cells; worst u_ingress/take_client into first_kind
 marlin_xc_reset_copies_route,marlin_xc,28b6be9,8_route,,,,,,65,,,,nine passes at twelve threads in 2 h 12 min (peak 35.7 GB): 115378 34486 28128 1853 422 205 109 65 65; 37 markers in u_ingress/g_decode[1].u_decode
 marlin_xc_reset_copies_flat,marlin_xc,28b6be9,9_final,-279.1,,-71818.1,13.3,,65,,,,flat sta func SS: setup -279.1 (1448) from u_reorder_a/otn_output into ready_held; hold +13.3; APB to core_clk bound -19.7 (31)
+marlin_xc_band_registers_grt,marlin_xc,de01cf7,7_grt,-129.8,,-11460.6,-16.6,239,,,189930,63,RTL 838f7af (departure pairs registered in the band; reorder mode copies); tree repair 37 setup and 2417 hold buffers; global route repair 1598 electrical 4 setup 1473 hold buffers; worst partition 0 into u_control/u_status_a/gather
+marlin_xc_band_registers_route,marlin_xc,de01cf7,8_route,,,,,,881,,,,nine passes at twelve threads in 2 h 24 min (peak 35.8 GB): 105606 42575 37666 5855 3002 2130 1466 1102 881; 830 markers in one window above partitions 3 and 4 (u_egress/distributor)
+marlin_xc_band_registers_flat,marlin_xc,de01cf7,9_final,-151.7,,-5881.2,-11.8,,881,,,,ECO 975 threshold-voltage swaps; flat sta func SS: setup -151.7 (350) from a partition's fifo fill into u_egress/scheduler/pace_held; hold -11.8 (4); APB to core_clk bound +0.1

@@ -7,7 +7,7 @@ time, transcodes 64b/66b to 256b/257b and maps the blocks into the framer's OTN 
 reverses this and adds the residence time to correctionField, with the UDP checksum and FCS updated. The
 design has two levels: `lane_partition`, hardened once and placed eight times, and the top `marlin_xc`.
 
-![routed top of 28b6be9, nine passes](runs/marlin_xc_reset_copies_route.png)
+![routed top of de01cf7, nine passes](runs/marlin_xc_band_registers_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -19,30 +19,37 @@ that decided something.
 
 The design is **not signed off**; the partition is. The partition's figures come from the layout of commit
 2200c8a and its whole `signoff` run ([runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst)).
-The top was laid out again on 28b6be9 (RTL of ac6ce48, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst)),
-and the figures of that layout are the project's flat timing and the `signoff` checks run on it so far; its
-whole `signoff` run has not been made. The top's figures from a whole `signoff` run are those of 2200c8a, and
-each row says which layout it comes from. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the
-specification's uncertainties. Figures that rest on the memory views are estimates.
+The top was laid out again on de01cf7 (RTL of 838f7af,
+[runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst)); the figures of that layout are the
+project's own checks and the `signoff` checks run on it, named in each row. Its whole `signoff` run has not
+been made. Rows that name 28b6be9 or 2200c8a come from those earlier layouts. Timing is at SS (0.63 V, 100 C)
+and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views are estimates.
 
-The top of 28b6be9 takes the core reset through a register beside each unit (ac6ce48): on 2200c8a, 1,262 of
-the 2,092 failing setup endpoints started at the single reset synchroniser. The core logic therefore leaves
-reset one core_clk edge later, as the interface manual states; the top bench passes 23 of 23, `xcheck` and
-sign-off's crossings check pass, and mutants stay at 25 of 30. The top is laid out against the final
-partition's abstract, and clock leaves whose loads spread over 70 um are cut in two after the tree (15 on
-this tree). Its global route from scratch stood at -91.1 ps of setup at SS (152 endpoints, against -130.5 ps on
-734 for 2200c8a), and its nine detailed-route passes left 65 violations (54 on 2200c8a), 37 of them in the
-ingress block decoder of lane 1. Flat in sta, func setup at SS is -279.1 ps on 1,448 endpoints (2,168 on
-2200c8a), now led by reorder A's mode copies into its ready flags across the unit; func hold is met at SS
-(+13.3 ps) and misses by 11.4 ps at FF (69 endpoints, 134 on 2200c8a at -141.3 ps), and the APB to core_clk
-bound is missed by 19.7 ps (31 endpoints). On this layout sign-off's macros
-check finds the partition abstract that the top was laid out with equal to the final one, and LVS finds 12
-shorts (16 on 2200c8a). Its slack check passes 33 of 42 items (29 on 2200c8a): func setup misses by 279.1 ps at
-SS (1,424 endpoints) and 54.0 ps at TT, func hold by 10.8 ps at FF (56), shift hold by 47.6 ps at the
-framer's demap inputs of client B, and shift output hold at the SerDes outputs by 640.2 ps; func hold at SS
-and TT and the pulse widths now pass. Its electrical check finds 1,358 pins over the slew limit at SS (1,130
-on 2200c8a) and one driver over its capacitance limit. Its routing and clocks checks had not reported when the
-run was stopped to hand in.
+The RTL of 838f7af registers the partitions' departure pairs once in the band before the egress departure unit
+sorts them to its forty lane registers, and gives reorder A's read plan, lane judgement and group stamp mode
+registers of their own. On 28b6be9 these were the two worst setup groups at SS (-279.1 ps on the ready flags,
+-246.1 ps on 270 departure registers). The top bench passes 23 of 23, the unit benches pass, mutants stay at
+25 of 30 with the same survivors, `xcheck` passes, and the per-module equivalence proves 89 of 89 modules of
+the synthesized netlist.
+
+On the 28b6be9 route, the extracted long wires took 30 to 46% more delay a stage than the global route's
+estimate, because the detailed router takes them round with many vias (a 93 um net routed 137 um long with 76
+vias). The top's ECO stage now times the route with its own SPEF and repairs setup by threshold-voltage swaps
+alone, which keep every wire; on a copy of the 28b6be9 route they took setup from -279.1 ps on 1,424 endpoints
+to -100.1 ps on 326. The form of the stage that inserts buffers and routes their nets again still stops in its
+incremental detailed route on a pin without an access point (`DRT-1231`), so hold, slew and the router's
+markers are not repaired after the route.
+
+On this layout the global route from scratch stood at -129.8 ps of setup at SS (285 endpoints, -91.1 ps on
+152 for 28b6be9). The nine detailed-route passes left 881 violations (65 on 28b6be9), 830 of them in one
+60 by 40 um window above partitions 3 and 4 where the egress distributor's lane blocks leave the band. The ECO
+made 975 swaps. Flat in sta on the final databases, func setup at SS is -151.7 ps on 350 endpoints (TNS
+-5,881.2 ps), against -279.1 ps on 1,448 (TNS -71,818.1 ps) on 28b6be9; the worst endpoint is a single path
+from a partition's transmit FIFO fill into the egress scheduler (`pace_held`), and the next group, the egress
+distributor's blocks into the partitions, is at -58.1 ps. The APB to core_clk bound is now met (+0.1 ps).
+Func hold misses by 11.8 ps at SS on 4 endpoints and by 31.9 ps at FF on 67 (-11.4 ps on 69 on 28b6be9).
+Sign-off's slack, electrical and LVS checks were started on this layout and had not reported when these
+figures were written.
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
@@ -99,50 +106,48 @@ it.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14); flat in sta +89.0 ps at FF, bounded APB to core_clk crossings -19.7 ps (31); 2200c8a: sign-off -267.5 ps at SS (2,091), -58.6 ps at TT (19) | `signoff run --only ...,slack,electrical` and `make flat-timing` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
-| hold, top | 28b6be9: sign-off func met at SS and TT, -10.8 ps at FF (56); shift -47.6 ps at SS (109, framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions; 2200c8a: sign-off func -80.6, -110.5 and -135.5 ps at SS, TT and FF; shift -80.6 ps at SS, output hold at the SerDes outputs -676.3 ps at SS; flat func -141.3 ps at FF, flat shift -405.3 ps at SS (2,649) inside the partitions | `signoff run --only ...,slack` and `make flat-timing` on 28b6be9; whole `signoff` run of the top, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); `make flat-timing` on 2200c8a | open |
-| top routing, DRC and LVS | 28b6be9: nine detailed-route passes leave 65 router violations; LVS 12 shorts, three of the five named among the router's markers in the ingress; macros passes but for its stale pending row, now removed; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log and `signoff run --only macros,lvs,...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst); whole `signoff` run of the top on 2200c8a | open |
-| electrical limits, top | 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 1 driver over its capacitance limit; 2200c8a: 1,130 slew pins at SS, 2 drivers; clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on 28b6be9; whole `signoff` run of the top on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | open |
+| core_clk 1.0 ns at SS, top | de01cf7: flat -151.7 ps at SS (350 endpoints, one path at -151.7 ps, then -58.1 ps), APB to core_clk bound met (+0.1 ps); 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14) | `make flat-timing-func-slow` and `make flat-groups` on de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst) | open |
+| hold, top | de01cf7: flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `make flat-timing` on de01cf7 and 28b6be9; `signoff run --only ...,slack` on 28b6be9 | open |
+| top routing, DRC and LVS | de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
+| electrical limits, top | de01cf7: in the flow's own mode 1,533 pins over the slew limit before the ECO, which repairs none; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
 | partition clock slew 60 ps at TT | clocks 16 of 16 items | whole `signoff` run of the rebuilt partition | met |
 | Gray buses: 250 ps bit-to-bit, 1.5 ns data path, eight instances | 40 of 112 buses over 250 ps of bit-to-bit skew (worst 435.6 ps, the sixteen time-of-day buses among them); every data path within 1.5 ns (longest 701.7 ps) | `make flat-gray` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst) | open |
 | I/O delays (SerDes 1.0 ns, framer 450/500 ps, APB 4 ns) | in the constraints; the partition's budgets pass sign-off | whole `signoff` run of the partition | met at the partition |
-| SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on 2200c8a | met |
+| SLVT at most 25% of cells | partition 2.0%, top 4.2%, chip 2.5% on the final databases | `make vt-share` on de01cf7 | met |
 | line and branch coverage 90% | 98.6% lines, 97.9% branches over both levels; the partition's modules 97.7% and 96.4% | `signoff run --only lock,design,bench,mutants,coverage` of the top on 29dbbcc and the whole `signoff` run of the partition on 2200c8a | met; in CI |
 | mutants 26 of 30 | partition: mutants 3 of 3 items; top 25 of 30 | whole `signoff` runs of both levels on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst); [runs/mutant_survivors.rst](runs/mutant_survivors.rst) | met at the partition, open at the top |
 | partition utilization 56% | 45.5% synthesized, 55.6% in sign-off's count of the final database | whole `signoff` run of the rebuilt partition | met |
 | channels between partitions at most 12 um | 10 um | top floorplan | met |
 | static IR drop 3% per rail (2% top, 1% partition) | partition 3.5 mV (0.50%); top: sign-off's ir check passes (2 of 2) | whole `signoff` runs of both levels on 2200c8a, [runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst) | met |
-| scan shift through every chain of the final netlists | partition: 8 chains, 1,640 shifts, pass; top with its eight partitions: 80 chains, 1,640 shifts, longest chain 1,608, pass | `make -f tests/checks.mk scan-shift` with the arguments of `scan-shift-final`, for each level, on the final netlists of 2200c8a | met |
+| scan shift through every chain of the final netlists | partition: 8 chains, 1,640 shifts, pass; top with its eight partitions: 80 chains, 1,640 shifts, longest chain 1,608, pass | `make -f tests/checks.mk scan-shift-final` on de01cf7 | met |
 | partition about 26,000 cells | 63,596 synthesized at `RX_ELASTIC_DEPTH` 12, the nearest legal depth | [runs/first_synthesis.rst](runs/first_synthesis.rst) | estimate corrected |
 | top about 20,000 cells of its own | 155,282 synthesized and 174,988 final on 2200c8a; 139,560 in the top's sign-off count on 28225d2 (buffers and ties aside) | [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst), [runs/marlin_xc_first_route.rst](runs/marlin_xc_first_route.rst) | estimate corrected; over sign-off's size bar |
 
 Closed: the specification and interface manual, the reference model, the RTL of both levels with its three
 PTP mends, the top-level testbench, six unit testbenches, the Gray pointer proof at every depth from 12 to 20,
-the four-state reset simulation (passed on ac6ce48), the constraints of both modes with a reason for every
-exception, the partition from synthesis to GDS with its views, lane clock rules and whole sign-off run
-(`SIGNOFF PASS`), scan shift through every chain of both levels' final netlists, and the top's floorplan check
-on the placement of 2200c8a. Both levels rebuild from the committed files to GDS, and the top's Liberty and LEF are built
-from its final database. In the top's whole run, every check passes but those listed below.
+the four-state reset simulation (passed on 838f7af), the per-module equivalence of the top's synthesized
+netlist (89 of 89 on 838f7af), the constraints of both modes with a reason for every exception, the partition
+from synthesis to GDS with its views, lane clock rules and whole sign-off run (`SIGNOFF PASS`), scan shift
+through every chain of both levels' final netlists, the top's floorplan check on the placement of de01cf7
+(every rule passed), and the SLVT share. Both levels rebuild from the committed files to GDS, and the top's
+Liberty and LEF are built from its final database (`make views-marlin_xc`, rebuilt on de01cf7).
 
-Open, each with its figure in [signoff/pending](signoff/pending) or its run record: the partition tree's
-core_clk spread in the project's own check (24.6 ps against its 20 ps share); at the top of 28b6be9, core_clk
-setup (flat -279.1 ps at SS, led by reorder A's mode copies into its ready flags and by the partitions'
-departure pairs into the egress departure unit), func hold at FF (-10.8 ps on 56 endpoints), shift hold at the framer's demap inputs of client B (-47.6 ps),
-shift output hold at the SerDes outputs (-640.2 ps), the electrical limits (1,358 slew pins at SS), the APB to
-core_clk crossings that the capture hold chains take over their bound (-19.7 ps), the route's 65 violations
-and LVS's 12 shorts; and from the whole run on 2200c8a, which has not been repeated on the new layout: shift
-hold inside the partitions (flat -412.5 ps at SS on 28b6be9, scan_clk ahead of the core tree at the
-partitions), the clock tree across the hierarchy, DRC (9 markers),
-the Gray-bus skew (40 of 112 buses over 250 ps), and the top's mutant bar (25 of 30, repeated on ac6ce48).
-Sign-off's rtl check of the top cannot run on this machine (its read of the RTL passed 46.8 GB), so it has a
-`tool:` row; the project's per-module check stands in and proves 87 of 89 modules, all but the two CRC
-multipliers, which time out. The ECO stage (`flow/scripts/top_eco_extract.tcl`, `top_eco_route.tcl`) repairs
-slew, capacitance and hold on the extracted route and routes the marker nets again; on a copy of the 2200c8a
-route its repair met hold (-135.5 to +1.1 ps) and left 279 of 1,130 slew pins, but its incremental detailed
-route stopped on a scan enable pin with no access point (`DRT-1231`), so the top does not use it yet.
+Open, each with its figure in [signoff/pending](signoff/pending) or its run record, at the top of de01cf7:
+core_clk setup (flat -151.7 ps at SS on 350 endpoints), func hold (flat -11.8 ps at SS on 4 endpoints), the
+router's 881 violations in the window above partitions 3 and 4, and the electrical limits, which the ECO does
+not repair; the ECO form that inserts buffers and routes them again stops on `DRT-1231`. Not run on this
+layout: sign-off's routing, clocks, DRC and macros checks, the whole `signoff` run with `--record`, flat shift
+hold, the flat clock and Gray-bus checks. From earlier layouts: shift output hold at the SerDes outputs
+(-640.2 ps on 28b6be9) and shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk
+reaches the partitions' own test clock muxes about 500 ps before the core tree; the clock tree across the
+hierarchy (295.4 ps of skew with derates on 2200c8a); the Gray-bus skew (40 of 112 buses over 250 ps on
+2200c8a); the partition tree's core_clk spread in the project's own check (24.6 ps against its 20 ps share);
+and the top's mutant bar (25 of 30). Sign-off's rtl check of the top cannot run on this machine (its read of
+the RTL passed 46.8 GB), so it has a `tool:` row; the project's per-module check stands in and proves all 89
+modules, the two CRC multipliers by the algebraic normal form of every output after SAT times out.
 The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
 0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
 client A miss one gearbox slot about 135 cycles after the start, on the RTL before the mends too; its cause
@@ -152,14 +157,16 @@ netlist) and stay in the frozen RTL. The locked planned sizes (52,000 and 40,000
 requirements' estimates; they are kept as locked. The mutant checks keep four modules at the top and
 rx_lane_demux in the partition out of their draws, because the tool's baseline misreads their variable
 part-select stores after Yosys writes them (tried again in this build with the same failure); their unit
-testbenches stand in.
+testbenches stand in. In the flow's own mode the scan enable reaches its flip-flops through a string of about
+50 slew buffers (over 9 ns from the port); sign-off holds scan_en by case analysis and does not time it.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
-after the freeze states in its commit the report, run or failing test that calls for it. Four have been made:
+after the freeze states in its commit the report, run or failing test that calls for it. Five have been made:
 069f184 gives the registers that led the routed top's setup groups copies beside their loads, with the flat
 timing report as its reason; 57a5a6f and 29dbbcc mend three faults of the PTP path, each with a unit-bench
-test that failed before it; and ac6ce48 gives every unit its own copy of the core reset, with the sign-off
-run of 2200c8a as its reason.
+test that failed before it; ac6ce48 gives every unit its own copy of the core reset, with the sign-off
+run of 2200c8a as its reason; and 838f7af registers the departure pairs in the band and gives reorder A
+mode copies of their own, with the flat timing of 28b6be9 as its reason.
 
 ## Building and testing
 
