@@ -161,3 +161,63 @@ top's Liberty and LEF.
 At FF (``make flat-timing-func-fast``) setup is met (+182.6 ps) and hold misses by 31.9 ps on 67 endpoints,
 against -11.4 ps on 69 on 28b6be9: the swaps to faster flavours took hold slack, and no hold repair follows the
 route.
+
+Sign-off checks on the de01cf7 top
+----------------------------------
+
+``signoff run signoff/marlin_xc.toml --only slack,electrical,lvs -j 4``, started at 00:13 on the final
+databases, 46 minutes::
+
+    OPEN  lvs          6 of 7 items passed, 2032 s
+            fail shorts: 88 shorts: VDD to net6338 to net6528 to net6943, VSS to rx_head_stamp[292] to
+              u_egress/distributor/_00427_, net6464 to partition_spacing[55], ... and 83 more
+    OPEN  electrical   6 of 13 items passed, 2352 s
+            fail slew/func/SS: 1438 pins over; worst u_egress/scheduler/_4352_/A1 0.6668 ns (at most 0.32)
+            fail port_buffers: 1024 ports meet logic with no buffer or pad between: serdes_rx_data0[0], ...
+    OPEN  slack        32 of 42 items passed, 2353 s
+            fail setup/func/SS: -0.14835 ns, g_partition[3].u_partition/tx_fill[19] to
+              u_egress/scheduler/pace_held[0]$_DFF_P_/D; 102 of 50350 endpoints miss, by 1.754 ns in all
+            fail hold/func/FF: -0.031883 ns, u_control/u_time_base/time_gray[61]$_DFF_P_/QN to
+              u_egress/distributor/block[0][58]$_DFFE_PP_/SI; 54 of 49933 endpoints miss
+            fail output_hold/shift/SS: -0.63182 ns, g_partition[6].u_partition/serdes_tx_data[26] to
+              serdes_tx_data6[26]; 532 of 1188 endpoints miss
+    figures: period_ns=1 setup_slack_ns=-0.14835 hold_slack_ns=-0.63182
+
+.. list-table:: Sign-off figures of the top (ps unless named)
+   :header-rows: 1
+
+   * - Item
+     - de01cf7
+     - 28b6be9
+   * - func setup, SS
+     - -148.4 (102 endpoints)
+     - -279.1 (1,424)
+   * - func setup, TT
+     - met
+     - -54.0 (14)
+   * - func hold, SS / TT / FF
+     - -11.8 / -24.2 / -31.9
+     - met / met / -10.8
+   * - shift hold, SS
+     - -12.1 (8)
+     - -47.6 (109)
+   * - shift output hold at the SerDes, SS
+     - -631.8
+     - -640.2
+   * - slew pins at SS
+     - 1,438
+     - 1,358
+   * - drivers over their capacitance limit
+     - 0
+     - 1
+   * - LVS shorts
+     - 88
+     - 12
+
+The hold misses now start at the time base's Gray registers into the scan input of the distributor's block
+registers: the swaps made that path faster and no hold repair follows the route. The shift hold at the framer
+inputs is down to 12.1 ps from 47.6 ps with the new flow-mode reference.
+
+Not run on this layout: sign-off's routing, clocks, DRC, macros and the rest of a whole run, flat timing in
+shift mode, and the flat clock and Gray-bus checks. Sign-off's rtl check was not tried again, because it
+needs the whole machine and the layout runs held it.

@@ -48,8 +48,12 @@ made 975 swaps. Flat in sta on the final databases, func setup at SS is -151.7 p
 from a partition's transmit FIFO fill into the egress scheduler (`pace_held`), and the next group, the egress
 distributor's blocks into the partitions, is at -58.1 ps. The APB to core_clk bound is now met (+0.1 ps).
 Func hold misses by 11.8 ps at SS on 4 endpoints and by 31.9 ps at FF on 67 (-11.4 ps on 69 on 28b6be9).
-Sign-off's slack, electrical and LVS checks were started on this layout and had not reported when these
-figures were written.
+Sign-off's slack check on this layout passes 32 of 42 items (33 on 28b6be9). Func setup misses by 148.4 ps at SS
+on 102 of 50,350 endpoints and is met at TT. Func hold misses by 11.8, 24.2 and 31.9 ps at SS, TT and FF, shift
+hold by up to 31.9 ps, and shift output hold at the SerDes outputs by 631.8 ps. Its electrical check passes 6 of
+13 items: 1,438 pins over the slew limit at SS and no driver over its capacitance limit, and the SerDes data
+ports meet the partition pins with no buffer between. LVS finds 88 shorts (12 on 28b6be9), in the router's
+marker window.
 
 The RTL carries three PTP mends made after the freeze, each with a unit-bench test that failed before it. The
 egress keeps each frame's PTP enable from its start block, and it takes a new message's own record after an
@@ -106,10 +110,10 @@ it.
 | rx_clk and tx_clk 2.289 ns at SS, partition | met in every mode and corner | same | met |
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
-| core_clk 1.0 ns at SS, top | de01cf7: flat -151.7 ps at SS (350 endpoints, one path at -151.7 ps, then -58.1 ps), APB to core_clk bound met (+0.1 ps); 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14) | `make flat-timing-func-slow` and `make flat-groups` on de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst) | open |
-| hold, top | de01cf7: flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `make flat-timing` on de01cf7 and 28b6be9; `signoff run --only ...,slack` on 28b6be9 | open |
-| top routing, DRC and LVS | de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
-| electrical limits, top | de01cf7: in the flow's own mode 1,533 pins over the slew limit before the ECO, which repairs none; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
+| core_clk 1.0 ns at SS, top | de01cf7: sign-off -148.4 ps at SS (102 of 50,350 endpoints), met at TT; flat -151.7 ps at SS (350 endpoints, one path at -151.7 ps, then -58.1 ps), APB to core_clk bound met (+0.1 ps); 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14) | `signoff run --only slack,electrical,lvs`, `make flat-timing-func-slow` and `make flat-groups` on de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst) | open |
+| hold, top | de01cf7: sign-off func -11.8, -24.2 and -31.9 ps at SS, TT and FF (4, 11, 54 endpoints), shift -31.9 ps at FF, output hold at the SerDes outputs -631.8 ps at SS; flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `signoff run --only slack,...` and `make flat-timing` on de01cf7 and 28b6be9 | open |
+| top routing, DRC and LVS | de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); sign-off's LVS 88 shorts; 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
+| electrical limits, top | de01cf7: slew over 0.32 ns on 1,438 pins at SS, 326 at TT, 252 at FF, no driver over its capacitance limit, 1,024 SerDes data ports with no buffer before the partition pins; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
@@ -136,12 +140,12 @@ through every chain of both levels' final netlists, the top's floorplan check on
 Liberty and LEF are built from its final database (`make views-marlin_xc`, rebuilt on de01cf7).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record, at the top of de01cf7:
-core_clk setup (flat -151.7 ps at SS on 350 endpoints), func hold (flat -11.8 ps at SS on 4 endpoints), the
-router's 881 violations in the window above partitions 3 and 4, and the electrical limits, which the ECO does
-not repair; the ECO form that inserts buffers and routes them again stops on `DRT-1231`. Not run on this
+core_clk setup (sign-off -148.4 ps at SS on 102 endpoints), func hold (-31.9 ps at FF on 54), the router's 881
+violations in the window above partitions 3 and 4 with LVS's 88 shorts, and the electrical limits (1,438 slew
+pins at SS), which the ECO does not repair; the ECO form that inserts buffers and routes them again stops on `DRT-1231`. Not run on this
 layout: sign-off's routing, clocks, DRC and macros checks, the whole `signoff` run with `--record`, flat shift
-hold, the flat clock and Gray-bus checks. From earlier layouts: shift output hold at the SerDes outputs
-(-640.2 ps on 28b6be9) and shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk
+hold, the flat clock and Gray-bus checks. Shift output hold at the SerDes outputs (-631.8 ps), and from
+earlier layouts shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk
 reaches the partitions' own test clock muxes about 500 ps before the core tree; the clock tree across the
 hierarchy (295.4 ps of skew with derates on 2200c8a); the Gray-bus skew (40 of 112 buses over 250 ps on
 2200c8a); the partition tree's core_clk spread in the project's own check (24.6 ps against its 20 ps share);
