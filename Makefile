@@ -181,11 +181,49 @@ $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 	$$(if $$($(1)_ECO_BUFFER_MODES),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=8_eco_apply_after ECO_SOURCE=8_eco ECO_SWAPS=8_eco_swaps_after)
 
-$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/8_eco.odb $$($(1)_FINAL_EXTRA) FORCE
-	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$($(1)_SCRIPTS) flow/scripts/final.tcl $$($(1)_FINAL_EXTRA))
+# repair with buffers on the ECO's database
+# Levels that set ROUTE_REPAIR_FLAGS run top_eco_route.tcl once more, in a
+# folder of its own (repair/), on a copy of the ECO's database as its routed
+# input and with the route's markers: it times that database with its own
+# extracted parasitics, repairs slew, capacitance and hold with new and
+# resized cells, and routes their nets and the nets around the markers
+# again. A try that stops on a pin without an access point (DRT-1231) goes
+# on from the repaired placement with the nets around that pin routed again
+# (retry_access.sh). The final database is then made from repair/8_eco.odb
+# (top_final.tcl).
+$(1)_FINAL_SOURCE = $$(if $$($(1)_ROUTE_REPAIR_FLAGS),repair/8_eco,8_eco)
+$(1)_FINAL_SCRIPT = flow/scripts/$$(if $$($(1)_ROUTE_REPAIR_FLAGS),top_final.tcl,final.tcl)
+$(1)_REPAIR_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$(BUILD)/$(1)/repair/orfs \
+  FLOW_OUT=$$(BUILD)/$(1)/repair \
+  NUM_CORES=$$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) \
+  DONT_USE_CELLS='$$(ASAP7_DONT_USE)'
+
+.PHONY: repair-$(1)
+repair-$(1): $$(BUILD)/$(1)/repair/8_eco.odb
+
+$$(BUILD)/$(1)/repair.sha256: $$(BUILD)/$(1)/8_eco.odb FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/8_eco.odb $$(BUILD)/$(1)/8_route_drc.rpt $$($(1)_SCRIPTS) \
+	  flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/retry_access.sh,\
+	  threads $$(or $$($(1)_ROUTE_THREADS),$$(ROUTE_THREADS)) $$($(1)_ROUTE_REPAIR_FLAGS))
+
+$$(BUILD)/$(1)/repair/8_eco.odb: $$(BUILD)/$(1)/repair.sha256
+	rm -rf $$(BUILD)/$(1)/repair && mkdir -p $$(BUILD)/$(1)/repair/orfs
+	cp $$(BUILD)/$(1)/8_eco.odb $$(BUILD)/$(1)/repair/8_route.odb
+	cp $$(BUILD)/$(1)/8_route_drc.rpt $$(BUILD)/$(1)/repair/8_route_drc.rpt
+	$$($(1)_REPAIR_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=8_eco_extract
+	sh flow/scripts/retry_access.sh $$(BUILD)/$(1)/repair/orfs/logs/asap7/$(1)/base/8_eco_route.log \
+	  $$(BUILD)/$(1)/repair/8_eco_ripup.txt \
+	  $$($(1)_REPAIR_ORFS) $$($(1)_ROUTE_REPAIR_FLAGS) \
+	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route \
+	  ECO_RIPUP=$$(BUILD)/$(1)/repair/8_eco_ripup.txt
+
+$$(BUILD)/$(1)/9_final.sha256: $$(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $$($(1)_FINAL_EXTRA) FORCE
+	$$(call hash_inputs,$$(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $$($(1)_SCRIPTS) $$($(1)_FINAL_SCRIPT) $$($(1)_FINAL_EXTRA))
 
 $$(BUILD)/$(1)/9_final.odb $$(BUILD)/$(1)/9_final.spef $$(BUILD)/$(1)/9_final.gds &: $$(BUILD)/$(1)/9_final.sha256
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$($(1)_FINAL_SCRIPT) RUN_LOG_NAME_STEM=9_final
 	rm -f $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_1_merged.gds $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
 	$$($(1)_ORFS) do-gds GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' $$(if $$($(1)_FINAL_EXTRA),ADDITIONAL_GDS='$$($(1)_FINAL_EXTRA)')
 	cp $$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$(BUILD)/$(1)/9_final.gds
@@ -260,12 +298,19 @@ marlin_xc_ROUTE_FLAGS = DETAILED_ROUTE_END_ITERATION=8
 # then top_eco_route.tcl) times the route with its own SPEF at both corners.
 # With ECO_ROUTE_SWAPS_ONLY it repairs setup by threshold-voltage swaps
 # alone, which keep every wire, and applies them on the routed database in a
-# session of its own (top_eco_apply.tcl). Without it the stage also inserts
-# buffers and delay cells and routes their nets and the nets around each
-# marker again; that form still stops on pins without an access point
-# (DRT-1231) in its incremental detailed route, so the top uses the swaps.
+# session of its own (top_eco_apply.tcl). Without it the same script also
+# inserts buffers and delay cells and routes their nets and the nets around
+# each marker again; the top runs that form after the swaps, as its repair
+# stage.
 marlin_xc_ECO_ROUTE = yes
 marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_SWAPS_ONLY=1
+# The swaps leave the slew misses and hold misses of the route's extracted
+# parasitics (1,451 pins over the slew limit and -31.9 ps of hold at FF in
+# the flow's mode on de01cf7), and the route's markers. The repair stage
+# (repair/) then inserts buffers and delay cells for them, with the setup
+# swaps kept, and routes those nets and the nets around each marker again,
+# for at most 24 passes.
+marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 ECO_ROUTE_END_ITERATION=24
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl
