@@ -541,7 +541,14 @@ dict for {name net} $nets {
   }
 }
 puts "top_eco_route: wires of $destroyed nets destroyed"
-global_route -end_incremental
+# The incremental global route runs at most ECO_ROUTE_CONGESTION_ITERATIONS
+# (default 10) rounds against congestion and leaves what is over to the
+# detailed router. With the 50 rounds of the default, the repair of the
+# de01cf7 route, which routes 7,644 nets again, most of them in the marker
+# window above partition 3, was still in its maze routing after 35 minutes.
+set congestion_iterations [expr {[info exists ::env(ECO_ROUTE_CONGESTION_ITERATIONS)] ?
+                                 $::env(ECO_ROUTE_CONGESTION_ITERATIONS) : 10}]
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion
 if {!$resume} {
   save_stage 8_eco_placed
 }
