@@ -308,9 +308,13 @@ marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_SWAPS
 # parasitics (1,451 pins over the slew limit and -31.9 ps of hold at FF in
 # the flow's mode on de01cf7), and the route's markers. The repair stage
 # (repair/) then inserts buffers and delay cells for them, with the setup
-# swaps kept, and routes those nets and the nets around each marker again,
-# for at most 24 passes.
-marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 ECO_ROUTE_END_ITERATION=24
+# swaps kept, and routes those nets and the nets around each marker again.
+# Its incremental global route, 7,644 nets on de01cf7, most of them in the
+# marker window above partition 3, was still maze routing after 25 minutes
+# with ten rounds against congestion, so it runs one and leaves the rest to
+# the detailed router, which stops after its twelfth pass.
+marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 ECO_ROUTE_CONGESTION_ITERATIONS=1 \
+  ECO_ROUTE_END_ITERATION=12
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl
