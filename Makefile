@@ -187,7 +187,8 @@ $$(BUILD)/$(1)/8_eco.odb: $$(BUILD)/$(1)/8_eco.sha256
 # input and with the route's markers: it times that database with its own
 # extracted parasitics, repairs slew, capacitance and hold with new and
 # resized cells, and routes their nets and the nets around the markers
-# again. A try that stops on a pin without an access point (DRT-1231) goes
+# again (only the former where ROUTE_REPAIR_FLAGS holds ECO_ROUTE_MARKERS=0).
+# A try that stops on a pin without an access point (DRT-1231) goes
 # on from the repaired placement with the nets around that pin routed again
 # (retry_access.sh). The final database is then made from repair/8_eco.odb
 # (top_final.tcl).
@@ -211,7 +212,8 @@ $$(BUILD)/$(1)/repair.sha256: $$(BUILD)/$(1)/8_eco.odb FORCE
 $$(BUILD)/$(1)/repair/8_eco.odb: $$(BUILD)/$(1)/repair.sha256
 	rm -rf $$(BUILD)/$(1)/repair && mkdir -p $$(BUILD)/$(1)/repair/orfs
 	cp $$(BUILD)/$(1)/8_eco.odb $$(BUILD)/$(1)/repair/8_route.odb
-	cp $$(BUILD)/$(1)/8_route_drc.rpt $$(BUILD)/$(1)/repair/8_route_drc.rpt
+	$$(if $$(findstring ECO_ROUTE_MARKERS=0,$$($(1)_ROUTE_REPAIR_FLAGS)),: >,cp $$(BUILD)/$(1)/8_route_drc.rpt) \
+	  $$(BUILD)/$(1)/repair/8_route_drc.rpt
 	$$($(1)_REPAIR_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=8_eco_extract
 	sh flow/scripts/retry_access.sh $$(BUILD)/$(1)/repair/orfs/logs/asap7/$(1)/base/8_eco_route.log \
 	  $$(BUILD)/$(1)/repair/8_eco_ripup.txt \
@@ -309,12 +311,14 @@ marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_SWAPS
 # the flow's mode on de01cf7), and the route's markers. The repair stage
 # (repair/) then inserts buffers and delay cells for them, with the setup
 # swaps kept, and routes those nets and the nets around each marker again.
-# Its incremental global route, 7,644 nets on de01cf7, most of them in the
+# Its incremental global route of 7,644 nets on de01cf7, most of them in the
 # marker window above partition 3, was still maze routing after 25 minutes
-# with ten rounds against congestion, so it runs one and leaves the rest to
-# the detailed router, which stops after its twelfth pass.
+# with ten rounds against congestion and after 23 minutes with one. With
+# ECO_ROUTE_MARKERS=0 the stage reads an empty marker report, so that only
+# the nets of the new and resized cells are routed again and the route's
+# markers stay as they are.
 marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 ECO_ROUTE_CONGESTION_ITERATIONS=1 \
-  ECO_ROUTE_END_ITERATION=12
+  ECO_ROUTE_END_ITERATION=12 ECO_ROUTE_MARKERS=0
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl
