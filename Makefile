@@ -309,16 +309,21 @@ marlin_xc_ECO_ROUTE_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=1 ECO_ROUTE_SWAPS
 # The swaps leave the slew misses and hold misses of the route's extracted
 # parasitics (1,451 pins over the slew limit and -31.9 ps of hold at FF in
 # the flow's mode on de01cf7), and the route's markers. The repair stage
-# (repair/) then inserts buffers and delay cells for them, with the setup
-# swaps kept, and routes those nets and the nets around each marker again.
-# Its incremental global route of 7,644 nets on de01cf7, most of them in the
-# marker window above partition 3, was still maze routing after 25 minutes
-# with ten rounds against congestion and after 23 minutes with one. With
-# ECO_ROUTE_MARKERS=0 the stage reads an empty marker report, so that only
-# the nets of the new and resized cells are routed again and the route's
-# markers stay as they are.
-marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 ECO_ROUTE_CONGESTION_ITERATIONS=1 \
-  ECO_ROUTE_END_ITERATION=12 ECO_ROUTE_MARKERS=0
+# (repair/) inserts buffers and delay cells for them, with the setup swaps
+# kept, and routes those nets and the nets around each marker again. On
+# de01cf7 its repair took the flow's mode from 1,451 slew pins to 360 and
+# from -31.9 to -12.5 ps of hold at FF, with 1,391 buffers, 472 resized
+# cells and 857 hold buffers.
+# The stage is off for the top: on the de01cf7 route its incremental global
+# route never ended. With the 7,644 nets of the repair and of the marker
+# window above partition 3 it was still maze routing after 35 minutes at the
+# default 50 rounds against congestion, after 25 minutes at ten and after 23
+# at one; with only the 5,786 nets of the repair's new and resized cells
+# (ECO_ROUTE_MARKERS=0, which gives the stage an empty marker report), after
+# 32 minutes at one. Each try was stopped. To run the stage, give the level
+# its flags, for example:
+# marlin_xc_ROUTE_REPAIR_FLAGS = ECO_ROUTE_REPAIR=1 ECO_ROUTE_SETUP=0 \
+#   ECO_ROUTE_CONGESTION_ITERATIONS=1 ECO_ROUTE_END_ITERATION=12 ECO_ROUTE_MARKERS=0
 # the final partition's layout goes into the top's GDS
 marlin_xc_FINAL_EXTRA = $(BUILD)/lane_partition/9_final.gds
 marlin_xc_CTS_EXTRA = flow/scripts/top_latency.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_balance.tcl flow/scripts/top_leaf_split.tcl
