@@ -305,7 +305,13 @@ every input goes to a flip-flop after little logic. Local lane l (0 to 4) of a p
      - 1
      -
      - transmit lane clock and reset, multiplexed with scan_clk inside the partition
-   * - ``scan_clk``, ``scan_en``, ``test_mode``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - test clock of the lane registers: the top's core clock after its test clock multiplexer, the net of
+       ``core_clk``, which carries scan_clk in shift
+   * - ``scan_en``, ``test_mode``
      - in
      - 1
      -

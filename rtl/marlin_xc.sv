@@ -230,6 +230,10 @@ module marlin_xc (
   end
 
   // lane partitions
+  // A partition's scan_clk pin takes the core clock after the top's test clock multiplexer, the net of its
+  // core_clk pin. In shift that net carries scan_clk, so the partition's lane registers, which take scan_clk
+  // through the partition's own test clock multiplexers, are clocked from the same tree as its core registers
+  // and the top's.
   // the genvar is declared apart, because Icarus rejects part selects on an inline genvar here
   genvar p;
   for (p = 0; p < 8; p++) begin : g_partition
@@ -240,7 +244,7 @@ module marlin_xc (
       .rx_rst_n           (rx_rst_n_lane[p]),
       .tx_clk             ((p < 4) ? tx_clk_a : tx_clk_b),
       .tx_rst_n           ((p < 4) ? tx_rst_n_a : tx_rst_n_b),
-      .scan_clk           (scan_clk),
+      .scan_clk           (clk),
       .scan_en            (scan_en),
       .test_mode          (test_mode),
       .scan_in            (scan_in[8*p +: 8]),

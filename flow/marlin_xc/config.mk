@@ -80,6 +80,13 @@ export PDN_PIN_LAYER = M9
 # which leaves more tracks for the buses that cross the band.
 # Setup repair aims 20 ps above zero to leave room for routed wires.
 export PLACE_DENSITY = 0.35
+# The de01cf7 route left 830 of its 881 markers in one window at x = 320 to
+# 380 um, y = 220 to 260 um, where the band's foot carries client A's
+# transmit blocks westward from the egress distributor and partition 3's
+# receive heads towards reorder A; its global route overflowed horizontally
+# at x = 310 to 350 um, y = 229 to 242 um. No cells are placed at x = 300
+# to 380 um, up to 30 um above the band's foot (top_floorplan.tcl).
+export TOP_PLACEMENT_RELIEF = 300 221 380 251
 # Placement runs in three sessions: global placement (top_place.tcl), then
 # electrical repair (top_repair.tcl), then setup repair with Vt recovery
 # (top_timing.tcl).

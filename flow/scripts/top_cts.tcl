@@ -50,12 +50,22 @@ puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 # The tree builder's macro tree spread the eight partition pins over 186 ps,
 # so the partitions get a symmetric tree of their own after the register
 # tree is built, delayed to match it.
+# Each partition's scan_clk pin is on the same net as its core_clk pin
+# (the partition's lane registers take the core tree in shift), so it is
+# taken off with it and joins the core_clk pin's buffer below.
 set partition_pin_iterms {}
+set partition_scan_iterms {}
 foreach inst [macro_insts] {
   if {[partition_inst $inst]} {
     set iterm [$inst findITerm core_clk]
+    set scan_iterm [$inst findITerm scan_clk]
+    if {[$scan_iterm getNet] eq "NULL" || [[$scan_iterm getNet] getName] ne [[$iterm getNet] getName]} {
+      error "top_cts: [$inst getName]/scan_clk is not on the net of its core_clk pin"
+    }
     lappend partition_pin_iterms $iterm
+    dict set partition_scan_iterms [$inst getName] $scan_iterm
     $iterm disconnect
+    $scan_iterm disconnect
   }
 }
 
@@ -281,6 +291,7 @@ foreach half {0 1} {
       set pin_net [add_run clkbuf_partition_${half}_${pair}_$side $buffer_master $pair_net \
         $pair_x $tree_y [pin_x $iterm] $pin_buffer_y]
       $iterm connect $pin_net
+      [dict get $partition_scan_iterms [[$iterm getInst] getName]] connect $pin_net
     }
   }
 }

@@ -109,6 +109,21 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     [um $x0] [um $y0] [um $die_width] [um $die_height]
 }
 
+# routing relief
+# Each box of TOP_PLACEMENT_RELIEF (x0 y0 x1 y1 in um, four numbers a box)
+# is a placement blockage, so that the buses that cross the band's foot
+# there keep the tracks that the cells' own nets would take.
+if {[info exists ::env(TOP_PLACEMENT_RELIEF)] && [string trim $::env(TOP_PLACEMENT_RELIEF)] ne {}} {
+  set relief $::env(TOP_PLACEMENT_RELIEF)
+  if {[llength $relief] % 4 != 0} {
+    error "top_floorplan: TOP_PLACEMENT_RELIEF holds [llength $relief] numbers, not four a box"
+  }
+  foreach {rx0 ry0 rx1 ry1} $relief {
+    odb::dbBlockage_create [block] [um $rx0] [um $ry0] [um $rx1] [um $ry1]
+    puts "top_floorplan: placement blockage ($rx0, $ry0) - ($rx1, $ry1) um"
+  }
+}
+
 # Rows under the keep-out end at its west edge. tapcell ignores placement
 # blockages and would otherwise put taps and end caps inside it.
 foreach row [[block] getRows] {

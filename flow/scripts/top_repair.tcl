@@ -4,13 +4,15 @@ source [file dirname [info script]]/top_latency.tcl
 open_stage 5_1_global_place
 set_partition_latency
 
-# The SerDes ports stay wired straight to the partition pins below them, so
-# buffer_ports and repair leave those nets alone.
+# The SerDes ports stand straight below the partition pins that they serve.
+# Each gets a buffer of its own in the rows between the die's south edge and
+# the partitions, as every switching port does; the port nets, between the
+# port and its buffer, are then held, so that no later repair moves or
+# removes the buffer.
 set serdes_nets [get_nets {serdes_rx_data* serdes_tx_data*}]
 if {[llength $serdes_nets] != 1024} {
   error "top_repair: [llength $serdes_nets] SerDes nets found, not 1024"
 }
-set_dont_touch $serdes_nets
 
 # constant inputs
 # Synthesis shares one tie cell between the constant lane_base pins of
@@ -25,6 +27,7 @@ foreach tie {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
+set_dont_touch $serdes_nets
 repair_design
 
 # Long-wire buffers from repair can land over a partition, more than the
