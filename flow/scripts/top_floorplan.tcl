@@ -120,7 +120,34 @@ if {[info exists ::env(TOP_PLACEMENT_RELIEF)] && [string trim $::env(TOP_PLACEME
   }
   foreach {rx0 ry0 rx1 ry1} $relief {
     odb::dbBlockage_create [block] [um $rx0] [um $ry0] [um $rx1] [um $ry1]
-    puts "top_floorplan: placement blockage ($rx0, $ry0) - ($rx1, $ry1) um"
+    # tapcell ignores placement blockages, so the rows that cross the box
+    # are cut at its edges, as under the keep-out
+    set cut 0
+    foreach row [[block] getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= [um $ry0] || [$box yMin] >= [um $ry1] ||
+          [$box xMax] <= [um $rx0] || [$box xMin] >= [um $rx1]} {
+        continue
+      }
+      lassign [$row getOrigin] row_x row_y
+      set spacing [$row getSpacing]
+      set name [$row getName]
+      set site [$row getSite]
+      set orientation [$row getOrient]
+      set row_end [$box xMax]
+      odb::dbRow_destroy $row
+      set west_sites [expr {([um $rx0] - $row_x) / $spacing}]
+      if {$west_sites > 0} {
+        odb::dbRow_create [block] ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $spacing
+      }
+      set east_x [expr {$row_x + (([um $rx1] - $row_x + $spacing - 1) / $spacing) * $spacing}]
+      set east_sites [expr {($row_end - $east_x) / $spacing}]
+      if {$east_sites > 0} {
+        odb::dbRow_create [block] ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $spacing
+      }
+      incr cut
+    }
+    puts "top_floorplan: placement blockage ($rx0, $ry0) - ($rx1, $ry1) um, $cut rows cut at its edges"
   }
 }
 
