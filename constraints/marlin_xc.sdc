@@ -203,8 +203,9 @@ if {$mode ne "shift"} {
   # it clocks less its own arrival at their lane clock pins, both measured on
   # this layout: the earliest difference as its early latency and the latest
   # as its late one. Where the partitions are netlists (flat timing), the
-  # lane clock ports reach no register in shift, and nothing is set. Before
-  # the tree is built every clock is ideal and the difference is zero.
+  # lane clock ports reach no register in shift, and nothing is set. Where
+  # the clocks stay ideal (before the tree, or in sign-off's early run) every
+  # arrival is zero and so is the difference.
   if {[info exists ::clock_tree_built] && $::clock_tree_built &&
       [llength [get_lib_cells -quiet */lane_partition]] > 0} {
     # the latest (max) or earliest (min) rising scan_clk arrival at a
@@ -219,7 +220,7 @@ if {$mode ne "shift"} {
       set paths [$vertex path_iterator rise $side]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ scan_clk \^ \(clock prop\)} [$path tag] -> corner]} {
+        if {[regexp {^\S+ (\S+) \S+ scan_clk \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner]} {
           dict lappend found $corner [$path arrival]
         }
       }
