@@ -108,3 +108,18 @@ Register copies for the widest setup groups of the routed top
   to two cycles before the read, and failed the change with one), ``signoff run signoff/marlin_xc.toml --only
   bench`` (23 of 23), ``signoff run --only lock,design,mutants`` (25 of 30, the same survivors), ``xcheck``
   (pass) and ``rtl-equiv`` on its synthesized netlist. Coverage was not run again on this change.
+
+- 0da793c, the partitions' scan_clk pins on the core tree (``marlin_xc_shift_latency.rst``,
+  ``marlin_xc_shift_clock_grt.rst``). In shift on the de01cf7 layout, the partitions' scan_clk pins hung on
+  the scan_clk port's own tree (partition 0's at 662.2 ps at SS) while the top's registers take the core tree
+  at about 1,047 ps, so the partitions' lane registers launched long before their core registers and the
+  top's: sign-off's shift output hold at the SerDes outputs missed by 304.4 ps at SS with the lane clock
+  ports at their measured latency (631.8 ps at zero latency), and flat shift hold inside the partitions by
+  412.5 ps on 28b6be9. Each partition's ``scan_clk`` pin now takes ``clk``, the core
+  clock after the top's test clock multiplexer, as its ``core_clk`` pin does; in func the partition's own
+  test clock multiplexers do not select it. The specification (Modes) and the interface manual (partition
+  pins) state it.
+
+  Checks run on 0da793c: ``signoff run signoff/marlin_xc.toml --only lock,design,bench`` (bench 23 of 23)
+  and ``xcheck`` (pass). Mutants, coverage and ``rtl-equiv`` were not run again on this change; no layout
+  carries it yet.

@@ -79,3 +79,4 @@ marlin_xc_reset_copies_flat,marlin_xc,28b6be9,9_final,-279.1,,-71818.1,13.3,,65,
 marlin_xc_band_registers_grt,marlin_xc,de01cf7,7_grt,-129.8,,-11460.6,-16.6,239,,,189930,63,RTL 838f7af (departure pairs registered in the band; reorder mode copies); tree repair 37 setup and 2417 hold buffers; global route repair 1598 electrical 4 setup 1473 hold buffers; worst partition 0 into u_control/u_status_a/gather
 marlin_xc_band_registers_route,marlin_xc,de01cf7,8_route,,,,,,881,,,,nine passes at twelve threads in 2 h 24 min (peak 35.8 GB): 105606 42575 37666 5855 3002 2130 1466 1102 881; 830 markers in one window above partitions 3 and 4 (u_egress/distributor)
 marlin_xc_band_registers_flat,marlin_xc,de01cf7,9_final,-151.7,,-5881.2,-11.8,,881,,,,ECO 975 threshold-voltage swaps; flat sta func SS: setup -151.7 (350) from a partition's fifo fill into u_egress/scheduler/pace_held; hold -11.8 (4); APB to core_clk bound +0.1
+marlin_xc_shift_clock_grt,marlin_xc,3618ab1,7_grt,-80.1,,-3500.8,-16.2,0,,,190083,63,partition scan_clk pins on the core tree; SerDes port buffers; placement blockage x 300-380 um at the band's foot; global route from scratch; scan_clk hold in the flow's mode -35.3 SS and -158.3 FF (204); APB to core_clk bound -52.0; not routed

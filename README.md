@@ -21,9 +21,25 @@ The design is **not signed off**; the partition is. The partition's figures come
 2200c8a and its whole `signoff` run ([runs/marlin_xc_signoff_2200c8a.rst](runs/marlin_xc_signoff_2200c8a.rst)).
 The top was laid out again on de01cf7 (RTL of 838f7af,
 [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst)); the figures of that layout are the
-project's own checks and the `signoff` checks run on it, named in each row. Its whole `signoff` run has not
-been made. Rows that name 28b6be9 or 2200c8a come from those earlier layouts. Timing is at SS (0.63 V, 100 C)
-and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory views are estimates.
+project's own checks and the `signoff` checks run on it, named in each row
+([runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) for this session's). Its whole
+`signoff` run has not been made. Rows that name 28b6be9 or 2200c8a come from those earlier layouts. Timing is
+at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
+views are estimates.
+
+The RTL and flow at the head of the repository are newer than that layout, which they no longer rebuild
+as it stands. Each partition's `scan_clk` pin now takes the core clock after the top's test clock multiplexer,
+so that in shift the partitions' lane registers hang on the same tree as their core registers and the top's
+(on de01cf7 the partitions' scan_clk pins hang on the scan_clk port's own tree, partition 0's at 662.2 ps at SS
+in shift against about 1,047 ps for the top's registers). The flow now gives the SerDes data ports buffers,
+and keeps cells out of a box at the band's foot above partition 3, where the de01cf7 route left 830 of its 881
+markers. Run to the global route from scratch on 3618ab1
+([runs/marlin_xc_shift_clock_grt.rst](runs/marlin_xc_shift_clock_grt.rst)), this ends with no overflow
+(239 tracks on de01cf7) and -80.1 ps of setup at SS on 201 endpoints (-129.8 ps on 285); scan-mode hold
+between the APB and core trees is worse in the flow's mode (-158.3 ps at FF on 204 endpoints, against -16.6 ps
+on 30), because the scan_clk port now reaches the APB clock multiplexer long before the core tree's root.
+That layout has not been routed, and the top bench (23 of 23) and the four-state reset simulation pass on its
+RTL.
 
 The RTL of 838f7af registers the partitions' departure pairs once in the band before the egress departure unit
 sorts them to its forty lane registers, and gives reorder A's read plan, lane judgement and group stamp mode
@@ -36,9 +52,11 @@ On the 28b6be9 route, the extracted long wires took 30 to 46% more delay a stage
 estimate, because the detailed router takes them round with many vias (a 93 um net routed 137 um long with 76
 vias). The top's ECO stage now times the route with its own SPEF and repairs setup by threshold-voltage swaps
 alone, which keep every wire; on a copy of the 28b6be9 route they took setup from -279.1 ps on 1,424 endpoints
-to -100.1 ps on 326. The form of the stage that inserts buffers and routes their nets again still stops in its
-incremental detailed route on a pin without an access point (`DRT-1231`), so hold, slew and the router's
-markers are not repaired after the route.
+to -100.1 ps on 326. A repair stage after it inserts buffers and delay cells and routes their nets again
+(`make repair-LEVEL`). On de01cf7 its repair took the flow's mode from 1,451 slew pins to 360 and from -31.9
+to -12.5 ps of hold, but in four tries its incremental global route was still maze routing after 23 to 35
+minutes and was stopped, so the stage is off for the top and hold, slew and the router's markers are not
+repaired after the route ([runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst)).
 
 On this layout the global route from scratch stood at -129.8 ps of setup at SS (285 endpoints, -91.1 ps on
 152 for 28b6be9). The nine detailed-route passes left 881 violations (65 on 28b6be9), 830 of them in one
@@ -111,9 +129,9 @@ it.
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
 | core_clk 1.0 ns at SS, top | de01cf7: sign-off -148.4 ps at SS (102 of 50,350 endpoints), met at TT; flat -151.7 ps at SS (350 endpoints, one path at -151.7 ps, then -58.1 ps), APB to core_clk bound met (+0.1 ps); 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14) | `signoff run --only slack,electrical,lvs`, `make flat-timing-func-slow` and `make flat-groups` on de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst) | open |
-| hold, top | de01cf7: sign-off func -11.8, -24.2 and -31.9 ps at SS, TT and FF (4, 11, 54 endpoints), shift -31.9 ps at FF, output hold at the SerDes outputs -631.8 ps at SS; flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `signoff run --only slack,...` and `make flat-timing` on de01cf7 and 28b6be9 | open |
-| top routing, DRC and LVS | de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); sign-off's LVS 88 shorts; 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
-| electrical limits, top | de01cf7: slew over 0.32 ns on 1,438 pins at SS, 326 at TT, 252 at FF, no driver over its capacitance limit, 1,024 SerDes data ports with no buffer before the partition pins; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
+| hold, top | de01cf7: sign-off func -11.8, -24.2 and -31.9 ps at SS, TT and FF (4, 11, 54 endpoints), shift -31.9 ps at FF, output hold at the SerDes outputs in shift -631.8 ps at SS with the lane clock ports at zero latency, as the constraints at the head declare them, and -304.4, -267.6 and -250.0 ps at SS, TT and FF (516, 523 and 530 of 1,188) with the ports at the partitions' measured scan_clk pin latency (f4fceef), a form that sign-off's sdc check rejects (reverted in 4a16435); flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `signoff run --only slack,...` and `make flat-timing` on de01cf7 and 28b6be9, [runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) | open |
+| top routing, DRC and LVS | 3618ab1: global route from scratch with no overflow (239 tracks on de01cf7), not yet routed in detail; de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); sign-off's LVS 88 shorts; 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | [runs/marlin_xc_shift_clock_grt.rst](runs/marlin_xc_shift_clock_grt.rst); router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
+| electrical limits, top | de01cf7: slew over 0.32 ns on 1,438 pins at SS, 326 at TT, 252 at FF, no driver over its capacitance limit, 1,024 SerDes data ports with no buffer before the partition pins (the flow of 3618ab1 buffers them, not yet routed); the repair stage that would take slew to 360 pins in the flow's mode does not finish its incremental global route; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
 | core_clk skew 100 ps across partitions and top, insertion 595 ps | flat: 516.3 to 821.8 ps at SS, 295.4 ps of skew with derates; top registers 211.7 ps apart; each partition tree 38.7 ps from its pin with derates (24.6 ps without, partition alone), over its 20 ps share | `make flat-clocks` on 2200c8a, [runs/ptp_fixes_rebuild.rst](runs/ptp_fixes_rebuild.rst); `make clocks-lane_partition` | open |
 | tx_clk_a and tx_clk_b within 80 ps over their four partitions | tx_clk_a 59.0 ps, tx_clk_b 63.8 ps over 6,040 registers each, flat with extracted parasitics | `make flat-clocks` on 2200c8a | met |
@@ -136,21 +154,29 @@ the four-state reset simulation (passed on 838f7af), the per-module equivalence 
 netlist (89 of 89 on 838f7af), the constraints of both modes with a reason for every exception, the partition
 from synthesis to GDS with its views, lane clock rules and whole sign-off run (`SIGNOFF PASS`), scan shift
 through every chain of both levels' final netlists, the top's floorplan check on the placement of de01cf7
-(every rule passed), and the SLVT share. Both levels rebuild from the committed files to GDS, and the top's
-Liberty and LEF are built from its final database (`make views-marlin_xc`, rebuilt on de01cf7).
+(every rule passed), and the SLVT share. The partition rebuilds from the committed files to GDS. The top's
+flow at the head has run from the committed files to its global route (3618ab1), and the flow of de01cf7 to
+GDS; the top's Liberty and LEF are built from its final database (`make views-marlin_xc`, rebuilt on
+de01cf7).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or its run record, at the top of de01cf7:
 core_clk setup (sign-off -148.4 ps at SS on 102 endpoints), func hold (-31.9 ps at FF on 54), the router's 881
 violations in the window above partitions 3 and 4 with LVS's 88 shorts, and the electrical limits (1,438 slew
-pins at SS), which the ECO does not repair; the ECO form that inserts buffers and routes them again stops on `DRT-1231`. Not run on this
-layout: sign-off's routing, clocks, DRC and macros checks, the whole `signoff` run with `--record`, flat shift
-hold, the flat clock and Gray-bus checks. Shift output hold at the SerDes outputs (-631.8 ps), and from
-earlier layouts shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk
-reaches the partitions' own test clock muxes about 500 ps before the core tree; the clock tree across the
+pins at SS), which the swap ECO does not repair; the repair stage that inserts buffers and routes them again
+does not finish its incremental global route on this layout. Sign-off's checks of design, structure, equiv,
+crossings, placement, macros, grid, power, IR, corners and parasitics pass on it. Not run on this layout:
+sign-off's routing and DRC checks, the whole `signoff` run with `--record`, flat shift hold, the flat clock and
+Gray-bus checks. Shift output hold at the SerDes outputs (-631.8 ps at SS; -304.4 ps with the lane clock
+ports at their measured latency, which sign-off's sdc check does not accept on a port), and from earlier
+layouts shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk reaches the
+partitions' own test clock muxes long before the core tree, which the RTL at the head mends but no layout
+carries yet; the views still hang the lane registers on the lane clock pins, so that layout's shift mode
+needs the lane clock ports modelled at the partitions' scan_clk arrival, as clocks of their own; the
+scan-mode balance between the APB and core trees on the layout of that RTL; the clock tree across the
 hierarchy (295.4 ps of skew with derates on 2200c8a); the Gray-bus skew (40 of 112 buses over 250 ps on
 2200c8a); the partition tree's core_clk spread in the project's own check (24.6 ps against its 20 ps share);
 and the top's mutant bar (25 of 30). Sign-off's rtl check of the top cannot run on this machine (its read of
-the RTL passed 46.8 GB), so it has a `tool:` row; the project's per-module check stands in and proves all 89
+the RTL was stopped by the kernel at 47.7 GB, alone on an idle machine), so it has a `tool:` row; the project's per-module check stands in and proves all 89
 modules, the two CRC multipliers by the algebraic normal form of every output after SAT times out.
 The ingress conversion sees the time-of-day fraction to 0.125 ns only, so its rounding error can reach
 0.138 ns, and with a zero fraction every ingress time is 0.112 ns late. In the egress unit tests three lanes of
@@ -165,12 +191,14 @@ testbenches stand in. In the flow's own mode the scan enable reaches its flip-fl
 50 slew buffers (over 9 ns from the port); sign-off holds scan_en by case analysis and does not time it.
 
 The RTL is frozen at the content of commit cad0642 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). An RTL change
-after the freeze states in its commit the report, run or failing test that calls for it. Five have been made:
+after the freeze states in its commit the report, run or failing test that calls for it. Six have been made:
 069f184 gives the registers that led the routed top's setup groups copies beside their loads, with the flat
 timing report as its reason; 57a5a6f and 29dbbcc mend three faults of the PTP path, each with a unit-bench
 test that failed before it; ac6ce48 gives every unit its own copy of the core reset, with the sign-off
 run of 2200c8a as its reason; and 838f7af registers the departure pairs in the band and gives reorder A
-mode copies of their own, with the flat timing of 28b6be9 as its reason.
+mode copies of their own, with the flat timing of 28b6be9 as its reason; and 0da793c puts the partitions'
+scan_clk pins on the core tree, with sign-off's shift output hold on de01cf7 as its reason (not yet laid
+out).
 
 ## Building and testing
 
@@ -192,6 +220,7 @@ alone and does not fit the machine.
 | `make place-lane_partition`, `make place-marlin_xc` | a level through synthesis, floorplan, power grid, scan and placement; each stage reruns when the content of its inputs changes |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | a level's clock trees with repair, global route, detailed route, and final database with its GDS |
 | `make signoff-lane_partition` | the whole `signoff` run of the partition on its final database, and its clock check |
+| `make repair-LEVEL` | the repair stage after the ECO (buffers, delay cells and their nets routed again), for a level that sets `ROUTE_REPAIR_FLAGS`; none does now, see the Makefile |
 | `make eco-lane_partition` | hold repair on the routed database by threshold-voltage swaps, then the partition's delay cells and clock leaf copies routed incrementally, then a last swap round |
 | `make signoff` | every level from the committed files to GDS, `signoff` on each, the top's hand-off views, and the project's own checks (flat timing, clocks, Gray buses, SLVT share, the floorplan checks of both levels, the four-state reset simulation, the per-module RTL equivalence of the top, scan shift) |
 | `make views-marlin_xc` | the top's Liberty at SS and FF from its final database and SPEF, and its abstract LEF with the keep-out left open below M8 |
