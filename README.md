@@ -22,7 +22,7 @@ The design is **not signed off**; the partition is. The partition's figures come
 The top was laid out again on de01cf7 (RTL of 838f7af,
 [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst)); the figures of that layout are the
 project's own checks and the `signoff` checks run on it, named in each row
-([runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) for this session's). Its whole
+([runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) for the latest). Its whole
 `signoff` run has not been made. Rows that name 28b6be9 or 2200c8a come from those earlier layouts. Timing is
 at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainties. Figures that rest on the memory
 views are estimates.
@@ -210,7 +210,7 @@ top's at eight; detailed routing runs at seven threads for the partition and twe
 partition's detailed route takes about 34 minutes (seven passes; 2 h 4 min with the memory in the north-east corner), and a whole `signoff` run of
 it takes about 20 minutes at seven jobs. The top's nine detailed-route passes take 2 h 12 to 2 h 34 min at twelve threads (about 42, 45, 35, 16 and then under 5 minutes a pass, 35.7 GB at most), and its final stage about 4 minutes; flat timing takes about ten minutes and 10 GB a session, so no more than three run beside the views. A
 whole `signoff` run of the top at four jobs took 4 h 15 min: DRC over 620 windows reported after 3 h 2 min, and the
-routing check, whose strips waited for the other sessions, last. The run holds 14 GB in its own process; its rtl check's read of the RTL passed 46.8 GB
+routing check, whose strips waited for the other sessions, last. The run holds 14 GB in its own process; its rtl check's read of the RTL was stopped by the kernel at 47.7 GB
 alone and does not fit the machine.
 
 | Command | What it does |
