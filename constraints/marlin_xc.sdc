@@ -63,11 +63,15 @@ if {$mode eq "func"} {
 
   # The partition views are written in func, where their lane registers hang
   # on rx_clk and tx_clk. In shift the partitions' own test clock muxes give
-  # those registers scan_clk, so the same clock is declared on the lane
-  # clock ports.
-  create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk* tx_clk_a tx_clk_b}]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+  # those registers scan_clk, so each lane clock port carries a copy of
+  # scan_clk, a clock of the same waveform named scan_clk_PORT, with the
+  # source latency that the port budgets below give it.
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  foreach port $lane_clocks {
+    create_clock -name scan_clk_$port -period 10000 [get_ports $port]
+  }
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
   # every clock root selects scan_clk, and every scan flop shifts
   set_case_analysis 1 [get_ports test_mode]
@@ -192,6 +196,70 @@ if {$mode ne "shift"} {
   set_input_delay {*}$scan -min 0 $shift_inputs
   set_output_delay {*}$scan -max 4000 [all_outputs]
   set_output_delay {*}$scan -min 0 [all_outputs]
+
+  # lane registers in shift
+  # In shift a partition's lane registers take scan_clk through its own test
+  # clock muxes from its scan_clk pin. Its timing views, written in func,
+  # hang those registers on the rx_clk and tx_clk pins, which the lane clock
+  # ports reach by other wires and buffers. So each lane clock port's copy of
+  # scan_clk gets, as source latency, the arrival at the scan_clk pins of the
+  # partitions that it clocks less its own arrival at their lane clock pins,
+  # both measured on this layout: the earliest difference as its early
+  # latency and the latest as its late one. Where the partitions are netlists (flat timing), the
+  # lane clock ports reach no register in shift, and nothing is set. Where
+  # the clocks stay ideal (before the tree, or in sign-off's early run) every
+  # arrival is zero and so is the difference.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built &&
+      [llength [get_lib_cells -quiet */lane_partition]] > 0} {
+    # the latest (max) or earliest (min) rising scan_clk arrival at a
+    # partition pin, in seconds; one corner a session, as sign-off times
+    proc shift_clock_arrival {partition pin_name clock side} {
+      set pin [get_pins -of_objects $partition -filter "name == $pin_name"]
+      if {[llength $pin] != 1} {
+        error "marlin_xc.sdc: [get_full_name $partition] has no pin $pin_name"
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set found {}
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner name] &&
+            $name eq $clock} {
+          dict lappend found $corner [$path arrival]
+        }
+      }
+      $paths finish
+      if {[dict size $found] != 1} {
+        error "marlin_xc.sdc: [get_full_name $pin] has a rising $clock arrival at [dict size $found] corners, not one"
+      }
+      set times [lindex $found 1]
+      return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+    }
+    set_propagated_clock [get_clocks scan_clk*]
+    sta::worst_slack_cmd max
+    set lane_latency {}
+    foreach partition $partitions {
+      set name [get_full_name $partition]
+      if {![regexp {^g_partition\[([0-7])\]\.u_partition$} $name -> p]} {
+        error "marlin_xc.sdc: partition $name is not g_partition\[P\].u_partition"
+      }
+      foreach {pin port} [list rx_clk rx_clk$p tx_clk [expr {$p < 4 ? "tx_clk_a" : "tx_clk_b"}]] {
+        foreach side {min max} {
+          set difference [expr {[shift_clock_arrival $partition scan_clk scan_clk $side] -
+                                [shift_clock_arrival $partition $pin scan_clk_$port $side]}]
+          dict lappend lane_latency [list $port $side] $difference
+        }
+      }
+    }
+    dict for {key differences} $lane_latency {
+      lassign $key port side
+      if {$side eq "min"} {
+        set_clock_latency -source -early [expr {[tcl::mathfunc::min {*}$differences] * 1e12}] [get_clocks scan_clk_$port]
+      } else {
+        set_clock_latency -source -late [expr {[tcl::mathfunc::max {*}$differences] * 1e12}] [get_clocks scan_clk_$port]
+      }
+    }
+  }
 
 }
 
