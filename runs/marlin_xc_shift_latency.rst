@@ -3,7 +3,7 @@ Shift-mode lane clock latency, the post-route repair stage, and sign-off's timin
 
 Runs on the top laid out on de01cf7 (``marlin_xc_band_registers.rst``), whose final database, GDS and SPEF did
 not change; the flow's stages for this layout are those of de01cf7. Sign-off ran with the constraints of
-f4fceef, which 4a16435 reverted (below).
+f4fceef, whose form 63d5740 replaced (below).
 
 Lane clock latency in shift
 ---------------------------
@@ -32,9 +32,12 @@ on the netlist of 3618ab1::
     FAIL  sdc          33 of 34 items passed
             fail read/shift: rx_clk0, rx_clk1, rx_clk2 and 7 more: set a source latency on the clock, not on a pin or port
 
-so 4a16435 puts the lane clock ports back at zero latency, and sign-off's figure for this layout stays
--631.8 ps at SS. A form that it accepts gives each lane clock port a clock of its own in shift, with scan_clk's
-waveform and the measured latency on the clock; it was not written.
+so 4a16435 put the lane clock ports back at zero latency. 63d5740 then gives each lane clock port a clock of
+its own in shift, ``scan_clk_PORT``, with scan_clk's waveform and uncertainty, and puts the measured latency on
+that clock. In the early run of the same netlist it passes sdc (34 of 34), constrained (19 of 19) and
+exceptions (3 of 3). In an OpenROAD session on de01cf7 at SS in shift it gives the same latencies (tx_clk_a
+early 351.9 ps), the same worst hold (-304.4 ps at the SerDes outputs) and +38.4 ps of worst setup. Sign-off's
+slack, clocks and crossings checks have not been run on the layout with this form (crossings: see below).
 
 The scan_clk port reaches the core clock mux of de01cf7 through its own buffered tree at 592 ps, and the top's
 registers through the core tree at about 1,047 ps; the partitions' scan_clk pins hang on the port's tree,
@@ -119,6 +122,9 @@ the final database, GDS and SPEF of de01cf7, took about an hour::
     PASS  parasitics   3 of 3 items passed
     OPEN  slack        32 of 42 items passed
     PASS  corners      11 of 11 items passed
+
+The run was stopped after 90 minutes, before its clocks, sdc, constrained and exceptions checks reported:
+their sessions had begun on two forms of the constraints, since the port form was reverted while they ran.
 
 The slack and electrical items read as on de01cf7 (``marlin_xc_band_registers.rst``) but for the shift output
 hold above: func setup -148.4 ps at SS (102 of 50,350 endpoints, ``g_partition[3]`` ``tx_fill[19]`` into

@@ -129,7 +129,7 @@ it.
 | hold, partition | +5.2 ps, worst over both modes and every corner | same | met |
 | partition routing, DRC and LVS | 0 router violations after seven passes; sign-off's routing deck, DRC and LVS pass | same | met |
 | core_clk 1.0 ns at SS, top | de01cf7: sign-off -148.4 ps at SS (102 of 50,350 endpoints), met at TT; flat -151.7 ps at SS (350 endpoints, one path at -151.7 ps, then -58.1 ps), APB to core_clk bound met (+0.1 ps); 28b6be9: sign-off -279.1 ps at SS (1,424 of 49,858 endpoints), -54.0 ps at TT (14) | `signoff run --only slack,electrical,lvs`, `make flat-timing-func-slow` and `make flat-groups` on de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9, [runs/marlin_xc_reset_copies.rst](runs/marlin_xc_reset_copies.rst) | open |
-| hold, top | de01cf7: sign-off func -11.8, -24.2 and -31.9 ps at SS, TT and FF (4, 11, 54 endpoints), shift -31.9 ps at FF, output hold at the SerDes outputs in shift -631.8 ps at SS with the lane clock ports at zero latency, as the constraints at the head declare them, and -304.4, -267.6 and -250.0 ps at SS, TT and FF (516, 523 and 530 of 1,188) with the ports at the partitions' measured scan_clk pin latency (f4fceef), a form that sign-off's sdc check rejects (reverted in 4a16435); flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `signoff run --only slack,...` and `make flat-timing` on de01cf7 and 28b6be9, [runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) | open |
+| hold, top | de01cf7: sign-off func -11.8, -24.2 and -31.9 ps at SS, TT and FF (4, 11, 54 endpoints), shift -31.9 ps at FF, output hold at the SerDes outputs in shift -304.4, -267.6 and -250.0 ps at SS, TT and FF (516, 523 and 530 of 1,188) with the lane clock ports at the partitions' measured scan_clk pin latency (sign-off's slack check with the port form of f4fceef; the clock form of 63d5740, which sign-off's sdc check accepts, gives -304.4 ps at SS in OpenROAD), -631.8 ps at SS with the ports at zero latency; flat func -11.8 ps at SS (4 endpoints), -31.9 ps at FF (67), after the ECO's faster flavours and with no hold repair after the route; 28b6be9: sign-off func -10.8 ps at FF (56); shift -47.6 ps at SS (framer demap inputs of client B), output hold at the SerDes outputs -640.2 ps at SS; flat shift -412.5 ps at SS (2,518) inside the partitions | `signoff run --only slack,...` and `make flat-timing` on de01cf7 and 28b6be9, [runs/marlin_xc_shift_latency.rst](runs/marlin_xc_shift_latency.rst) | open |
 | top routing, DRC and LVS | 3618ab1: global route from scratch with no overflow (239 tracks on de01cf7), not yet routed in detail; de01cf7: nine detailed-route passes leave 881 router violations, 830 of them in one window above partitions 3 and 4 (185 shorts); sign-off's LVS 88 shorts; 28b6be9: 65 violations, LVS 12 shorts; 2200c8a: sign-off's routing check 56 markers, DRC 9 markers in two rules on 620 of 3,096 windows | [runs/marlin_xc_shift_clock_grt.rst](runs/marlin_xc_shift_clock_grt.rst); router log of de01cf7, [runs/marlin_xc_band_registers.rst](runs/marlin_xc_band_registers.rst); `signoff run --only ...` on 28b6be9; whole `signoff` run of the top on 2200c8a | open |
 | electrical limits, top | de01cf7: slew over 0.32 ns on 1,438 pins at SS, 326 at TT, 252 at FF, no driver over its capacitance limit, 1,024 SerDes data ports with no buffer before the partition pins (the flow of 3618ab1 buffers them, not yet routed); the repair stage that would take slew to 360 pins in the flow's mode does not finish its incremental global route; 28b6be9: slew over 0.32 ns on 1,358 pins at SS, 270 at TT, 235 at FF; 2200c8a: clock-pin slew 468.7 ps at TT against 60 ps (255 pins) | `signoff run --only ...,electrical` on de01cf7 and 28b6be9; whole `signoff` run of the top on 2200c8a | open |
 | lane clocks 80 ps skew and 350 ps insertion from the partition pin | rx_clk 31.1 ps and 167.1 ps, tx_clk 31.0 ps and 145.8 ps at SS | `make clocks-lane_partition PARTITION_CLOCK_STAGE=9_final` on the 2200c8a rebuild | met |
@@ -166,13 +166,12 @@ pins at SS), which the swap ECO does not repair; the repair stage that inserts b
 does not finish its incremental global route on this layout. Sign-off's checks of design, structure, equiv,
 crossings, placement, macros, grid, power, IR, corners and parasitics pass on it. Not run on this layout:
 sign-off's routing and DRC checks, the whole `signoff` run with `--record`, flat shift hold, the flat clock and
-Gray-bus checks. Shift output hold at the SerDes outputs (-631.8 ps at SS; -304.4 ps with the lane clock
-ports at their measured latency, which sign-off's sdc check does not accept on a port), and from earlier
-layouts shift hold inside the partitions (flat -412.5 ps at SS), both because scan_clk reaches the
-partitions' own test clock muxes long before the core tree, which the RTL at the head mends but no layout
-carries yet; the views still hang the lane registers on the lane clock pins, so that layout's shift mode
-needs the lane clock ports modelled at the partitions' scan_clk arrival, as clocks of their own; the
-scan-mode balance between the APB and core trees on the layout of that RTL; the clock tree across the
+Gray-bus checks. Shift output hold at the SerDes outputs (-304.4 ps at SS with the lane clock ports at the
+partitions' measured scan_clk arrival, -631.8 ps without it), and from earlier layouts shift hold inside the
+partitions (flat -412.5 ps at SS), both because scan_clk reaches the partitions' own test clock muxes long
+before the core tree, which the RTL at the head mends but no layout carries yet; sign-off's slack, clocks and
+sdc checks on a layout with the lane clock copies of 63d5740; the scan-mode balance between the APB and core
+trees on the layout of the head's RTL; the clock tree across the
 hierarchy (295.4 ps of skew with derates on 2200c8a); the Gray-bus skew (40 of 112 buses over 250 ps on
 2200c8a); the partition tree's core_clk spread in the project's own check (24.6 ps against its 20 ps share);
 and the top's mutant bar (25 of 30). Sign-off's rtl check of the top cannot run on this machine (its read of
