@@ -37,7 +37,8 @@ its own in shift, ``scan_clk_PORT``, with scan_clk's waveform and uncertainty, a
 that clock. In the early run of the same netlist it passes sdc (34 of 34), constrained (19 of 19) and
 exceptions (3 of 3). In an OpenROAD session on de01cf7 at SS in shift it gives the same latencies (tx_clk_a
 early 351.9 ps), the same worst hold (-304.4 ps at the SerDes outputs) and +38.4 ps of worst setup. Sign-off's
-slack, clocks and crossings checks have not been run on the layout with this form (crossings: see below).
+crossings check passes with it on de01cf7 (``signoff run --only crossings`` on 63d5740, 16 of 16; it searches
+func only, since shift only shifts scan chains).
 
 The scan_clk port reaches the core clock mux of de01cf7 through its own buffered tree at 592 ps, and the top's
 registers through the core tree at about 1,047 ps; the partitions' scan_clk pins hang on the port's tree,
