@@ -38,7 +38,10 @@ that clock. In the early run of the same netlist it passes sdc (34 of 34), const
 exceptions (3 of 3). In an OpenROAD session on de01cf7 at SS in shift it gives the same latencies (tx_clk_a
 early 351.9 ps), the same worst hold (-304.4 ps at the SerDes outputs) and +38.4 ps of worst setup. Sign-off's
 crossings check passes with it on de01cf7 (``signoff run --only crossings`` on 63d5740, 16 of 16; it searches
-func only, since shift only shifts scan chains).
+func only, since shift only shifts scan chains). ``signoff run --only slack,clocks,sdc`` on ac5a931 was stopped
+after 30 minutes, before its checks reported; the hold and setup reports that its sessions wrote for shift
+read -304.4, -267.6 and -250.0 ps of hold at SS, TT and FF (``serdes_tx_data6[26]`` at SS) and +38.4 ps of
+setup at SS, as with the port form.
 
 The scan_clk port reaches the core clock mux of de01cf7 through its own buffered tree at 592 ps, and the top's
 registers through the core tree at about 1,047 ps; the partitions' scan_clk pins hang on the port's tree,
